@@ -1,0 +1,442 @@
+Staircase FEC decoder specification
+===================================
+
+The tile ``fec_top`` decodes a staircase code at 288 Gb/s coded, which is one quarter of an 800G line. Rows of 256 bits arrive from the inner soft-decision decoder at one per cycle of the 1.125 GHz core clock and form blocks of 256 rows, so one 65,536-bit block enters and one corrected block leaves every 256 cycles. The tile is built in ASAP7 from the top logic and eight hardened copies of the partition ``fec_part``. Each partition keeps 32 rows of each block in a window of up to eight blocks, together with their syndromes, and runs one syndrome-domain decoder. The top holds ingress, egress, the correction crossbar, the window scheduler, AXI4-Lite control and the clock and reset logic.
+
+What is seen at the ports and registers is specified in Ports and registers, and the findings of the design review with their fixes are listed in Design review.
+
+Component code
+--------------
+
+The component code is the binary BCH code over GF(2^10) with t = 3, shortened from 1023 to 512 bits. The field is built on the primitive polynomial x^10 + x^3 + 1 (0x409). A field element is a 10-bit vector whose bit i is the coefficient of alpha^i. The generator polynomial g(x) = lcm(m1, m3, m5) has degree 30 and is 0x50A91113, with bit i the coefficient of x^i.
+
+A codeword has bit positions j = 0 to 511. Position j carries x^(511 - j), so its exponent is e(j) = 511 - j, and positions 482 to 511 hold the parity. A set bit at position j adds alpha^(k e(j)) to the syndrome S_k for k = 1, 3 and 5. A syndrome is stored as 30 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 29:20
+     - S5
+   * - 19:10
+     - S3
+   * - 9:0
+     - S1
+
+The contribution of position j is contrib(j) = {alpha^(5e), alpha^(3e), alpha^e} with e = e(j), packed in the same way. As a check, contrib(511) is 0x00100401 and contrib(510) is 0x02002002.
+
+The key equation is solved by the Peterson method for t = 3, with D = S1^3 + S3.
+
+- If D is nonzero, sigma1 = S1, sigma2 = (S1^2 S3 + S5) / D and sigma3 = D + S1 sigma2. The degree is 3 when sigma3 is nonzero and 2 otherwise.
+- If D is zero and S1 is nonzero, the degree is 1 with sigma1 = S1, provided that S5 = S1^5. Otherwise the decode fails.
+- If D and S1 are both zero, the decode fails.
+
+The locator is sigma(x) = 1 + sigma1 x + sigma2 x^2 + sigma3 x^3. Position j is in error when sigma(alpha^(-e(j))) = 0, and only positions 0 to 511 are searched. A decode is accepted when the number of roots found equals the degree of the locator. Otherwise it is a decoder failure and nothing is changed.
+
+Blocks and ownership
+--------------------
+
+A block B_i has 256 rows of 256 bits, and bit B_i[r][c] is carried on data bit c of row r. Codeword (i, r) consists of column r of B_(i-1) at positions 0 to 255 (position j is B_(i-1)[j][r]), followed by row r of B_i at positions 256 to 511 (position 256 + c is B_i[r][c]). Columns 226 to 255 of each row are therefore its parity. The encoder takes B_(-1) as all zero and does not send it.
+
+Bit B_i[r][c] lies in codewords (i, r) and (i+1, c). Codewords of one index share no bit, and two codewords of neighbouring indices share one bit.
+
+Row r of each block belongs to partition p = r mod 8 at local row l = r >> 3, and so does codeword (i, r). The data of B_i and the syndromes of index i are kept in slot s = i mod 8 of that partition's memories.
+
+Window
+------
+
+The window holds up to eight consecutive blocks, from the oldest B_O to the newest B_N. Blocks enter after B_N and leave from B_O, in order. Index k is decodable while all of the following hold:
+
+- B_(k-1) and B_k are in the window.
+- B_k has fully arrived and all its row parts are written.
+- The column parts of index k+1 are written, which happens at the start of B_(k+1).
+
+Index 0 is never decodable because B_(-1) is never in the window, so errors in B_0 are corrected through index 1 alone. With the window full, indices O+1 to O+6 can be decodable, and at most three of them are granted at a time.
+
+The oldest block leaves on a clean slide or on a forced slide.
+
+- A clean slide drains B_O as soon as index O+1 is complete and all its syndromes are zero, indices O and O+1 are withdrawn and quiet in all partitions, and all messages sent into slots O and O+1 have landed.
+- A forced slide starts when B_(O+7) starts to arrive. Index O+1 is withdrawn at once, and B_O starts to drain when O and O+1 are quiet in all partitions and all messages sent into slot O have landed. The read-out then runs ahead of the ingress of B_(O+8) in lock step, so the slide does not stall ingress.
+
+The syndrome slot of index k is live from the start of B_k until B_(k-1) starts to drain. Updates addressed to a slot that is not live are dropped.
+
+A block leaves only after its successor has fully arrived, so a finite stream does not leave the tile by itself. Its last block B_L leaves on a clean slide once B_(L+1) has arrived and index L+1 is clean, and at the latest on the forced slide when B_(L+7) starts to arrive. A finite stream must therefore be followed by seven further blocks, encoded in continuation of it.
+
+Partition units
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Unit
+     - Holds
+     - Does
+   * - ``fec_part_ingress``
+     - boundary registers of the broadcast row, row index and slot
+     - selects own rows (``ing_row[2:0]`` equal to ``part_id``)
+   * - ``fec_col_syn``
+     - 32 accumulators of 30 bits, the alpha^r, alpha^3r and alpha^5r generators, a 32 x 30-bit holding bank
+     - accumulates the column parts of codewords (n+1, c) of arriving B_n for the 32 columns c = p + 8m, and at row 255 moves them to the holding bank, which writes its 16 words at row 0 of the next block
+   * - ``fec_row_syn``
+     - pipelined 256-to-30 XOR tree
+     - forms the row part of each own row from contrib(256 + c) and passes it to the syndrome memory once column word l/2 of the slot is written
+   * - ``fec_syn_mem``
+     - ``u_syn`` wrapper, one read, XOR and write pipeline with bypass, 256 nonzero flags
+     - serves issue reads and all syndrome updates, drops updates to slots that are not live
+   * - ``fec_data_mem``
+     - ``u_data_lo`` and ``u_data_hi`` wrappers, one arbiter per SRAM
+     - ingress writes, egress reads and flip read-modify-writes, in that priority
+   * - ``fec_egress``
+     - read-out serializer
+     - on ``sch_drain``, reads local rows 0 to 31 of the slot and sends eight 32-bit beats per row
+   * - ``fec_issue``
+     - 256 in-decode bits
+     - picks the next own row with a nonzero syndrome in a granted slot that is not in decode, and reads its syndrome
+   * - ``fec_keyeq``
+     - Peterson pipeline with a pipelined GF(2^10) inverse
+     - locator and its degree, or decoder failure
+   * - ``fec_chien``
+     - ``CHIEN_P`` evaluators
+     - searches ``CHIEN_P`` positions per cycle, 512 / ``CHIEN_P`` cycles per decode, and counts roots against the degree
+   * - ``fec_corr``
+     - message queue, per-slot decode tracking
+     - one message per accepted root, at most one local flip, the own syndrome update, ``sts_quiet``
+   * - ``fec_part_bist``
+     - March C- sequencer
+     - tests the three SRAMs of the partition
+   * - ``fec_part_cnt``
+     - 14 counters
+     - the partition counters of Ports and registers
+
+The column parts of a block reach the syndrome memory one block late through the holding bank (960 flops). A single bank would have to take row 0 of the next block one cycle after row 255 while its 16 words still need 16 cycles to write.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Unit
+     - Place
+     - Content
+   * - ``fec_top_ingress``
+     - west end of the spine
+     - input registers at the west pins, ``in_valid`` and ``in_ready``, framing by the 256-row counter, slot assignment, two broadcast register stages along the spine
+   * - ``fec_egress_join``
+     - east end of the spine
+     - eight 32-bit lanes, reassembly of 256-bit rows, ``out_valid`` and ``out_ready``, backpressure to the partitions
+   * - ``fec_xbar``
+     - along the spine
+     - 8 x 8 message switch, one skid register per source, one round-robin arbiter and queue per destination at its tap, one register stage, sent counts per destination and slot
+   * - ``fec_sched``
+     - spine centre
+     - window state, grants, the hazard checks, slide decisions, drain start, live slots
+   * - ``fec_axil``
+     - south edge, west end
+     - AXI4-Lite slave and registers on ``axil_clk``
+   * - ``fec_top_cnt``
+     - spine
+     - top counters
+   * - ``fec_clk_rst``
+     - southwest corner
+     - ``clk`` entry, divide-by-2 register, clock mux wrapper, reset synchronisers, reset pipeline to the partitions
+   * - ``fec_bist_ctrl``
+     - spine
+     - starts the tests of all 24 SRAMs and collects their results
+
+Scheduler
+~~~~~~~~~
+
+The scheduler grants block indices to decode by their slots (``sch_grant``). At most one index is added or withdrawn per cycle. Index k is added when it is decodable and has a nonzero syndrome in some partition, k-1 and k+1 are not granted and are quiet in all partitions (``sts_quiet``), and all messages sent into slot k have landed at their destinations. The oldest eligible index is preferred. An index is withdrawn when all its syndromes are zero, or when B_(k-1) or B_k must drain. Withdrawal takes effect at once and never waits. Only one slot drains at a time.
+
+Correction messages
+-------------------
+
+Each accepted root becomes one message, which always passes through the crossbar, also when the destination is the sending partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - dest
+     - 3
+     - destination partition
+   * - slot
+     - 3
+     - destination syndrome and data slot
+   * - row
+     - 5
+     - destination local row
+   * - pos
+     - 9
+     - position in the destination codeword
+
+For a root at position j of codeword (n, r):
+
+- If j >= 256, with c = j - 256, the source flips its bit B_n[r][c] and sends (dest c mod 8, slot (n+1) mod 8, row c >> 3, pos r). The message updates a syndrome only.
+- If j < 256, the source sends (dest j mod 8, slot (n-1) mod 8, row j >> 3, pos 256 + r). The receiver flips its bit B_(n-1)[j][r] and updates syndrome (n-1, j).
+
+The receiver XORs contrib(pos) into the syndrome at (slot, row) if the slot is live and drops the update otherwise. If pos >= 256 it also flips data bit (slot, row, pos - 256), whether the slot is live or not. A message has landed when its syndrome write and its data write are both done, and a dropped update counts as done. The own syndrome of a decode gets one XOR update, with the value read at issue, so that it becomes zero unless other updates have arrived.
+
+The first message of a decode reaches the syndrome memory in five cycles on an idle tile. The next messages follow one cycle apart on the one ``xo_`` port, so the third lands in cycle 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - root search of the decode ends
+   * - 1
+     - source boundary register (``xo_``)
+   * - 2
+     - crossbar register at the destination tap
+   * - 3
+     - destination boundary register (``xi_``)
+   * - 4
+     - syndrome read
+   * - 5
+     - XOR and masked write, first message landed
+   * - 6, 7
+     - second and third messages landed
+
+Hazard rules
+------------
+
+The rules below are invariants of the RTL and are held by assertions in the testbench.
+
+1. Granted indices are at least two apart, so no two codewords that share a bit are in decode at the same time.
+2. A codeword is not issued again while its previous decode is in flight, nor while a correction to its syndrome is in flight. Each row has an in-decode bit, set at issue and cleared when the decode's own syndrome update and local flips are written. The top counts messages sent per destination and slot, and each partition counts messages landed per slot (``sts_landed``). Index k is added only when its neighbours are withdrawn and quiet in all partitions and all messages into k have landed. The quiet condition is needed because a decode of a neighbour issued just before its withdrawal can still be in the key equation or root search. It has then sent nothing, so the sent and landed counts agree although a message into k is still to come. The counts wrap at 256, so fewer than 256 messages for one slot may be outstanding at one destination.
+3. On an otherwise idle tile each correction of a decode reaches the owner's syndrome memory within 7 cycles of the end of its root search. Under contention messages wait in queues, and rule 2 still holds because landing is counted, not timed.
+4. No data bit of a slot is changed after the slot starts to drain. A drain of B_O starts only when indices O and O+1, whose codewords contain the block, are withdrawn and quiet and all messages into its slot have landed, and a message lands only after its data write. The scheduler withdraws O+1 at the start of B_(O+7) so that a forced slide never stalls ingress.
+5. The first write of an index into its syndrome slot is an overwrite of the 16 column-part words from the holding bank, with a full mask and no read, and it sets the 32 nonzero flags of the slot. An index is granted only after the column parts of its successor are written. Each later update is an XOR through the one pipeline of the partition, so row parts and crossbar updates commute. This also clears whatever a reset or power-up left in the register file.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Per partition
+     - Content
+   * - ``u_data_lo``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1
+     - columns 127:0, bit c at SRAM bit c
+   * - ``u_data_hi``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1
+     - columns 255:128, bit c at SRAM bit c - 128
+   * - ``u_syn``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1
+     - 256 syndromes, two per word
+
+Row r of B_i is at data address {slot, l} (8 bits) in both data SRAMs. The data SRAMs write full words without a mask. Syndrome (i, r) is at register-file address {slot, l[4:1]} (7 bits), in bits 29:0 for even l and 59:30 for odd l. Bits 63:60 are unused and written as zero. The behavioural model of ``fakeregfile_128x64`` is the project's own, because the shipped one has other ports. A read and a write of one address in one cycle return the old word.
+
+The port budgets follow from the decode rate. At ``CHIEN_P`` = 64 a decode takes 512 / 64 = 8 cycles, so a partition issues D = 32 decodes per 256-cycle block interval and the tile 256. The saturating case has three accepted roots per decode, which gives 96 messages per partition and interval (768 across the tile) and, spread evenly, 96 received. Each message flips one data bit somewhere, 48 in each data SRAM at two accesses each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Port
+     - Users per 256 cycles
+     - Accesses
+   * - each data SRAM
+     - 32 ingress writes, 32 egress reads, 48 flips at two accesses
+     - 160 (62%)
+   * - register file read
+     - 32 issue reads, 32 own updates, 96 crossbar updates, 32 row parts (16 if rows 2k and 2k+1 are merged)
+     - 192 (176)
+   * - register file write
+     - 32 own updates, 96 crossbar updates, 32 row parts (16 merged), 16 column-part words
+     - 176 (160)
+
+In general the read port needs 5D + 32 accesses, the write port 4D + 48 and each data SRAM 64 + 3D, with D = ``CHIEN_P`` / 2. The read port is at its 75% occupancy limit at ``CHIEN_P`` = 64 without the merge. At ``CHIEN_P`` = 128 the read port would need 352 of 256 cycles, so any value above 64 needs these budgets derived again from a run. Under the power-virus load only 2.1% of syndromes are accepted (the 22,370,048 patterns of weight 1 to 3 out of 2^30), so the root search runs every cycle while the crossbar and the flip paths carry about 0.06 messages per cycle. The saturating run loads those paths instead.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - port at the southwest corner
+     - 0.889 ns (func, capture), 8.0 ns (shift)
+     - all partitions and the top
+   * - ``axil_clk``
+     - divide-by-2 register of ``clk``
+     - 1.778 ns
+     - AXI4-Lite slave and registers, synchronous to ``clk``
+   * - ``axil_clk_o``
+     - ``axil_clk`` at its output port
+     - 1.778 ns
+     - the AXI master outside the tile
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - AXI domain clock
+   * - func
+     - 0
+     - 0
+     - 1.125 GHz
+     - divider
+   * - shift
+     - 1
+     - 1
+     - 125 MHz
+     - ``clk`` through the test clock mux
+   * - capture
+     - 1
+     - 0
+     - 1.125 GHz
+     - divider
+
+The divider is held at 0 while ``scan_en`` is 1 and while the core reset is active, and it is on no scan chain. The test clock mux therefore switches between two low inputs at the change from shift to capture and gives no extra edge. Configuration and status cross between ``axil_clk`` and ``clk`` as synchronous paths.
+
+Both resets are synchronised in assertion and release by two-flop synchronisers in the ``clk`` domain (wrapper ``fec_sync``). No flop has an asynchronous clear, because no ASAP7 scan flop has one, and all logic uses synchronous reset or none. The core reset reaches the partitions through two pipeline registers. During a core reset the AXI domain is reset too, and its reset is stretched four ``clk`` cycles past the release of the core reset so that the AXI flops see it at an ``axil_clk`` edge. In test mode the reset ports bypass the synchronisers. The behaviour at the ports and the minimum lengths are given in Ports and registers, section Resets.
+
+Both levels have full scan and clock gating. Clock gates are open while ``scan_en`` is 1. Each partition has four chains, 32 in all, and each of the 16 top chains passes through two partition chains and a share of the top's flops. Memory BIST runs March C- on all 24 SRAMs. It is written as RTL and run in simulation on the final netlist.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. Partitions P0 to P3 (``u_part0`` to ``u_part3``) form the south row from west to east in R0, and P4 to P7 form the north row, mirrored about the x axis, so that the ports of all partitions face the spine between the rows. Ingress is on the west edge of the spine and egress on its east edge. The clock, reset and AXI4-Lite ports are at the west end of the south edge, and the test ports on the south edge.
+
+The spine is the top's logic region named in the requirements, not a channel. The channels are the gaps between partitions and between a partition and the die edge, and each is at most 12 um wide. The top routes over a partition only on M7, which is vertical, and M8 and M9 carry power.
+
+Inside a partition, in the partition's frame with the ports on the north edge, ``u_data_lo`` is placed flush with the west and south edges and mirrored so that its pins face east. ``u_data_hi`` is flush with the east and south edges in R0 with its pins facing west, and ``u_syn`` sits at the south edge in the middle. The ingress registers, the row syndrome tree and the crossbar ports lie along the north edge. The root search array sits in the middle, between the pin edges of the two data SRAMs.
+
+Sizes
+~~~~~
+
+A partition holds about 24,000 instances and 3,090 um2 of SRAM (two 1,404 um2 data SRAMs and one 281 um2 register file). At an assumed average of 0.14 um2 per instance the cells take 3,360 um2, and at 54% utilization the partition needs (3,360 + 3,090) / 0.54 = 11,900 um2, about 12,000 um2. Its height is that of a data SRAM (84.0 um) plus a 17 um strip along the north edge for the boundary registers and the row syndrome tree, 101 um, and its width is 12,000 / 101 = 119 um. The 519 pins on the 119 um north edge need 4.4 pins per um, against 48.6 tracks per um on the vertical layers M3 and M5.
+
+The channels carry no partition signals, because all partition ports face the spine. The busiest is the west channel. It carries the clock trunk on M7 and, on M3 and M5, the wires between the AXI4-Lite and reset logic at the southwest corner and the spine, at most about 150 (the AXI4-Lite ports alone have 112). At 60% usable tracks a 10 um channel gives 10 x 48.6 x 0.6 = 292 tracks, so the channels are 10 um wide, below the 12 um limit.
+
+The spine width follows from its wires. At the busiest cut it carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Wires
+   * - ingress broadcast (data, row, slot, valid)
+     - 268
+   * - egress lanes (eight times 32 data and valid)
+     - up to 264
+   * - crossbar
+     - about 160
+   * - control, scan and status
+     - about 150
+   * - total
+     - about 850
+
+M4 and M6 give 20.8 + 15.6 = 36.4 horizontal tracks per um, and about 60% is usable for long routes, so the spine needs 850 / (36.4 x 0.6) = 39 um and is 40 um wide. A spine of 12 um would hold 437 tracks on M4 and M6, fewer than the 532 ingress and egress wires alone. The top's 16,000 instances take about 2,240 um2, about 11% of the spine, which leaves room for repeaters and routing.
+
+The die is 4 x 119 + 5 x 10 = 526 um wide and 2 x 101 + 40 + 2 x 10 = 262 um tall.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the southwest corner, runs north in the west channel on M7 and east along the spine on M6, with LVT or SLVT BUFx12f repeaters about 150 um apart. It taps each partition's ``clk`` pin at the middle of its north edge. The farthest tap, at P3 and P7, is 131 um north and 457 um east of the corner, a trunk of about 590 um. The divider is tapped early from the trunk, and it and the AXI logic stay near the corner. The top balances its registers against the insertion of the partitions, as given by their timing models, to keep the skew of each domain within 100 ps through the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of ``clk`` insertion at SS with derates
+     - ps
+   * - top, from the ``clk`` port to the partition pins, port driver included
+     - 300
+   * - partition, from its ``clk`` pin to its registers
+     - 250
+   * - kept for derates
+     - 50
+   * - flat limit
+     - 600
+
+The ``axil_clk`` insertion is at most 715 ps.
+
+Power grid
+~~~~~~~~~~
+
+A partition uses M1 to M6, with M2 rails and M5 and M6 straps, and its M6 straps are its supply pins. The top places M7 straps over the partitions with vias onto their M6 pins, and M8 and M9 straps fed from a bump array at 50 um pitch with VDD and VSS alternating. Each rail therefore has one bump per 5,000 um2, and each rail's bumps are 100 um apart along a row. Sign-off takes the real bump sites as pad-sized feed points on the M9 straps, which are widened under each bump. Straps are denser over the root search arrays.
+
+Static IR drop is linear in current, so 3% at 1.25 times virus power is 2.4% at virus power, which is what sign-off measures. It is shared as 2.0% in the top grid and 0.4% in each partition. The top takes the larger share because of its sparse bumps. The only ASAP7 figure at hand is 1.3% at 1.6 W/mm2 with each rail's bumps 50 um apart, and it doubles to about 2.6% at the tile's bump density. That figure contradicts the 2.0% share unless the tile's virus power density stays below 1.6 x 2.0 / 2.6 = 1.23 W/mm2 (170 mW over the die), or the top grid is made stronger than the reference grid. This is open. A power map from the first synthesis and a solved grid from the bumps to the partitions' M6 pins must set the width and pitch of the M7 to M9 straps before the partitions are hardened, and the first full pass checks the result. IR analysis uses 4.0 mW per ``fakeram_256x128`` and 3.0 mW per ``fakeregfile_128x64``, and its results are estimates.
+
+Timing budgets
+--------------
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, early and late, on cells and nets, and hold also at FF. The SRAM instances have only typical Liberty views and get a 10% derate, so figures that rest on them are estimates. Uncertainty is 27 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay (ps)
+     - Left inside after uncertainty (ps)
+   * - ingress (``in_``), adjacent inner decoder
+     - ``clk``, 889 ps
+     - 356
+     - 506
+   * - egress (``out_``), distant framer
+     - ``clk``, 889 ps
+     - 444
+     - 418
+   * - AXI4-Lite (``s_axil_``)
+     - ``axil_clk``, 1,778 ps
+     - 978
+     - 773
+
+The minimum input and output delays are 0 ps. Port budgets count from the mean clock arrival at the port registers (``at_mean_arrival`` in the SDC), not from the ``clk`` port. Counted from the port, the egress budget would leave 418 ps for insertion, clock-to-output delay and route, so an egress register with 450 ps of insertion, which the balanced tree gives at the east end, could not meet it. Counting from the mean arrival requires the neighbours' registers to be clocked with the tile's insertion. Integration notes give this as a requirement on DSP integration.
+
+The partition's port budgets follow from the top's timing and are kept in the partition's configuration. Each partition port is registered at the boundary, so the partition needs little of the cycle, and the top takes the larger share of each path through a partition pin. The partition's input and output delays are 560 ps, counted from the partition's mean arrival, which leaves the partition 889 - 560 - 27 = 302 ps for each boundary path. The crossbar outputs (``xo_``) are the exception. Their path runs from the source's boundary register to the arbiter at the destination tap, up to about 430 um along the spine from P0 to P3, so their output delay is 710 ps and the partition keeps 152 ps for a clock-to-output delay and an output buffer. After top placement these delays are checked against the top's arrival and required times at each partition pin. A top path that does not fit gets another register stage in the top rather than time from the partition.
+
+Figures from the first synthesis
+--------------------------------
+
+The figures below are planned values that only the first synthesis can settle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Measured
+   * - ``CHIEN_P``
+     - 64 (32 to 128 accepted)
+     - to be set from the first synthesis
+   * - partition instances (limit ``cells`` 48,000)
+     - 24,000
+     - to be set from the first synthesis
+   * - top instances (limit ``cells`` 32,000)
+     - 16,000
+     - to be set from the first synthesis
+   * - partition size
+     - 119 x 101 um
+     - to be set from the first synthesis
+   * - M7 to M9 strap width and pitch
+     - from the reference grid
+     - to be set from the first synthesis
