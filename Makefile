@@ -6,7 +6,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all test test-function test-model test-flow cases bench mutants early floorplan-check signoff clean
+.PHONY: all test test-function test-model test-flow cases bench mutants part-early check-negative
 
 all: test
 
@@ -29,6 +29,25 @@ mutants:
 	$(SIGNOFF) run signoff/fec_top.toml --only lock,design,bench,mutants --out build/signoff/mutants
 
 test-function: test-model mutants
+
+# placement of the partition, the top on its abstract, the floorplan checks
+# and the early sign-off of both levels
+part-early: build/fec_part/place.odb
+	$(SIGNOFF) run signoff/fec_part.toml --early build/fec_part/place.odb
+
+# each floorplan check must fail on a bad copy of its database
+check-negative: build/fec_part/place.odb build/fec_top/place.odb
+	CHECK_IN=build/fec_part/place.odb CHECK_OUT=build/fec_part/bad_pin.odb \
+	  openroad -exit -no_init -no_splash tests/floorplan/bad_pin.tcl > build/fec_part/logs/bad_pin.log 2>&1
+	! PART_CHECK_DB=build/fec_part/bad_pin.odb openroad -exit -no_init -no_splash flow/common/check_floorplan.tcl > build/fec_part/logs/check_bad_pin.log 2>&1
+	grep -q "FAIL pin_side" build/fec_part/logs/check_bad_pin.log
+	CHECK_IN=build/fec_top/place.odb CHECK_OUT=build/fec_top/wide_channel.odb \
+	  openroad -exit -no_init -no_splash tests/floorplan/wide_channel.tcl > build/fec_top/logs/wide_channel.log 2>&1
+	! TOP_CHECK_ODB=build/fec_top/wide_channel.odb openroad -exit -no_init -no_splash flow/common/check_top_floorplan.tcl > build/fec_top/logs/check_wide_channel.log 2>&1
+	grep -q "FAIL channel u_part0 to u_part1: 13.000 um" build/fec_top/logs/check_wide_channel.log
+	@echo "floorplan checks fail on both bad copies"
+
+test-flow: part-place part-check part-early part-abstract top-place top-check top-early check-negative
 
 # the README's test command: what CI runs on every landing
 test: test-function test-flow

@@ -58,15 +58,17 @@ module fec_tb;
   localparam int CNT_SENT = 4;
   localparam int CNT_LANDED = 5;
   localparam int CNT_RF_READ = 6;
-  localparam int CNT_RF_WRITE = 7;
-  localparam int CNT_SRAM_LO = 8;
-  localparam int CNT_SRAM_HI = 9;
   localparam int CNT_XBAR_PEAK = 10;
   localparam int CNT_UPDATE_PEAK = 11;
   localparam int CNT_LOCAL_FLIPS = 12;
 
   localparam logic [31:0] ID_VALUE = 32'h5FEC0001;
   localparam real FAR = 1.0e12;
+
+  // A reset takes effect two cycles after the port is sampled low. Ports
+  // and the AXI clock are checked from the fourth cycle, which leaves one
+  // register stage and one AXI clock edge of margin.
+  localparam int HELD_AFTER = 4;
 
   // ports
   logic clk;
@@ -161,7 +163,7 @@ module fec_tb;
     end
   end
 
-  // Outputs are sampled one step before the edge and inputs driven 50 ps
+  // outputs are sampled one step before the edge and inputs driven 50 ps
   // after it, because plain reads at the edge race with the derived AXI
   // clock. Clocking block outputs are not used: Verilator drops some of
   // their drives.
@@ -224,6 +226,10 @@ module fec_tb;
   int rows_wrong = 0;
   int out_stalls_seen = 0;
   int sob_cycles [$];
+  int entered_cycles [$];
+  bit out_held = 0;
+  logic held_sob = 1'b0;
+  row_t held_data = '0;
 
   // resets
   int core_reset_request = 0;
@@ -231,7 +237,6 @@ module fec_tb;
   int core_reset_left = 0;
   int axil_reset_left = 0;
   bit core_pin = 0;
-  bit axil_pin = 0;
   int core_low_run = 0;
   int core_high_run = 0;
   int core_last_low_run = 0;
@@ -242,14 +247,11 @@ module fec_tb;
   realtime core_window_start = FAR;
   realtime core_window_end = FAR;
   realtime core_clock_stop_end = FAR;
-  realtime core_clock_stop_start = FAR;
-  realtime core_axil_window_start = FAR;
   realtime axil_window_start = FAR;
   realtime axil_window_end = FAR;
   realtime last_reset_time = -1.0;
   realtime last_core_reset_time = 0.0;
 
-  // model cases
   logic [257:0] case_words [0:CASE_WORDS-1];
   row_t case_out [0:CASE_ROWS-1];
   logic [31:0] case_meta [0:15];
@@ -398,46 +400,51 @@ module fec_tb;
     end
   endfunction
 
-  // Four partition 0 rows with six errors each in distinct columns below
-  // 128. Every pattern of four to six of them must fail to decode, so only
-  // the column codewords can repair them, one flip at a time.
+  // four rows of every partition with six errors each, in distinct columns
+  // of one data SRAM per partition. Every pattern of four to six of them
+  // must fail to decode, so only the column codewords can repair them, and
+  // 24 flips queue at each SRAM at once.
   function automatic void burst_errors();
     int roots [3];
-    for (int n = 0; n < 4; n++) begin
-      int r;
-      int columns [$];
-      bit failing;
-      r = free_row(8, 0);
-      do begin
-        columns.delete();
-        while (columns.size() < 6) begin
-          int c;
-          c = $urandom_range(127);
-          if (column_is_free(c) && !(c inside {columns})) begin
-            columns.push_back(c);
-          end
-        end
-        failing = 1;
-        for (int mask = 0; mask < 64; mask++) begin
-          int subset [$];
-          for (int k = 0; k < 6; k++) begin
-            if (mask[k]) begin
-              subset.push_back(columns[k]);
+    for (int p = 0; p < 8; p++) begin
+      int base;
+      base = ((p + block_serial) % 2) * 128;
+      for (int n = 0; n < 4; n++) begin
+        int r;
+        int columns [$];
+        bit failing;
+        r = free_row(8, p);
+        do begin
+          columns.delete();
+          while (columns.size() < 6) begin
+            int c;
+            c = base + $urandom_range(127);
+            if (column_is_free(c) && !(c inside {columns})) begin
+              columns.push_back(c);
             end
           end
-          if (subset.size() >= 4 && bch_decode(columns_syndrome(subset), roots) >= 0) begin
-            failing = 0;
+          failing = 1;
+          for (int mask = 0; mask < 64; mask++) begin
+            int subset [$];
+            for (int k = 0; k < 6; k++) begin
+              if (mask[k]) begin
+                subset.push_back(columns[k]);
+              end
+            end
+            if (subset.size() >= 4 && bch_decode(columns_syndrome(subset), roots) >= 0) begin
+              failing = 0;
+            end
           end
+        end while (!failing);
+        foreach (columns[k]) begin
+          void'(place_error(r, columns[k], 0));
         end
-      end while (!failing);
-      foreach (columns[k]) begin
-        void'(place_error(r, columns[k], 0));
       end
     end
     failures_possible = 1;
   endfunction
 
-  // One row whose four errors are miscorrected by three flips in the same
+  // one row whose four errors are miscorrected by three flips in the same
   // row, and one row whose four errors are a decoder failure.
   function automatic void miscorrect_errors();
     int roots [3];
@@ -616,7 +623,7 @@ module fec_tb;
     return 1;
   endfunction
 
-  // Queues a loaded case, frames it as the tile does, and counts the bits
+  // queues a loaded case, frames it as the tile does, and counts the bits
   // that the expected output changes.
   function automatic void queue_case();
     beat_t beat;
@@ -665,7 +672,7 @@ module fec_tb;
     end
   endfunction
 
-  // Blocks and cases are made by one process, because Verilator expands a
+  // blocks and cases are made by one process, because Verilator expands a
   // function at every call and these are large.
   int make_count = 0;
   pattern_t make_pattern;
@@ -724,9 +731,7 @@ module fec_tb;
       rst_n <= #0.05 1'b0;
       reset_epoch++;
       core_resets_begun++;
-      core_window_start = $realtime + 4.75 * period;
-      core_axil_window_start = $realtime + 6.75 * period;
-      core_clock_stop_start = $realtime + 10.75 * period;
+      core_window_start = $realtime + (HELD_AFTER + 0.75) * period;
       core_window_end = FAR;
       core_clock_stop_end = FAR;
       source_queue.delete();
@@ -740,6 +745,9 @@ module fec_tb;
       out_stalls_seen = 0;
       blocks_out_at_reset = blocks_out;
       blocks_accepted_at_reset = blocks_accepted;
+      sob_cycles.delete();
+      entered_cycles.delete();
+      out_held = 0;
       last_reset_time = $realtime;
       last_core_reset_time = $realtime;
     end else if (core_reset_left > 0) begin
@@ -760,17 +768,15 @@ module fec_tb;
     if (axil_reset_request > 0 && axil_reset_left == 0) begin
       axil_reset_left = axil_reset_request;
       axil_reset_request = 0;
-      axil_pin = 0;
       axil_rst_n <= #0.05 1'b0;
       reset_epoch++;
       axil_resets_begun++;
-      axil_window_start = $realtime + 6.75 * period;
+      axil_window_start = $realtime + (HELD_AFTER + 0.75) * period;
       axil_window_end = FAR;
       last_reset_time = $realtime;
     end else if (axil_reset_left > 0) begin
       axil_reset_left--;
       if (axil_reset_left == 0) begin
-        axil_pin = 1;
         axil_rst_n <= #0.05 1'b1;
         axil_window_end = $realtime + 2.25 * period;
       end
@@ -787,7 +793,7 @@ module fec_tb;
       core_low_run = 0;
       core_high_run++;
     end
-    core_window = core_low_run >= 5 || (core_high_run >= 1 && core_high_run <= 2 && core_last_low_run >= 5);
+    core_window = core_low_run > HELD_AFTER || (core_high_run >= 1 && core_high_run <= 2 && core_last_low_run > HELD_AFTER);
     if (core_window && core_cb.in_ready) begin
       fail("in_ready is high while the core is in reset");
     end
@@ -803,6 +809,7 @@ module fec_tb;
         rows_accepted++;
         if (beat.last) begin
           blocks_accepted++;
+          entered_cycles.push_back(cycle);
         end
         first_accept_seen = 1;
       end
@@ -839,6 +846,13 @@ module fec_tb;
     end
 
     // sink
+    if (out_held && !core_window && !sink_discard
+        && !(core_cb.out_valid && core_cb.out_sob == held_sob && core_cb.out_data == held_data)) begin
+      fail("out_valid, out_sob or out_data changed before the transfer");
+    end
+    out_held = core_cb.out_valid && !sink_ready_now;
+    held_sob = core_cb.out_sob;
+    held_data = core_cb.out_data;
     if (sink_ready_now && core_cb.out_valid) begin
       if (!sink_discard) begin
         check_row(core_cb.out_sob, core_cb.out_data);
@@ -906,17 +920,16 @@ module fec_tb;
   logic [11:0] m_awaddr = '0;
   logic [11:0] m_araddr = '0;
   logic [31:0] m_wdata = '0;
+  logic [3:0] write_strobe = 4'hF;
   bit axil_gate = 0;
   int axil_ready_delay = 0;
   int axil_reads = 0;
   int axil_writes = 0;
-  bit axil_write_busy = 0;
-  bit axil_read_busy = 0;
   realtime write_accept_time;
   realtime read_accept_time;
   realtime write_response_time;
 
-  // A master may raise a valid only after an edge at which both resets were
+  // a master may raise a valid only after an edge at which both resets were
   // seen released, and drops every valid as soon as either reset asserts.
   assign s_axil_awvalid = m_awvalid && axil_gate && rst_n && axil_rst_n;
   assign s_axil_wvalid = m_wvalid && axil_gate && rst_n && axil_rst_n;
@@ -926,7 +939,7 @@ module fec_tb;
   assign s_axil_awaddr = m_awaddr;
   assign s_axil_araddr = m_araddr;
   assign s_axil_wdata = m_wdata;
-  assign s_axil_wstrb = 4'hF;
+  assign s_axil_wstrb = write_strobe;
   assign s_axil_awprot = 3'b000;
   assign s_axil_arprot = 3'b000;
 
@@ -941,7 +954,7 @@ module fec_tb;
     end
   end
 
-  // Each channel has one master process, so that the accesses of the
+  // each channel has one master process, so that the accesses of the
   // sequence are not expanded at every call.
   bit write_pending = 0;
   logic [11:0] write_address;
@@ -963,7 +976,6 @@ module fec_tb;
       w_done = 0;
       done = 0;
       waited = 0;
-      axil_write_busy = 1;
       #0.05;
       m_awaddr = write_address;
       m_wdata = write_value;
@@ -1022,7 +1034,6 @@ module fec_tb;
       m_wvalid = 0;
       m_bready = 0;
       axil_writes += done;
-      axil_write_busy = 0;
       write_result = done;
       write_pending = 0;
     end
@@ -1056,7 +1067,6 @@ module fec_tb;
       ar_done = 0;
       waited = 0;
       data = '0;
-      axil_read_busy = 1;
       #0.05;
       m_araddr = read_address;
       m_arvalid = 1;
@@ -1106,7 +1116,6 @@ module fec_tb;
       m_arvalid = 0;
       m_rready = 0;
       axil_reads += done;
-      axil_read_busy = 0;
       read_value = data;
       read_result = done;
       read_pending = 0;
@@ -1143,7 +1152,7 @@ module fec_tb;
     bit settling;
     now = $realtime;
 
-    if (in_span(now, core_clock_stop_start, core_clock_stop_end)) begin
+    if (in_span(now, core_window_start, core_clock_stop_end)) begin
       fail("axil_clk_o has a rising edge while the core is in reset");
     end
     if (last_axil_edge > core_window_end && last_core_reset_time < last_axil_edge
@@ -1152,7 +1161,7 @@ module fec_tb;
     end
     last_axil_edge = now;
 
-    in_reset = in_span(now, core_axil_window_start, core_window_end) || in_span(now, axil_window_start, axil_window_end);
+    in_reset = in_span(now, core_window_start, core_window_end) || in_span(now, axil_window_start, axil_window_end);
     if (in_reset) begin
       if (axil_cb.s_axil_awready || axil_cb.s_axil_wready || axil_cb.s_axil_arready) begin
         fail("an AXI ready is high while the AXI domain is in reset");
@@ -1162,7 +1171,7 @@ module fec_tb;
       end
     end
 
-    // Between a reset request and the end of its window the slave may
+    // between a reset request and the end of its window the slave may
     // still answer or drop transfers from before it.
     settling = in_span(now, last_reset_time, core_window_end > axil_window_end ? core_window_end : axil_window_end);
     if (monitor_epoch != reset_epoch || settling) begin
@@ -1299,7 +1308,7 @@ module fec_tb;
     @(core_cb);
   endtask
 
-  // Plays one model case from a fresh core reset until every expected row
+  // plays one model case from a fresh core reset until every expected row
   // is out, then checks the counters that the case states.
   task automatic play_case(string name, int gap_pct = 0, int ready_pct = 100);
     int wanted;
@@ -1322,7 +1331,7 @@ module fec_tb;
     expect_reg(ADDR_FRAMING_ERRORS, 32'(case_framing_errors), '1, {name, ": FRAMING_ERRORS"});
     expect_reg(ADDR_ROWS_DROPPED, 32'(case_rows_dropped), '1, {name, ": ROWS_DROPPED"});
     expect_reg(ADDR_STATUS, {31'd0, case_framing_errors != 0}, 32'h1, {name, ": STATUS framing error"});
-    // In these cases no codeword holds more than three errors, or (dr4_burst)
+    // in these cases no codeword holds more than three errors, or (dr4_burst)
     // only patterns that fail to decode, so every message repairs one error.
     if (name inside {"clean", "dr1_two_three", "saturate", "dr4_burst"}) begin
       sum_parts(CNT_FAILURES, total);
@@ -1444,6 +1453,13 @@ module fec_tb;
     forbid_in_stalls = 1;
     play_case("clean");
     wait_cycles(100);
+    for (int i = 0; i + 1 < entered_cycles.size() && i < sob_cycles.size(); i++) begin
+      if (sob_cycles[i] - entered_cycles[i + 1] != sob_cycles[0] - entered_cycles[1]) begin
+        fail($sformatf("clean: block %0d leaves %0d cycles after block %0d entered, block 0 %0d cycles after block 1",
+                       i, sob_cycles[i] - entered_cycles[i + 1], i + 1, sob_cycles[0] - entered_cycles[1]));
+      end
+    end
+    $display("clean: every block leaves %0d cycles after its successor has entered", sob_cycles[0] - entered_cycles[1]);
     check_stream_counters("clean", 1);
     expect_reg(ADDR_STATUS, 32'h0000_0110, 32'h0000_01FF, "clean: STATUS (framed, one block in the window)");
     expect_reg(ADDR_CLEAN_SLIDES, 32'(case_out_rows / 256), '1, "clean: CLEAN_SLIDES");
@@ -1477,13 +1493,14 @@ module fec_tb;
 
     fresh_core();
     queue_blocks(1, CLEAN);
-    queue_blocks(1, BURST);
+    queue_blocks(2, BURST);
+    queue_blocks(1, CLEAN);
     queue_blocks(1, EDGES);
     queue_blocks(1, MISCORRECT);
     queue_blocks(1, PAIR);
     queue_blocks(2, CLEAN);
     wait_resets_released();
-    wait_blocks_out(blocks_out + 6, 5000);
+    wait_blocks_out(blocks_out + 8, 6000);
     wait_cycles(64);
     check_decode_counters("directed");
     check_stream_counters("directed", 1);
@@ -1507,6 +1524,18 @@ module fec_tb;
     end
     return (count < 2) ? 1.0e9 : real'(last - first) / real'(count - 1);
   endfunction
+
+  // with out_ready at 1, B_i starts to leave at the latest while B_(i+7)
+  // is entering
+  task automatic check_leave_deadline(string what);
+    for (int i = 0; i < sob_cycles.size() && i + 7 < entered_cycles.size(); i++) begin
+      if (sob_cycles[i] > entered_cycles[i + 7]) begin
+        fail($sformatf("%s: block %0d left at cycle %0d, after block %0d had entered at cycle %0d",
+                       what, i, sob_cycles[i], i + 7, entered_cycles[i + 7]));
+        break;
+      end
+    end
+  endtask
 
   // per-partition figures after a counter clear, read while traffic runs
   task automatic report_partitions(string what, bit occupancy);
@@ -1591,6 +1620,7 @@ module fec_tb;
     if (blocks_out < 60) begin
       fail($sformatf("workload: only %0d blocks came out", blocks_out));
     end
+    check_leave_deadline("workload");
   endtask
 
   task automatic run_saturate();
@@ -1598,7 +1628,7 @@ module fec_tb;
     real block_cycles;
     longint sent;
     longint landed;
-    watchdog_limit = 12000;
+    watchdog_limit = 16000;
     queue_blocks(20, SATURATE);
     queue_blocks(2, CLEAN);
     wait (blocks_accepted >= 6);
@@ -1612,6 +1642,7 @@ module fec_tb;
     if (block_cycles > 256.0) begin
       fail($sformatf("saturate: %0.2f cycles per block at the egress", block_cycles));
     end
+    check_leave_deadline("saturate");
     wait_cycles(64);
     sum_parts(CNT_FAILURES, sent);
     if (sent != 0) begin
@@ -1622,6 +1653,8 @@ module fec_tb;
     if (sent != landed) begin
       fail($sformatf("saturate: %0d messages sent but %0d landed", sent, landed));
     end
+
+    play_case("saturate");
   endtask
 
   task automatic run_stalls();
@@ -1646,7 +1679,7 @@ module fec_tb;
           break;
         end
       end
-      // The block whose drain has started may or may not be counted.
+      // the block whose drain has started may or may not be counted.
       read_reg(ADDR_STATUS, data);
       if (data[8] != 1'b1 || data[7:4] < 4'd7 || data[7:4] > 4'd8) begin
         fail($sformatf("stalls: STATUS reads 0x%08h with the egress held, expected framed and 7 or 8 blocks", data));
@@ -1691,7 +1724,7 @@ module fec_tb;
     check_stream_counters("stalls", 1);
   endtask
 
-  // A read and a write of CTRL presented together. Accepted in one cycle,
+  // a read and a write of CTRL presented together. Accepted in one cycle,
   // the read must return the old value.
   int collisions = 0;
 
@@ -1778,6 +1811,10 @@ module fec_tb;
     expect_reg(ADDR_CTRL, 32'h0, '1, "axil: CTRL after a write with AW and W together");
     write_reg(ADDR_CTRL, 32'h1, 1);
     expect_reg(ADDR_CTRL, 32'h1, '1, "axil: CTRL");
+    write_strobe = 4'hE;
+    write_reg(ADDR_CTRL, 32'h0);
+    write_strobe = 4'hF;
+    expect_reg(ADDR_CTRL, 32'h1, '1, "axil: CTRL after a write with strobe 0 on byte 0");
 
     // read-only registers ignore writes
     read_only = '{ADDR_ID, ADDR_BIST_FAIL, ADDR_PARAM, ADDR_BLOCKS_IN, ADDR_CYCLES, ADDR_ROWS_DROPPED, part_address(0, 0), part_address(7, 15)};
@@ -1853,6 +1890,7 @@ module fec_tb;
 
   task automatic run_resets();
     logic [31:0] data;
+    logic [31:0] counted;
     bit done;
     int accepted;
     watchdog_limit = 20000;
@@ -1877,9 +1915,14 @@ module fec_tb;
     queue_blocks(1, CLEAN);
     wait_cycles(200 + $urandom_range(200));
     write_reg(ADDR_CTRL, 32'h0);
+    read_reg(ADDR_CYCLES, data);
     accepted = rows_accepted;
     reset_axil(8);
     access_after_reset("AXI reset");
+    read_reg(ADDR_CYCLES, counted);
+    if (counted < data + 16) begin
+      fail($sformatf("AXI reset: CYCLES went from %0d to %0d", data, counted));
+    end
     if (rows_accepted - accepted < 8) begin
       fail($sformatf("AXI reset: only %0d rows entered while the AXI domain was reset", rows_accepted - accepted));
     end
@@ -1945,6 +1988,7 @@ module fec_tb;
     logic [31:0] expected;
     int start;
     bit busy_seen;
+    bit ready_seen;
     watchdog_limit = 24000;
     expected = '0;
     void'($value$plusargs("bist_expect=%h", expected));
@@ -1952,9 +1996,15 @@ module fec_tb;
     start = cycle;
     busy_seen = 0;
     data = '0;
+    // in_ready is judged between two reads that both saw BIST busy
+    ready_seen = 0;
     while (!data[2] && cycle - start < 16000) begin
       read_reg(ADDR_STATUS, data);
+      if (data[1] && ready_seen) begin
+        fail("bist: in_ready is high while BIST is busy");
+      end
       busy_seen |= data[1];
+      ready_seen = data[1] && core_cb.in_ready;
     end
     if (!data[2]) begin
       fail("bist: STATUS.bist_done did not rise within 16000 cycles");
@@ -1969,6 +2019,12 @@ module fec_tb;
     if (expected != 0) begin
       return;
     end
+
+    // traffic straight after the test, then after a core reset
+    queue_blocks(3, CLEAN);
+    wait_blocks_out(2, 3000);
+    wait_cycles(32);
+    expect_no_decodes("bist, no reset");
 
     fresh_core();
     queue_blocks(4, CLEAN);
@@ -1988,9 +2044,9 @@ module fec_tb;
     int out_at_snapshot;
     watchdog_limit = 20000;
 
-    // Three virus blocks are pushed out by eight clean ones at line rate.
-    // The next clean blocks come with a block time of idle between them,
-    // so the window drops below eight and every slide is a clean one.
+    // three virus blocks are pushed out by clean ones at line rate. The
+    // later clean blocks come with a block time of idle between them, so
+    // the window drops below eight and every slide after that is clean.
     queue_blocks(3, VIRUS);
     queue_blocks(8, CLEAN);
     for (int k = 0; k < 4; k++) begin
@@ -2031,13 +2087,14 @@ module fec_tb;
   task automatic run_latency();
     watchdog_limit = 8000;
     forbid_in_stalls = 1;
-    queue_blocks(1, CLEAN);
+    queue_blocks(2, CLEAN);
     queue_blocks(1, TRIPLE);
     queue_blocks(1, CLEAN, 0, 300, 24);
     queue_blocks(2, DENSE);
     queue_blocks(3, CLEAN);
-    wait_blocks_out(7, 5000);
+    wait_blocks_out(8, 5000);
     wait_cycles(64);
+    $display("FIGURE egress_latency_cycles %0d", sob_cycles[0] - entered_cycles[1]);
     check_decode_counters("latency");
     check_stream_counters("latency", 1);
     expect_reg(ADDR_FORCED_SLIDES, 0, '1, "latency: FORCED_SLIDES");
@@ -2063,10 +2120,8 @@ module fec_tb;
     axil_reset_left = 16;
     core_resets_begun = 1;
     axil_resets_begun = 1;
-    core_window_start = 4.75 * period;
-    core_axil_window_start = 6.75 * period;
-    core_clock_stop_start = 10.75 * period;
-    axil_window_start = 6.75 * period;
+    core_window_start = (HELD_AFTER + 0.75) * period;
+    axil_window_start = (HELD_AFTER + 0.75) * period;
     wait_resets_released();
     check_constants();
 

@@ -25,9 +25,9 @@ if [ "${BUILD:-1}" != 0 ]; then
 fi
 
 if [ $# -gt 0 ]; then
-  runs="$*"
+  runs=$(printf '%s\n' "$@")
 else
-  runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  runs=$(cat tb/plusargs.txt)
 fi
 
 failed=0
@@ -41,7 +41,7 @@ for args in $runs; do
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   "$build/obj/fec_tb" +verilator+seed+1 $args "+period_ns=$period" > "$log" 2>&1 || true
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  seconds=$(awk "BEGIN { print $(date +%s.%N) - $start }")
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   printf '%-28s %6.1f s  %s\n' "$name" "$seconds" "${verdict:-no verdict}"
   grep -E '^(SUMMARY|FIGURE)' "$log" | sed 's/^/    /'

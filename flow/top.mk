@@ -1,0 +1,115 @@
+TOP       := build/fec_top
+TOP_FLOW  := flow/fec_top
+TOP_THREADS ?= 4
+
+# the partition's placed abstract and its slow timing view
+TOP_PART_LEF ?= build/fec_part/fec_part.lef
+TOP_PART_LIB ?= $(wildcard build/fec_part/views/fec_part_ss.lib)
+
+# the platform file sets DONT_USE_CELLS, so the whole list goes on make's
+# command line. DFFHQx4 has no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP)/orfs \
+  NUM_CORES=$(TOP_THREADS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  PART_LEF=$(abspath $(TOP_PART_LEF)) \
+  PART_PORTS=$(CURDIR)/$(TOP)/fec_part_ports.sv
+TOP_RESULTS = $(TOP)/orfs/results/asap7/fec_top/base
+
+TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/macros/*.sv rtl/top/*.sv)) $(TOP)/fec_part_ports.sv
+TOP_COMMON = $(TOP_FLOW)/load.tcl flow/sdc/fec_top.sdc $(TOP_PART_LEF) $(TOP_PART_LIB)
+
+TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
+
+# A stage runs again only when the content of its inputs changes. The stamp
+# holds their hash and is rewritten only when that hash moves.
+define top_stamp
+@mkdir -p $(TOP)/logs
+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+define top_stage
+@echo "fec_top: $(1)"
+@/usr/bin/time -f "$(1) %e s" -o $(TOP)/logs/$(1).time \
+  env TOP_IN=$(2) TOP_OUT=$(TOP)/$(1).odb TOP_SDC=flow/sdc/fec_top.sdc \
+      TOP_REPORTS=$(TOP)/reports TOP_THREADS=$(TOP_THREADS) \
+      TOP_PART_LIB='$(TOP_PART_LIB)' \
+  $(TOP_OPENROAD) $(TOP_FLOW)/$(1).tcl > $(TOP)/logs/$(1).log 2>&1 \
+  || { tail -n 30 $(TOP)/logs/$(1).log; exit 1; }
+@cat $(TOP)/logs/$(1).time
+endef
+
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-early
+.PHONY: top-clean top-force
+
+top-synth: $(TOP)/synth.odb
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn: $(TOP)/pdn.odb
+top-scan: $(TOP)/scan.odb
+top-place: $(TOP)/place.odb
+
+top-force:
+
+# the partition's port list, up to the close of its header
+$(TOP)/fec_part_ports.sv: rtl/part/fec_part.sv
+	@mkdir -p $(TOP)
+	awk '/^module fec_part/ {keep = 1} keep {print} keep && /^\);/ {print "endmodule"; exit}' $< > $@
+	@grep -q '^endmodule' $@ || { echo "fec_top: no port list found in $<"; rm $@; exit 1; }
+
+# synthesis, with the partition as a black box
+$(TOP)/synth.stamp: $(TOP)/fec_part_ports.sv top-force
+	@test -f $(TOP_PART_LEF) || { echo "fec_top: no partition abstract $(TOP_PART_LEF)"; exit 1; }
+	$(call top_stamp,$@,$(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/canonicalize.tcl $(TOP_PART_LEF),$(TOP_DONT_USE))
+
+$(TOP)/synth.odb: $(TOP)/synth.stamp
+	@echo "fec_top: synth"
+	@$(TOP_ORFS) clean_synth > /dev/null
+	@/usr/bin/time -f "synth %e s" -o $(TOP)/logs/synth.time \
+	  $(TOP_ORFS) synth > $(TOP)/logs/synth.log 2>&1 \
+	  || { tail -n 30 $(TOP)/logs/synth.log; exit 1; }
+	@cat $(TOP)/logs/synth.time
+	@mkdir -p $(TOP)/reports
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP)/synth.v
+	cp $(TOP)/orfs/reports/asap7/fec_top/base/synth_stat.txt $(TOP)/reports/synth_stat.txt
+	cp $(TOP_RESULTS)/1_synth.odb $@
+
+# die, partitions, pins, rows, taps and the scan flop swap
+$(TOP)/floorplan.stamp: $(TOP)/synth.odb top-force
+	$(call top_stamp,$@,$< $(TOP_FLOW)/floorplan.tcl flow/common/scan_swap.tcl $(TOP_COMMON),)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(call top_stage,floorplan,$(TOP)/synth.odb)
+
+# power grid and bump sites
+$(TOP)/pdn.stamp: $(TOP)/floorplan.odb top-force
+	$(call top_stamp,$@,$< $(TOP_FLOW)/pdn.tcl $(TOP_COMMON),)
+
+$(TOP)/pdn.odb: $(TOP)/pdn.stamp
+	$(call top_stage,pdn,$(TOP)/floorplan.odb)
+
+# first global placement and chain stitching
+$(TOP)/scan.stamp: $(TOP)/pdn.odb top-force
+	$(call top_stamp,$@,$< $(TOP_FLOW)/scan.tcl $(TOP_COMMON),)
+
+$(TOP)/scan.odb: $(TOP)/scan.stamp
+	$(call top_stage,scan,$(TOP)/pdn.odb)
+
+# timing-driven placement, repair and legalisation
+$(TOP)/place.stamp: $(TOP)/scan.odb top-force
+	$(call top_stamp,$@,$< $(TOP_FLOW)/place.tcl $(TOP_COMMON),)
+
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(call top_stage,place,$(TOP)/scan.odb)
+
+top-check: $(TOP)/place.odb
+	TOP_CHECK_ODB=$(TOP)/place.odb openroad -exit -no_init -no_splash flow/common/check_top_floorplan.tcl
+
+top-early: $(TOP)/place.odb
+	signoff run signoff/fec_top.toml --early $(TOP)/place.odb
+
+top-clean:
+	rm -rf $(TOP)/orfs $(TOP)/*.odb $(TOP)/*.stamp $(TOP)/logs $(TOP)/reports

@@ -1,0 +1,50 @@
+include = "signoff/fec_part.limits.toml"
+design = "designs/fec_part.json"
+
+[files]
+synth = "build/fec_part/synth.v"
+odb = "build/fec_part/final.odb"
+gds = "build/fec_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/fec_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/fec_part.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/fec_part.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# The partition keeps 300 ps of each boundary path and the top the rest. The
+# crossbar output crosses the die to the destination's arbiter, so there the
+# partition keeps only 150 ps.
+[[timing.port]]
+name = "xo_*"
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.710]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched by the layout flow, so the RTL leaves scan_in unread and scan_out tied low"
