@@ -23,10 +23,10 @@ cases:
 
 # bench, design rules and mutants through the sign-off command
 bench:
-	$(SIGNOFF) run signoff/fec_top.toml --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run signoff/fec_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) run signoff/fec_top.toml --only lock,design,bench,mutants --out build/signoff/mutants
+	$(SIGNOFF) run signoff/fec_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/mutants
 
 test-function: test-model mutants
 

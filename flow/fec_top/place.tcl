@@ -19,7 +19,7 @@ global_placement -density 0.60 -pad_left 1 -pad_right 1
 # Repair at the slow corner, clocks still ideal. The partition views carry
 # no slew limit on their pins, so long nets to them are split by length.
 estimate_parasitics -placement
-repair_design -max_wire_length 150
+repair_design -max_wire_length 100
 
 # Setup is repaired in the functional mode, with the test controls held by
 # case analysis. Left free, scan_en is timed at speed across its 6,300 scan
