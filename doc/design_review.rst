@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Findings DR-1 to DR-13 come from that review, and DR-14 to DR-17 from a second reading of the plan. The specification carries each fix. Bench runs are named by their test names (clean, correct, directed, workload, saturate, stalls, axil, resets, bist, recover, latency). A row marked "not run yet" is covered only by the first full pass through sign-off, which has not been made.
+The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Findings DR-1 to DR-13 come from that review, and DR-14 to DR-17 from a second reading of the plan. DR-18 was found during design, by reasoning and in a unit test of the partition. The specification carries each fix. Bench runs are named by their test names (clean, correct, directed, workload, saturate, stalls, axil, resets, bist, recover, latency). "Passes on RTL" refers to the bench results in the specification, section Measured figures. A row marked "not run yet" is covered only by the first full pass through sign-off, which has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -16,22 +16,22 @@ The plan was reviewed before design work by working concrete cases through it an
      - high
      - The last nonzero row of a partition is issued again every 8 cycles while its first decode, about 20 cycles from issue to landing, is still in flight. Each copy applies the same flips, so the row toggles and never settles.
      - An in-decode bit per row, set at issue and cleared when the decode's own syndrome update and flips are written (hazard rule 2).
-     - directed, with one 2-error and one 3-error codeword in clean traffic, and the assertion that no row is reissued before its decode has landed
+     - directed, with one 2-error and one 3-error codeword in clean traffic, and the assertion that no row is reissued before its decode has landed. Passes on RTL.
    * - DR-2
      - high
      - A reused syndrome slot, after a forced slide, a core reset or power-up, keeps the old index's syndromes, and XOR updates add the new ones onto them. Clean traffic then never goes clean and about five miscorrections per block follow.
      - The first write of an index is an overwrite of its 16 column-part words that also sets the nonzero flags. An index is granted only after its successor's column parts are written, and updates to a slot that is not live are dropped and count as landed (rule 5).
-     - recover, with the virus load and a core reset in mid-traffic each followed by clean traffic, and the assertion that each live syndrome equals the model's
+     - recover, with the virus load and a core reset in mid-traffic each followed by clean traffic, and the assertion that each live syndrome equals the model's. Passes on RTL.
    * - DR-3
      - high
      - The one read port of the syndrome register file needs 224 to 288 of 256 cycles per block at three roots per decode, so decodes fall to about 219 per interval and queues grow.
      - One own-syndrome XOR per decode, column parts written without a read, optional merge of the row parts of rows 2k and 2k+1. The read port then needs 192 (176) of 256 cycles, and ``CHIEN_P`` above 64 needs the budget derived again.
-     - saturate, with port occupancy and peak queue depth per partition held to 75% and no overflow
+     - saturate, with port occupancy and peak queue depth per partition held to 75% and no overflow. Passes on RTL.
    * - DR-4
      - high
      - 24 accepted column corrections of one block all flip bits in one data SRAM. The syndromes land in about 31 cycles but the 48 SRAM accesses take about 64, so the block is read out with up to 24 bits uncorrected.
      - A message lands only when its syndrome write and its data write are both done, and a slide waits for all flips into its slot (rule 4).
-     - directed, with that burst checked at the egress, and the assertion that no flip writes a slot after its drain has started
+     - directed, with that burst checked at the egress, and the assertion that no flip writes a slot after its drain has started. Passes on RTL.
    * - DR-5
      - high
      - The top's 1.7% IR share assumed each rail's bumps 50 um apart. With VDD and VSS alternating at 50 um, each rail has one bump per 5,000 um2, and the only ASAP7 figure doubles to about 2.6%.
@@ -41,17 +41,17 @@ The plan was reviewed before design work by working concrete cases through it an
      - medium
      - One bank of column accumulators finishes at row 255 and must take row 0 of the next block a cycle later, while its 16 words take 16 cycles to write. Rows 0 to 15 are lost, or ingress stalls to 272 cycles per block.
      - A 32 x 30-bit holding bank, loaded at row 255 and written during the next block.
-     - directed (back-to-back blocks with errors in rows 0 to 15 and 240 to 255, syndromes compared with the model at first grant) and workload (256 cycles per block)
+     - directed (back-to-back blocks with errors in rows 0 to 15 and 240 to 255, syndromes compared with the model at first grant) and workload (256 cycles per block). Passes on RTL.
    * - DR-7
      - medium
      - Under the virus load only 2.1% of syndromes are accepted, so about 0.06 messages per cycle cross the tile. The only sustained run leaves the crossbar, the flip paths and the arbiters idle, and so does its activity.
      - The virus run stays the workload for power and IR. A second sustained run, with error patterns that nearly every decode accepts with up to three roots, loads those paths at 256 cycles per block. Both runs report their power.
-     - saturate (messages, accepted decodes and port occupancy per block) and workload
+     - saturate (messages, accepted decodes and port occupancy per block) and workload. Passes on RTL.
    * - DR-8
      - medium
      - Each grant change waited for a tile-wide drain, about 19 idle cycles of each root search, at least once per block interval. The tile reaches 218 to 238 decodes per interval instead of 256.
      - Sent and landed counts per destination and slot. Grants change one index at a time, withdrawal never waits, and the other granted indices keep issuing.
-     - workload (decoders at least 98% busy after warm-up), saturate (decodes per interval) and directed (a grant change while corrections are in flight)
+     - workload (decoders at least 98% busy after warm-up), saturate (decodes per interval) and directed (a grant change while corrections are in flight). Passes on RTL.
    * - DR-9
      - medium
      - The top's 330 ps share of ``clk`` insertion held only on M6 and M7 with LVT buffers. On M4 and M5 the 600 um trunk to P3 and P7 takes about 377 ps, about 606 ps flat with derates, and 200 ps in a partition is below the only measured ASAP7 tree (260 to 300 ps at 52,000 cells).
@@ -61,7 +61,7 @@ The plan was reviewed before design work by working concrete cases through it an
      - medium
      - With framing by ``in_sob`` alone, an early ``in_sob`` at row 10 with the window full starts a block that needs the next slot while 246 rows of the draining slot are unread. A late one writes row 256 over local row 0, and two on consecutive rows make a one-row block.
      - A 256-row counter, started by the first ``in_sob`` after reset, frames the blocks. An ``in_sob`` on any other row only sets the framing-error bit and counts.
-     - directed, with the window full and ``in_sob`` at row 10, at row 257 and on two consecutive rows, checking that ``in_ready`` stays high, no slot is overwritten and the error counter increments
+     - directed, with the window full and ``in_sob`` at row 10, at row 257 and on two consecutive rows, checking that ``in_ready`` stays high, no slot is overwritten and the error counter increments. Passes on RTL.
    * - DR-11
      - medium
      - The AXI clock mux switches on ``scan_en``. If the divider holds 1 at the end of shift, the change to capture gives a rising edge at all AXI flops while their scan enables change, which corrupts the loaded state in about half the patterns.
@@ -70,8 +70,8 @@ The plan was reviewed before design work by working concrete cases through it an
    * - DR-12
      - low
      - With one ``xo_`` port and a seven-stage path, the second and third corrections of a three-root decode land 8 and 9 cycles after the search ends on an idle tile.
-     - A five-stage path (source register, one top stage, destination register, read, write), so the third message lands at cycle 7.
-     - latency, with one three-error codeword on an idle tile and each landing at most 7 cycles after its search ends
+     - A five-stage path (source register, one top stage, destination register, read, write), so the third message lands at cycle 7, except in the case of DR-18.
+     - the partition unit test of a three-root decode through a one-register crossbar (third message written by cycle 7), and latency with the top's idle-tile assertion that the first message of a quiet spell lands within 6 cycles of its acceptance at the top. The latency run passes on RTL.
    * - DR-13
      - low
      - If the spine counts as a channel, its 40 um exceed the 12 um limit. At 12 um it would hold 437 tracks on M4 and M6 against 532 ingress and egress wires alone, and only vertical M7 can cross the partitions.
@@ -81,12 +81,12 @@ The plan was reviewed before design work by working concrete cases through it an
      - high
      - A decode of a neighbour index issued just before its withdrawal can still be in the key equation or the root search, with nothing sent. Sent and landed counts then agree, index k is granted, and the late message updates a codeword of k that is already in decode, which then corrects from a stale syndrome.
      - Each partition reports ``sts_quiet`` per slot. An index is added only with both neighbours quiet in all partitions, and a slide waits for the two indices around the block to be quiet (rules 2 and 4).
-     - directed (a grant change while a neighbour decode is in the key equation) and saturate, with the assertion that an index is added only with its neighbours quiet and its messages landed
+     - directed (a grant change while a neighbour decode is in the key equation) and saturate, with the assertion that an index is added only with its neighbours quiet and its messages landed. Passes on RTL.
    * - DR-15
      - medium
      - Resets asserted asynchronously drive logic with synchronous reset or none. An edge near a clock edge reaches parts of the tile a cycle apart, and a short pulse can be missed, which leaves the tile partly reset.
-     - Both resets are synchronised in assertion and release, no flop has an asynchronous clear, and the minimum length of 8 ``clk`` cycles covers the synchronisers, the pipeline to the partitions and the AXI stretch.
-     - resets, with each reset alone and both together at the minimum length, from a random start state, in mid-traffic, in each cycle of a transfer between the clocks, and with an access in the first cycle after each reset
+     - Both resets are synchronised in assertion and release, no flop has an asynchronous clear, and each reset has a minimum length of 8 ``clk`` cycles, derived in Ports and registers, section Resets.
+     - resets, with each reset alone and both together at the minimum length, from a random start state, in mid-traffic, in each cycle of a transfer between the clocks, and with an access in the first cycle after each reset. Passes on RTL.
    * - DR-16
      - medium
      - Port delays had no defined clock reference. Counted from the ``clk`` port, the egress output delay leaves 418 ps for insertion, clock-to-output delay and route, so it fails with 450 ps or more of insertion to the egress registers.
@@ -97,3 +97,8 @@ The plan was reviewed before design work by working concrete cases through it an
      - The top's 2.0% IR share is contradicted by the plan's supporting figure, which gives about 2.6% at the tile's bump density and 1.6 W/mm2.
      - Open. A power map from the first synthesis and a solved grid from the bumps to the partitions' M6 pins must set the width and pitch of the M7 to M9 straps before the partitions are hardened.
      - top, partition and flat IR in the first full pass. Not run yet.
+   * - DR-18
+     - low
+     - When all three roots of a decode flip bits in one data SRAM of one partition, each flip takes a read and a write of the SRAM. On an idle tile the data flip of the third message then lands at cycle 9 after the search ends, beyond the 7 cycles of hazard rule 3.
+     - None needed. Landing is counted, not timed, so rule 2 still holds. The specification states the case as the known exception to rule 3.
+     - the partition unit test of three flips into one data SRAM, and latency with the top's idle-tile assertion of DR-12. The latency run passes on RTL.

@@ -63,7 +63,7 @@ The window is the spread of the tile's insertion over the port registers of the 
 AXI clock
 ---------
 
-The AXI4-Lite slave runs on ``axil_clk``, which is ``clk`` divided by two inside the tile and synchronous to it. It leaves on ``axil_clk_o``, and the AXI master must run on that clock. ``axil_clk_o`` is held low during a core reset. In the shift mode it carries ``clk`` at 125 MHz, so the AXI master must be in test or held in reset while the tile is scanned.
+The AXI4-Lite slave runs on ``axil_clk``, which is ``clk`` divided by two inside the tile and synchronous to it. It leaves on ``axil_clk_o``, and the AXI master must run on that clock. ``axil_clk_o`` is held low for most of a core reset, as given in Ports and registers, section Resets. In the shift mode it carries ``clk`` at 125 MHz, so the AXI master must be in test or held in reset while the tile is scanned.
 
 Reset sequence
 --------------
@@ -71,7 +71,7 @@ Reset sequence
 Both resets are synchronous inside the tile, so ``clk`` must run while either is asserted. A typical bring-up is:
 
 1. Start ``clk``, and assert ``rst_n`` and ``axil_rst_n`` together with the AXI master's reset.
-2. Hold them low for at least 8 ``clk`` cycles, then release them in either order.
+2. Hold them low for at least the minimum length given in Ports and registers, section Resets, then release them in either order.
 3. Optionally run BIST through CTRL.bist_start and wait for STATUS.bist_done, before any traffic.
 4. Start the stream once ``in_ready`` is 1, beginning with a row that has ``in_sob`` at 1.
 

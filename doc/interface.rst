@@ -195,9 +195,9 @@ In none of these cases does ``in_ready`` change or any slot get overwritten.
 
 ``in_ready`` is 0 in the following cases and 1 otherwise:
 
-- From the assertion of ``rst_n`` until the partitions have left reset.
+- From the assertion of ``rst_n`` until the reset to the partitions has been released.
 - While BIST is busy.
-- While the window holds eight blocks and the next row would enter the slot of the oldest block before that block's drain has started, or before its row at the same place has been read out (lock step).
+- While the partition that owns the next row has no read-out credit (lock step). Each of the eight lanes, one per partition, starts with 256 rows of credit (eight blocks), and each framed row takes one from the lane of its row (row mod 8). A credit returns when the egress receives the last beat of a row from that lane.
 
 With ``out_ready`` held at 1, a stream of one row per cycle is taken without a stall once ``in_ready`` has risen after reset, and one block enters every 256 cycles.
 
@@ -206,7 +206,7 @@ Egress
 
 A row is transferred at a rising edge of ``clk`` at which ``out_valid`` and ``out_ready`` are both 1. Once ``out_valid`` is 1 it stays 1, with ``out_data`` and ``out_sob`` unchanged, until the transfer. ``out_sob`` is 1 on row 0 of each block. Blocks leave in order, B_0 first, with rows 0 to 255 in order. ``out_valid`` can be 0 between rows and between blocks.
 
-When ``out_ready`` is 0 the read-out of the draining block stops. Once the window is full, ingress waits for the read-out in lock step and ``in_ready`` falls. No row is lost or overwritten. The cycle in which ``in_ready`` falls after ``out_ready`` does depends on the window content and is not specified. IN_STALLS and OUT_STALLS count the stalled cycles.
+When ``out_ready`` is 0 the read-out stops and no credit returns, so ``in_ready`` falls once a lane has used up its credit. No row is lost or overwritten. The cycle in which ``in_ready`` falls after ``out_ready`` does depends on the window content and is not specified. IN_STALLS and OUT_STALLS count the stalled cycles.
 
 Latency and flush
 -----------------
@@ -216,7 +216,7 @@ A block leaves only after its successor has fully entered. On a stream without e
 AXI4-Lite
 ---------
 
-The slave takes one write and one read at a time. The write address and the write data can arrive in either order or together. A write takes effect in the cycle of the later of its two handshakes, and its response follows. A second write address or write data is not accepted before the response handshake of the first write, and a second read address not before the read data handshake of the first read. Response latency is not specified.
+The slave takes one write and one read at a time. The write address and the write data can arrive in either order or together. A write takes effect in the cycle of the later of its two handshakes. A second write address or write data is not accepted before the response handshake of the first write, and a second read address not before the read data handshake of the first read. The write response is valid from the ``axil_clk`` cycle after the write takes effect, and read data is valid 4 ``axil_clk`` cycles after the read address handshake.
 
 A read of a register in the AXI domain returns its value in the cycle of the read address handshake. A read that meets a write to the same address in that cycle returns the value before the write. Counters and status bits are kept in the core domain, and a read returns their value in one ``clk`` cycle between the read address handshake and the read data. A clear in that interval can therefore be seen or not.
 
@@ -421,9 +421,9 @@ Each counter is 32 bits wide, stops at 0xFFFFFFFF and is cleared by the core res
    * - 9
      - data SRAM hi busy cycles
    * - 10
-     - peak depth of the crossbar input queue
+     - peak depth of the crossbar input queue (0 to 4), not counting the two registers in front of it
    * - 11
-     - peak depth of the syndrome update queue
+     - peak depth of the row-part queue (0 to 4)
    * - 12
      - local data flips
    * - 13
@@ -441,7 +441,7 @@ Resets
    * - Asserted
      - Effect
    * - ``rst_n`` alone
-     - The whole tile is reset, the AXI domain included. The window is emptied, framing is lost, and counters, status and registers return to their reset values. ``axil_clk`` and ``axil_clk_o`` are held low, and the AXI-domain reset is stretched four ``clk`` cycles past the release of the core reset so that the AXI flops see it at an ``axil_clk`` edge. An AXI transfer in progress is abandoned without a response.
+     - The whole tile is reset, the AXI domain included. The window is emptied, framing is lost, and counters, status and registers return to their reset values. An AXI transfer in progress is abandoned without a response. The AXI clock keeps running until the AXI domain has taken the reset at two of its edges. Then ``axil_clk`` and ``axil_clk_o`` are held low, from at most ten ``clk`` cycles after ``rst_n`` is sampled low until the core reset is released. The AXI-domain reset is stretched four ``clk`` cycles past that release, so the AXI flops take it again when the clock runs.
    * - ``axil_rst_n`` alone
      - Only the AXI domain is reset. Its registers return to their reset values, which also sets decode_en back to 1, and outstanding transfers are dropped without a response. ``axil_clk`` keeps running. Traffic, the window, framing, counters and status carry on.
    * - both
@@ -449,14 +449,16 @@ Resets
 
 While a domain is in reset, none of its ports accepts a transfer. ``in_ready``, ``out_valid``, ``out_sob``, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0. A transfer offered from the first cycle after a reset ends is accepted once the ready rises, and it completes normally.
 
-Both resets are synchronised in assertion and release by two-flop synchronisers in the ``clk`` domain, and no flop has an asynchronous clear. A reset therefore takes effect two ``clk`` cycles after the port is sampled low, and at the partitions two cycles later. ``clk`` must run while either reset is asserted. In the shift and capture modes the reset ports bypass the synchronisers.
+Both resets are synchronised in assertion and release by two-flop synchronisers in the ``clk`` domain, and no flop has an asynchronous clear. A reset therefore takes effect in the ``clk`` domain two ``clk`` cycles after the port is sampled low, and at the partitions two cycles later. The AXI domain takes it at a rising edge of ``axil_clk``, so its ready and valid outputs are 0 within six ``clk`` cycles of the port being sampled low. ``clk`` must run while either reset is asserted. In the shift and capture modes the reset ports bypass the synchronisers.
 
-Each reset must be held low for at least 8 ``clk`` cycles, which is 4 ``axil_clk`` cycles. The minimum is the sum of the two synchroniser stages, the two pipeline stages to the partitions and the four-cycle stretch of the AXI reset.
+Each reset must be held low for at least 8 ``clk`` cycles, which is 4 ``axil_clk`` cycles. A core reset stops the AXI clock after six cycles of reset inside the tile, by which time the AXI domain has taken it at two of its edges, and a reset of 8 cycles is still asserted inside the tile when the clock stops. An AXI reset of 8 cycles reaches the AXI domain at four of its edges. Every other flop needs one cycle of reset.
 
 Partition ports
 ---------------
 
-Each partition port lies on the spine-facing edge and is registered at the boundary. The partition has the parameter ``CHIEN_P`` (32, 64 or 128, default 64) and no other.
+Each partition port lies on the spine-facing edge and is registered at the boundary, except ``xo_ready`` and ``egr_ready``. These two are not registered inside the partition but gate the enables of the ``xo_`` and ``egr_`` output registers.
+
+The partition has one parameter, ``CHIEN_P`` (32, 64 or 128). Its default is the localparam ``CHIEN_P`` of the package ``fec_pkg``, which is 64. The top instantiates the partitions without a parameter override, as a hardened block must be, so ``CHIEN_P`` is changed in the package.
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +543,7 @@ Each partition port lies on the spine-facing edge and is registered at the bound
    * - ``sch_drain``, ``sch_drain_slot``
      - in
      - 1, 3
-     - one-cycle pulse that starts the read-out of a slot
+     - one-cycle pulse that starts the read-out of a slot. During a read-out it becomes the one pending drain, which starts straight after that read-out.
    * - ``sts_nz``
      - out
      - 8
@@ -595,4 +597,8 @@ All partition ports are on ``clk``. The ``ing_`` broadcast has no ready, so a pa
 
 A transfer on ``egr_``, ``xo_`` or ``xi_`` happens in a cycle where valid and ready are both 1. Each ready is a register output. A receiver that drives ready at 1 in cycle t must take an item in cycle t and sizes its buffers for that.
 
-``sts_quiet[s]`` is 1 when no decode whose codeword is in slot s lies between its issue and the point at which all its messages have been accepted by the top and its local flips and own syndrome update are written. A message is counted in ``sts_landed`` when its syndrome write and its data write are done, or when its syndrome update is dropped and any data write is done. ``sts_row_done[s]`` and ``sts_col_done[s]`` clear when a row with ``ing_row`` 0 arrives for slot s, and set again when the last row part or column word of the slot is written.
+``sts_quiet[s]`` is 1 when no decode whose codeword is in slot s lies between its issue and the point at which all its messages have been accepted by the top and its local flips and own syndrome update are written. If ``sch_grant[s]`` falls at the partition port in cycle w, an issue of slot s can still happen in cycle w+1, and ``sts_quiet[s]`` covers it from cycle w+3.
+
+A message is counted in ``sts_landed`` when its syndrome write and its data write are done, or when its syndrome update is dropped and any data write is done.
+
+``sts_nz`` follows a syndrome write by three cycles. ``sts_row_done[s]`` and ``sts_col_done[s]`` clear when a row with ``ing_row`` 0 arrives for slot s, and set again three cycles after the last row part or column word of the slot is written. The equal delay keeps the top from seeing a finished slot with a stale nonzero flag and granting an index on clean traffic.

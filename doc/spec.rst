@@ -56,7 +56,7 @@ Index 0 is never decodable because B_(-1) is never in the window, so errors in B
 
 The oldest block leaves on a clean slide or on a forced slide.
 
-- A clean slide drains B_O as soon as index O+1 is complete and all its syndromes are zero, indices O and O+1 are withdrawn and quiet in all partitions, and all messages sent into slots O and O+1 have landed.
+- A clean slide drains B_O when index O+1 is complete and all its syndromes are zero, indices O and O+1 are withdrawn and quiet in all partitions, and all messages sent into slots O and O+1 have landed.
 - A forced slide starts when B_(O+7) starts to arrive. Index O+1 is withdrawn at once, and B_O starts to drain when O and O+1 are quiet in all partitions and all messages sent into slot O have landed. The read-out then runs ahead of the ingress of B_(O+8) in lock step, so the slide does not stall ingress.
 
 The syndrome slot of index k is live from the start of B_k until B_(k-1) starts to drain. Updates addressed to a slot that is not live are dropped.
@@ -81,15 +81,18 @@ Partition units
      - accumulates the column parts of codewords (n+1, c) of arriving B_n for the 32 columns c = p + 8m, and at row 255 moves them to the holding bank, which writes its 16 words at row 0 of the next block
    * - ``fec_row_syn``
      - pipelined 256-to-30 XOR tree
-     - forms the row part of each own row from contrib(256 + c) and passes it to the syndrome memory once column word l/2 of the slot is written
+     - forms the row part of each own row from contrib(256 + c) and passes it to the syndrome memory
+   * - ``fec_xi_in``
+     - ``xi_`` boundary register, position lookup register, four-entry update queue
+     - sends the data flip of each message to its data SRAM at once and the syndrome update, with contrib(pos), to the syndrome memory, and drives ``xi_ready``
    * - ``fec_syn_mem``
-     - ``u_syn`` wrapper, one read, XOR and write pipeline with bypass, 256 nonzero flags
-     - serves issue reads and all syndrome updates, drops updates to slots that are not live
+     - ``u_syn`` wrapper, four-entry row-part queue, one read, XOR and write pipeline with bypass, 256 nonzero flags
+     - serves own updates, issue reads, column words, row parts and crossbar updates, in that priority, and drops updates to slots that are not live
    * - ``fec_data_mem``
-     - ``u_data_lo`` and ``u_data_hi`` wrappers, one arbiter per SRAM
-     - ingress writes, egress reads and flip read-modify-writes, in that priority
+     - ``u_data_lo`` and ``u_data_hi`` wrappers, one ``fec_flip`` per SRAM with a four-entry queue of incoming flips
+     - ingress writes, flip writes, egress reads and flip reads, in that priority
    * - ``fec_egress``
-     - read-out serializer
+     - read-out serializer with room for one pending drain
      - on ``sch_drain``, reads local rows 0 to 31 of the slot and sends eight 32-bit beats per row
    * - ``fec_issue``
      - 256 in-decode bits
@@ -101,8 +104,11 @@ Partition units
      - ``CHIEN_P`` evaluators
      - searches ``CHIEN_P`` positions per cycle, 512 / ``CHIEN_P`` cycles per decode, and counts roots against the degree
    * - ``fec_corr``
-     - message queue, per-slot decode tracking
-     - one message per accepted root, at most one local flip, the own syndrome update, ``sts_quiet``
+     - 8-entry decode buffer (slot, row, three roots)
+     - one message per accepted root, a local flip per root in the own row, the own syndrome update, release of the in-decode bit, ``sts_quiet``
+   * - ``fec_part_status``
+     - landed counts and completion flags per slot
+     - the ``sts_`` outputs
    * - ``fec_part_bist``
      - March C- sequencer
      - tests the three SRAMs of the partition
@@ -110,7 +116,9 @@ Partition units
      - 14 counters
      - the partition counters of Ports and registers
 
-The column parts of a block reach the syndrome memory one block late through the holding bank (960 flops). A single bank would have to take row 0 of the next block one cycle after row 255 while its 16 words still need 16 cycles to write.
+The column parts of a block reach the syndrome memory one block late through the holding bank (960 flops). A single bank would have to take row 0 of the next block one cycle after row 255 while its 16 words still need 16 cycles to write. The column words go ahead of the row parts, so a row part always finds the column word of its row written.
+
+Each flip reads the data word and writes it back with one bit inverted, and each ``fec_flip`` takes incoming and local flips in turn.
 
 Top units
 ---------
@@ -124,13 +132,13 @@ Top units
      - Content
    * - ``fec_top_ingress``
      - west end of the spine
-     - input registers at the west pins, ``in_valid`` and ``in_ready``, framing by the 256-row counter, slot assignment, two broadcast register stages along the spine
+     - input registers at the west pins, ``in_valid`` and ``in_ready``, framing by the 256-row counter, slot assignment, read-out credits per lane, two broadcast register stages along the spine
    * - ``fec_egress_join``
      - east end of the spine
      - eight 32-bit lanes, reassembly of 256-bit rows, ``out_valid`` and ``out_ready``, backpressure to the partitions
    * - ``fec_xbar``
      - along the spine
-     - 8 x 8 message switch, one skid register per source, one round-robin arbiter and queue per destination at its tap, one register stage, sent counts per destination and slot
+     - 8 x 8 message switch, two entries per source that hold each message until a destination grants it, one round-robin arbiter, three-entry queue and ``xi_`` register per destination at its tap, sent counts per destination and slot, the idle-tile latency assertion
    * - ``fec_sched``
      - spine centre
      - window state, grants, the hazard checks, slide decisions, drain start, live slots
@@ -150,7 +158,17 @@ Top units
 Scheduler
 ~~~~~~~~~
 
-The scheduler grants block indices to decode by their slots (``sch_grant``). At most one index is added or withdrawn per cycle. Index k is added when it is decodable and has a nonzero syndrome in some partition, k-1 and k+1 are not granted and are quiet in all partitions (``sts_quiet``), and all messages sent into slot k have landed at their destinations. The oldest eligible index is preferred. An index is withdrawn when all its syndromes are zero, or when B_(k-1) or B_k must drain. Withdrawal takes effect at once and never waits. Only one slot drains at a time.
+The scheduler grants block indices to decode by their slots (``sch_grant``). At most one index is added or withdrawn per cycle. A withdrawal takes precedence over an addition, and no index is added in a cycle that starts a drain. Index k is added when it is decodable and has a nonzero syndrome in some partition, k-1 and k+1 are not granted and are quiet in all partitions (``sts_quiet``), and all messages sent into slot k have landed at their destinations. The oldest eligible index is preferred. A decode issued just before a withdrawal shows in ``sts_quiet`` only some cycles later, so the scheduler ignores ``sts_quiet`` of a withdrawn slot for 12 cycles.
+
+An index is withdrawn at once, without waiting, in any of these cases:
+
+- All its syndromes are zero.
+- B_(k-1) or B_k must drain.
+- It is stalled and a neighbour waits.
+
+A granted index counts as stalled when no message into either neighbouring slot has entered the crossbar for 256 cycles, because its remaining codewords then fail to decode. A neighbour waits when it is decodable, has a nonzero syndrome and is neither granted nor resting. A stalled index withdrawn for a waiting neighbour rests, and is not added again, until a message for its own slot enters the crossbar or no neighbour waits. Without this rule an index that holds only failing codewords would block both neighbours until a forced slide.
+
+The scheduler sends the next ``sch_drain`` once every lane has delivered local row 0 of the previous read-out to the egress, so at most one drain is pending at a partition.
 
 Correction messages
 -------------------
@@ -183,7 +201,7 @@ For a root at position j of codeword (n, r):
 
 The receiver XORs contrib(pos) into the syndrome at (slot, row) if the slot is live and drops the update otherwise. If pos >= 256 it also flips data bit (slot, row, pos - 256), whether the slot is live or not. A message has landed when its syndrome write and its data write are both done, and a dropped update counts as done. The own syndrome of a decode gets one XOR update, with the value read at issue, so that it becomes zero unless other updates have arrived.
 
-The first message of a decode reaches the syndrome memory in five cycles on an idle tile. The next messages follow one cycle apart on the one ``xo_`` port, so the third lands in cycle 7.
+On an idle tile the first message of a decode is written into the syndrome memory five cycles after the search ends. The next messages follow one cycle apart on the one ``xo_`` port.
 
 .. list-table::
    :header-rows: 1
@@ -197,13 +215,13 @@ The first message of a decode reaches the syndrome memory in five cycles on an i
    * - 2
      - crossbar register at the destination tap
    * - 3
-     - destination boundary register (``xi_``)
+     - destination boundary register (``xi_``), data flip queued
    * - 4
-     - syndrome read
+     - position lookup register, syndrome read
    * - 5
-     - XOR and masked write, first message landed
+     - XOR and masked write of the first message
    * - 6, 7
-     - second and third messages landed
+     - syndrome writes of the second and third messages
 
 Hazard rules
 ------------
@@ -212,7 +230,7 @@ The rules below are invariants of the RTL and are held by assertions in the test
 
 1. Granted indices are at least two apart, so no two codewords that share a bit are in decode at the same time.
 2. A codeword is not issued again while its previous decode is in flight, nor while a correction to its syndrome is in flight. Each row has an in-decode bit, set at issue and cleared when the decode's own syndrome update and local flips are written. The top counts messages sent per destination and slot, and each partition counts messages landed per slot (``sts_landed``). Index k is added only when its neighbours are withdrawn and quiet in all partitions and all messages into k have landed. The quiet condition is needed because a decode of a neighbour issued just before its withdrawal can still be in the key equation or root search. It has then sent nothing, so the sent and landed counts agree although a message into k is still to come. The counts wrap at 256, so fewer than 256 messages for one slot may be outstanding at one destination.
-3. On an otherwise idle tile each correction of a decode reaches the owner's syndrome memory within 7 cycles of the end of its root search. Under contention messages wait in queues, and rule 2 still holds because landing is counted, not timed.
+3. On an otherwise idle tile each correction of a decode lands within 7 cycles of the end of its root search. Under contention messages wait in queues, and rule 2 still holds because landing is counted, not timed. There is one known exception on an idle tile. When all three roots of a decode flip bits in one data SRAM of one partition, the data flip of the third message lands at cycle 9, because each flip takes two SRAM accesses (Design review, DR-18). Rule 2 is not affected.
 4. No data bit of a slot is changed after the slot starts to drain. A drain of B_O starts only when indices O and O+1, whose codewords contain the block, are withdrawn and quiet and all messages into its slot have landed, and a message lands only after its data write. The scheduler withdraws O+1 at the start of B_(O+7) so that a forced slide never stalls ingress.
 5. The first write of an index into its syndrome slot is an overwrite of the 16 column-part words from the holding bank, with a full mask and no read, and it sets the 32 nonzero flags of the slot. An index is granted only after the column parts of its successor are written. Each later update is an XOR through the one pipeline of the partition, so row parts and crossbar updates commute. This also clears whatever a reset or power-up left in the register file.
 
@@ -313,9 +331,9 @@ Clocks, resets and modes
      - 1.125 GHz
      - divider
 
-The divider is held at 0 while ``scan_en`` is 1 and while the core reset is active, and it is on no scan chain. The test clock mux therefore switches between two low inputs at the change from shift to capture and gives no extra edge. Configuration and status cross between ``axil_clk`` and ``clk`` as synchronous paths.
+The divider is held at 0 while ``scan_en`` is 1 and for most of a core reset, and it is on no scan chain. The test clock mux therefore switches between two low inputs at the change from shift to capture and gives no extra edge. Configuration and status cross between ``axil_clk`` and ``clk`` as synchronous paths.
 
-Both resets are synchronised in assertion and release by two-flop synchronisers in the ``clk`` domain (wrapper ``fec_sync``). No flop has an asynchronous clear, because no ASAP7 scan flop has one, and all logic uses synchronous reset or none. The core reset reaches the partitions through two pipeline registers. During a core reset the AXI domain is reset too, and its reset is stretched four ``clk`` cycles past the release of the core reset so that the AXI flops see it at an ``axil_clk`` edge. In test mode the reset ports bypass the synchronisers. The behaviour at the ports and the minimum lengths are given in Ports and registers, section Resets.
+Both resets are synchronised in assertion and release by two-flop synchronisers in the ``clk`` domain (wrapper ``fec_sync``). No flop has an asynchronous clear, because no ASAP7 scan flop has one, and all logic uses synchronous reset or none. The core reset reaches the partitions through two pipeline registers. A core reset also resets the AXI domain and stops the AXI clock. In test mode the reset ports bypass the synchronisers. The behaviour at the ports, the timing and the minimum lengths are given in Ports and registers, section Resets.
 
 Both levels have full scan and clock gating. Clock gates are open while ``scan_en`` is 1. Each partition has four chains, 32 in all, and each of the 16 top chains passes through two partition chains and a share of the top's flops. Memory BIST runs March C- on all 24 SRAMs. It is written as RTL and run in simulation on the final netlist.
 
@@ -331,7 +349,9 @@ Inside a partition, in the partition's frame with the ports on the north edge, `
 Sizes
 ~~~~~
 
-A partition holds about 24,000 instances and 3,090 um2 of SRAM (two 1,404 um2 data SRAMs and one 281 um2 register file). At an assumed average of 0.14 um2 per instance the cells take 3,360 um2, and at 54% utilization the partition needs (3,360 + 3,090) / 0.54 = 11,900 um2, about 12,000 um2. Its height is that of a data SRAM (84.0 um) plus a 17 um strip along the north edge for the boundary registers and the row syndrome tree, 101 um, and its width is 12,000 / 101 = 119 um. The 519 pins on the 119 um north edge need 4.4 pins per um, against 48.6 tracks per um on the vertical layers M3 and M5.
+The plan takes a partition as about 24,000 instances and 3,090 um2 of SRAM (two 1,404 um2 data SRAMs and one 281 um2 register file). At an assumed average of 0.14 um2 per instance the cells take 3,360 um2, and at 54% utilization the partition needs (3,360 + 3,090) / 0.54 = 11,900 um2, about 12,000 um2. Its height is that of a data SRAM (84.0 um) plus a 17 um strip along the north edge for the boundary registers and the row syndrome tree, 101 um, and its width is 12,000 / 101 = 119 um. The 519 pins on the 119 um north edge need 4.4 pins per um, against 48.6 tracks per um on the vertical layers M3 and M5.
+
+The first synthesis gave about 42,000 placed instances per partition (section Measured figures), so the outline and die in this section are the planned ones. The flow sizes the partition from its synthesized cell and macro area at 54% utilization with the same aspect ratio, and the die follows from the partition.
 
 The channels carry no partition signals, because all partition ports face the spine. The busiest is the west channel. It carries the clock trunk on M7 and, on M3 and M5, the wires between the AXI4-Lite and reset logic at the southwest corner and the spine, at most about 150 (the AXI4-Lite ports alone have 112). At 60% usable tracks a 10 um channel gives 10 x 48.6 x 0.6 = 292 tracks, so the channels are 10 um wide, below the 12 um limit.
 
@@ -353,7 +373,7 @@ The spine width follows from its wires. At the busiest cut it carries:
    * - total
      - about 850
 
-M4 and M6 give 20.8 + 15.6 = 36.4 horizontal tracks per um, and about 60% is usable for long routes, so the spine needs 850 / (36.4 x 0.6) = 39 um and is 40 um wide. A spine of 12 um would hold 437 tracks on M4 and M6, fewer than the 532 ingress and egress wires alone. The top's 16,000 instances take about 2,240 um2, about 11% of the spine, which leaves room for repeaters and routing.
+M4 and M6 give 20.8 + 15.6 = 36.4 horizontal tracks per um, and about 60% is usable for long routes, so the spine needs 850 / (36.4 x 0.6) = 39 um and is 40 um wide. A spine of 12 um would hold 437 tracks on M4 and M6, fewer than the 532 ingress and egress wires alone. The top's own logic, about 21,500 cells at the first synthesis, takes about 3,000 um2 at the same average, about 14% of the spine, which leaves room for repeaters and routing.
 
 The die is 4 x 119 + 5 x 10 = 526 um wide and 2 x 101 + 40 + 2 x 10 = 262 um tall.
 
@@ -412,12 +432,15 @@ Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, early and late, on cells
 
 The minimum input and output delays are 0 ps. Port budgets count from the mean clock arrival at the port registers (``at_mean_arrival`` in the SDC), not from the ``clk`` port. Counted from the port, the egress budget would leave 418 ps for insertion, clock-to-output delay and route, so an egress register with 450 ps of insertion, which the balanced tree gives at the east end, could not meet it. Counting from the mean arrival requires the neighbours' registers to be clocked with the tile's insertion. Integration notes give this as a requirement on DSP integration.
 
-The partition's port budgets follow from the top's timing and are kept in the partition's configuration. Each partition port is registered at the boundary, so the partition needs little of the cycle, and the top takes the larger share of each path through a partition pin. The partition's input and output delays are 560 ps, counted from the partition's mean arrival, which leaves the partition 889 - 560 - 27 = 302 ps for each boundary path. The crossbar outputs (``xo_``) are the exception. Their path runs from the source's boundary register to the arbiter at the destination tap, up to about 430 um along the spine from P0 to P3, so their output delay is 710 ps and the partition keeps 152 ps for a clock-to-output delay and an output buffer. After top placement these delays are checked against the top's arrival and required times at each partition pin. A top path that does not fit gets another register stage in the top rather than time from the partition.
+The partition's port budgets follow from the top's timing and are kept in the partition's configuration. Each partition port except ``xo_ready`` and ``egr_ready`` is registered at the boundary, so the partition needs little of the cycle, and the top takes the larger share of each path through a partition pin. The partition's input and output delays are 560 ps, counted from the partition's mean arrival, which leaves the partition 889 - 560 - 27 = 302 ps for each boundary path. The two ready inputs gate the enables of the ``xo_`` and ``egr_`` output registers, and that logic must fit in the same 302 ps. On the output side the crossbar outputs (``xo_``) are the exception. Their path runs from the source's boundary register to the arbiter at the destination tap, up to about 430 um along the spine from P0 to P3, so their output delay is 710 ps and the partition keeps 152 ps for a clock-to-output delay and an output buffer. After top placement these delays are checked against the top's arrival and required times at each partition pin. A top path that does not fit gets another register stage in the top rather than time from the partition.
 
-Figures from the first synthesis
---------------------------------
+Measured figures
+----------------
 
-The figures below are planned values that only the first synthesis can settle.
+First synthesis
+~~~~~~~~~~~~~~~
+
+The counts below are from the first ORFS run of each level at ``CHIEN_P`` = 64, through synthesis and, for the partition, through placement. They stand as of that run.
 
 .. list-table::
    :header-rows: 1
@@ -427,16 +450,56 @@ The figures below are planned values that only the first synthesis can settle.
      - Measured
    * - ``CHIEN_P``
      - 64 (32 to 128 accepted)
-     - to be set from the first synthesis
-   * - partition instances (limit ``cells`` 48,000)
+     - 64
+   * - partition cells after Yosys
      - 24,000
-     - to be set from the first synthesis
-   * - top instances (limit ``cells`` 32,000)
+     - about 35,600
+   * - partition instances after placement, buffers and scan flops included (limit ``cells`` 48,000)
+     - 24,000
+     - about 42,000, of which 6,250 flops and 22 clock gates
+   * - top cells, own logic only (limit ``cells`` 32,000)
      - 16,000
-     - to be set from the first synthesis
+     - about 21,500 (17,800 in plain Yosys)
    * - partition size
      - 119 x 101 um
-     - to be set from the first synthesis
+     - open
    * - M7 to M9 strap width and pitch
      - from the reference grid
-     - to be set from the first synthesis
+     - open
+
+.. list-table::
+   :header-rows: 1
+
+   * - Largest partition units
+     - Cells
+   * - ``fec_col_syn``
+     - about 7,000
+   * - ``fec_issue``
+     - 4,100
+   * - ``fec_chien``
+     - 3,500
+   * - ``fec_row_syn``
+     - 3,000
+   * - ``fec_corr``
+     - 2,900
+   * - ``fec_keyeq``
+     - 2,500
+
+``CHIEN_P`` = 32 comes nearest the estimate, at about 1,500 cells fewer per partition, but it fails the testbench. Its virus-load run gave 256.23 cycles per block against the limit of 256, and its saturating run failed the message count check. ``CHIEN_P`` therefore stays at 64, and the partition stays about 75% over the plan's estimate. No logic was added or removed to approach the estimate.
+
+Testbench on RTL
+~~~~~~~~~~~~~~~~
+
+All eleven bench runs pass on RTL with ``signoff run signoff/fec_top.toml --only lock,design,bench``, in 49 s in all against an aim of 40 s. The workload run gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the virus-load run
+     - Measured
+   * - cycles per block (``block_cycles``)
+     - 256
+   * - root-search busy share, lowest partition
+     - 99.9%
+   * - decodes per block interval over the tile
+     - 255

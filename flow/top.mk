@@ -34,13 +34,13 @@ endef
 
 define top_stage
 @echo "fec_top: $(1)"
-@/usr/bin/time -f "$(1) %e s" -o $(TOP)/logs/$(1).time \
-  env TOP_IN=$(2) TOP_OUT=$(TOP)/$(1).odb TOP_SDC=flow/sdc/fec_top.sdc \
-      TOP_REPORTS=$(TOP)/reports TOP_THREADS=$(TOP_THREADS) \
-      TOP_PART_LIB='$(TOP_PART_LIB)' \
+@start=$$(date +%s); \
+env TOP_IN=$(2) TOP_OUT=$(TOP)/$(1).odb TOP_SDC=flow/sdc/fec_top.sdc \
+    TOP_REPORTS=$(TOP)/reports TOP_THREADS=$(TOP_THREADS) \
+    TOP_PART_LIB='$(TOP_PART_LIB)' \
   $(TOP_OPENROAD) $(TOP_FLOW)/$(1).tcl > $(TOP)/logs/$(1).log 2>&1 \
-  || { tail -n 30 $(TOP)/logs/$(1).log; exit 1; }
-@cat $(TOP)/logs/$(1).time
+  || { tail -n 30 $(TOP)/logs/$(1).log; exit 1; }; \
+echo "$(1) $$(($$(date +%s) - start)) s" | tee $(TOP)/logs/$(1).time
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-early
@@ -68,10 +68,10 @@ $(TOP)/synth.stamp: $(TOP)/fec_part_ports.sv top-force
 $(TOP)/synth.odb: $(TOP)/synth.stamp
 	@echo "fec_top: synth"
 	@$(TOP_ORFS) clean_synth > /dev/null
-	@/usr/bin/time -f "synth %e s" -o $(TOP)/logs/synth.time \
-	  $(TOP_ORFS) synth > $(TOP)/logs/synth.log 2>&1 \
-	  || { tail -n 30 $(TOP)/logs/synth.log; exit 1; }
-	@cat $(TOP)/logs/synth.time
+	@start=$$(date +%s); \
+	$(TOP_ORFS) synth > $(TOP)/logs/synth.log 2>&1 \
+	  || { tail -n 30 $(TOP)/logs/synth.log; exit 1; }; \
+	echo "synth $$(($$(date +%s) - start)) s" | tee $(TOP)/logs/synth.time
 	@mkdir -p $(TOP)/reports
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP)/synth.v
 	cp $(TOP)/orfs/reports/asap7/fec_top/base/synth_stat.txt $(TOP)/reports/synth_stat.txt
@@ -98,7 +98,7 @@ $(TOP)/scan.stamp: $(TOP)/pdn.odb top-force
 $(TOP)/scan.odb: $(TOP)/scan.stamp
 	$(call top_stage,scan,$(TOP)/pdn.odb)
 
-# timing-driven placement, repair and legalisation
+# placement, repair and legalisation
 $(TOP)/place.stamp: $(TOP)/scan.odb top-force
 	$(call top_stamp,$@,$< $(TOP_FLOW)/place.tcl $(TOP_COMMON),)
 
@@ -112,4 +112,5 @@ top-early: $(TOP)/place.odb
 	signoff run signoff/fec_top.toml --early $(TOP)/place.odb
 
 top-clean:
-	rm -rf $(TOP)/orfs $(TOP)/*.odb $(TOP)/*.stamp $(TOP)/logs $(TOP)/reports
+	rm -rf $(TOP)/orfs $(TOP)/*.odb $(TOP)/*.stamp $(TOP)/logs $(TOP)/reports \
+	  $(TOP)/synth.v $(TOP)/fec_part_ports.sv $(TOP)/bumps.toml

@@ -17,15 +17,27 @@ driver (BUFx4) and load (10 fF) of every port, half a period for the scan
 ports and, in capture and shift, the resets, and the same budgets as the SDC
 for every port in shift mode.
 
-=========  ==============  =========================
-run        sdc items       verdict
-=========  ==============  =========================
-first      17 of 29        SIGNOFF FAIL
-second     29 of 29        SIGNOFF PARTIAL
-=========  ==============  =========================
+===================================  ==============  =================
+run                                  sdc items       verdict
+===================================  ==============  =================
+first, stand-in outline              17 of 29        SIGNOFF FAIL
+second, stand-in outline             29 of 29        SIGNOFF PARTIAL
+partition abstract and slow view     29 of 29        SIGNOFF PARTIAL
+===================================  ==============  =================
 
 The second run passed lock, placement (taps), exceptions (8 exceptions, 12
-excepted endpoints), sdc and constrained in about 40 s. It was made on the
-stand-in partition outline, which has no timing view, so the paths into and
-out of the partitions, their unconstrained endpoints and whether exceptions
-match a path there were not judged.
+excepted endpoints), sdc and constrained in about 40 s. Without a timing view
+of the partition, the paths into and out of the partitions, their
+unconstrained endpoints and whether exceptions match a path there were not
+judged. The third run, on the placement with ``build/fec_part/fec_part.lef``
+and ``build/fec_part/views/fec_part_ss.lib``, timed 47,540 endpoints and
+passed all 26 items of constrained::
+
+   PASS  exceptions   3 of 3 items passed, 33 s
+   PASS  constrained  26 of 26 items passed, 33 s
+   PASS  sdc          29 of 29 items passed, 33 s
+   figures: timed_endpoints=47540 exceptions=8 excepted_endpoints=12 max_delays_ns=0.889
+   SIGNOFF PARTIAL fec_top (not signed off): 5 passed
+
+An early run judges no slack, clock latency or reference pin, so the port
+budgets against the mean clock arrival are still to be seen in a whole run.

@@ -4,10 +4,12 @@ Top power grid and bump sites
 The grid has M1 and M2 rails with M5 and M6 straps in the spine and channels,
 M7 pairs at 10.8 um over the whole die with a second set a quarter pitch off
 over the middle third of each partition column, and M8 and M9 pairs 10 um
-apart. The bump array is 10 by 5 at 50 um, centred on the die, with columns
-alternating VDD and VSS. Each bump has a 16 um M9 pad that is the net's pin
+apart. The bump array is 11 by 5 at 50 um on the 598.144 x 299.072 um die,
+centred, with columns alternating VDD and VSS (30 VDD and 25 VSS bumps, one
+per 5,963 and 7,156 um2 of die). Each bump has a 16 um M9 pad that is the net's pin
 and gives five feed points to ``flow/fec_top/bumps.toml``. The stage ends
-with ``check_power_grid`` on both nets. Three runs failed that check.
+with ``check_power_grid`` on both nets. Three runs on the stand-in
+partition outline (a 526 x 262 um die) failed that check.
 
 In the first, every VDD pad was reported open::
 
@@ -40,8 +42,8 @@ no supply pins                no terminals     not checked
 bump pads as pins             connected        connected
 ============================  ===============  ===============
 
-The stage takes 72 to 94 s. The drop itself was not analyzed here. Sign-off
+The stage takes 64 to 96 s. The drop itself was not analyzed here. Sign-off
 takes the feed points from ``bumps.toml``. M8 and M9 get the extraction
 rules' resistance (8.4e-3 and 8.9e-3) in this stage. The cut pitches for V6
-(0.078 um) and V8 (0.114 um) follow the kit's deck notes and have not been
-checked by a DRC run.
+(0.078 um) and V8 (0.114 um) keep the cuts 46 and 74 nm apart. No DRC run
+has checked the grid yet.

@@ -19,7 +19,7 @@ if {$edge_channel < 4.0 || $edge_channel > 12.0} {
 }
 set die_height [expr {2 * $part_height + 2 * $edge_channel + $spine}]
 
-# die, with rows two sites in from its edge so that the outer rails keep their vias
+# die, with the rows 0.54 um in from its edge so that the outer rails keep their vias
 set margin 0.54
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

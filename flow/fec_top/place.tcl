@@ -41,6 +41,8 @@ estimate_parasitics -placement
 set report [open $::env(TOP_REPORTS)/place_timing.txt w]
 puts $report "wns [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 puts $report "tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts $report "mode func, corner SS, clocks ideal"
+puts $report "partition view [expr {$::env(TOP_PART_LIB) eq "" ? "none, so paths through the partitions are not timed" : $::env(TOP_PART_LIB)}]"
 close $report
 report_worst_slack -max
 report_tns

@@ -22,6 +22,13 @@ module fec_xbar (
   output logic [7:0]       slot_hits
 );
 
+  // local copy of the reset, so that its fan-out starts at the crossbar
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int QUEUE = 3;
 
   typedef enum logic [1:0] {
@@ -93,7 +100,7 @@ module fec_xbar (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         state[0] <= EMPTY;
         state[1] <= EMPTY;
         xo_ready[source] <= 1'b0;
@@ -125,7 +132,7 @@ module fec_xbar (
 
     // slots with a message still held here
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         pending_slots[source] <= 8'd0;
       end else begin
         pending_slots[source] <= (state[0] != EMPTY ? 8'(1) << entry[0].slot : 8'd0)
@@ -134,7 +141,7 @@ module fec_xbar (
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_n) begin
         assert (!(taken[source] && retry_any))
           else $error("fec_xbar: source %0d took a message while one waits for a retry", source);
         assert (!(taken[source] && state[0] != EMPTY && state[1] != EMPTY))
@@ -185,7 +192,7 @@ module fec_xbar (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         after_last <= 8'hff;
         grant[dest] <= 8'd0;
       end else begin
@@ -215,7 +222,7 @@ module fec_xbar (
     assign dest_empty[dest] = !xi_valid[dest] && queued == 2'd0;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         xi_valid[dest] <= 1'b0;
         queued <= 2'd0;
         room <= 1'b0;
@@ -278,7 +285,7 @@ module fec_xbar (
     logic [7:0] sent_next;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         counted <= 1'b0;
       end else begin
         counted <= push;
@@ -297,13 +304,13 @@ module fec_xbar (
 
       fec_clkgate u_gate (
         .clk        (clk),
-        .enable     (!rst_n || (counted && counted_slot == 3'(slot))),
+        .enable     (!reset_n || (counted && counted_slot == 3'(slot))),
         .test_enable(test_enable),
         .gated_clk  (sent_clk)
       );
 
       always_ff @(posedge sent_clk) begin
-        count <= rst_n ? sent_next : 8'd0;
+        count <= reset_n ? sent_next : 8'd0;
       end
 
       assign sent[slot] = count;
@@ -311,7 +318,7 @@ module fec_xbar (
 
     // messages granted per slot against the partition's landed count
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         settled[dest] <= 8'hff;
       end else begin
         for (int slot = 0; slot < 8; slot++) begin
@@ -323,7 +330,7 @@ module fec_xbar (
 
   // slots that received a message this cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       slot_hits <= 8'd0;
     end else begin
       slot_hits <= 8'd0;
@@ -340,7 +347,7 @@ module fec_xbar (
   // The scheduler sees sts_quiet through two registers, which keeps the
   // sending decode from looking done any earlier.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       slot_settled <= 8'd0;
     end else begin
       for (int slot = 0; slot < 8; slot++) begin
@@ -382,7 +389,7 @@ module fec_xbar (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       probe_active <= 1'b0;
     end else if (probe_active) begin
       if (sts_landed[probe_dest][8*probe_slot +: 8] != probe_landed) begin
