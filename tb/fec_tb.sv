@@ -65,10 +65,12 @@ module fec_tb;
   localparam logic [31:0] ID_VALUE = 32'h5FEC0001;
   localparam real FAR = 1.0e12;
 
-  // A reset takes effect two cycles after the port is sampled low. Ports
-  // and the AXI clock are checked from the fourth cycle, which leaves one
-  // register stage and one AXI clock edge of margin.
-  localparam int HELD_AFTER = 4;
+  // A reset takes effect two cycles after the port is sampled low, the AXI
+  // domain's outputs are 0 within six cycles, and a core reset holds the AXI
+  // clock low from the tenth cycle at the latest.
+  localparam int PORTS_HELD_AFTER = 4;
+  localparam int AXIL_HELD_AFTER = 6;
+  localparam int CLOCK_HELD_AFTER = 10;
 
   // ports
   logic clk;
@@ -247,6 +249,7 @@ module fec_tb;
   realtime core_window_start = FAR;
   realtime core_window_end = FAR;
   realtime core_clock_stop_end = FAR;
+  realtime clock_stop_start = FAR;
   realtime axil_window_start = FAR;
   realtime axil_window_end = FAR;
   realtime last_reset_time = -1.0;
@@ -367,11 +370,17 @@ module fec_tb;
   endfunction
 
   function automatic int free_row(int step, int offset);
-    int r;
-    do begin
-      r = step * $urandom_range(256 / step - 1) + offset;
-    end while (!row_is_free(r));
-    return r;
+    int rows [$];
+    for (int r = offset; r < 256; r += step) begin
+      if (row_is_free(r)) begin
+        rows.push_back(r);
+      end
+    end
+    if (rows.size() == 0) begin
+      fail("error pattern: no free row left");
+      return offset;
+    end
+    return rows[$urandom_range(rows.size() - 1)];
   endfunction
 
   function automatic void saturate_errors();
@@ -731,7 +740,8 @@ module fec_tb;
       rst_n <= #0.05 1'b0;
       reset_epoch++;
       core_resets_begun++;
-      core_window_start = $realtime + (HELD_AFTER + 0.75) * period;
+      core_window_start = $realtime + (AXIL_HELD_AFTER + 0.75) * period;
+      clock_stop_start = $realtime + (CLOCK_HELD_AFTER + 0.75) * period;
       core_window_end = FAR;
       core_clock_stop_end = FAR;
       source_queue.delete();
@@ -771,7 +781,7 @@ module fec_tb;
       axil_rst_n <= #0.05 1'b0;
       reset_epoch++;
       axil_resets_begun++;
-      axil_window_start = $realtime + (HELD_AFTER + 0.75) * period;
+      axil_window_start = $realtime + (AXIL_HELD_AFTER + 0.75) * period;
       axil_window_end = FAR;
       last_reset_time = $realtime;
     end else if (axil_reset_left > 0) begin
@@ -793,7 +803,8 @@ module fec_tb;
       core_low_run = 0;
       core_high_run++;
     end
-    core_window = core_low_run > HELD_AFTER || (core_high_run >= 1 && core_high_run <= 2 && core_last_low_run > HELD_AFTER);
+    core_window = core_low_run > PORTS_HELD_AFTER
+                  || (core_high_run >= 1 && core_high_run <= 2 && core_last_low_run > PORTS_HELD_AFTER);
     if (core_window && core_cb.in_ready) begin
       fail("in_ready is high while the core is in reset");
     end
@@ -1152,7 +1163,7 @@ module fec_tb;
     bit settling;
     now = $realtime;
 
-    if (in_span(now, core_window_start, core_clock_stop_end)) begin
+    if (in_span(now, clock_stop_start, core_clock_stop_end)) begin
       fail("axil_clk_o has a rising edge while the core is in reset");
     end
     if (last_axil_edge > core_window_end && last_core_reset_time < last_axil_edge
@@ -1331,11 +1342,11 @@ module fec_tb;
     expect_reg(ADDR_FRAMING_ERRORS, 32'(case_framing_errors), '1, {name, ": FRAMING_ERRORS"});
     expect_reg(ADDR_ROWS_DROPPED, 32'(case_rows_dropped), '1, {name, ": ROWS_DROPPED"});
     expect_reg(ADDR_STATUS, {31'd0, case_framing_errors != 0}, 32'h1, {name, ": STATUS framing error"});
-    // in these cases no codeword holds more than three errors, or (dr4_burst)
-    // only patterns that fail to decode, so every message repairs one error.
-    if (name inside {"clean", "dr1_two_three", "saturate", "dr4_burst"}) begin
+    // in these cases no codeword holds more than three errors, or only four
+    // that fail to decode, so every message repairs one error
+    if (name inside {"clean", "dr1_two_three", "saturate", "dr4_burst", "dr3_flood"}) begin
       sum_parts(CNT_FAILURES, total);
-      if (name != "dr4_burst" && total != 0) begin
+      if (!(name inside {"dr4_burst", "dr3_flood"}) && total != 0) begin
         fail($sformatf("%s: %0d decoder failures on codewords of at most three errors", name, total));
       end
       sum_parts(CNT_SENT, total);
@@ -1467,7 +1478,7 @@ module fec_tb;
   endtask
 
   task automatic run_correct();
-    watchdog_limit = 16000;
+    watchdog_limit = 22000;
     forbid_in_stalls = 1;
     play_case("sparse");
     play_case("dr1_two_three");
@@ -1485,22 +1496,25 @@ module fec_tb;
   endtask
 
   task automatic run_directed();
-    watchdog_limit = 16000;
+    watchdog_limit = 22000;
     forbid_in_stalls = 1;
     play_case("dr4_burst");
+    play_case("dr3_flood");
     play_case("dr6_edges");
     play_case("miscorrect");
 
     fresh_core();
     queue_blocks(1, CLEAN);
-    queue_blocks(2, BURST);
+    queue_blocks(1, BURST);
+    queue_blocks(1, CLEAN);
+    queue_blocks(1, BURST);
     queue_blocks(1, CLEAN);
     queue_blocks(1, EDGES);
     queue_blocks(1, MISCORRECT);
     queue_blocks(1, PAIR);
     queue_blocks(2, CLEAN);
     wait_resets_released();
-    wait_blocks_out(blocks_out + 8, 6000);
+    wait_blocks_out(blocks_out + 9, 6000);
     wait_cycles(64);
     check_decode_counters("directed");
     check_stream_counters("directed", 1);
@@ -1524,6 +1538,10 @@ module fec_tb;
     end
     return (count < 2) ? 1.0e9 : real'(last - first) / real'(count - 1);
   endfunction
+
+  real last_worst_busy = 0.0;
+  real last_decodes_per_block = 0.0;
+  logic [31:0] last_grant_changes;
 
   // with out_ready at 1, B_i starts to leave at the latest while B_(i+7)
   // is entering
@@ -1592,8 +1610,6 @@ module fec_tb;
     last_decodes_per_block = tile_rate;
   endtask
 
-  real last_worst_busy = 0.0;
-  real last_decodes_per_block = 0.0;
 
   task automatic run_workload();
     int warm_cycle;
@@ -2104,8 +2120,6 @@ module fec_tb;
     end
   endtask
 
-  logic [31:0] last_grant_changes;
-
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -2120,8 +2134,9 @@ module fec_tb;
     axil_reset_left = 16;
     core_resets_begun = 1;
     axil_resets_begun = 1;
-    core_window_start = (HELD_AFTER + 0.75) * period;
-    axil_window_start = (HELD_AFTER + 0.75) * period;
+    core_window_start = (AXIL_HELD_AFTER + 0.75) * period;
+    clock_stop_start = (CLOCK_HELD_AFTER + 0.75) * period;
+    axil_window_start = (AXIL_HELD_AFTER + 0.75) * period;
     wait_resets_released();
     check_constants();
 

@@ -100,6 +100,24 @@ def dr4_burst(rng):
     )
 
 
+def dr3_flood(rng):
+    rows = list(range(0, ROWS, 8))
+    while True:
+        columns = list(range(128))
+        rng.shuffle(columns)
+        groups = [sorted(columns[4 * n:4 * n + 4]) for n in range(len(rows))]
+        if all(bch.decode(row_pattern(group)) is None for group in groups):
+            break
+    errors = [(3, r, c) for r, group in zip(rows, groups) for c in group]
+    return Case(
+        "dr3_flood",
+        "Block 3 holds four errors in each of the 32 rows of partition 0, one in each column below 128. "
+        "Every row pattern is a decoder failure, so 128 column codewords of index 4, decoded in all eight "
+        "partitions at once, send 128 flips into the low data SRAM of partition 0, faster than its flips drain.",
+        **with_errors(rng, 4, errors),
+    )
+
+
 def dr6_edges(rng):
     errors = []
     for i in (2, 3, 4):
@@ -197,6 +215,7 @@ BUILDERS = {
     "sparse": (sparse, 202),
     "dr1_two_three": (dr1_two_three, 303),
     "dr4_burst": (dr4_burst, 404),
+    "dr3_flood": (dr3_flood, 505),
     "dr6_edges": (dr6_edges, 606),
     "miscorrect": (miscorrect, 707),
     "saturate": (saturate, 808),

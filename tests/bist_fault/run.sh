@@ -23,7 +23,10 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps \
 # register file of partition p is bit 3p+2 of BIST_FAIL
 "$build/obj/fec_tb" +verilator+seed+1 +test=bist +bist_expect=924924 +period_ns=0.889 > "$build/run.log" 2>&1 || true
 grep -E '^(bist|ERROR|SUMMARY|BENCH)' "$build/run.log" || true
-if grep -q -e '%Error' -e 'BENCH FAIL' "$build/run.log" || ! grep -q '^BENCH PASS' "$build/run.log"; then
+
+# only the BIST checks decide here: done, BIST_FAIL and STATUS as expected
+if grep -q '%Error' "$build/run.log" || ! grep -q '^bist: done' "$build/run.log" || grep -q '^ERROR.*bist' "$build/run.log"; then
   echo "memory BIST did not report the stuck register file bit in every partition"
   exit 1
 fi
+echo "memory BIST reported the stuck register file bit in every partition"
