@@ -375,7 +375,7 @@ The spine width follows from its wires. At the busiest cut it carries:
 
 M4 and M6 give 20.8 + 15.6 = 36.4 horizontal tracks per um, and about 60% is usable for long routes, so the spine needs 850 / (36.4 x 0.6) = 39 um and is 40 um wide. A spine of 12 um would hold 437 tracks on M4 and M6, fewer than the 532 ingress and egress wires alone. The top's own logic, about 21,500 cells at the first synthesis, takes about 3,000 um2 at the same average, about 14% of the spine, which leaves room for repeaters and routing.
 
-The die is 4 x 119 + 5 x 10 = 526 um wide and 2 x 101 + 40 + 2 x 10 = 262 um tall.
+The die is 4 x 119 + 5 x 10 = 526 um wide and 2 x 101 + 40 + 2 x 10 = 262 um tall with the planned partition. The partition that the first synthesis gave is 139.536 x 118.260 um at 54% utilization, so the floorplan script sets the die from it: with channels of 8 um between partitions and at the west and east edges (8 x 48.6 x 0.6 = 233 tracks each, above the 150 wires of the busiest channel), 4 x 139.536 + 5 x 8 = 598.144 um wide, and with the south and north channels widened to 11.276 um so that the die is exactly 2:1, 2 x 118.260 + 40 + 2 x 11.276 = 299.072 um tall.
 
 Clock tree
 ~~~~~~~~~~
@@ -462,7 +462,10 @@ The counts below are from the first ORFS run of each level at ``CHIEN_P`` = 64, 
      - about 21,500 (17,800 in plain Yosys)
    * - partition size
      - 119 x 101 um
-     - open
+     - 139.536 x 118.260 um (flow/fec_part/floorplan.tcl at 54%)
+   * - die
+     - 526 x 262 um
+     - 598.144 x 299.072 um
    * - M7 to M9 strap width and pitch
      - from the reference grid
      - open

@@ -72,3 +72,34 @@ paths of the last two runs, and whether it applies once the clocks are
 propagated is open. Hold, clock trees, routing and the other corners were not run.
 One slew miss remains after legalization (``u_xbar.settled[0]/D``, 330 ps
 against 320).
+
+Crossbar reset register
+-----------------------
+
+The worst path of the last run above was the synchronized core reset, which
+left ``u_clk_rst`` at the southwest corner and crossed the spine through 14
+buffers to the crossbar's sent counters at the east end. A register stage
+inside ``fec_xbar`` now takes the reset first, so the placer can put it in the
+middle of its loads and the long wire gets a whole cycle. The partitions still
+leave reset one cycle after the crossbar, so no message can be taken while the
+crossbar is in reset.
+
+==============================  ===========  ============
+run                             WNS (ps)     TNS (ps)
+==============================  ===========  ============
+8 um channels, rows cut back    -45.5        -1,003.9
+crossbar reset register         -7.3         -7.3
+==============================  ===========  ============
+
+The remaining miss is a chain end, timed in the functional mode against the
+444 ps that the SDC gives scan_out there::
+
+   u_sched.tap_nz[48]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   143.88  143.88
+   output609/Y (BUFx4_ASAP7_75t_L)                        77.49  221.37
+   wire3232/Y, wire3231/Y (BUFx12f, BUFx16f)             101.06  322.43
+   scan_out[12] (out)                                    102.90  425.33
+                                                                  -7.33 slack (VIOLATED)
+
+The stitcher ends chain 12 on a scheduler flop in the spine, far from its
+port on the south edge. Ending each chain on the top flop nearest its port is
+the fix for the next run. Hold, clock trees and routing were not run.

@@ -101,20 +101,25 @@ def dr4_burst(rng):
 
 
 def dr3_flood(rng):
-    rows = list(range(0, ROWS, 8))
-    while True:
-        columns = list(range(128))
-        rng.shuffle(columns)
-        groups = [sorted(columns[4 * n:4 * n + 4]) for n in range(len(rows))]
-        if all(bch.decode(row_pattern(group)) is None for group in groups):
-            break
-    errors = [(3, r, c) for r, group in zip(rows, groups) for c in group]
+    errors = []
+    for part in range(8):
+        block = 3 + 2 * part
+        half = range(0, 128) if part % 2 == 0 else range(128, 256)
+        rows = list(range(part, ROWS, 8))
+        while True:
+            columns = list(half)
+            rng.shuffle(columns)
+            groups = [sorted(columns[4 * n:4 * n + 4]) for n in range(len(rows))]
+            if all(bch.decode(row_pattern(group)) is None for group in groups):
+                break
+        errors += [(block, r, c) for r, group in zip(rows, groups) for c in group]
     return Case(
         "dr3_flood",
-        "Block 3 holds four errors in each of the 32 rows of partition 0, one in each column below 128. "
-        "Every row pattern is a decoder failure, so 128 column codewords of index 4, decoded in all eight "
-        "partitions at once, send 128 flips into the low data SRAM of partition 0, faster than its flips drain.",
-        **with_errors(rng, 4, errors),
+        "Blocks 3, 5 and so on to 17 each flood one partition, 0 to 7 in turn: four errors in each of its 32 rows, "
+        "one in each column of its low half (even partitions) or high half (odd). Every row pattern is a decoder "
+        "failure, so 128 column codewords, decoded in all eight partitions at once, send 128 flips into one data "
+        "SRAM of that partition, faster than its flips drain.",
+        **with_errors(rng, 18, errors),
     )
 
 
