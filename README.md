@@ -8,7 +8,7 @@ The design is **not signed off**. The RTL, testbench and reference model are com
 
 ## Targets and results
 
-Figures come from commit `HEAD` of this README's own commit unless a row names another; the run records are in `runs/`.
+Every figure below comes from `make test` on a clean checkout of commit `c890513` (28.6 minutes on 15 cores, over the 20-minute aim, of which the mutants take 13), except the CHIEN_P = 32 trial, which the specification's section Measured figures describes. The run records are in `runs/`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -22,7 +22,7 @@ Figures come from commit `HEAD` of this README's own commit unless a row names a
 | partition utilization at the start | 54% | 54% from synthesis; 56.4% after placement | `make part-floorplan` |
 | top channels | at most 12 um | 8.0 um between partitions and at the west and east edges, 11.3 um at the south and north edges | `make top-check` |
 | insertion delay, skew, IR drop, DRC, LVS | see the specification | not run yet | |
-| mutants caught (all, control) | 85%, 70% | 25 of 30 (83%), 14 of 20 | `make mutants` |
+| mutants caught (all, control) | 85%, 70% | 26 of 30 (87%), 14 of 20 (70%) | `make mutants` |
 
 ## Closed and open
 
@@ -33,7 +33,8 @@ Closed:
 - SDC by mode, synthesis, floorplan, power grid, scan swap and stitching, and placement at both levels, with the floorplan checks and the early sign-off run of each level.
 
 Open:
-- one mutant short of the 85% bar on all modules (see `signoff/pending`);
+- four mutants of all modules and six of control logic survive the bench (they are listed in the mutant run's report) and want better tests;
+- the sustained runs read 256.06 to 256.24 cycles per block on seeds other than 1 (see `signoff/pending`);
 - clock trees, routing, antenna repair, fill, GDS, abstracts from the routed partition, and the full `signoff run` at both levels;
 - flat timing, clock insertion, IR drop at the bump sites, scan shift and four-state simulations, and the gate-level BIST run;
 - the partition is about 75% over the plan's instance estimate at every accepted `CHIEN_P` (see the specification, section Measured figures);
