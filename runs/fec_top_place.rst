@@ -100,6 +100,17 @@ The remaining miss is a chain end, timed in the functional mode against the
    scan_out[12] (out)                                    102.90  425.33
                                                                   -7.33 slack (VIOLATED)
 
-The stitcher ends chain 12 on a scheduler flop in the spine, far from its
-port on the south edge. Ending each chain on the top flop nearest its port is
-the fix for the next run. Hold, clock trees and routing were not run.
+The stitcher ended chain 12 on a scheduler flop in the north half of the
+spine, far from its port on the south edge. The snake through each chain's
+top flops now runs its bands towards the chain's scan_out port, so the chain
+ends on the band nearest it. The worst path is then an egress output
+(``u_egress.read_pointer`` to ``out_data[145]``, +2.1 ps).
+
+==============================  ===========  ============
+run                             WNS (ps)     TNS (ps)
+==============================  ===========  ============
+crossbar reset register         -7.3         -7.3
+chains end towards their port   +2.1         0
+==============================  ===========  ============
+
+Hold, clock trees and routing were not run.

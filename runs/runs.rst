@@ -18,7 +18,8 @@ fec_top    stand-in, 0 ps controls      placement   -6.2      -158.3      none  
 fec_top    placed-partition view        placement   -42.3     -224.5      none       none      none   not kept     not kept      ``fec_top_place.rst``
 fec_top    stand-in, ports per column   placement   +0.3      0           none       none      none   not kept     not kept      ``fec_top_place.rst``
 fec_top    partition abstract           placement   -45.5     -1,003.9    none       none      none   not kept     25,968        ``fec_top_place.rst``
-fec_top    crossbar reset register      placement   -7.3      -7.3        none       none      none   not kept     25,968        ``fec_top_place.rst``
+fec_top    crossbar reset register      placement   -7.3      -7.3        none       none      none   not kept     26,008        ``fec_top_place.rst``
+fec_top    chains end towards port      placement   +2.1      0           none       none      none   not kept     25,967        ``fec_top_place.rst``
 =========  ===========================  ==========  ========  ==========  =========  ========  =====  ===========  ============  ==========================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2

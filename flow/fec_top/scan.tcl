@@ -19,15 +19,25 @@ proc output_net {inst} {
   return $net
 }
 
-# order within a band alternates direction, so the chain snakes
-proc snake {flops band} {
+# Order within a band alternates direction, so the chain snakes. The bands
+# run towards the chain's scan_out port, so that the chain ends on the flop
+# nearest it: the last flop drives the port at speed in the capture mode.
+proc snake {flops band port_y} {
   set keyed {}
+  set total_y 0
   foreach flop $flops {
     lassign [centre $flop] x y
     set row [expr {$y / $band}]
     lappend keyed [list $row [expr {($row % 2) ? -$x : $x}] $flop]
+    incr total_y $y
   }
-  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+  set order [expr {$port_y < $total_y / max(1, [llength $flops]) ? "-decreasing" : "-increasing"}]
+  lmap entry [lsort $order -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+}
+
+proc port_y {port} {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  expr {([$box yMin] + [$box yMax]) / 2}
 }
 
 # The divider must end every shift at 0 (the clock mux switches on it), and
@@ -94,7 +104,7 @@ foreach stripe [split_by $flops 0 4] {
       set net [$port getNet]
       $port disconnect
       set position 0
-      foreach flop [snake $share $band] {
+      foreach flop [snake $share $band [port_y $port]] {
         [$flop findITerm SI] connect $net
         set net [output_net $flop]
         puts $report "$chain\t$position\t[$flop getName]"

@@ -2,7 +2,7 @@
 
 skye-fec is the staircase FEC decoder tile of a low-power data-center optical DSP. Rows of 256 bits arrive at one per cycle of a 1.125 GHz clock and form 256-row blocks, and each block is decoded in a window of up to eight blocks with a triple-error-correcting BCH(512) component code over GF(2^10), so one 65,536-bit block enters and leaves every 256 cycles (288 Gb/s coded). The tile is built in ASAP7 as a top `fec_top` and eight hardened copies of the partition `fec_part`, each holding two 256x128 data SRAMs and one 128x64 syndrome register file (24 macros in all).
 
-![Top level after placement: eight partitions in two rows about the spine](runs/pictures/fec_top_place.png)
+![Top level after placement (make top-place): eight partitions in two rows about the spine](runs/pictures/fec_top_place.png)
 
 The design is **not signed off**. The RTL, testbench and reference model are complete at full size, and both levels are placed. Clock trees, routing, GDS and the full sign-off run come next.
 
@@ -12,12 +12,12 @@ Every figure below comes from `make test` on a clean checkout of commit `c890513
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps | partition placed: WNS 0 ps (worst +11.1 ps); top placed: WNS -7.3 ps; ideal clocks, no routing | `make part-place`, `make top-place`; runs/fec_part_first_placement.rst, runs/fec_top_place.rst |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps | partition placed: WNS 0 ps (worst +11.1 ps); top placed: WNS +2.1 ps; ideal clocks, no routing | `make part-place`, `make top-place`; runs/fec_part_first_placement.rst, runs/fec_top_place.rst |
 | hold at FF, 8 ps uncertainty | 0 ps | partition -0.5 ps with ideal clocks; not yet repaired | runs/fec_part_first_placement.rst |
 | throughput under the power-virus load | at most 256 cycles per block | 256 cycles per block, decoder busy 99.9%, 255 decodes per block interval | `signoff run signoff/fec_top.toml --only lock,design,bench` |
 | saturating run (nearly every decode accepted) | 256 cycles per block, port occupancy at most 75% | passes | same run, `+test=saturate` |
 | instances per partition (plan's estimate 24,000; limit 48,000) | | 43,356 placed cells and 1,942 taps | `make part-place` |
-| top's own instances (estimate 16,000; limit 32,000) | | 25,968 placed cells | `make top-place` |
+| top's own instances (estimate 16,000; limit 32,000) | | 25,967 placed cells | `make top-place` |
 | SLVT share | at most 35% | partition 31.3% after placement (36.8% at synthesis) | `make part-place` |
 | partition utilization at the start | 54% | 54% from synthesis; 56.4% after placement | `make part-floorplan` |
 | top channels | at most 12 um | 8.0 um between partitions and at the west and east edges, 11.3 um at the south and north edges | `make top-check` |
