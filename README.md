@@ -8,7 +8,7 @@ The design is **not signed off**. The RTL, testbench and reference model are com
 
 ## Targets and results
 
-Every figure below comes from `make test` on a clean checkout of commit `c890513` (28.6 minutes on 15 cores, over the 20-minute aim, of which the mutants take 13), except the CHIEN_P = 32 trial, which the specification's section Measured figures describes. The run records are in `runs/`.
+Every figure below comes from `make test` on a clean checkout of commit `ab2901b` (29.4 minutes on 15 cores, over the 20-minute aim, of which the mutants take 14), except the CHIEN_P = 32 trial, which the specification's section Measured figures describes. The run records are in `runs/`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
