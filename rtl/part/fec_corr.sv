@@ -126,7 +126,17 @@ module fec_corr #(
   logic             message_searched;
   logic             message_advance;
 
-  assign xo_free = !xo_valid || xo_ready;
+  // The message logic sees only the skid register, so xo_ready reaches no
+  // more than the output stage and the skid, which keeps the input short.
+  logic             skid_valid;
+  logic [19:0]      skid_message;
+  logic [TAG_W-1:0] skid_tag;
+  logic             send;
+  logic [19:0]      send_message;
+  logic [TAG_W-1:0] send_tag;
+  logic             xo_advance;
+
+  assign xo_free = !skid_valid;
   assign queued = entry_valid[message_ptr] && entry_searched[message_ptr] && entry_message[message_ptr] != '0;
   assign queued_root = lowest(entry_message[message_ptr][1:0]);
   assign direct = done && done_tag == message_ptr && found != '0;
@@ -151,23 +161,42 @@ module fec_corr #(
   assign message_searched = entry_searched[message_ptr] || (done && done_tag == message_ptr);
   assign message_advance = entry_valid[message_ptr] && message_searched && message_left == '0;
 
+  assign send = load_queued || load_direct;
+  assign send_message = load_queued ? message(entry_pos[message_ptr][queued_root], entry_slot[message_ptr], entry_local[message_ptr], part_id)
+                                    : message(found_pos[direct_root], entry_slot[done_tag], entry_local[done_tag], part_id);
+  assign send_tag = load_queued ? message_ptr : done_tag;
+
+  // output register and skid
+  assign xo_advance = !xo_valid || xo_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xo_valid <= 1'b0;
-    end else if (load_queued || load_direct) begin
-      xo_valid <= 1'b1;
-    end else if (xo_ready) begin
-      xo_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (xo_advance) begin
+      xo_valid <= skid_valid || send;
+      skid_valid <= 1'b0;
+    end else if (send) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_queued) begin
-      {xo_dest, xo_slot, xo_row, xo_pos} <= message(entry_pos[message_ptr][queued_root], entry_slot[message_ptr], entry_local[message_ptr], part_id);
-      xo_tag <= message_ptr;
-    end else if (load_direct) begin
-      {xo_dest, xo_slot, xo_row, xo_pos} <= message(found_pos[direct_root], entry_slot[done_tag], entry_local[done_tag], part_id);
-      xo_tag <= done_tag;
+    if (xo_advance) begin
+      if (skid_valid) begin
+        {xo_dest, xo_slot, xo_row, xo_pos} <= skid_message;
+        xo_tag <= skid_tag;
+      end else if (send) begin
+        {xo_dest, xo_slot, xo_row, xo_pos} <= send_message;
+        xo_tag <= send_tag;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!xo_advance && send) begin
+      skid_message <= send_message;
+      skid_tag <= send_tag;
     end
   end
 
@@ -250,7 +279,7 @@ module fec_corr #(
   logic free_ready;
 
   assign release_ready = entry_valid[release_ptr] && entry_searched[release_ptr] && !entry_released[release_ptr] && !entry_own[release_ptr] && entry_flip[release_ptr] == '0 && entry_writing[release_ptr] == '0;
-  assign free_ready = entry_valid[head] && entry_released[head] && entry_message[head] == '0 && !(xo_valid && xo_tag == head);
+  assign free_ready = entry_valid[head] && entry_released[head] && entry_message[head] == '0 && !(xo_valid && xo_tag == head) && !(skid_valid && skid_tag == head);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -360,7 +389,7 @@ module fec_corr #(
   assign count_accepted = done && accepted;
   assign count_failed = done && !accepted;
   assign count_sent = xo_valid && xo_ready;
-  assign busy = entry_valid != '0 || xo_valid || own_valid || flip_out;
+  assign busy = entry_valid != '0 || xo_valid || skid_valid || own_valid || flip_out;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -370,6 +399,8 @@ module fec_corr #(
         else $error("fec_corr: search result for an entry that is not waiting for one");
       assert (!(queued && direct))
         else $error("fec_corr: queued and direct messages at once");
+      assert (!(skid_valid && send))
+        else $error("fec_corr: message sent while the skid register is full");
     end
   end
 

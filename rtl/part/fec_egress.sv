@@ -79,7 +79,14 @@ module fec_egress (
   logic        last;
   logic [31:0] beat_data;
 
-  assign load = active && (!egr_valid || egr_ready) && (beat[2] ? hi_full : lo_full);
+  // The beat sequencer sees only the skid register, so egr_ready reaches no
+  // more than the output stage and the skid, which keeps the input short.
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        egr_advance;
+
+  assign egr_advance = !egr_valid || egr_ready;
+  assign load = active && !skid_valid && (beat[2] ? hi_full : lo_full);
   assign last = load && beat == 3'd7 && rows_sent == 6'd31;
   assign beat_data = beat[2] ? hi_buffer[32*beat[1:0] +: 32] : lo_buffer[32*beat[1:0] +: 32];
 
@@ -92,6 +99,7 @@ module fec_egress (
       lo_fill <= 1'b0;
       hi_fill <= 1'b0;
       egr_valid <= 1'b0;
+      skid_valid <= 1'b0;
       lo_rows <= '0;
       hi_rows <= '0;
       rows_sent <= '0;
@@ -144,20 +152,32 @@ module fec_egress (
       end else if (load && beat == 3'd7) begin
         hi_full <= 1'b0;
       end
-      if (load) begin
-        egr_valid <= 1'b1;
-      end else if (egr_ready) begin
-        egr_valid <= 1'b0;
+      if (egr_advance) begin
+        egr_valid <= skid_valid || load;
+        skid_valid <= 1'b0;
+      end else if (load) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  // output register and skid
+  always_ff @(posedge clk) begin
+    if (egr_advance) begin
+      if (skid_valid) begin
+        egr_data <= skid_data;
+      end else if (load) begin
+        egr_data <= beat_data;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      egr_data <= beat_data;
+    if (!egr_advance && load) begin
+      skid_data <= beat_data;
     end
   end
 
-  assign busy = active || egr_valid;
+  assign busy = active || egr_valid || skid_valid;
 
 endmodule
