@@ -456,7 +456,7 @@ Each reset must be held low for at least 8 ``clk`` cycles, which is 4 ``axil_clk
 Partition ports
 ---------------
 
-Each partition port lies on the spine-facing edge and is registered at the boundary, except ``xo_ready`` and ``egr_ready``. These two are not registered inside the partition but gate the enables of the ``xo_`` and ``egr_`` output registers.
+Each partition port lies on the spine-facing edge and is registered at the boundary, except ``xo_ready`` and ``egr_ready``. These two drive only the enables and selects of the ``xo_`` and ``egr_`` output registers and of a skid register behind each. The message and beat logic sees only the skid register, so it may hand over one more message or beat after a ready falls. With the ready held high, the outputs move in the same cycles as without the skid.
 
 The partition has one parameter, ``CHIEN_P`` (32, 64 or 128). Its default is the localparam ``CHIEN_P`` of the package ``fec_pkg``, which is 64. The top instantiates the partitions without a parameter override, as a hardened block must be, so ``CHIEN_P`` is changed in the package.
 

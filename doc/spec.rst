@@ -432,7 +432,7 @@ Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, early and late, on cells
 
 The minimum input and output delays are 0 ps. Port budgets count from the mean clock arrival at the port registers (``at_mean_arrival`` in the SDC), not from the ``clk`` port. Counted from the port, the egress budget would leave 418 ps for insertion, clock-to-output delay and route, so an egress register with 450 ps of insertion, which the balanced tree gives at the east end, could not meet it. Counting from the mean arrival requires the neighbours' registers to be clocked with the tile's insertion. Integration notes give this as a requirement on DSP integration.
 
-The partition's port budgets follow from the top's timing and are kept in the partition's configuration. Each partition port except ``xo_ready`` and ``egr_ready`` is registered at the boundary, so the partition needs little of the cycle, and the top takes the larger share of each path through a partition pin. The partition's input and output delays are 560 ps, counted from the partition's mean arrival, which leaves the partition 889 - 560 - 27 = 302 ps for each boundary path. The two ready inputs gate the enables of the ``xo_`` and ``egr_`` output registers, and that logic must fit in the same 302 ps. On the output side the crossbar outputs (``xo_``) are the exception. Their path runs from the source's boundary register to the arbiter at the destination tap, up to about 430 um along the spine from P0 to P3, so their output delay is 710 ps and the partition keeps 152 ps for a clock-to-output delay and an output buffer. After top placement these delays are checked against the top's arrival and required times at each partition pin. A top path that does not fit gets another register stage in the top rather than time from the partition.
+The partition's port budgets follow from the top's timing and are kept in the partition's configuration. Each partition port except ``xo_ready`` and ``egr_ready`` is registered at the boundary, so the partition needs little of the cycle, and the top takes the larger share of each path through a partition pin. The partition's input and output delays are 560 ps, counted from the partition's mean arrival, which leaves the partition 889 - 560 - 27 = 302 ps for each boundary path. The two ready inputs drive only the output registers and the skid register behind each (Ports and registers), and that logic must fit in the same 302 ps. On the output side the crossbar outputs (``xo_``) are the exception. Their path runs from the source's boundary register to the arbiter at the destination tap, up to about 430 um along the spine from P0 to P3, so their output delay is 710 ps and the partition keeps 152 ps for a clock-to-output delay and an output buffer. After top placement these delays are checked against the top's arrival and required times at each partition pin. A top path that does not fit gets another register stage in the top rather than time from the partition.
 
 Measured figures
 ----------------
