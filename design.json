@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=bist",
       "+test=recover",
-      "+test=latency"
+      "+test=latency",
+      "+test=slides"
     ]
   },
   "spec": "doc/spec.rst",

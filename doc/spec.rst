@@ -493,7 +493,7 @@ The counts below are from the first ORFS run of each level at ``CHIEN_P`` = 64, 
 Testbench on RTL
 ~~~~~~~~~~~~~~~~
 
-All eleven bench runs pass on RTL with ``signoff run signoff/fec_top.toml --only lock,design,bench``, in 49 s in all against an aim of 40 s. The workload run gave the figures below.
+All twelve bench runs pass on RTL with ``signoff run signoff/fec_top.toml --only lock,design,bench``. Together they simulate 110,808 cycles, in 21.5 s of RTL simulation against an aim of 40 s. The workload run gave the figures below.
 
 .. list-table::
    :header-rows: 1

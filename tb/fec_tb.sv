@@ -27,7 +27,10 @@ module fec_tb;
     MISCORRECT,
     PAIR,
     TRIPLE,
-    DENSE
+    DENSE,
+    WALK,
+    HEAVY,
+    FAILING
   } pattern_t;
 
   localparam int RING = 128;
@@ -61,6 +64,7 @@ module fec_tb;
   localparam int CNT_XBAR_PEAK = 10;
   localparam int CNT_UPDATE_PEAK = 11;
   localparam int CNT_LOCAL_FLIPS = 12;
+  localparam int CNT_DROPPED = 13;
 
   localparam logic [31:0] ID_VALUE = 32'h5FEC0001;
   localparam real FAR = 1.0e12;
@@ -272,6 +276,25 @@ module fec_tb;
   bit saturate_phase = 0;
   bit counts_exact = 1;
   bit failures_possible = 0;
+  bit keep_errors = 0;
+
+  // per partition, what the placed errors of some patterns give when every
+  // corrected codeword is decoded once
+  int expected_accepted [8];
+  int expected_sent [8];
+  int expected_landed [8];
+  int expected_dropped [8];
+  bit failing_part [8];
+
+  function automatic void clear_expected();
+    for (int p = 0; p < 8; p++) begin
+      expected_accepted[p] = 0;
+      expected_sent[p] = 0;
+      expected_landed[p] = 0;
+      expected_dropped[p] = 0;
+      failing_part[p] = 0;
+    end
+  endfunction
 
   function automatic void restart_stream();
     for (int r = 0; r < 256; r++) begin
@@ -529,6 +552,90 @@ module fec_tb;
     end
   endfunction
 
+  // one error in a row of partition 3i mod 8 and a column of partition
+  // 3(i+1) mod 8, so that every index holds nonzero syndromes in one
+  // partition alone while nothing is corrected
+  function automatic void walk_error();
+    int part;
+    int next_part;
+    part = (3 * block_serial) % 8;
+    next_part = (3 * (block_serial + 1)) % 8;
+    void'(place_error(8 * $urandom_range(31) + part, 8 * $urandom_range(31) + next_part, 0));
+  endfunction
+
+  // 40 errors in the rows of each partition and at most two in a column.
+  // The slides run starts decoding only once the index of their rows is
+  // dead, so the column codewords correct them all.
+  function automatic void heavy_errors();
+    for (int p = 0; p < 8; p++) begin
+      int placed;
+      placed = 0;
+      while (placed < 40) begin
+        int c;
+        c = $urandom_range(255);
+        if (column_errors[c] < 2 && place_error(8 * $urandom_range(31) + p, c, 0)) begin
+          if (column_errors[c] == 1) begin
+            expected_accepted[c % 8]++;
+          end
+          expected_sent[c % 8]++;
+          expected_landed[p]++;
+          expected_dropped[p]++;
+          placed++;
+        end
+      end
+    end
+  endfunction
+
+  // one row in each partition with five errors whose S1 and S3 cancel.
+  // Such a row has D = 0 and S1 = 0 with S5 nonzero, a decoder failure of
+  // degree 0, and its five column codewords correct one error each.
+  function automatic void failing_rows();
+    for (int p = 0; p < 8; p++) begin
+      int r;
+      int columns [$];
+      logic [29:0] syndrome;
+      r = free_row(8, p);
+      do begin
+        logic [29:0] partial;
+        columns.delete();
+        while (columns.size() < 3) begin
+          int c;
+          c = $urandom_range(255);
+          if (column_is_free(c) && !(c inside {columns})) begin
+            columns.push_back(c);
+          end
+        end
+        partial = columns_syndrome(columns);
+        for (int x = 0; x < 256 && columns.size() < 5; x++) begin
+          logic [29:0] rest;
+          int e;
+          if (column_is_free(x) && !(x inside {columns})) begin
+            rest = partial ^ contrib[256 + x];
+            e = (rest[9:0] == 0) ? 1023 : gf_log[rest[9:0]];
+            // position 256 + y has the exponent 255 - y
+            if (e <= 255 && 255 - e != x && column_is_free(255 - e) && !((255 - e) inside {columns})
+                && contrib[511 - e][19:10] == rest[19:10]) begin
+              columns.push_back(x);
+              columns.push_back(255 - e);
+            end
+          end
+        end
+      end while (columns.size() < 5);
+      syndrome = columns_syndrome(columns);
+      if (syndrome[19:0] != 0 || syndrome[29:20] == 0) begin
+        fail("failing row pattern: S1 and S3 do not cancel");
+      end
+      foreach (columns[k]) begin
+        void'(place_error(r, columns[k], 0));
+        expected_accepted[columns[k] % 8]++;
+        expected_sent[columns[k] % 8]++;
+        expected_landed[p]++;
+      end
+      failing_part[p] = 1;
+    end
+    failures_possible = 1;
+  endfunction
+
   // framing: 0 normal, 1 extra in_sob on row 10, 2 in_sob on row 1 in
   // place of row 0, 3 in_sob on rows 0 and 1; idle cycles go ahead of row
   // pause_row
@@ -576,12 +683,15 @@ module fec_tb;
         row_errors_of(3);
       end
       TRIPLE: row_errors_of(3);
+      WALK: walk_error();
+      HEAVY: heavy_errors();
+      FAILING: failing_rows();
       default: ;
     endcase
 
     slot = block_serial % RING;
     for (int r = 0; r < 256; r++) begin
-      clean_ring[slot * 256 + r] = block_rows[r];
+      clean_ring[slot * 256 + r] = keep_errors ? block_rows[r] ^ error_rows[r] : block_rows[r];
       beat.data = block_rows[r] ^ error_rows[r];
       beat.sob = (r == 0 && framing != 2) || (r == 10 && framing == 1) || (r == 1 && framing >= 2);
       beat.last = (r == 255);
@@ -1282,6 +1392,19 @@ module fec_tb;
     end
   endtask
 
+  // a block has started to leave once its row 0 is out
+  task automatic wait_block_leaving(int block, int limit);
+    int start;
+    start = cycle;
+    while (!(blocks_out > block || (blocks_out == block && sink_row > 0))) begin
+      @(core_cb);
+      if (cycle - start > limit) begin
+        fail($sformatf("block %0d did not start to leave within %0d cycles", block, limit));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_source_empty();
     while (source_queue.size() > 0 || source_valid) begin
       @(core_cb);
@@ -1440,8 +1563,8 @@ module fec_tb;
 
   task automatic expect_no_decodes(string what);
     longint total;
-    int counters [6];
-    counters = '{CNT_ISSUED, CNT_ACCEPTED, CNT_FAILURES, CNT_SENT, CNT_LANDED, CNT_LOCAL_FLIPS};
+    int counters [7];
+    counters = '{CNT_ISSUED, CNT_ACCEPTED, CNT_FAILURES, CNT_SEARCH_BUSY, CNT_SENT, CNT_LANDED, CNT_LOCAL_FLIPS};
     foreach (counters[k]) begin
       sum_parts(counters[k], total);
       if (total != 0) begin
@@ -1981,9 +2104,9 @@ module fec_tb;
           wait_resets_released();
           expect_reg(ADDR_CTRL, 32'h1, '1, $sformatf("%s reset at cycle %0d of a %s: CTRL",
                      which == 0 ? "core" : "AXI", offset, kind == 0 ? "write" : "read"));
+          // CTRL stays at 0, so the next reset has to bring it back to 1
           write_reg(ADDR_CTRL, 32'h0);
           expect_reg(ADDR_CTRL, 32'h0, '1, "reset sweep: CTRL written after the reset");
-          write_reg(ADDR_CTRL, 32'h1);
         end
       end
     end
@@ -2100,6 +2223,69 @@ module fec_tb;
     expect_reg(ADDR_CLEAN_SLIDES, 4, '1, "recover: CLEAN_SLIDES after a core reset");
   endtask
 
+  // partition counters against the placed errors
+  task automatic check_part_counters(string what);
+    logic [31:0] values [5];
+    int wanted [5];
+    string names [5];
+    int counters [5];
+    counters = '{CNT_ISSUED, CNT_ACCEPTED, CNT_SENT, CNT_LANDED, CNT_DROPPED};
+    names = '{"decodes issued", "decodes accepted", "messages sent", "messages landed", "syndrome updates dropped"};
+    for (int p = 0; p < 8; p++) begin
+      wanted = '{0, expected_accepted[p], expected_sent[p], expected_landed[p], expected_dropped[p]};
+      foreach (counters[k]) begin
+        read_reg(part_address(p, counters[k]), values[k]);
+        if (k > 0 && values[k] != 32'(wanted[k])) begin
+          fail($sformatf("%s: partition %0d %s reads %0d, expected %0d", what, p, names[k], values[k], wanted[k]));
+        end
+      end
+      // a failing row is issued at least once and may be issued again while its index is granted
+      if (failing_part[p] ? values[0] <= values[1] : values[0] != values[1]) begin
+        fail($sformatf("%s: partition %0d issued %0d decodes and accepted %0d", what, p, values[0], values[1]));
+      end
+    end
+  endtask
+
+  task automatic run_slides();
+    logic [31:0] data;
+    watchdog_limit = 10000;
+
+    // With decoding held off every index keeps its syndromes, so no block
+    // may leave on a clean slide. Each of the first eight blocks has one
+    // error, which leaves with it.
+    write_reg(ADDR_CTRL, 32'h0);
+    clear_expected();
+    keep_errors = 1;
+    queue_blocks(8, WALK);
+    keep_errors = 0;
+    queue_blocks(1, HEAVY);
+    queue_blocks(6, CLEAN);
+
+    // B_7 drains when B_14 starts, which kills index 8, so the corrections
+    // that index 9 makes in B_8 drop their syndrome updates.
+    wait_block_leaving(7, 6000);
+    write_reg(ADDR_CTRL, 32'h1);
+
+    // a clean slide of B_8 means that every message into slot 0 has landed
+    wait_block_leaving(8, 2000);
+    expect_reg(ADDR_FORCED_SLIDES, 8, '1, "slides: FORCED_SLIDES");
+    read_reg(ADDR_CLEAN_SLIDES, data);
+    if (data == 0) begin
+      fail("slides: B_8 did not leave on a clean slide");
+    end
+    check_part_counters("slides");
+
+    // rows that fail with degree 0, then their columns
+    fresh_core();
+    clear_expected();
+    queue_blocks(1, CLEAN);
+    queue_blocks(1, FAILING);
+    queue_blocks(2, CLEAN);
+    wait_resets_released();
+    wait_block_leaving(blocks_out, 3000);
+    check_part_counters("failing rows");
+  endtask
+
   task automatic run_latency();
     watchdog_limit = 8000;
     forbid_in_stalls = 1;
@@ -2152,6 +2338,7 @@ module fec_tb;
       "bist": run_bist();
       "recover": run_recover();
       "latency": run_latency();
+      "slides": run_slides();
       default: fail({"unknown test ", test});
     endcase
     finish_run();

@@ -29,7 +29,7 @@ Every figure below comes from `make test` on a clean checkout of commit `ab2901b
 Closed:
 - specification, ports and registers, design review table and integration notes (`doc/`);
 - bit-accurate reference model with its self-check, and the generated test cases (`model/`, `tests/cases/`);
-- full-size RTL of both levels with `CHIEN_P` = 64, and the eleven-run top-level testbench, which passes on RTL;
+- full-size RTL of both levels with `CHIEN_P` = 64, and the twelve-run top-level testbench, which passes on RTL;
 - SDC by mode, synthesis, floorplan, power grid, scan swap and stitching, and placement at both levels, with the floorplan checks and the early sign-off run of each level.
 
 Open:
