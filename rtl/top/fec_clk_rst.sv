@@ -39,19 +39,21 @@ module fec_clk_rst (
   // divider
   // A core reset stops the AXI clock only after the AXI domain has taken the
   // reset at two of its edges, so its ports stay held while the clock is low.
+  // The delay is a line of six stages that fill with ones in reset, so that it
+  // settles from any start state, unknown ones included.
   logic       hold;
   logic       divider;
-  logic [2:0] stop_count;
+  logic [5:0] stop_line;
 
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
-      stop_count <= 3'd0;
-    end else if (stop_count != 3'd6) begin
-      stop_count <= stop_count + 3'd1;
+      stop_line <= '0;
+    end else begin
+      stop_line <= {stop_line[4:0], 1'b1};
     end
   end
 
-  assign hold = scan_en || stop_count == 3'd6;
+  assign hold = scan_en || stop_line[5];
 
   always_ff @(posedge clk) begin
     divider <= hold ? 1'b0 : !divider;
