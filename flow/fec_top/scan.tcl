@@ -103,6 +103,11 @@ foreach stripe [split_by $flops 0 4] {
       set port [$block findBTerm "scan_out\[$chain\]"]
       set net [$port getNet]
       $port disconnect
+
+      # The partition's end of the chain keeps the port's net. It takes a
+      # name of its own, or the netlist writer prints it as the port and
+      # gives scan_out two drivers.
+      $net rename "scan_link_$chain"
       set position 0
       foreach flop [snake $share $band [port_y $port]] {
         [$flop findITerm SI] connect $net
