@@ -2315,9 +2315,12 @@ module fec_tb;
     end
     restart_stream();
 
-    // power-up reset of both domains
+    // Power-up reset of both domains. Outputs are not judged until it ends,
+    // since a gate-level run starts from a random state that the reset has
+    // not yet cleared.
     core_reset_left = 16;
     axil_reset_left = 16;
+    sink_discard = 1;
     core_resets_begun = 1;
     axil_resets_begun = 1;
     core_window_start = (AXIL_HELD_AFTER + 0.75) * period;

@@ -60,8 +60,18 @@ module fec_chien #(
     end
   end
 
+  // Checks start at the first reset. Gate-level runs start from random
+  // states, in which the reset synchronizers may read as released.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(start && busy))
         else $error("fec_chien: start while busy");
     end
@@ -272,7 +282,7 @@ module fec_chien #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && group_valid_q) begin
+    if (rst_n && checking && group_valid_q) begin
       assert (3'(base_list[1:0]) + 3'(cycle_list[1:0]) <= 3'd3)
         else $error("fec_chien: more than three roots");
     end

@@ -145,8 +145,18 @@ module fec_col_syn (
   end
 
   // holding bank reuse
+  // Checks start at the first reset. Gate-level runs start from random
+  // states, in which the reset synchronizers may read as released.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(bank_load && word_valid))
         else $error("fec_col_syn: holding bank reloaded before its 16 words were written");
       assert (!(writer_start && word_valid))

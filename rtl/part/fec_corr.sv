@@ -391,8 +391,18 @@ module fec_corr #(
   assign count_sent = xo_valid && xo_ready;
   assign busy = entry_valid != '0 || xo_valid || skid_valid || own_valid || flip_out;
 
+  // Checks start at the first reset. Gate-level runs start from random
+  // states, in which the reset synchronizers may read as released.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(issue_granted && entry_valid[tail]))
         else $error("fec_corr: decode issued without a free entry");
       assert (!(done && !(entry_valid[done_tag] && !entry_searched[done_tag])))

@@ -141,8 +141,18 @@ module fec_flip #(
   assign busy = phase != IDLE || !queue_empty;
 
   // no flip into a draining slot
+  // Checks start at the first reset. Gate-level runs start from random
+  // states, in which the reset synchronizers may read as released.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(write_en && draining[current_slot]))
         else $error("fec_flip: flip written into a slot that is draining");
     end

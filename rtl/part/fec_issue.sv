@@ -195,8 +195,18 @@ module fec_issue #(
   end
 
   // no reissue while in decode
+  // Checks start at the first reset. Gate-level runs start from random
+  // states, in which the reset synchronizers may read as released.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(issued && in_decode[issued_index]))
         else $error("fec_issue: row issued while its previous decode is in flight");
       assert (!(issued && release_valid && issued_index == {release_slot, release_local}))

@@ -46,8 +46,18 @@ module fec_part_fifo #(
     end
   end
 
+  // Checks start at the first reset. Gate-level runs start from random
+  // states, in which the reset synchronizers may read as released.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(push && full && !pop))
         else $error("fec_part_fifo: push into a full queue");
       assert (!(pop && empty))

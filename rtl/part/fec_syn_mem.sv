@@ -282,8 +282,18 @@ module fec_syn_mem #(
   assign word_written_last = mod_last;
   assign busy = mod_update || mod_word || mod_read || mod_xi || own_valid || !queue_empty;
 
+  // Checks start at the first reset. Gate-level runs start from random
+  // states, in which the reset synchronizers may read as released.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(xi_dispatch && !xi_free))
         else $error("fec_syn_mem: crossbar update without a free read slot");
       assert (!(part_valid && queue_full))

@@ -18,6 +18,14 @@ module fec_egress_join (
   output logic             out_stall
 );
 
+  // A local copy of the reset, so that its fan-out starts at the east end
+  // of the spine rather than at the synchronizer in the southwest corner.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // output queue of two rows
   logic         entry_valid [2];
   logic         entry_sob [2];
@@ -60,7 +68,7 @@ module fec_egress_join (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fill <= '0;
       local_row <= '0;
       row_sent <= 8'd0;
@@ -142,7 +150,7 @@ module fec_egress_join (
     assign entry_last[entry] = last;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         entry_valid[entry] <= 1'b0;
       end else if (write) begin
         entry_valid[entry] <= 1'b1;
@@ -161,7 +169,7 @@ module fec_egress_join (
   assign space_next = queued_next != 2'd2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       turn <= 8'd1;
       out_row <= 8'd0;
       write_pointer <= 1'b0;
@@ -185,7 +193,7 @@ module fec_egress_join (
   // A lane may send while its buffer has room after this cycle, or when the
   // full buffer is certain to move to the output queue in the next one.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       egr_ready <= 8'd0;
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
@@ -194,8 +202,18 @@ module fec_egress_join (
     end
   end
 
+  // Checks start at the first reset. Gate-level runs start from random
+  // states, in which the reset synchronizers may read as released.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checking) begin
       for (int lane = 0; lane < 8; lane++) begin
         assert (!(accept[lane] && full[lane] && !moving[lane]))
           else $error("fec_egress_join: beat into the full buffer of lane %0d", lane);

@@ -309,8 +309,18 @@ module fec_sched (
   assign blocks = count;
 
   // hazard checks
+  // Checks start at the first reset. Gate-level runs start from random
+  // states, in which the reset synchronizers may read as released.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       for (int slot = 0; slot < 8; slot++) begin
         assert (!(sch_grant[slot] && sch_grant[3'(slot + 1)]))
           else $error("fec_sched: slots %0d and %0d granted together", slot, (slot + 1) % 8);

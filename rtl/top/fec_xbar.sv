@@ -29,6 +29,16 @@ module fec_xbar (
     reset_n <= rst_n;
   end
 
+  // Checks start at the first reset. Gate-level runs start from random
+  // states, in which the reset synchronizers may read as released.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   localparam int QUEUE = 3;
 
   typedef enum logic [1:0] {
@@ -141,7 +151,7 @@ module fec_xbar (
     end
 
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && checking) begin
         assert (!(taken[source] && retry_any))
           else $error("fec_xbar: source %0d took a message while one waits for a retry", source);
         assert (!(taken[source] && state[0] != EMPTY && state[1] != EMPTY))
@@ -394,13 +404,13 @@ module fec_xbar (
     end else if (probe_active) begin
       if (sts_landed[probe_dest][8*probe_slot +: 8] != probe_landed) begin
         probe_active <= 1'b0;
-        assert (probe_age <= 4'(LATENCY_LIMIT))
+        assert (!checking || probe_age <= 4'(LATENCY_LIMIT))
           else $error("fec_xbar: message to partition %0d slot %0d landed after %0d cycles", probe_dest, probe_slot, probe_age);
       end else if (probe_hidden) begin
         probe_active <= 1'b0;
       end else begin
         probe_age <= probe_age + 4'd1;
-        assert (probe_age < 4'(LATENCY_LIMIT))
+        assert (!checking || probe_age < 4'(LATENCY_LIMIT))
           else $error("fec_xbar: message to partition %0d slot %0d not landed within %0d cycles", probe_dest, probe_slot, LATENCY_LIMIT);
       end
     end else if (single && top_empty) begin
