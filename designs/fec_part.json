@@ -59,7 +59,18 @@
     ],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=clean",
+      "+test=correct",
+      "+test=directed",
+      "+test=workload",
+      "+test=saturate",
+      "+test=stalls",
+      "+test=axil",
+      "+test=resets",
+      "+test=bist",
+      "+test=recover",
+      "+test=latency",
+      "+test=slides"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,6 +38,7 @@ echo "$(1) $$(($$(date +%s) - start)) s" | tee $(PART)/logs/$(1).time
 endef
 
 .PHONY: part-synth part-floorplan part-pdn part-scan part-place part-abstract part-check
+.PHONY: part-cts part-grt part-route part-final part-gds
 .PHONY: part-clean part-force
 
 part-synth: $(PART)/synth.odb
@@ -46,6 +47,11 @@ part-pdn: $(PART)/pdn.odb
 part-scan: $(PART)/scan.odb
 part-place: $(PART)/place.odb
 part-abstract: $(PART)/fec_part.lef
+part-cts: $(PART)/cts.odb
+part-grt: $(PART)/grt.odb
+part-route: $(PART)/route.odb
+part-final: $(PART)/final.odb
+part-gds: $(PART)/final.gds
 
 part-force:
 
@@ -93,15 +99,50 @@ $(PART)/place.stamp: $(PART)/scan.odb part-force
 $(PART)/place.odb: $(PART)/place.stamp
 	$(call part_stage,place,$(PART)/scan.odb)
 
-# early abstract for the top: LEF and one timing view per corner
-$(PART)/abstract.stamp: $(PART)/place.odb part-force
-	$(call part_stamp,$@,$< $(PART_FLOW)/abstract.tcl $(PART_COMMON),)
+# clock tree, SRAM clock pins on the register tree, repair with the tree
+$(PART)/cts.stamp: $(PART)/place.odb part-force
+	$(call part_stamp,$@,$< $(PART_FLOW)/cts.tcl flow/common/report.tcl $(PART_COMMON),)
+
+$(PART)/cts.odb: $(PART)/cts.stamp
+	$(call part_stage,cts,$(PART)/place.odb)
+
+# global route and repair on its parasitics
+$(PART)/grt.stamp: $(PART)/cts.odb part-force
+	$(call part_stamp,$@,$< $(PART_FLOW)/grt.tcl flow/common/report.tcl $(PART_COMMON),)
+
+$(PART)/grt.odb: $(PART)/grt.stamp
+	$(call part_stage,grt,$(PART)/cts.odb)
+
+# detailed route
+$(PART)/route.stamp: $(PART)/grt.odb part-force
+	$(call part_stamp,$@,$< $(PART_FLOW)/route.tcl $(PART_COMMON),)
+
+$(PART)/route.odb: $(PART)/route.stamp
+	$(call part_stage,route,$(PART)/grt.odb)
+
+# fill, final database, DEF and netlist
+$(PART)/final.stamp: $(PART)/route.odb part-force
+	$(call part_stamp,$@,$< $(PART_FLOW)/final.tcl $(PART_COMMON),)
+
+$(PART)/final.odb: $(PART)/final.stamp
+	$(call part_stage,final,$(PART)/route.odb)
+
+# GDS: the cells' layouts merged into the DEF by KLayout
+$(PART)/final.gds: $(PART)/final.odb flow/common/gds.sh
+	flow/common/gds.sh fec_part $(PART) > $(PART)/logs/gds.log 2>&1 || { tail -n 30 $(PART)/logs/gds.log; exit 1; }
+
+# Abstract for the top: LEF and one timing view per corner. CI takes it
+# from the placed database; the sign-off build from the routed one.
+PART_ABSTRACT_SOURCE ?= place
+
+$(PART)/abstract.stamp: $(PART)/$(PART_ABSTRACT_SOURCE).odb part-force
+	$(call part_stamp,$@,$< $(PART_FLOW)/abstract.tcl $(PART_COMMON),$(PART_ABSTRACT_SOURCE))
 
 $(PART)/fec_part.lef: $(PART)/abstract.stamp
 	@mkdir -p $(PART)/views
 	@for corner in ss tt ff; do \
 	  echo "fec_part: abstract $$corner"; \
-	  env PART_IN=$(PART)/place.odb PART_SDC=flow/sdc/fec_part.sdc PART_VIEWS=1 \
+	  env PART_IN=$(PART)/$(PART_ABSTRACT_SOURCE).odb PART_SDC=flow/sdc/fec_part.sdc PART_VIEWS=1 \
 	      PART_CORNERS=$$corner PART_VIEW_DIR=$(PART)/views PART_REPORTS=$(PART)/reports \
 	      PART_DONT_USE="$(PART_DONT_USE)" \
 	    $(PART_OPENROAD) $(PART_FLOW)/abstract.tcl > $(PART)/logs/abstract_$$corner.log 2>&1 \

@@ -1,9 +1,19 @@
+# the placed database has no clock tree yet, so its views take ideal clocks
+set placed [string match *place.odb $::env(PART_IN)]
+if {!$placed} {
+  set ::clock_tree_built 1
+}
 source flow/common/load.tcl
 
 # one corner a session, since a view written with several loaded takes the
 # slow clock-to-output at every corner
 set corner $::env(PART_CORNERS)
-estimate_parasitics -placement
+if {$placed} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+}
 write_timing_model -library_name fec_part_$corner -cell_name fec_part $::env(PART_VIEW_DIR)/fec_part_$corner.lib
 
 if {$corner eq "ss"} {

@@ -118,9 +118,11 @@ if {$pitch < 2 * $track} {
 set start [expr {0.012 + round(($width - ($count - 1) * $pitch) / 2 / $track) * $track}]
 suppress_message PPL 70
 set index 0
+# Pins stop 55 nm short of the core, so that the M5 straps, which run to
+# the core edge, keep their end-to-end spacing where they meet a pin.
 foreach port $order {
   place_pin -pin_name $port -layer M5 -location [list [expr {$start + $index * $pitch}] $height] \
-    -pin_size {0.024 0.288} -force_to_die_boundary -placed_status
+    -pin_size {0.024 0.192} -force_to_die_boundary -placed_status
   incr index
 }
 puts [format "%d pins at %.3f um pitch" $count $pitch]

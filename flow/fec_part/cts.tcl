@@ -1,0 +1,148 @@
+source flow/common/load.tcl
+source flow/common/report.tcl
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# The platform estimates clock wires at 51 ohm/um; the tree runs on M5, which
+# has 19.
+set_wire_rc -clock -layer M5
+
+# The tree builder puts SRAM clock pins on a macro tree of their own and
+# clocks them far from the flops. They leave the clock net for the build and
+# are hung on the register tree afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    lappend sram_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "sram clock pins taken off the tree: [llength $sram_pins]"
+
+# LVT buffers (the flops' flavour); the root is strong enough for the trunk
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -repair_clock_nets \
+  -dont_use_dummy_load
+
+# Hang each SRAM clock pin on the register tree: a new buffer beside the
+# pin, at the level of the leaf buffers, fed from the net that feeds the
+# nearest leaf buffer of the same root.
+proc clock_buffers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} { continue }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match CLKBUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend found [list $inst $net]
+        lappend found {*}[clock_buffers_below [$out getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+proc drives_registers {inst} {
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal]} { continue }
+    set net [$out getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+      set name [[[$iterm getInst] getMaster] getName]
+      if {[string match SDF* $name] || [string match DFF* $name] || [string match ICG* $name]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set index 0
+foreach entry $sram_pins {
+  lassign $entry iterm net_name
+  set root [$block findNet $net_name]
+  set leaves {}
+  foreach pair [clock_buffers_below $root] {
+    lassign $pair inst in_net
+    if {[drives_registers $inst]} {
+      lappend leaves $pair
+    }
+  }
+  if {![llength $leaves]} {
+    error "no leaf buffer below $net_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lassign [$iterm getAvgXY] - px py
+  set best {}
+  set best_d 1e18
+  foreach pair $leaves {
+    lassign [[lindex $pair 0] getLocation] lx ly
+    set d [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {$d < $best_d} {
+      set best_d $d
+      set best $pair
+    }
+  }
+  lassign $best leaf in_net
+  set master [$leaf getMaster]
+  set name "sram_clkbuf_$index"
+  set buf [odb::dbInst_create $block $master $name]
+  set out_net [odb::dbNet_create $block "sram_clk_$index"]
+  $out_net setSigType CLOCK
+  foreach mterm [$master getMTerms] {
+    set pin [$buf findITerm [$mterm getName]]
+    if {[$mterm getIoType] eq "INPUT"} {
+      $pin connect $in_net
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      $pin connect $out_net
+    }
+  }
+  $iterm connect $out_net
+  # beside the pin, left of the macro edge where the pins are
+  $buf setLocation [expr {int($px) - 2000}] [expr {int($py)}]
+  $buf setPlacementStatus PLACED
+  puts [format "sram clock %s/%s on %s, fed like leaf %s at %.1f um" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$leaf getName] [expr {$best_d / 1000.0}]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# the tree is built: port budgets now count from the mean arrival at the
+# registers, which the SDC takes when it is read again
+set ::clock_tree_built 1
+read_sdc $::env(PART_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage cts_pre_repair
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage cts
+
+report_clock_skew -scenes ss > $::env(PART_REPORTS)/cts_skew_ss.txt
+report_clock_skew -scenes ff > $::env(PART_REPORTS)/cts_skew_ff.txt
+report_clock_latency -scenes ss > $::env(PART_REPORTS)/cts_latency_ss.txt
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $::env(PART_OUT)
