@@ -35,7 +35,7 @@ endef
 define top_stage
 @echo "fec_top: $(1)"
 @start=$$(date +%s); \
-env TOP_IN=$(2) TOP_OUT=$(TOP)/$(1).odb TOP_SDC=flow/sdc/fec_top.sdc \
+env TOP_IN=$(2) TOP_OUT=$(TOP)/$(1).odb TOP_SDC=flow/sdc/fec_top.sdc $(3) \
     TOP_REPORTS=$(TOP)/reports TOP_THREADS=$(TOP_THREADS) \
     TOP_PART_LIB='$(TOP_PART_LIB)' \
   $(TOP_OPENROAD) $(TOP_FLOW)/$(1).tcl > $(TOP)/logs/$(1).log 2>&1 \
@@ -44,6 +44,7 @@ echo "$(1) $$(($$(date +%s) - start)) s" | tee $(TOP)/logs/$(1).time
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-early
+.PHONY: top-cts top-grt top-hold top-route top-final top-gds
 .PHONY: top-clean top-force
 
 top-synth: $(TOP)/synth.odb
@@ -51,6 +52,18 @@ top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-scan: $(TOP)/scan.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-grt: $(TOP)/grt.odb
+top-hold: $(TOP)/hold.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+
+# from the clock tree on, the fast corner joins for hold
+TOP_LATE_COMMON = $(TOP_COMMON) $(TOP_FLOW)/report.tcl $(TOP_PART_LIB:_ss.lib=_ff.lib)
+TOP_SLOW_ENV = TOP_CORNERS=ss
+TOP_FAST_ENV = TOP_CORNERS=ff
+TOP_BOTH_ENV = TOP_CORNERS='ss ff'
 
 top-force:
 
@@ -104,6 +117,46 @@ $(TOP)/place.stamp: $(TOP)/scan.odb top-force
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call top_stage,place,$(TOP)/scan.odb)
+
+# clock trees and repair with them
+$(TOP)/cts.stamp: $(TOP)/place.odb top-force
+	$(call top_stamp,$@,$< $(TOP_FLOW)/cts.tcl $(TOP_LATE_COMMON),)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call top_stage,cts,$(TOP)/place.odb,$(TOP_SLOW_ENV))
+
+# global route and repair on its parasitics
+$(TOP)/grt.stamp: $(TOP)/cts.odb top-force
+	$(call top_stamp,$@,$< $(TOP_FLOW)/grt.tcl $(TOP_LATE_COMMON),)
+
+$(TOP)/grt.odb: $(TOP)/grt.stamp
+	$(call top_stage,grt,$(TOP)/cts.odb,$(TOP_SLOW_ENV))
+
+# hold repair on global routing, fast corner alone
+$(TOP)/hold.stamp: $(TOP)/grt.odb top-force
+	$(call top_stamp,$@,$< $(TOP_FLOW)/hold.tcl $(TOP_LATE_COMMON),)
+
+$(TOP)/hold.odb: $(TOP)/hold.stamp
+	$(call top_stage,hold,$(TOP)/grt.odb,$(TOP_FAST_ENV))
+
+# detailed route
+$(TOP)/route.stamp: $(TOP)/hold.odb top-force
+	$(call top_stamp,$@,$< $(TOP_FLOW)/route.tcl $(TOP_LATE_COMMON),)
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call top_stage,route,$(TOP)/hold.odb,$(TOP_SLOW_ENV))
+
+# fill, final database, DEF and netlist
+$(TOP)/final.stamp: $(TOP)/route.odb top-force
+	$(call top_stamp,$@,$< $(TOP_FLOW)/final.tcl $(TOP_LATE_COMMON),)
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call top_stage,final,$(TOP)/route.odb,$(TOP_BOTH_ENV))
+
+# GDS with the partition's layout merged in
+$(TOP)/final.gds: $(TOP)/final.odb build/fec_part/final.gds flow/common/gds.sh
+	flow/common/gds.sh fec_top $(TOP) $(TOP_PART_LEF) build/fec_part/final.gds > $(TOP)/logs/gds.log 2>&1 \
+	  || { tail -n 30 $(TOP)/logs/gds.log; exit 1; }
 
 top-check: $(TOP)/place.odb
 	TOP_CHECK_ODB=$(TOP)/place.odb openroad -exit -no_init -no_splash flow/common/check_top_floorplan.tcl

@@ -185,7 +185,9 @@ proc check_floorplan {} {
   }
   verdict [expr {[llength $high] == 0}] "signal pins and wires on M1 to M7" "[llength $high] above M7" 0
 
-  # top logic in the spine and the southwest corner
+  # top logic in the spine, the southwest corner and the scan port windows
+  # at the east end of each south partition
+  set scan_window [ord::microns_to_dbu [expr {16 * 1.92 + 3.0}]]
   set outside {}
   set cells 0
   foreach inst [$block getInsts] {
@@ -197,11 +199,18 @@ proc check_floorplan {} {
     set box [$inst getBBox]
     set in_spine [expr {[$box yMin] >= $spine_low && [$box yMax] <= $spine_high}]
     set in_corner [expr {([$box xMax] <= $p0_west && [$box yMax] <= $spine_low) || ([$box yMax] <= [$south_row yMin] && [$box xMax] <= $p0_east)}]
-    if {!$in_spine && !$in_corner && ![string match *BUF* [$master getName]]} {
+    set in_window 0
+    foreach column {1 2 3} {
+      set east [[lindex $boxes $column] xMax]
+      if {[$box yMax] <= [$south_row yMin] && [$box xMin] >= $east - $scan_window && [$box xMax] <= $east} {
+        set in_window 1
+      }
+    }
+    if {!$in_spine && !$in_corner && !$in_window && ![string match *BUF* [$master getName]]} {
       lappend outside [$inst getName]
     }
   }
-  verdict [expr {[llength $outside] == 0}] "top logic in the spine and southwest corner" "[llength $outside] of $cells cells elsewhere [lrange $outside 0 5]" 0
+  verdict [expr {[llength $outside] == 0}] "top logic in the spine, southwest corner and scan windows" "[llength $outside] of $cells cells elsewhere [lrange $outside 0 5]" 0
 
   # scan chains: scan_in[c], two chains of u_part(c/2), top flops, scan_out[c]
   set chains_ok 0

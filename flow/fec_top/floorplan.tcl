@@ -77,7 +77,16 @@ proc channel_keepout {x1 y1 x2 y2} {
 # rows and taps around the partitions
 set halo 2.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
-channel_keepout $p0_east 0 $die_width $south_bottom
+# The south channel keeps rows under P0 and under the scan ports at the
+# east end of each column, so that each port's buffer sits beside it.
+set scan_window [expr {16 * 1.92 + 3.0}]
+set west_end $p0_east
+for {set column 1} {$column < 4} {incr column} {
+  lassign [box_um u_part$column] - - column_east
+  channel_keepout $west_end 0 [expr {$column_east - $scan_window}] $south_bottom
+  set west_end $column_east
+}
+channel_keepout $west_end 0 $die_width $south_bottom
 channel_keepout 0 $north_top $die_width $die_height
 channel_keepout 0 $spine_top $p0_west $die_height
 lassign [box_um u_part3] - - p3_east
