@@ -12,6 +12,7 @@ all: test
 
 -include flow/part.mk
 -include flow/top.mk
+-include flow/signoff.mk
 
 # model self-check and case regeneration
 test-model:
@@ -26,7 +27,7 @@ bench:
 	$(SIGNOFF) run signoff/fec_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) run signoff/fec_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/mutants
+	$(SIGNOFF) run signoff/fec_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/mutants
 
 test-function: test-model mutants
 
@@ -49,5 +50,13 @@ check-negative: build/fec_part/place.odb build/fec_top/place.odb
 
 test-flow: part-place part-check part-early part-abstract top-place top-check top-early check-negative
 
-# the README's test command: what CI runs on every landing
-test: test-function test-flow
+# The README's test command, which CI runs on every landing. The function
+# checks and the flow run side by side, each with its own log.
+test:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory test-function > build/test-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory test-flow > build/test-flow.log 2>&1 & flow=$$!; \
+	wait $$function; function_status=$$?; wait $$flow; flow_status=$$?; \
+	echo "test-function: exit $$function_status"; tail -n 25 build/test-function.log; \
+	echo "test-flow: exit $$flow_status"; tail -n 25 build/test-flow.log; \
+	test $$function_status = 0 && test $$flow_status = 0

@@ -1,6 +1,14 @@
 include = "signoff/fec_part.limits.toml"
 design = "designs/fec_part.json"
 
+# The virus load is the sign-off workload. The other sustained run can be
+# given here (-D power_run="+test=saturate") for its power and drop.
+[vars]
+power_run = "+test=workload"
+
+[power]
+workload = "$power_run"
+
 [files]
 synth = "build/fec_part/synth.v"
 odb = "build/fec_part/final.odb"

@@ -1,0 +1,45 @@
+# Full build to GDS at both levels, the sign-off command on each, and the
+# project's own checks. Every step runs, and each one's exit status is kept,
+# so that one miss does not hide the rest. The summary fails if any step did.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STATUS := build/signoff/status
+
+define signoff_step
+@mkdir -p $(SIGNOFF_STATUS)
+@echo "signoff step: $(1)"
+@start=$$(date +%s); \
+( $(2) ) > build/signoff/$(1).log 2>&1; \
+status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1); \
+echo "$(1): exit $$status, $$(($$(date +%s) - start)) s"; tail -n 2 build/signoff/$(1).log
+endef
+
+.PHONY: signoff signoff-part signoff-top signoff-own signoff-summary
+
+signoff: signoff-part signoff-top signoff-own signoff-summary
+
+signoff-part:
+	@rm -rf $(SIGNOFF_STATUS)
+	$(call signoff_step,part_layout,$(MAKE) part-gds PART_THREADS=$(THREADS))
+	$(call signoff_step,part_abstract,$(MAKE) part-abstract PART_ABSTRACT_SOURCE=final PART_THREADS=$(THREADS))
+	$(call signoff_step,part_run,$(SIGNOFF) run signoff/fec_part.toml -j $(SIGNOFF_JOBS))
+
+signoff-top:
+	$(call signoff_step,top_layout,$(MAKE) top-gds TOP_THREADS=$(THREADS))
+	$(call signoff_step,top_run,$(SIGNOFF) run signoff/fec_top.toml -j $(SIGNOFF_JOBS))
+
+signoff-own:
+	$(call signoff_step,flat_timing,flow/check/flat_timing.sh)
+	$(call signoff_step,slvt,flow/check/slvt.py)
+	$(call signoff_step,flat_negative,flow/check/negative.sh)
+	$(call signoff_step,ir_flat,$(PYTHON) flow/check/ir_table.py build/signoff/fec_part build/signoff/fec_top build/fec_top/final.def build/fec_part/fec_part.lef build/ir)
+	$(call signoff_step,scan_shift,tests/scan/run.sh build/fec_part/final.v build/fec_top/final.v)
+	$(call signoff_step,scan_negative,tests/scan/run.sh --negative build/fec_part/final.v)
+	$(call signoff_step,four_state,tests/xsim/run.sh build/fec_part/final.v build/fec_top/final.v)
+	$(call signoff_step,four_state_negative,tests/xsim/run.sh --negative build/fec_part/final.v)
+
+signoff-summary:
+	@echo "signoff steps:"; fail=0; \
+	for step in $(SIGNOFF_STATUS)/*; do \
+	  status=$$(cat $$step); echo "  $$(basename $$step) exit $$status"; \
+	  [ "$$status" = 0 ] || fail=1; \
+	done; exit $$fail
