@@ -380,7 +380,9 @@ The die is 4 x 119 + 5 x 10 = 526 um wide and 2 x 101 + 40 + 2 x 10 = 262 um tal
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the southwest corner, runs north in the west channel on M7 and east along the spine on M6, with LVT or SLVT BUFx12f repeaters about 150 um apart. It taps each partition's ``clk`` pin at the middle of its north edge. The farthest tap, at P3 and P7, is 131 um north and 457 um east of the corner, a trunk of about 590 um. The divider is tapped early from the trunk, and it and the AXI logic stay near the corner. The top balances its registers against the insertion of the partitions, as given by their timing models, to keep the skew of each domain within 100 ps through the hierarchy.
+The clock enters at the southwest corner and runs north in the west channel and east along the spine to its middle, in seven LVT BUFx16f stages. From the middle, two binary trees of the same shape reach the four partition columns. One drives the partitions' ``clk`` pins, which face each other across the spine, so that one buffer feeds the south and the north partition of a column. The other drives the top's own registers and clock gates, each of which hangs on the column nearest to it, and the tree builder builds the rest below the four column nets. The divider, its complement copy and the test input of the AXI clock mux take a branch of their own from the pin, near the corner.
+
+The top balances three groups against each other at SS: the partitions' registers (pin arrival plus the insertion that the partition's timing view gives), the top's ``clk`` registers and the AXI registers. Delay stages go on whichever group is early until they meet within 12 ps. This keeps the skew of each domain within 100 ps through the hierarchy and lets the AXI and core registers share synchronous paths. The plan below assumed a trunk on M7 and M6 with repeaters about 150 um apart. The first routed run leaves the layers to the router, and its top share is well over the 300 ps (runs, first routed top).
 
 .. list-table::
    :header-rows: 1
