@@ -978,7 +978,7 @@ module fec_tb;
       if (!sink_discard) begin
         check_row(core_cb.out_sob, core_cb.out_data);
       end
-    end else if (core_cb.out_valid) begin
+    end else if (core_cb.out_valid && !sink_discard) begin
       out_stalls_seen++;
     end
     sink_ready_now = !sink_hold && ($urandom_range(99) < sink_ready_pct);
