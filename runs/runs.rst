@@ -2,10 +2,12 @@ Runs
 ====
 
 Each row is one run that a record in this folder describes. Slack is setup at
-SS (0.63 V, 100 C) in the functional mode with 5% OCV, 27 ps uncertainty and
-ideal clocks, since no run has built a clock tree yet. Hold is at FF with ideal
-clocks. No run has reached global routing, so overflow and DRC count are not
-available yet.
+SS (0.63 V, 100 C) in the functional mode with 5% OCV and 27 ps uncertainty,
+and hold at FF, with ideal clocks up to placement and propagated clocks from
+the clock tree on. Rows at sign-off are the sign-off command's figures on
+extracted parasitics; the others are the flow's own estimates at that stage.
+DRC is the count of router violations, or at sign-off the deck's markers
+that the command judges.
 
 =========  ===========================  ==========  ========  ==========  =========  ========  =====  ===========  ============  ==========================================
 level      run                          stage       WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC    area (um2)   instances     record
@@ -20,6 +22,13 @@ fec_top    stand-in, ports per column   placement   +0.3      0           none  
 fec_top    partition abstract           placement   -45.5     -1,003.9    none       none      none   not kept     25,968        ``fec_top_place.rst``
 fec_top    crossbar reset register      placement   -7.3      -7.3        none       none      none   not kept     26,008        ``fec_top_place.rst``
 fec_top    chains end towards port      placement   +2.1      0           none       none      none   not kept     25,967        ``fec_top_place.rst``
+fec_part   run 1, clock tree            clock tree  +1.7      0           +5.9       none      none   not kept     not kept      ``fec_part_first_route.rst``
+fec_part   run 1, routed                sign-off    +10.2     0           +1.4       0         22     6,428        46,235        ``fec_part_first_route.rst``
+fec_part   run 2, pins and hold margin  global rt.  -7.6      -27.2       +16.8      0         none   not kept     not kept      ``fec_part_first_route.rst``
+fec_part   run 2, routed                sign-off    -13.5     -92.1       +18.4      0         0      6,912        52,928        ``fec_part_first_route.rst``
+fec_top    stock clock tree             clock tree  -253      -7,586      none       none      none   5,325        27,172        ``fec_top_first_route.rst``
+fec_top    trunk and column trees       clock tree  -8.0      -23.5       none       none      none   5,271        26,918        ``fec_top_first_route.rst``
+fec_top    trunk and column trees       global rt.  -192      not kept    0          0         none   5,815        31,845        ``fec_top_first_route.rst``
 =========  ===========================  ==========  ========  ==========  =========  ========  =====  ===========  ============  ==========================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2
