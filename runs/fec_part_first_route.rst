@@ -162,3 +162,11 @@ compares with was written again from the clock tree database, because a
 later rebuild of the early stages in the same folder had replaced the scan
 stage's list. ``tests/xsim/run.sh`` passes (12 control outputs known for 600
 cycles after reset, 16 counters read).
+
+Sign-off, run 3
+---------------
+
+Run 3 signed off the same layout as run 2 at commit c29bdd4, with
+``--record``, which wrote ``runs/signoff.csv``. ``gatesim`` now passes
+(24 of 24 items), and ``SIGNOFF FAIL`` stands on ``slack`` and ``ir``
+alone, with the figures of run 2 (25 checks pass).
