@@ -20,10 +20,13 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# The extracted routing moved fast-corner hold by up to 36 ps from this
-# estimate in the first routed run, on scan paths between gated branches,
-# so hold gets a wider margin here than at the clock tree.
-repair_timing -hold -hold_margin 25
+# Sign-off read hold at +1.4 ps after a 6 ps margin here (run 1) and at
+# +18.4 ps after 25 ps (run 2), where the extra hold buffers on the ing_row
+# inputs cost 13.5 ps of setup. Hold inside the partition reads 4 to 6 ps
+# worse in flat timing than alone, so 12 ps leaves that in the block.
+repair_timing -hold -hold_margin 12
+# setup again, now with the hold buffers in place
+repair_timing -setup -setup_margin 5 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \

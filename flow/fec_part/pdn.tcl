@@ -33,9 +33,20 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM supply pins are M4 bars across the macro, reached from the M5 straps above
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128} \
   -halo {2.16 2.16 2.16 2.16}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The syndrome register file draws the most current of the three macros on
+# the least area (8.4 um wide), and the core straps cross its bars only three
+# times: sign-off run 2 read 0.445% of drop at its pins against the 0.4%
+# share. Its own M5 straps at a fifth of the pitch halved the drop in a
+# trial with the macros' power alone (5.2 to 2.6 mV).
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells {fakeregfile_128x64} \
+  -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
 
 pdngen
 

@@ -1,4 +1,5 @@
 source flow/fec_top/load.tcl
+source flow/fec_top/rows.tcl
 source flow/fec_top/report.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
@@ -143,6 +144,11 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 
+# A leaf whose sinks lie on both sides of a partition crossed it unbuffered
+# (first routed top: the AXI read control register in the spine on a leaf
+# from the south channel, 532 ps of clock slew at TT).
+repair_clock_nets -max_wire_length 100
+
 # Delay at the root of the register tree, so that the top's registers meet
 # the partitions' registers. A partition's own insertion is the midpoint of
 # its view's clock tree paths.
@@ -210,11 +216,13 @@ while {1} {
 
 # Buffers at the centroid of a far group can land over a partition, more
 # than the default window away from the nearest row.
+snap_to_rows
 detailed_placement -max_displacement {2000 600}
 estimate_parasitics -placement
 report_stage cts_pre_repair
 
 repair_design -max_wire_length 100
+snap_to_rows
 detailed_placement
 
 # Setup is repaired in the functional mode, since scan_en left free is
@@ -225,6 +233,7 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100
+snap_to_rows
 detailed_placement
 check_placement -verbose
 global_connect

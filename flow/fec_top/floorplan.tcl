@@ -91,11 +91,15 @@ channel_keepout 0 $north_top $die_width $die_height
 channel_keepout 0 $spine_top $p0_west $die_height
 lassign [box_um u_part3] - - p3_east
 channel_keepout $p3_east 0 $die_width $die_height
+# The channels between the columns keep no rows up to a halo into the
+# spine: the short rows that were left there lay between the M5 straps, so
+# their rails had no via (first routed top: 770 mV of drop on one VDD rail
+# and 233 mV on one VSS rail at the spine's edges).
 for {set column 1} {$column < 4} {incr column} {
   lassign [box_um u_part[expr {$column - 1}]] - - west_end
   lassign [box_um u_part$column] east_start
-  channel_keepout $west_end 0 $east_start $spine_bottom
-  channel_keepout $west_end $spine_top $east_start $die_height
+  channel_keepout $west_end 0 $east_start [expr {$spine_bottom + $halo}]
+  channel_keepout $west_end [expr {$spine_top - $halo}] $east_start $die_height
 }
 
 tapcell -distance 25 \

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/fec_top/load.tcl
+source flow/fec_top/rows.tcl
 source flow/fec_top/report.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
@@ -17,6 +18,7 @@ report_stage grt_pre_repair
 # repair on the routed parasitics
 repair_design -max_wire_length 100
 global_route -start_incremental
+snap_to_rows
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -27,6 +29,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 global_route -start_incremental
+snap_to_rows
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(TOP_REPORTS)/grt_congestion_repair.rpt

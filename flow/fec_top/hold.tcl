@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/fec_top/load.tcl
+source flow/fec_top/rows.tcl
 source flow/fec_top/report.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
@@ -19,6 +20,7 @@ foreach mode {shift func} {
   estimate_parasitics -global_routing
   repair_timing -hold -hold_margin 6
 }
+snap_to_rows
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(TOP_REPORTS)/hold_congestion.rpt

@@ -10,10 +10,13 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# bump array: 50 um pitch centred on the die, columns alternating VDD and VSS
+# bump array: 50 um pitch centred on the die, columns alternating VDD and
+# VSS, as many bump sites as fit 16 um from the die edge: 12 x 6, so that
+# each rail has one bump per 5,000 um2 (11 x 5 left 30 VDD and 25 VSS bumps,
+# and 4.8% of drop on VSS at the first routed top)
 set bump_pitch 50.0
-set bump_columns [expr {int($die_width / $bump_pitch)}]
-set bump_rows [expr {int($die_height / $bump_pitch)}]
+set bump_columns [expr {int(($die_width - 16.0) / $bump_pitch) + 1}]
+set bump_rows [expr {int(($die_height - 16.0) / $bump_pitch) + 1}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 
@@ -45,16 +48,23 @@ foreach inst [$block getInsts] {
     -pitch $m7_pitch -offset $first -number_of_straps $count -starts_with POWER
 }
 
-# M8 and M9 pairs 10 um apart, so that every bump column lies on an M9
-# strap of its own net. Offsets are strap centres from the core origin.
+# M8 and M9 pairs at a seventh of two bump pitches (14.3 um), so that every
+# bump column lies on an M9 strap of its own net (VDD columns 100 um apart
+# at seven pitches, VSS columns half a pitch off). 2 um is the widest strap
+# that the layers allow; at the first routed top, 1.6 um pairs every 20 um
+# read 14.5 mV median drop on VDD. A trial with the partitions' power alone
+# gave 10.6 and 10.9 mV worst for VDD and VSS with this grid and the 12 x 6
+# bumps, against 21.5 and 29.6 mV before. Offsets are strap centres from
+# the core origin.
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
-set upper_width 1.6
-add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {10.0 - $upper_width}] \
-  -pitch 20.0 -offset [expr {fmod($bump_y0 - $core_y0, 20.0)}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing [expr {10.0 - $upper_width}] \
-  -pitch 20.0 -offset [expr {fmod($bump_x0 - $core_x0, 20.0)}] -starts_with POWER
+set upper_width 2.0
+set upper_pitch [expr {2 * $bump_pitch / 7}]
+add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] \
+  -pitch $upper_pitch -offset [expr {fmod($bump_y0 - $core_y0, $upper_pitch)}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] \
+  -pitch $upper_pitch -offset [expr {fmod($bump_x0 - $core_x0, $upper_pitch)}] -starts_with POWER
 
 # The deck wants 45 nm between V6 cuts and pdngen puts them 34 nm apart,
 # and its V8 arrays fail the GDS check, hence the cut pitches.
@@ -71,10 +81,14 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
-# Under each bump the M9 strap is widened to the 16 um pad, which is also
-# the net's pin. The pad area is recorded as feed points for the sign-off
-# drop analysis.
-set pad 16.0
+# Under each bump the M9 strap is widened into a 10 um pad, which is also
+# the net's pin. The deck allows no M9 wider than 4 um (M9.W.5 sizes it down
+# by 2 um a side; the solid 16 um pads of the first routed top broke it 27
+# times), so the pad is a grid of 2 um bars: three upright, one of them the
+# strap, and three across, 2 um apart. At 10 um it keeps 1.1 um from the
+# other net's straps 7.1 um to each side. The bars' crossings are recorded
+# as feed points for the sign-off drop analysis.
+set pad_half 5.0
 set sources {VDD {} VSS {}}
 set m9 [[ord::get_db_tech] findLayer M9]
 foreach net {VDD VSS} {
@@ -82,20 +96,30 @@ foreach net {VDD VSS} {
   $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
   $bterm setIoType INOUT
 }
+proc box_dbu {x1 y1 x2 y2} {
+  lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}
+}
 for {set column 0} {$column < $bump_columns} {incr column} {
   set net [expr {$column % 2 ? "VSS" : "VDD"}]
   set swire [lindex [[$block findNet $net] getSWires] 0]
   set x [expr {$bump_x0 + $column * $bump_pitch}]
   for {set row 0} {$row < $bump_rows} {incr row} {
     set y [expr {$bump_y0 + $row * $bump_pitch}]
-    set box [lmap value [list [expr {$x - $pad / 2}] [expr {$y - $pad / 2}] [expr {$x + $pad / 2}] [expr {$y + $pad / 2}]] {
-      ord::microns_to_dbu $value
-    }]
-    odb::dbSBox_create $swire $m9 {*}$box STRIPE
+    set bars {}
+    # the middle upright is 2.4 um wide, so that the strap's edges, which
+    # the 14.3 um pitch puts up to a few nm off the bump's centre, fall
+    # inside it and leave no short jog
+    foreach offset {-4.0 0.0 4.0} half {1.0 1.2 1.0} {
+      lappend bars [box_dbu [expr {$x + $offset - $half}] [expr {$y - $pad_half}] [expr {$x + $offset + $half}] [expr {$y + $pad_half}]]
+      lappend bars [box_dbu [expr {$x - $pad_half}] [expr {$y + $offset - 1.0}] [expr {$x + $pad_half}] [expr {$y + $offset + 1.0}]]
+    }
     set bpin [odb::dbBPin_create [$block findBTerm $net]]
-    odb::dbBox_create $bpin $m9 {*}$box
+    foreach box $bars {
+      odb::dbSBox_create $swire $m9 {*}$box STRIPE
+      odb::dbBox_create $bpin $m9 {*}$box
+    }
     $bpin setPlacementStatus FIRM
-    foreach {dx dy} {0 0 -6 -6 6 -6 -6 6 6 6} {
+    foreach {dx dy} {0 0 -4 -4 4 -4 -4 4 4 4} {
       dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] [expr {$y + $dy}]]
     }
   }

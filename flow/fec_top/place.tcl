@@ -1,4 +1,5 @@
 source flow/fec_top/load.tcl
+source flow/fec_top/rows.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
@@ -30,6 +31,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # legalisation
+snap_to_rows
 detailed_placement
 check_placement -verbose
 global_connect
