@@ -60,7 +60,7 @@ top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
 # from the clock tree on, the fast corner joins for hold
-TOP_LATE_COMMON = $(TOP_COMMON) $(TOP_FLOW)/report.tcl $(TOP_PART_LIB:_ss.lib=_ff.lib)
+TOP_LATE_COMMON = $(TOP_COMMON) $(TOP_FLOW)/report.tcl $(TOP_FLOW)/rows.tcl $(TOP_PART_LIB:_ss.lib=_ff.lib)
 TOP_SLOW_ENV = TOP_CORNERS=ss
 TOP_FAST_ENV = TOP_CORNERS=ff
 TOP_BOTH_ENV = TOP_CORNERS='ss ff'
@@ -113,7 +113,7 @@ $(TOP)/scan.odb: $(TOP)/scan.stamp
 
 # placement, repair and legalisation
 $(TOP)/place.stamp: $(TOP)/scan.odb top-force
-	$(call top_stamp,$@,$< $(TOP_FLOW)/place.tcl $(TOP_COMMON),)
+	$(call top_stamp,$@,$< $(TOP_FLOW)/place.tcl $(TOP_FLOW)/rows.tcl $(TOP_COMMON),)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call top_stage,place,$(TOP)/scan.odb)

@@ -170,3 +170,60 @@ Run 3 signed off the same layout as run 2 at commit c29bdd4, with
 ``--record``, which wrote ``runs/signoff.csv``. ``gatesim`` now passes
 (24 of 24 items), and ``SIGNOFF FAIL`` stands on ``slack`` and ``ir``
 alone, with the figures of run 2 (25 checks pass).
+
+The routed database of run 2 stayed in the build folder after a rebuild
+of the early stages had replaced the scan stage's chain list there a second
+time. For the top's scan shift run on this layout, the partition's chain
+list was written from its routed database (``flow/common/scan_list.tcl``,
+which walks each chain forward from ``scan_in`` through buffers to the one
+scan input that it reaches), so that check shows the chains end to end and
+their polarity in the netlist, not agreement with the scan stage's order.
+
+Sign-off, run 4
+---------------
+
+Run 4 is a new layout from the power grid on, in a fresh folder, from the
+stage scripts of commit 50f6f67:
+
+- the syndrome register file has its own M5 straps at 1.08 um (a fifth of
+  the core pitch), joined to its M4 bars and to the M6 straps;
+- hold is repaired at global routing with a 12 ps margin instead of 25,
+  and setup is repaired once more after it.
+
+Detailed routing took 43 minutes and ended with no violation. The stage
+reports read setup +5.5 ps and hold +12.0 ps at global routing, and after
+extraction, with both corners in one session, setup +28.5 ps and hold
+-32.7 ps (the same misreading of fast-corner hold as in runs 1 and 2).
+
+``SIGNOFF FAIL``, 24 checks pass; ``electrical`` fails, and ``slack`` and
+``ir`` fail only because their rows in ``signoff/pending`` now have
+nothing to hold.
+
+==============================  ==============  ==============
+Figure                          run 2           run 4
+==============================  ==============  ==============
+setup slack, worst mode (SS)    -13.5 ps        +9.6 ps
+hold slack (FF)                 +18.4 ps        +6.4 ps
+clock latency (SS)              260 ps          265 ps
+clock skew                      42.2 ps         64.5 ps
+power, virus load (TT)          44.5 mW         43.8 mW
+IR drop, VDD / VSS              0.445%          0.290% / 0.291%
+placed cells                    52,928          46,694
+utilization                     61.0%           58.3%
+wire length                     not kept        267,708 um
+DRC markers judged              0               0
+slew over the limit (SS)        0               76 pins
+mutants (all, control)          87%, 80%        87%, 80%
+coverage (lines, branches)      100%, 99.5%     100%, 99.5%
+==============================  ==============  ==============
+
+The worst drop moved from the register file's pins to the north edge
+(2.03 mV at the output buffers), and the register file itself no longer
+leads. The slew misses are the loads of one net in ``u_col_syn``, a 99-load
+net driven by a BUFx10 from placement repair (``u_col_syn/place2246``):
+379 ps at SS against 320 ps, a net that the stage's estimate kept under the
+limit. Run 1 had the same kind of miss there (46 pins), run 2 none.
+
+Own checks on the run 4 netlist: ``tests/scan/run.sh build/fec_part/final.v``
+passes with the scan stage's own chain list (four chains of 1,587 and
+3 x 1,588 flops, as traced, flushed from every start).
