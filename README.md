@@ -2,31 +2,38 @@
 
 skye-fec is the staircase FEC decoder tile of a low-power data-center optical DSP. Rows of 256 bits arrive at one per cycle of a 1.125 GHz clock and form 256-row blocks, and each block is decoded in a window of up to eight blocks with a triple-error-correcting BCH(512) component code over GF(2^10), so one 65,536-bit block enters and leaves every 256 cycles (288 Gb/s coded). The tile is built in ASAP7 as a top `fec_top` and eight hardened copies of the partition `fec_part`, each holding two 256x128 data SRAMs and one 128x64 syndrome register file (24 macros in all).
 
-![Top level after placement (make top-place): eight partitions in two rows about the spine](runs/pictures/fec_top_place.png)
+![First routed top (sign-off run 1): the spine and channels between the eight partitions, M2 to M7](runs/pictures/fec_top_route.png)
 
-The design is **not signed off**. The partition is routed to GDS and has had two full `signoff run` passes (the second: 24 checks pass; setup -13.5 ps on 19 ingress endpoints, IR 0.445% against its 0.4% share, and one bench run at gate level fail, see `signoff/pending`). The top has its clock trees, global routing and hold repair; its detailed routing, GDS and sign-off run had not finished when these results were written. The RTL is ready to freeze at commit c29bdd4.
+The design is **not signed off**. Both levels have been taken to GDS and through a complete `signoff run`, and the project's own checks have run on the result (`runs/fec_part_first_route.rst`, `runs/fec_top_first_route.rst`). The partition's fourth run fails only on slew at 76 pins of one net; the first routed top fails on slack, electrical, clocks, IR, DRC and the levels check, with the causes and the fixes of its second run in its record. The RTL is ready to freeze at commit 8a6601a (unchanged since; later commits change the bench, the flow, the configurations and the records).
 
 ## Targets and results
 
-Figures of the first rows come from `make test` on a clean checkout of commit `ab2901b`, except the CHIEN_P = 32 trial, which the specification's section Measured figures describes. The sign-off figures come from the runs named in each row, whose records are in `runs/`. `make test` on a clean checkout of commit 7136ff9 passed in 24.4 minutes (over the 20-minute aim) while other runs shared the machine.
+Figures of the first rows come from `make test` on a clean checkout of commit `ab2901b`. The sign-off figures come from the runs named in each row, whose records are in `runs/`; each names the commit of its stage scripts. `make test` on a clean checkout of commit 7136ff9 passed in 24.4 minutes (over the 20-minute aim) while other runs shared the machine.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps | partition placed: WNS 0 ps (worst +11.1 ps); top placed: WNS +2.1 ps; ideal clocks, no routing | `make part-place`, `make top-place`; runs/fec_part_first_placement.rst, runs/fec_top_place.rst |
-| hold at FF, 8 ps uncertainty | 0 ps | partition -0.5 ps with ideal clocks; not yet repaired | runs/fec_part_first_placement.rst |
 | throughput under the power-virus load | at most 256 cycles per block | 256 cycles per block, decoder busy 99.9%, 255 decodes per block interval | `signoff run signoff/fec_top.toml --only lock,design,bench` |
 | saturating run (nearly every decode accepted) | 256 cycles per block, port occupancy at most 75% | passes | same run, `+test=saturate` |
-| instances per partition (plan's estimate 24,000; limit 48,000) | | 43,356 placed cells and 1,942 taps | `make part-place` |
-| top's own instances (estimate 16,000; limit 32,000) | | 25,967 placed cells | `make top-place` |
-| SLVT share | at most 35% | partition 31.3% after placement (36.8% at synthesis) | `make part-place` |
-| partition utilization at the start | 54% | 54% from synthesis; 56.4% after placement | `make part-floorplan` |
+| partition sign-off | SIGNOFF PASS | run 4 (commit 50f6f67): FAIL, 24 checks pass; `electrical` fails (slew 379 ps on 76 pins of one net, limit 320 ps) | runs/fec_part_first_route.rst |
+| partition setup at SS / hold at FF | 0 ps | +9.6 ps / +6.4 ps | partition run 4 |
+| partition clock latency and skew (SS) | share of 250 ps; 100 ps | 265 ps; 64.5 ps | partition run 4 |
+| partition IR drop, virus load | 0.4% share | 0.290% VDD, 0.291% VSS | partition run 4 |
+| partition power, virus load (TT) | | 43.8 mW | partition run 4 |
+| partition DRC, LVS, routing, antenna | clean | clean; the kit has no antenna rules | partition run 4 |
+| instances per partition (plan's estimate 24,000; limit 48,000) | | 46,694 placed cells and 1,942 taps | partition run 4 |
+| top sign-off | SIGNOFF PASS | run 1 (layout of commit 258955e): FAIL, 24 checks pass; slack, electrical, clocks, ir, drc, levels, record fail | runs/fec_top_first_route.rst |
+| core clock, flat timing at SS, every mode | 889 ps, 0 ps slack | setup -1,986 ps (scan port nets); hold -42 ps at FF (egress ready into the partitions) | top run 1, `flow/check/flat_timing.sh` |
+| core clock insertion, flat (SS) | at most 600 ps | 885 ps: 587 to 602 ps to the partitions' clock roots, 196 to 280 ps inside | same |
+| clock skew, flat | 100 ps | `clk` 643 ps, `axil_clk` 297 ps | same |
+| flat static IR at 1.25 times the virus load | 3% per rail | 137.6% VDD, 41.7% VSS in two rows without rail vias; a median of 2.1% (VDD) and 2.5% (VSS) at the top alone | top run 1, `flow/check/ir_table.py` |
+| power, virus load | | top 382.0 mW (saturating run 380.9 mW); partition 43.8 mW | top run 1; partition run 4 |
+| SLVT share of instances | at most 35% | 24.6% flat (partition 25.5%, top 12.7%) | top run 1, `flow/check/slvt.py` |
+| scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | `tests/scan/run.sh` |
+| four-state simulation after reset | no unknown control output | passes at both levels | `tests/xsim/run.sh` |
+| memory BIST on the final netlist | passes | passes (`gatesim`, bist run from four starts) | partition run 4, top run 1 |
+| partition utilization at the start | 54% | 54% from synthesis | `make part-floorplan` |
 | top channels | at most 12 um | 8.0 um between partitions and at the west and east edges, 11.3 um at the south and north edges | `make top-check` |
-| partition sign-off, run 2 (commit 8a6601a) | SIGNOFF PASS | FAIL: 24 checks pass; slack -13.5 ps, IR 0.445% (limit 0.4%), gatesim (latency run, bench fixed after), record | runs/fec_part_first_route.rst |
-| partition clock latency and skew (SS) | share of 250 ps; 100 ps | 260 ps; 42 ps | same run |
-| partition DRC, LVS, routing, antenna | clean | clean; the kit has no antenna rules | same run |
-| core clock insertion, flat (SS) | at most 600 ps | about 750 ps mean register arrival at the top's clock tree stage; not yet measured flat | runs/fec_top_first_route.rst |
-| top sign-off, flat timing, flat IR, top scan and four-state runs | see the specification | not run: top detailed routing unfinished | |
-| mutants caught (all, control) | 85%, 70% | top 28 of 30, 18 of 20; partition 87%, 80% | `make mutants`; partition run 2 |
+| mutants caught (all, control) | 85%, 70% | top 28 of 30, 18 of 20; partition 87%, 80% | top run 1; partition run 4 |
 | coverage (lines, branches) | 90%, 90% | top 99.9%, 99.3%; partition 100%, 99.5% | same |
 
 ## Closed and open
@@ -34,16 +41,16 @@ Figures of the first rows come from `make test` on a clean checkout of commit `a
 Closed:
 - specification, ports and registers, design review table and integration notes (`doc/`);
 - bit-accurate reference model with its self-check, and the generated test cases (`model/`, `tests/cases/`);
-- full-size RTL of both levels with `CHIEN_P` = 64, and the twelve-run top-level testbench, which passes on RTL;
-- SDC by mode, synthesis, floorplan, power grid, scan swap and stitching, and placement at both levels, with the floorplan checks and the early sign-off run of each level.
+- full-size RTL of both levels with `CHIEN_P` = 64, and the twelve-run top-level testbench, which passes on RTL and on both levels' netlists;
+- SDC by mode, synthesis, floorplan, power grid, scan swap and stitching, placement, clock trees, routing, fill and GDS at both levels, with a complete `signoff run` of each and the project's own checks (`make signoff`).
 
-Open:
-- two mutants of all modules and two of control logic survive the top's bench; the ones left change no port in any reachable case, as the mutant run's notes give;
-- the sustained runs read 256.06 to 256.24 cycles per block on seeds other than 1 (see `signoff/pending`);
-- the top's detailed routing, GDS and `signoff run`, then flat timing, the flat clock check, the flat IR table and the top's scan shift and four-state runs (`make signoff` runs them all);
-- partition setup (-13.5 ps), partition IR (0.445%) and core clock insertion (about 750 ps), see `signoff/pending`;
-- the partition is about 75% over the plan's instance estimate at every accepted `CHIEN_P` (see the specification, section Measured figures);
-- the IR split between the levels is still unproven (design review, DR-17).
+Open (each in `signoff/pending` with its figure):
+- partition: slew on one 99-load net (76 pins);
+- top: the scan port nets and stray repeaters, the floating rails in the channel mouths, the bump grid and its M9 pads, the clock trunk (insertion 885 ps flat against 600 ps), flat clock skew, the AXI clock's port skew and slew, shift-mode hold at the core reset synchroniser, hold from the top's egress ready into the partitions; the second top run carries the first five fixes;
+- the sustained runs read 256.06 to 256.24 cycles per block on seeds other than 1;
+- two mutants of all modules and two of control logic survive the top's bench;
+- the partition has 46,694 placed cells against the plan's estimate of 24,000 (see the specification, section Measured figures);
+- the IR split between the levels (design review, DR-17) and the neighbour clock window (DR-16).
 
 ## Use
 
