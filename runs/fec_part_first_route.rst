@@ -227,3 +227,37 @@ limit. Run 1 had the same kind of miss there (46 pins), run 2 none.
 Own checks on the run 4 netlist: ``tests/scan/run.sh build/fec_part/final.v``
 passes with the scan stage's own chain list (four chains of 1,587 and
 3 x 1,588 flops, as traced, flushed from every start).
+
+Sign-off, runs 5 and 6
+----------------------
+
+Run 5 repeats run 4 from global routing on, with the slew repair there at
+a 20% margin (stage scripts of the commit that records this section). The
+repair found 7 nets over the tightened limit and added 7 buffers; detailed
+routing took 40 minutes and ended with no violation. ``SIGNOFF FAIL`` on
+one item only: the ``fec_part:electrical`` row in ``signoff/pending`` had
+nothing left to hold (26 checks pass). Run 6 signed off the same layout
+with that row removed and with ``--record``.
+
+==============================  ==============  ==============
+Figure                          run 4           run 5
+==============================  ==============  ==============
+setup slack, worst mode (SS)    +9.6 ps         +9.6 ps
+hold slack (FF)                 +6.4 ps         +7.5 ps
+worst slew (SS, limit 320 ps)   379 ps          276 ps
+clock latency (SS)              265 ps          265 ps
+clock skew                      64.5 ps         63.6 ps
+port skew                       not kept        22.9 ps
+power, virus load (TT)          43.8 mW         43.8 mW
+IR drop, VDD / VSS              0.290% / 0.291% 0.291%
+placed cells                    46,694          46,700
+utilization                     58.3%           58.3%
+wire length                     267,708 um      267,771 um
+DRC markers judged              0               0
+mutants (all, control)          87%, 80%        87%, 80%
+coverage (lines, branches)      100%, 99.5%     100%, 99.5%
+==============================  ==============  ==============
+
+Run 6: ``SIGNOFF PASS``, 27 checks pass (frozen, antenna, rebuilt, levels,
+goals, faults and record have nothing to judge at this level). The
+figures are those of run 5 above.
