@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![First routed top (sign-off run 1): the spine and channels between the eight partitions, M2 to M7](runs/pictures/fec_top_route.png)
 
-The design is **not signed off**. Both levels have been taken to GDS and through a complete `signoff run`, and the project's own checks have run on the result (`runs/fec_part_first_route.rst`, `runs/fec_top_first_route.rst`). The partition's fourth run fails only on slew at 76 pins of one net; the first routed top fails on slack, electrical, clocks, IR, DRC and the levels check, with the causes and the fixes of its second run in its record. The RTL is ready to freeze at commit 8a6601a (unchanged since; later commits change the bench, the flow, the configurations and the records).
+The design is **not signed off**. Both levels have been taken to GDS and through a complete `signoff run`, and the project's own checks have run on the result (`runs/fec_part_first_route.rst`, `runs/fec_top_first_route.rst`). The partition is signed off (`SIGNOFF PASS`, run 6); the first routed top fails on slack, electrical, clocks, IR, DRC and the levels check, with the causes and the fixes of its second run in its record. The RTL is ready to freeze at commit 8a6601a (unchanged since; later commits change the bench, the flow, the configurations and the records).
 
 ## Targets and results
 
@@ -14,26 +14,26 @@ Figures of the first rows come from `make test` on a clean checkout of commit `a
 |---|---|---|---|
 | throughput under the power-virus load | at most 256 cycles per block | 256 cycles per block, decoder busy 99.9%, 255 decodes per block interval | `signoff run signoff/fec_top.toml --only lock,design,bench` |
 | saturating run (nearly every decode accepted) | 256 cycles per block, port occupancy at most 75% | passes | same run, `+test=saturate` |
-| partition sign-off | SIGNOFF PASS | run 4 (commit 50f6f67): FAIL, 24 checks pass; `electrical` fails (slew 379 ps on 76 pins of one net, limit 320 ps) | runs/fec_part_first_route.rst |
-| partition setup at SS / hold at FF | 0 ps | +9.6 ps / +6.4 ps | partition run 4 |
-| partition clock latency and skew (SS) | share of 250 ps; 100 ps | 265 ps; 64.5 ps | partition run 4 |
-| partition IR drop, virus load | 0.4% share | 0.290% VDD, 0.291% VSS | partition run 4 |
-| partition power, virus load (TT) | | 43.8 mW | partition run 4 |
-| partition DRC, LVS, routing, antenna | clean | clean; the kit has no antenna rules | partition run 4 |
-| instances per partition (plan's estimate 24,000; limit 48,000) | | 46,694 placed cells and 1,942 taps | partition run 4 |
+| partition sign-off | SIGNOFF PASS | run 6 (stage scripts of commit d0721dd): **SIGNOFF PASS**, 27 checks pass | runs/fec_part_first_route.rst |
+| partition setup at SS / hold at FF | 0 ps | +9.6 ps / +7.5 ps | partition run 6 |
+| partition clock latency and skew (SS) | share of 250 ps; 100 ps | 265 ps; 63.6 ps | partition run 6 |
+| partition IR drop, virus load | 0.4% share | 0.291% | partition run 6 |
+| partition power, virus load (TT) | | 43.8 mW | partition run 6 |
+| partition DRC, LVS, routing, electrical | clean | clean (worst slew 276 ps against 320 ps); the kit has no antenna rules | partition run 6 |
+| instances per partition (plan's estimate 24,000; limit 48,000) | | 46,700 placed cells and 1,942 taps | partition run 6 |
 | top sign-off | SIGNOFF PASS | run 1 (layout of commit 258955e): FAIL, 24 checks pass; slack, electrical, clocks, ir, drc, levels, record fail | runs/fec_top_first_route.rst |
 | core clock, flat timing at SS, every mode | 889 ps, 0 ps slack | setup -1,986 ps (scan port nets); hold -42 ps at FF (egress ready into the partitions) | top run 1, `flow/check/flat_timing.sh` |
 | core clock insertion, flat (SS) | at most 600 ps | 885 ps: 587 to 602 ps to the partitions' clock roots, 196 to 280 ps inside | same |
 | clock skew, flat | 100 ps | `clk` 643 ps, `axil_clk` 297 ps | same |
 | flat static IR at 1.25 times the virus load | 3% per rail | 137.6% VDD, 41.7% VSS in two rows without rail vias; a median of 2.1% (VDD) and 2.5% (VSS) at the top alone | top run 1, `flow/check/ir_table.py` |
-| power, virus load | | top 382.0 mW (saturating run 380.9 mW); partition 43.8 mW | top run 1; partition run 4 |
+| power, virus load | | top 382.0 mW (saturating run 380.9 mW); partition 43.8 mW | top run 1; partition run 6 |
 | SLVT share of instances | at most 35% | 24.6% flat (partition 25.5%, top 12.7%) | top run 1, `flow/check/slvt.py` |
 | scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | `tests/scan/run.sh` |
 | four-state simulation after reset | no unknown control output | passes at both levels | `tests/xsim/run.sh` |
-| memory BIST on the final netlist | passes | passes (`gatesim`, bist run from four starts) | partition run 4, top run 1 |
+| memory BIST on the final netlist | passes | passes (`gatesim`, bist run from four starts) | partition run 6, top run 1 |
 | partition utilization at the start | 54% | 54% from synthesis | `make part-floorplan` |
 | top channels | at most 12 um | 8.0 um between partitions and at the west and east edges, 11.3 um at the south and north edges | `make top-check` |
-| mutants caught (all, control) | 85%, 70% | top 28 of 30, 18 of 20; partition 87%, 80% | top run 1; partition run 4 |
+| mutants caught (all, control) | 85%, 70% | top 28 of 30, 18 of 20; partition 87%, 80% | top run 1; partition run 6 |
 | coverage (lines, branches) | 90%, 90% | top 99.9%, 99.3%; partition 100%, 99.5% | same |
 
 ## Closed and open
@@ -45,11 +45,10 @@ Closed:
 - SDC by mode, synthesis, floorplan, power grid, scan swap and stitching, placement, clock trees, routing, fill and GDS at both levels, with a complete `signoff run` of each and the project's own checks (`make signoff`).
 
 Open (each in `signoff/pending` with its figure):
-- partition: slew on one 99-load net (76 pins);
 - top: the scan port nets and stray repeaters, the floating rails in the channel mouths, the bump grid and its M9 pads, the clock trunk (insertion 885 ps flat against 600 ps), flat clock skew, the AXI clock's port skew and slew, shift-mode hold at the core reset synchroniser, hold from the top's egress ready into the partitions; the second top run carries the first five fixes;
 - the sustained runs read 256.06 to 256.24 cycles per block on seeds other than 1;
 - two mutants of all modules and two of control logic survive the top's bench;
-- the partition has 46,694 placed cells against the plan's estimate of 24,000 (see the specification, section Measured figures);
+- the partition has 46,700 placed cells against the plan's estimate of 24,000 (see the specification, section Measured figures);
 - the IR split between the levels (design review, DR-17) and the neighbour clock window (DR-16).
 
 ## Use
