@@ -8,7 +8,7 @@ The design is **not signed off**. Both levels have been taken to GDS and through
 
 ## Targets and results
 
-Figures of the first rows come from `make test` on a clean checkout of commit `ab2901b`. The sign-off figures come from the runs named in each row, whose records are in `runs/`; each names the commit of its stage scripts. `make test` on a clean checkout of commit 7136ff9 passed in 24.4 minutes (over the 20-minute aim) while other runs shared the machine.
+Figures of the first rows come from `make test` on a clean checkout of commit `ab2901b`. The sign-off figures come from the runs named in each row, whose records are in `runs/`; each names the commit of its stage scripts. `bash .ci/run` with an empty HOME on a clean checkout of commit f6b8650 passed (`make test`) in 24 minutes, over the 20-minute aim, while a top routing run shared the machine.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -26,7 +26,7 @@ Figures of the first rows come from `make test` on a clean checkout of commit `a
 | core clock insertion, flat (SS) | at most 600 ps | 885 ps: 587 to 602 ps to the partitions' clock roots, 196 to 280 ps inside | same |
 | clock skew, flat | 100 ps | `clk` 643 ps, `axil_clk` 297 ps | same |
 | flat static IR at 1.25 times the virus load | 3% per rail | 137.6% VDD, 41.7% VSS in two rows without rail vias; a median of 2.1% (VDD) and 2.5% (VSS) at the top alone | top run 1, `flow/check/ir_table.py` |
-| power, virus load | | top 382.0 mW (saturating run 380.9 mW); partition 43.8 mW | top run 1; partition run 6 |
+| power, virus load | | top 382.0 mW (saturating run 380.9 mW); partition 43.8 mW (saturating run 41.8 mW, its IR also passes) | top run 1; partition run 6 |
 | SLVT share of instances | at most 35% | 24.6% flat (partition 25.5%, top 12.7%) | top run 1, `flow/check/slvt.py` |
 | scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | `tests/scan/run.sh` |
 | four-state simulation after reset | no unknown control output | passes at both levels | `tests/xsim/run.sh` |
