@@ -59,3 +59,14 @@ The snapping moved 33 cells into rows in the global routing stage, 18 of
 them buffers that the resizer had put more than 20 um from their nets.
 Global routing used M2 22.6%, M3 10.5%, M4 26.1%, M5 8.8%, M6 20.8% and
 M7 0.2%, with no overflow.
+
+Hold and detailed routing
+-------------------------
+
+Hold was repaired at global routing with the fast corner alone, as in the
+first run: 2,117 buffers in the shift mode (470 endpoints) and 2,426 in the
+functional mode (1,940 endpoints), against 1,695 and 2,318 in the first run.
+The stage then read no hold miss, with 32,380 cells (5,803 um2). Detailed
+routing runs on eight threads, where the first run used four; it read
+15,340 violations after its first pass, 3,101 after the third and 2,765
+after the fourth.
