@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![First routed top (sign-off run 1): the spine and channels between the eight partitions, M2 to M7](runs/pictures/fec_top_route.png)
 
-The design is **not signed off**. Both levels have been taken to GDS and through a complete `signoff run`, and the project's own checks have run on the result (`runs/fec_part_first_route.rst`, `runs/fec_top_first_route.rst`). The partition is signed off (`SIGNOFF PASS`, run 6); the first routed top fails on slack, electrical, clocks, IR, DRC and the levels check, with the causes and the fixes of its second run in its record. The RTL is ready to freeze at commit 8a6601a (unchanged since; later commits change the bench, the flow, the configurations and the records).
+The design is **not signed off**. Both levels have been taken to GDS and through a complete `signoff run`, and the project's own checks have run on the result (`runs/fec_part_first_route.rst`, `runs/fec_top_first_route.rst`). The partition is signed off (`SIGNOFF PASS`, run 6); the first routed top fails on slack, electrical, clocks, IR, DRC and the levels check, with the causes and fixes in its record. The second top run (`runs/fec_top_second_route.rst`) carries those fixes and went from -2.57 ns over 102 endpoints to -105.5 ps over 3 (the north partitions' scan inputs) at global routing, with no overflow; its detailed routing had not finished when these figures were written, so it has no sign-off run yet. The RTL is ready to freeze at commit 8a6601a (unchanged since; later commits change the bench, the flow, the configurations and the records).
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ Closed:
 - SDC by mode, synthesis, floorplan, power grid, scan swap and stitching, placement, clock trees, routing, fill and GDS at both levels, with a complete `signoff run` of each and the project's own checks (`make signoff`).
 
 Open (each in `signoff/pending` with its figure):
-- top: the scan port nets and stray repeaters, the floating rails in the channel mouths, the bump grid and its M9 pads, the clock trunk (insertion 885 ps flat against 600 ps), flat clock skew, the AXI clock's port skew and slew, shift-mode hold at the core reset synchroniser, hold from the top's egress ready into the partitions; the second top run carries the first five fixes;
+- top: the scan port nets and stray repeaters, the floating rails in the channel mouths, the bump grid and its M9 pads, the clock trunk (insertion 885 ps flat against 600 ps), flat clock skew, the AXI clock's port skew and slew, shift-mode hold at the core reset synchroniser, hold from the top's egress ready into the partitions; the second top run carries the first five fixes and has not yet been signed off;
 - the sustained runs read 256.06 to 256.24 cycles per block on seeds other than 1;
 - two mutants of all modules and two of control logic survive the top's bench;
 - the partition has 46,700 placed cells against the plan's estimate of 24,000 (see the specification, section Measured figures);
