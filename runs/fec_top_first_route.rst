@@ -214,8 +214,7 @@ memory BIST at gate level         passes in ``gatesim`` (the bist run, four
 What follows for the second top run
 -----------------------------------
 
-All from the reports above; the second run (``fec_top_second_route.rst``)
-carries them:
+All from the reports above, in the stage scripts of the second top run:
 
 - repair buffers that fall outside the rows are moved to the nearest row
   before each legalisation (``flow/fec_top/rows.tcl``);

@@ -70,3 +70,92 @@ The stage then read no hold miss, with 32,380 cells (5,803 um2). Detailed
 routing runs on eight threads, where the first run used four; it read
 15,340 violations after its first pass, 3,101 after the third and 2,765
 after the fourth.
+
+Detailed routing ended with no violation after 86 minutes on eight
+threads. Fill and the final database took 67 s, the GDS 29 s.
+
+Sign-off, run 2
+---------------
+
+The second top layout moved into ``build/fec_top`` and ``signoff run
+signoff/fec_top.toml -j 8 --record`` read it with the partition's run 6
+(LEF, GDS and timing views). The figures below were read from the run's
+log while ``drc`` and ``mutants`` were still running; the README says which
+checks had finished.
+
+.. image:: pictures/fec_top_route2.png
+   :alt: second routed top, M2 to M7
+
+=============  =========================  ==============================
+check          first top run              second top run
+=============  =========================  ==============================
+slack          setup -1.62 ns at SS,      setup -127 ps at SS func, 86
+               116 endpoints (func)       endpoints (``u_clk_rst`` stop
+                                          line into the divider's copy,
+                                          and the north partitions' scan
+                                          inputs); capture -387 ps from
+                                          ``rst_n`` to the counters'
+                                          clock gate enables; hold -32 ps
+                                          at FF func (crossbar queue to
+                                          entry scan inputs), -108 ps in
+                                          shift (``rst_n`` into the core
+                                          reset synchroniser)
+electrical     304 pins over at SS,       303 pins over at SS; worst
+               worst 2.26 ns              615 ps, at the AXI clock pins
+clocks         slew 532 ps, port skew     slew 609 ps at TT on 19 AXI
+               103 ps / 146 ps            clock pins (the leaf to
+                                          ``u_axil.read_ctrl`` again:
+                                          the clock net repair did not
+                                          split it); port skew 127 ps
+                                          (``clk``) and 168 ps
+                                          (``axil_clk``)
+ir             110% / 33%                 84% VDD / 95% VSS on the first
+                                          and last rows of the spine,
+                                          whose outer rails lie 0.06 um
+                                          from the ends of the M5 straps
+                                          and get no via; the rest of the
+                                          top reads a median of 8.9 mV
+                                          (VDD) and 8.1 mV (VSS), 99th
+                                          percentiles 11.8 and 14.2 mV,
+                                          worst 15.7 and 16.3 mV
+macros         pass                       FAIL: the top was built on the
+                                          partition's run-2 LEF, and run
+                                          6's LEF adds the register file
+                                          straps' M5 ends at its south
+                                          edge to the VDD and VSS pins
+levels         FAIL (partition run 3)     passes only when read after the
+                                          partition's run 6 (see README)
+=============  =========================  ==============================
+
+Passed so far: lock, rebuilt, size, design, structure, crossings, equiv,
+placement, bench, coverage, grid, parasitics, power, corners, gatesim,
+exceptions, constrained, sdc, lvs, routing, rtl.
+
+Own checks on the second top (with the partition's run 6):
+
+================================  ==========================================
+check                             result
+================================  ==========================================
+flat timing                       FAIL: setup -139 ps (func SS), -470 ps
+                                  (capture SS); hold -32 ps (func FF),
+                                  -84 ps (shift SS)
+clock insertion, flat (SS)        ``clk`` 777 ps (first run 885 ps): 456
+                                  to 497 ps to the partitions' clock
+                                  roots, 161 to 279 ps inside; ``axil_clk``
+                                  1,053 ps
+clock skew, flat                  ``clk`` 578 ps, ``axil_clk`` 324 ps
+SLVT share                        PASS: 28.0% flat (partition 29.3%, top
+                                  13.3%)
+flat IR                           FAIL: 733 mV VDD and 829 mV VSS in the
+                                  spine's edge rows; table in
+                                  ``runs/ir/second_route_ir_table.txt``
+scan shift                        PASS: 16 top chains, with the
+                                  partition's scan-stage chain list
+four-state                        PASS
+================================  ==========================================
+
+Next, from these reports: pull the partition grid's halo in, or keep the
+spine's first and last rows free, so that their outer rails get vias; build
+the next top on the partition's run-6 abstract; the faster clock trunk;
+a buffer at the AXI read control register's leaf; and the reset paths in
+the capture and shift modes.

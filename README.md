@@ -2,9 +2,9 @@
 
 skye-fec is the staircase FEC decoder tile of a low-power data-center optical DSP. Rows of 256 bits arrive at one per cycle of a 1.125 GHz clock and form 256-row blocks, and each block is decoded in a window of up to eight blocks with a triple-error-correcting BCH(512) component code over GF(2^10), so one 65,536-bit block enters and leaves every 256 cycles (288 Gb/s coded). The tile is built in ASAP7 as a top `fec_top` and eight hardened copies of the partition `fec_part`, each holding two 256x128 data SRAMs and one 128x64 syndrome register file (24 macros in all).
 
-![First routed top (sign-off run 1): the spine and channels between the eight partitions, M2 to M7](runs/pictures/fec_top_route.png)
+![Second routed top: the spine and channels between the eight partitions, M2 to M7](runs/pictures/fec_top_route2.png)
 
-The design is **not signed off**. Both levels have been taken to GDS and through a complete `signoff run`, and the project's own checks have run on the result (`runs/fec_part_first_route.rst`, `runs/fec_top_first_route.rst`). The partition is signed off (`SIGNOFF PASS`, run 6); the first routed top fails on slack, electrical, clocks, IR, DRC and the levels check, with the causes and fixes in its record. The second top run (`runs/fec_top_second_route.rst`) carries those fixes and went from -2.57 ns over 102 endpoints to -105.5 ps over 3 (the north partitions' scan inputs) at global routing, with no overflow; its detailed routing had not finished when these figures were written, so it has no sign-off run yet. The RTL is ready to freeze at commit 8a6601a (unchanged since; later commits change the bench, the flow, the configurations and the records).
+The design is **not signed off**. Both levels have been taken to GDS and through a complete `signoff run`, and the project's own checks have run on the result (`runs/fec_part_first_route.rst`, `runs/fec_top_first_route.rst`). The partition is signed off (`SIGNOFF PASS`, run 6); the first routed top fails on slack, electrical, clocks, IR, DRC and the levels check, with the causes and fixes in its record. The second top run (`runs/fec_top_second_route.rst`, stage scripts of commit 428a673) carries those fixes: it is routed to GDS, and its `signoff run` had passed 21 checks with electrical, slack, ir and clocks open and macros failing (the top was built on the partition's run-2 LEF) when these figures were written, with drc, mutants and the rest still running. The RTL is ready to freeze at commit 8a6601a (unchanged since; later commits change the bench, the flow, the configurations and the records).
 
 ## Targets and results
 
@@ -21,14 +21,14 @@ Figures of the first rows come from `make test` on a clean checkout of commit `a
 | partition power, virus load (TT) | | 43.8 mW | partition run 6 |
 | partition DRC, LVS, routing, electrical | clean | clean (worst slew 276 ps against 320 ps); the kit has no antenna rules | partition run 6 |
 | instances per partition (plan's estimate 24,000; limit 48,000) | | 46,700 placed cells and 1,942 taps | partition run 6 |
-| top sign-off | SIGNOFF PASS | run 1 (layout of commit 258955e): FAIL, 24 checks pass; slack, electrical, clocks, ir, drc, levels, record fail | runs/fec_top_first_route.rst |
-| core clock, flat timing at SS, every mode | 889 ps, 0 ps slack | setup -1,986 ps (scan port nets); hold -42 ps at FF (egress ready into the partitions) | top run 1, `flow/check/flat_timing.sh` |
-| core clock insertion, flat (SS) | at most 600 ps | 885 ps: 587 to 602 ps to the partitions' clock roots, 196 to 280 ps inside | same |
-| clock skew, flat | 100 ps | `clk` 643 ps, `axil_clk` 297 ps | same |
-| flat static IR at 1.25 times the virus load | 3% per rail | 137.6% VDD, 41.7% VSS in two rows without rail vias; a median of 2.1% (VDD) and 2.5% (VSS) at the top alone | top run 1, `flow/check/ir_table.py` |
+| top sign-off | SIGNOFF PASS | run 1 (layout of commit 258955e): FAIL, 24 checks pass; slack, electrical, clocks, ir, drc, levels, record fail. Run 2 (commit 428a673): 21 passed, macros failed, electrical, slack, ir, clocks open when written | runs/fec_top_first_route.rst, runs/fec_top_second_route.rst |
+| core clock, flat timing at SS, every mode | 889 ps, 0 ps slack | top run 2: setup -139 ps func, -470 ps capture (reset into clock gate enables); hold -32 ps at FF func, -84 ps shift (top run 1: -1,986 ps setup) | top run 2 with partition run 6, `flow/check/flat_timing.sh` |
+| core clock insertion, flat (SS) | at most 600 ps | 777 ps: 456 to 497 ps to the partitions' clock roots, 161 to 279 ps inside (top run 1: 885 ps) | same |
+| clock skew, flat | 100 ps | `clk` 578 ps, `axil_clk` 324 ps | same |
+| flat static IR at 1.25 times the virus load | 3% per rail | 104.7% VDD, 118.4% VSS on the spine's first and last rows, whose outer rails have no via; elsewhere the top alone reads 11.8 / 14.2 mV at the 99th percentile (1.7% / 2.0%) and the partition 2.54 mV | top run 2, `flow/check/ir_table.py` |
 | power, virus load | | top 382.0 mW (saturating run 380.9 mW); partition 43.8 mW (saturating run 41.8 mW, its IR also passes) | top run 1; partition run 6 |
-| SLVT share of instances | at most 35% | 24.6% flat (partition 25.5%, top 12.7%) | top run 1, `flow/check/slvt.py` |
-| scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | `tests/scan/run.sh` |
+| SLVT share of instances | at most 35% | 28.0% flat (partition 29.3%, top 13.3%) | top run 2, `flow/check/slvt.py` |
+| scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | top run 2 with partition run 6, `tests/scan/run.sh` |
 | four-state simulation after reset | no unknown control output | passes at both levels | `tests/xsim/run.sh` |
 | memory BIST on the final netlist | passes | passes (`gatesim`, bist run from four starts) | partition run 6, top run 1 |
 | partition utilization at the start | 54% | 54% from synthesis | `make part-floorplan` |
@@ -45,7 +45,7 @@ Closed:
 - SDC by mode, synthesis, floorplan, power grid, scan swap and stitching, placement, clock trees, routing, fill and GDS at both levels, with a complete `signoff run` of each and the project's own checks (`make signoff`).
 
 Open (each in `signoff/pending` with its figure):
-- top: the scan port nets and stray repeaters, the floating rails in the channel mouths, the bump grid and its M9 pads, the clock trunk (insertion 885 ps flat against 600 ps), flat clock skew, the AXI clock's port skew and slew, shift-mode hold at the core reset synchroniser, hold from the top's egress ready into the partitions; the second top run carries the first five fixes and has not yet been signed off;
+- top: the spine's edge rows without rail vias, the clock trunk (insertion 777 ps flat against 600 ps), flat clock skew, the AXI clock's port skew and slew, reset paths in the capture and shift modes, hold into the crossbar's scan inputs, and a top built on the partition's final abstract (the second run used run 2's);
 - the sustained runs read 256.06 to 256.24 cycles per block on seeds other than 1;
 - two mutants of all modules and two of control logic survive the top's bench;
 - the partition has 46,700 placed cells against the plan's estimate of 24,000 (see the specification, section Measured figures);
