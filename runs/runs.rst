@@ -29,6 +29,11 @@ fec_part   run 2, routed                sign-off    -13.5     -92.1       +18.4 
 fec_top    stock clock tree             clock tree  -253      -7,586      none       none      none   5,325        27,172        ``fec_top_first_route.rst``
 fec_top    trunk and column trees       clock tree  -8.0      -23.5       none       none      none   5,271        26,918        ``fec_top_first_route.rst``
 fec_top    trunk and column trees       global rt.  -192      not kept    0          0         none   5,815        31,845        ``fec_top_first_route.rst``
+fec_top    first route                  sign-off    -1,621    not kept    -192       0         27     5,815        31,845        ``fec_top_first_route.rst``
+fec_part   run 4, regfile straps        sign-off    +9.6      0           +6.4       0         0      6,455        46,694        ``fec_part_first_route.rst``
+fec_part   run 5/6, slew margin         sign-off    +9.6      0           +7.5       0         0      6,456        46,700        ``fec_part_first_route.rst``
+fec_top    second run                   global rt.  -105.5    -1,168      none       0         none   5,472        27,837        ``fec_top_second_route.rst``
+fec_top    second run                   sign-off    -127      -2,442      -108       0         open   not kept     32,380        ``fec_top_second_route.rst``
 =========  ===========================  ==========  ========  ==========  =========  ========  =====  ===========  ============  ==========================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2
