@@ -79,9 +79,12 @@ Sign-off, run 2
 
 The second top layout moved into ``build/fec_top`` and ``signoff run
 signoff/fec_top.toml -j 8 --record`` read it with the partition's run 6
-(LEF, GDS and timing views). The figures below were read from the run's
-log while ``drc`` and ``mutants`` were still running; the README says which
-checks had finished.
+(LEF, GDS and timing views), in 53 minutes: ``SIGNOFF FAIL``, 23 checks
+pass; ``macros`` fails, ``ir``, ``drc``, ``slack``, ``clocks`` and
+``electrical`` fail under their rows in ``signoff/pending``, and ``levels``
+and ``record`` failed only because their rows there had nothing left to
+hold (the partition's run passes, and this run wrote the top's rows to
+``runs/signoff.csv``); those two rows are removed.
 
 .. image:: pictures/fec_top_route2.png
    :alt: second routed top, M2 to M7
@@ -127,9 +130,14 @@ levels         FAIL (partition run 3)     passes only when read after the
                                           partition's run 6 (see README)
 =============  =========================  ==============================
 
-Passed so far: lock, rebuilt, size, design, structure, crossings, equiv,
-placement, bench, coverage, grid, parasitics, power, corners, gatesim,
-exceptions, constrained, sdc, lvs, routing, rtl.
+``drc``: the M9.W.5 markers of the first run are gone; 7 markers of
+V7.AUX.1 (a V7 outside M8) stand at the west die edge, x 3.0 to 3.1 um,
+y 174.0 um, where M7-M8 vias sit at the clipped end of an M8 strap.
+
+Passed: lock, rebuilt, size, design, structure, crossings, equiv,
+placement, bench, coverage, grid, parasitics, power (376.7 mW), corners,
+gatesim, exceptions, constrained, sdc, lvs, routing, rtl, mutants (28 of 30,
+18 of 20), goals.
 
 Own checks on the second top (with the partition's run 6):
 

@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![Second routed top: the spine and channels between the eight partitions, M2 to M7](runs/pictures/fec_top_route2.png)
 
-The design is **not signed off**. Both levels have been taken to GDS and through a complete `signoff run`, and the project's own checks have run on the result (`runs/fec_part_first_route.rst`, `runs/fec_top_first_route.rst`). The partition is signed off (`SIGNOFF PASS`, run 6); the first routed top fails on slack, electrical, clocks, IR, DRC and the levels check, with the causes and fixes in its record. The second top run (`runs/fec_top_second_route.rst`, stage scripts of commit 428a673) carries those fixes: it is routed to GDS, and its `signoff run` had passed 21 checks with electrical, slack, ir and clocks open and macros failing (the top was built on the partition's run-2 LEF) when these figures were written, with drc, mutants and the rest still running. The RTL is ready to freeze at commit 8a6601a (unchanged since; later commits change the bench, the flow, the configurations and the records).
+The design is **not signed off**. Both levels have been taken to GDS and through a complete `signoff run`, and the project's own checks have run on the result (`runs/fec_part_first_route.rst`, `runs/fec_top_first_route.rst`). The partition is signed off (`SIGNOFF PASS`, run 6); the first routed top fails on slack, electrical, clocks, IR, DRC and the levels check, with the causes and fixes in its record. The second top run (`runs/fec_top_second_route.rst`, stage scripts of commit 428a673) carries those fixes: it is routed to GDS, and its `signoff run` (recorded in `runs/signoff.csv`) passes 23 checks; macros fails (the top was built on the partition's run-2 LEF) and electrical, slack, ir, clocks and drc stay open with their figures in `signoff/pending`. The RTL is ready to freeze at commit 8a6601a (unchanged since; later commits change the bench, the flow, the configurations and the records).
 
 ## Targets and results
 
@@ -21,12 +21,12 @@ Figures of the first rows come from `make test` on a clean checkout of commit `a
 | partition power, virus load (TT) | | 43.8 mW | partition run 6 |
 | partition DRC, LVS, routing, electrical | clean | clean (worst slew 276 ps against 320 ps); the kit has no antenna rules | partition run 6 |
 | instances per partition (plan's estimate 24,000; limit 48,000) | | 46,700 placed cells and 1,942 taps | partition run 6 |
-| top sign-off | SIGNOFF PASS | run 1 (layout of commit 258955e): FAIL, 24 checks pass; slack, electrical, clocks, ir, drc, levels, record fail. Run 2 (commit 428a673): 21 passed, macros failed, electrical, slack, ir, clocks open when written | runs/fec_top_first_route.rst, runs/fec_top_second_route.rst |
+| top sign-off | SIGNOFF PASS | run 1 (layout of commit 258955e): FAIL, 24 checks pass; slack, electrical, clocks, ir, drc, levels, record fail. Run 2 (commit 428a673): FAIL, 23 checks pass; macros fails; electrical, slack, ir, clocks, drc open | runs/fec_top_first_route.rst, runs/fec_top_second_route.rst |
 | core clock, flat timing at SS, every mode | 889 ps, 0 ps slack | top run 2: setup -139 ps func, -470 ps capture (reset into clock gate enables); hold -32 ps at FF func, -84 ps shift (top run 1: -1,986 ps setup) | top run 2 with partition run 6, `flow/check/flat_timing.sh` |
 | core clock insertion, flat (SS) | at most 600 ps | 777 ps: 456 to 497 ps to the partitions' clock roots, 161 to 279 ps inside (top run 1: 885 ps) | same |
 | clock skew, flat | 100 ps | `clk` 578 ps, `axil_clk` 324 ps | same |
 | flat static IR at 1.25 times the virus load | 3% per rail | 104.7% VDD, 118.4% VSS on the spine's first and last rows, whose outer rails have no via; elsewhere the top alone reads 11.8 / 14.2 mV at the 99th percentile (1.7% / 2.0%) and the partition 2.54 mV | top run 2, `flow/check/ir_table.py` |
-| power, virus load | | top 382.0 mW (saturating run 380.9 mW); partition 43.8 mW (saturating run 41.8 mW, its IR also passes) | top run 1; partition run 6 |
+| power, virus load | | top 376.7 mW in run 2 (run 1: 382.0 mW, saturating run 380.9 mW); partition 43.8 mW (saturating run 41.8 mW, its IR also passes) | top run 1; partition run 6 |
 | SLVT share of instances | at most 35% | 28.0% flat (partition 29.3%, top 13.3%) | top run 2, `flow/check/slvt.py` |
 | scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | top run 2 with partition run 6, `tests/scan/run.sh` |
 | four-state simulation after reset | no unknown control output | passes at both levels | `tests/xsim/run.sh` |
