@@ -66,7 +66,7 @@ The plan was reviewed before design work by working concrete cases through it an
      - medium
      - The AXI clock mux switches on ``scan_en``. If the divider holds 1 at the end of shift, the change to capture gives a rising edge at all AXI flops while their scan enables change, which corrupts the loaded state in about half the patterns.
      - The divider is held at 0 while ``scan_en`` is 1 and is on no chain, so the mux switches between two low inputs.
-     - gate-level simulation of one at-speed pattern with the divider ending shift at 0 and at 1, which must give the same count of AXI clock edges. Not run yet.
+     - at-speed capture simulation on the final netlists of top run 2 and partition run 6. Three random patterns are loaded at 125 MHz and captured with two and with four pulses at 0.889 ns, each once as loaded and once with the divider state set high in the last shift cycle. The last shift edge clears the divider in every run, the AXI clock rises 0 times at the change to capture and once per two pulses in capture, the 71 AXI flops hold their loaded state until the first pulse, and the unloads of both runs are identical. With the divider set high after the last shift edge instead, the AXI clock rises once more at the change to capture, 41 of the 71 AXI flops change state before the first pulse and 12 unload differently, and the check fails. The cells are modelled from their Liberty functions without delays, so path timing in capture is left to the capture-mode timing runs. Passes.
    * - DR-12
      - low
      - With one ``xo_`` port and a seven-stage path, the second and third corrections of a three-root decode land 8 and 9 cycles after the search ends on an idle tile.
@@ -102,3 +102,8 @@ The plan was reviewed before design work by working concrete cases through it an
      - When all three roots of a decode flip bits in one data SRAM of one partition, each flip takes a read and a write of the SRAM. On an idle tile the data flip of the third message then lands at cycle 9 after the search ends, beyond the 7 cycles of hazard rule 3.
      - None needed. Landing is counted, not timed, so rule 2 still holds. The specification states the case as the known exception to rule 3.
      - the partition unit test of three flips into one data SRAM, and latency with the top's idle-tile assertion of DR-12. The latency run passes on RTL.
+   * - DR-19
+     - medium
+     - The first drain into an idle egress sets the read-out phase, and the egress sends at most one row per cycle. A later drain that becomes ready later after its newest block finds the egress idle, and every following block leaves later by the difference (3 to 27 cycles in the workload run on seed 2). Workload and saturate read 256.00 cycles per block on seed 1 but up to 256.24 on seeds 2 to 8 and 256.59 on seed 12, against 256.
+     - A drain waits until 96 cycles after the last row of the newest block, and the egress join holds the first row of a block until 16 cycles after its copy of the drain, so that read-outs start at one point of the block interval (Scheduler). The latency of a block on a stream without errors rises from 45 to 120 cycles after its successor's last row (latency run).
+     - workload and saturate on seeds 1 to 8 in the throughput step of make signoff, which fails above 256.00 cycles per block or without a figure, and fails at 255.00 in its negative step. All 16 runs read 256.00 on RTL, against 10 of 16 over 256.00 before the fix. The clean run checks that every block leaves at the same delay after its successor.

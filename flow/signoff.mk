@@ -37,8 +37,12 @@ signoff-own:
 	$(call signoff_step,power_saturate_top,$(SIGNOFF) run signoff/fec_top.toml -j $(SIGNOFF_JOBS) -D power_run=+test=saturate --only power,ir --out build/signoff/fec_top_saturate)
 	$(call signoff_step,scan_shift,tests/scan/run.sh build/fec_part/final.v build/fec_top/final.v)
 	$(call signoff_step,scan_negative,tests/scan/run.sh --negative build/fec_part/final.v)
+	$(call signoff_step,atspeed_capture,tests/scan/atspeed.sh build/fec_part/final.v build/fec_top/final.v)
+	$(call signoff_step,atspeed_negative,tests/scan/atspeed.sh --negative build/fec_part/final.v build/fec_top/final.v)
 	$(call signoff_step,four_state,tests/xsim/run.sh build/fec_part/final.v build/fec_top/final.v)
 	$(call signoff_step,four_state_negative,tests/xsim/run.sh --negative build/fec_part/final.v)
+	$(call signoff_step,throughput,tests/throughput/run.sh)
+	$(call signoff_step,throughput_negative,tests/throughput/run.sh --negative)
 
 signoff-summary:
 	@echo "signoff steps:"; fail=0; \

@@ -2,7 +2,7 @@
 set -e
 
 cd "$(dirname "$0")/.."
-build=build/tb
+build=${TB_BUILD:-build/tb}
 period=0.889
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 

@@ -3,6 +3,8 @@ module fec_egress_join (
   input  logic             rst_n,
   input  logic             test_enable,
 
+  input  logic             sch_drain,
+
   input  logic [7:0]       egr_valid,
   input  logic [7:0][31:0] egr_data,
   output logic [7:0]       egr_ready,
@@ -42,6 +44,34 @@ module fec_egress_join (
   assign out_data = entry_data[read_pointer];
   assign pop = out_valid && out_ready;
 
+  // The first row of a block leaves START cycles after the latest drain at
+  // the earliest. A read-out that starts from idle and one that follows the
+  // previous block then reach the output at the same point, so the egress
+  // phase does not depend on which path the partitions took.
+  localparam int START = 16;
+
+  logic       drain_seen;
+  logic [4:0] since_drain;
+  logic       start_open;
+  logic       start_open_next;
+
+  assign start_open = since_drain == 5'(START);
+  assign start_open_next = !drain_seen && (start_open || since_drain == 5'(START - 1));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      drain_seen <= 1'b0;
+      since_drain <= 5'(START);
+    end else begin
+      drain_seen <= sch_drain;
+      if (drain_seen) begin
+        since_drain <= 5'd0;
+      end else if (!start_open) begin
+        since_drain <= since_drain + 5'd1;
+      end
+    end
+  end
+
   // lanes
   logic [7:0]      turn;
   logic [7:0]      full;
@@ -51,10 +81,14 @@ module fec_egress_join (
   logic [7:0][3:0] fill;
   logic [7:0][3:0] fill_next;
   logic [7:0][2:0] beat;
-  logic [7:0][4:0] local_row;
+  logic [7:0]      out_row;
+  logic            row_first;
+  logic            row_last;
+  logic            row_open;
+  logic            row_open_next;
   logic            move;
 
-  assign move = |(turn & full) && space;
+  assign move = |(turn & full) && space && row_open;
   assign moving = move ? turn : 8'd0;
   assign accept = egr_valid & egr_ready;
 
@@ -67,21 +101,17 @@ module fec_egress_join (
     end
   end
 
+  // A lane counts as started once its local row 0 has moved on, so that the
+  // next drain cannot restart the count above before row 0 has left.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill <= '0;
-      local_row <= '0;
       row_sent <= 8'd0;
       readout_start <= 8'd0;
     end else begin
       fill <= fill_next;
       row_sent <= last_beat;
-      for (int lane = 0; lane < 8; lane++) begin
-        readout_start[lane] <= last_beat[lane] && local_row[lane] == 5'd0;
-        if (last_beat[lane]) begin
-          local_row[lane] <= local_row[lane] + 5'd1;
-        end
-      end
+      readout_start <= out_row[7:3] == 5'd0 ? moving : 8'd0;
     end
   end
 
@@ -110,7 +140,6 @@ module fec_egress_join (
   end
 
   // row r comes from lane r mod 8
-  logic [7:0]   out_row;
   logic [255:0] turn_row;
 
   always_comb begin
@@ -167,19 +196,26 @@ module fec_egress_join (
   assign turn_next = move ? {turn[6:0], turn[7]} : turn;
   assign queued_next = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(move) - 2'(pop);
   assign space_next = queued_next != 2'd2;
+  assign row_open_next = move ? (!row_last || start_open_next) : (!row_first || start_open_next);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       turn <= 8'd1;
       out_row <= 8'd0;
+      row_first <= 1'b1;
+      row_last <= 1'b0;
+      row_open <= 1'b1;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       block_sent <= 1'b0;
       out_stall <= 1'b0;
     end else begin
       turn <= turn_next;
+      row_open <= row_open_next;
       if (move) begin
         out_row <= out_row + 8'd1;
+        row_first <= row_last;
+        row_last <= out_row == 8'd254;
         write_pointer <= !write_pointer;
       end
       if (pop) begin
@@ -197,7 +233,7 @@ module fec_egress_join (
       egr_ready <= 8'd0;
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
-        egr_ready[lane] <= !fill_next[lane][3] || (turn_next[lane] && space_next);
+        egr_ready[lane] <= !fill_next[lane][3] || (turn_next[lane] && space_next && row_open_next);
       end
     end
   end

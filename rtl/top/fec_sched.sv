@@ -4,6 +4,7 @@ module fec_sched (
 
   input  logic            block_start,
   input  logic [2:0]      block_start_slot,
+  input  logic            block_end,
 
   input  logic [7:0][7:0] sts_nz,
   input  logic [7:0][7:0] sts_quiet,
@@ -30,6 +31,8 @@ module fec_sched (
   localparam int HOLDOFF = 12;
 
   localparam int STALL = 256;
+
+  localparam int HOLD = 96;
 
   function automatic logic [7:0] lowest(logic [7:0] bits);
     logic [7:0] below;
@@ -102,16 +105,19 @@ module fec_sched (
   // events from the ingress and the egress, registered after the spine
   logic       start;
   logic [2:0] start_slot;
+  logic       ended;
   logic [7:0] lanes_started;
   logic [7:0] hits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start <= 1'b0;
+      ended <= 1'b0;
       lanes_started <= 8'd0;
       hits <= 8'd0;
     end else begin
       start <= block_start;
+      ended <= block_end;
       lanes_started <= readout_start;
       hits <= slot_hits;
     end
@@ -161,6 +167,26 @@ module fec_sched (
     return upper != 8'd0 ? lowest(upper) : lowest(candidates);
   endfunction
 
+  // A drain waits until HOLD cycles after the last row of the newest block,
+  // late enough in the block interval for the slowest drain. The egress
+  // cannot make up a late start, so a drain that became ready later than
+  // the one that set the read-out phase would delay every later block.
+  logic [6:0] since_end;
+  logic       hold_over;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_end <= 7'(HOLD);
+      hold_over <= 1'b1;
+    end else if (ended) begin
+      since_end <= 7'd0;
+      hold_over <= 1'b0;
+    end else if (!hold_over) begin
+      since_end <= since_end + 7'd1;
+      hold_over <= since_end == 7'(HOLD - 1);
+    end
+  end
+
   // slides
   logic drain_free;
   logic clean;
@@ -169,7 +195,8 @@ module fec_sched (
   logic full;
 
   assign full = count == 4'd8;
-  assign drain_free = lanes_waiting == 8'd0
+  assign drain_free = hold_over
+                   && lanes_waiting == 8'd0
                    && count != 4'd0
                    && (sch_grant & (oldest_slot | second_slot)) == 8'd0
                    && (~quiet_ok & (oldest_slot | second_slot)) == 8'd0
