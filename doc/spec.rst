@@ -61,7 +61,7 @@ The oldest block leaves on a clean slide or on a forced slide.
 
 The syndrome slot of index k is live from the start of B_k until B_(k-1) starts to drain. Updates addressed to a slot that is not live are dropped.
 
-A block leaves only after its successor has fully arrived, so a finite stream does not leave the tile by itself. Its last block B_L leaves on a clean slide once B_(L+1) has arrived and index L+1 is clean, and at the latest on the forced slide when B_(L+7) starts to arrive. A finite stream must therefore be followed by seven further blocks, encoded in continuation of it.
+A block leaves only after its successor has fully arrived, so a finite stream does not leave the tile by itself. On a stream without errors, the first row of B_i leaves 120 cycles after the last row of B_(i+1) has entered (latency run), so at line rate a row leaves 631 cycles after it entered. Its last block B_L leaves on a clean slide once B_(L+1) has arrived and index L+1 is clean, and at the latest on the forced slide when B_(L+7) starts to arrive. A finite stream must therefore be followed by seven further blocks, encoded in continuation of it.
 
 Partition units
 ---------------
@@ -168,7 +168,9 @@ An index is withdrawn at once, without waiting, in any of these cases:
 
 A granted index counts as stalled when no message into either neighbouring slot has entered the crossbar for 256 cycles, because its remaining codewords then fail to decode. A neighbour waits when it is decodable, has a nonzero syndrome and is neither granted nor resting. A stalled index withdrawn for a waiting neighbour rests, and is not added again, until a message for its own slot enters the crossbar or no neighbour waits. Without this rule an index that holds only failing codewords would block both neighbours until a forced slide.
 
-The scheduler sends the next ``sch_drain`` once every lane has delivered local row 0 of the previous read-out to the egress, so at most one drain is pending at a partition.
+A drain waits until the scheduler has counted 96 cycles after the last row of the newest block, and the egress join lets the first row of a block into its output queue no earlier than 16 cycles after its copy of ``sch_drain``. With the register stages on the way, ``sch_drain`` rises at the earliest 101 cycles after that last row was transferred at the ingress, and the block's first row is transferred at the egress at the earliest 19 cycles after ``sch_drain``. At line rate every read-out then starts at the same point of the block interval, whether the partitions start it from idle or let it follow the previous block. The egress sends at most one row per cycle and cannot make up a late start. Without the two rules the first drain into an idle egress would set the read-out phase, and any later drain that became ready later after its newest block would find the egress idle and delay every following block. The hold covers the latest drains into an idle egress seen without it in the workload and saturate runs on seeds 1 to 12, whose ``sch_drain`` rose 42 cycles after the last row's transfer on a forced slide and 79 cycles after it on a clean slide. A read-out from idle takes 14 to 15 cycles from ``sch_drain`` to its first row on a stream without errors, which leaves the join's count 4 cycles of margin. Correction writes can delay the partitions' first reads, and the directed run once took 20 cycles. Such a late first row only sets a later phase, which the following drains still meet.
+
+The scheduler sends the next ``sch_drain`` once local row 0 of the previous read-out has left every lane of the join for its output queue. At most one drain is then pending at a partition, and no drain restarts the join's count while the first row of the previous one still waits.
 
 Correction messages
 -------------------
@@ -351,7 +353,7 @@ Sizes
 
 The plan takes a partition as about 24,000 instances and 3,090 um2 of SRAM (two 1,404 um2 data SRAMs and one 281 um2 register file). At an assumed average of 0.14 um2 per instance the cells take 3,360 um2, and at 54% utilization the partition needs (3,360 + 3,090) / 0.54 = 11,900 um2, about 12,000 um2. Its height is that of a data SRAM (84.0 um) plus a 17 um strip along the north edge for the boundary registers and the row syndrome tree, 101 um, and its width is 12,000 / 101 = 119 um. The 519 pins on the 119 um north edge need 4.4 pins per um, against 48.6 tracks per um on the vertical layers M3 and M5.
 
-The first synthesis gave about 42,000 placed instances per partition (section Measured figures), so the outline and die in this section are the planned ones. The flow sizes the partition from its synthesized cell and macro area at 54% utilization with the same aspect ratio, and the die follows from the partition.
+The first synthesis gave about 42,000 placed instances per partition (section Measured figures), so the outline and die in this section are the planned ones. The outlines that the layout uses were set from the synthesis of the frozen RTL and are fixed numbers in the floorplan scripts from then on, so that a later change of cell area cannot move them. They are derived at the end of this section.
 
 The channels carry no partition signals, because all partition ports face the spine. The busiest is the west channel. It carries the clock trunk on M7 and, on M3 and M5, the wires between the AXI4-Lite and reset logic at the southwest corner and the spine, at most about 150 (the AXI4-Lite ports alone have 112). At 60% usable tracks a 10 um channel gives 10 x 48.6 x 0.6 = 292 tracks, so the channels are 10 um wide, below the 12 um limit.
 
@@ -375,7 +377,25 @@ The spine width follows from its wires. At the busiest cut it carries:
 
 M4 and M6 give 20.8 + 15.6 = 36.4 horizontal tracks per um, and about 60% is usable for long routes, so the spine needs 850 / (36.4 x 0.6) = 39 um and is 40 um wide. A spine of 12 um would hold 437 tracks on M4 and M6, fewer than the 532 ingress and egress wires alone. The top's own logic, about 21,500 cells at the first synthesis, takes about 3,000 um2 at the same average, about 14% of the spine, which leaves room for repeaters and routing.
 
-The die is 4 x 119 + 5 x 10 = 526 um wide and 2 x 101 + 40 + 2 x 10 = 262 um tall with the planned partition. The partition that the first synthesis gave is 139.536 x 118.260 um at 54% utilization, so the floorplan script sets the die from it: with channels of 8 um between partitions and at the west and east edges (8 x 48.6 x 0.6 = 233 tracks each, above the 150 wires of the busiest channel), 4 x 139.536 + 5 x 8 = 598.144 um wide, and with the south and north channels widened to 11.276 um so that the die is exactly 2:1, 2 x 118.260 + 40 + 2 x 11.276 = 299.072 um tall.
+The die is 4 x 119 + 5 x 10 = 526 um wide and 2 x 101 + 40 + 2 x 10 = 262 um tall with the planned partition.
+
+The frozen outlines follow from the synthesized partition of the frozen RTL at 54% utilization with the planned aspect ratio of 119 to 101. The width is rounded to the common grid of the 0.054 um site and the 0.144 um M5 pitch (0.432 um) and the height to whole row pairs (0.54 um), which gives 139.968 x 118.260 um (16,553 um2, 324 grid steps by 219 rows). The floorplan script reports the utilization that the outline starts at, and the floorplan check holds it to 54% +- 1% (54.3% with the synthesis of the frozen RTL). The die then has channels of 8 um between partitions and at the west and east edges (8 x 48.6 x 0.6 = 233 tracks each, above the 150 wires of the busiest channel), so it is 4 x 139.968 + 5 x 8 = 599.872 um wide. It is exactly 2:1, 299.936 um tall (179,924 um2), which leaves the south and north channels (299.936 - 2 x 118.260 - 40) / 2 = 10.708 um, within the 12 um limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - partition ``fec_part``
+     - 139.968
+     - 118.260
+     - 16,553
+   * - tile ``fec_top``
+     - 599.872
+     - 299.936
+     - 179,924
 
 Clock tree
 ~~~~~~~~~~

@@ -31,3 +31,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 8.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline frozen with the RTL: 54% utilization at the first synthesis gives
+# 139.968 x 118.26 um
+[[goal]]
+figure = "die_area_um2"
+max = 16553

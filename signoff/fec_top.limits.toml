@@ -66,3 +66,9 @@ output_ns = [0.0, 0.978]
 [[goal]]
 figure = "bench_block_cycles"
 max = 256
+
+# outline frozen with the RTL: four partitions and five 8 um channels wide,
+# 2:1, so 599.872 x 299.936 um
+[[goal]]
+figure = "die_area_um2"
+max = 179924

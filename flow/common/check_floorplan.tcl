@@ -34,8 +34,9 @@ proc um {dbu} {
 }
 
 # starting utilization and the placed one
-set target [setting $flow_dir/floorplan.tcl {^set utilization ([\d.]+)}]
-verdict start_utilization [expr {$target == 0.54}] "floorplan sizes the core at $target"
+set reports [file join [file dirname $database] reports]
+set start [setting $reports/floorplan.txt {^start_utilization ([\d.]+)}]
+verdict start_utilization [expr {abs($start - 0.54) <= 0.01}] [format "the frozen outline starts at %.1f%% (54 +- 1)" [expr {100 * $start}]]
 
 set cell_area 0.0
 set macros {}

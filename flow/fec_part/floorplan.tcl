@@ -1,8 +1,8 @@
 source flow/common/load.tcl
 
-# outline
-set utilization 0.54
-set aspect [expr {119.0 / 101.0}]
+# outline, frozen with the RTL
+set width 139.968
+set height 118.26
 set halo 2.16
 
 set cell_area 0.0
@@ -18,12 +18,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-# width on a common grid of the site and the M5 pitch, height on whole row pairs
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {round(sqrt($core_area * $aspect) / 0.432) * 0.432}]
-set height [expr {round($core_area / $width / 0.54) * 0.54}]
-puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2" $width $height $cell_area $macro_area]
+set start_utilization [expr {($cell_area + $macro_area) / ($width * ($height - 0.54))}]
+puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $width $height $cell_area $macro_area [expr {100 * $start_utilization}]]
+set report [open $::env(PART_REPORTS)/floorplan.txt w]
+puts $report [format "start_utilization %.4f" $start_utilization]
+close $report
 
 # one row of margin at the south and north edges keeps the boundary rails and
 # their vias inside the die

@@ -1,23 +1,20 @@
 source flow/fec_top/load.tcl
 
-# partition outline from its abstract
-set part_master [[ord::get_db] findMaster fec_part]
-set part_width [ord::dbu_to_microns [$part_master getWidth]]
-set part_height [ord::dbu_to_microns [$part_master getHeight]]
-
-# The spine carries about 850 wires at its busiest cut. M4 and M6 give
-# 36.4 tracks per um and 60% of them are usable, so it needs 38.9 um.
+# outline, frozen with the RTL
+set die_width 599.872
+set die_height 299.936
+set part_width 139.968
+set part_height 118.26
 set spine 40.0
-
-# Channels between partitions and at the west and east edges are 8 um. The
-# south and north channels follow from the 2:1 die and must stay within 12 um.
 set channel 8.0
-set die_width [expr {4 * $part_width + 5 * $channel}]
-set edge_channel [expr {($die_width / 2 - 2 * $part_height - $spine) / 2}]
-if {$edge_channel < 4.0 || $edge_channel > 12.0} {
-  error [format "a 2:1 die needs %.2f um channels at the south and north edges" $edge_channel]
+set edge_channel [expr {($die_height - 2 * $part_height - $spine) / 2}]
+
+set part_master [[ord::get_db] findMaster fec_part]
+set abstract_width [ord::dbu_to_microns [$part_master getWidth]]
+set abstract_height [ord::dbu_to_microns [$part_master getHeight]]
+if {abs($abstract_width - $part_width) > 0.001 || abs($abstract_height - $part_height) > 0.001} {
+  error "partition abstract is $abstract_width x $abstract_height um, the frozen outline $part_width x $part_height um"
 }
-set die_height [expr {2 * $part_height + 2 * $edge_channel + $spine}]
 
 # die, with the rows 0.54 um in from its edge so that the outer rails keep their vias
 set margin 0.54
