@@ -13,6 +13,7 @@ module fec_tb;
 
   typedef struct packed {
     logic checked;
+    logic [1:0] turns;
     logic from_case;
     logic [31:0] base;
   } expect_t;
@@ -30,7 +31,9 @@ module fec_tb;
     DENSE,
     WALK,
     HEAVY,
-    FAILING
+    FAILING,
+    TURNS_COLUMNS,
+    TURNS_ROWS
   } pattern_t;
 
   localparam int RING = 128;
@@ -68,6 +71,9 @@ module fec_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h5FEC0001;
   localparam real FAR = 1.0e12;
+
+  // decoding time of the turns check, about 12 decodes per partition
+  localparam int TURNS_CYCLES = 96;
 
   // A reset takes effect two cycles after the port is sampled low, the AXI
   // domain's outputs are 0 within six cycles, and a core reset holds the AXI
@@ -277,6 +283,12 @@ module fec_tb;
   bit counts_exact = 1;
   bit failures_possible = 0;
   bit keep_errors = 0;
+
+  // the two blocks of the turns check, and which of their rows left corrected
+  row_t turns_errors [2][0:255];
+  bit turns_corrected [2][0:255];
+  int turns_source [0:127];
+  int turns_rows = 0;
 
   // per partition, what the placed errors of some patterns give when every
   // corrected codeword is decoded once
@@ -636,6 +648,46 @@ module fec_tb;
     failures_possible = 1;
   endfunction
 
+  // one error in each of columns 0 to 127, in rows of their own, so that
+  // index 1 holds local rows 0 to 15 of every partition
+  function automatic void turns_columns();
+    int rows [0:255];
+    for (int r = 0; r < 256; r++) begin
+      rows[r] = r;
+    end
+    for (int r = 255; r > 0; r--) begin
+      int other;
+      int swap;
+      other = $urandom_range(r);
+      swap = rows[r];
+      rows[r] = rows[other];
+      rows[other] = swap;
+    end
+    for (int c = 0; c < 128; c++) begin
+      void'(place_error(rows[c], c, 0));
+      turns_source[c] = rows[c];
+    end
+  endfunction
+
+  // one error in every row, each in a column of its own
+  function automatic void turns_rows_of();
+    int columns [0:255];
+    for (int c = 0; c < 256; c++) begin
+      columns[c] = c;
+    end
+    for (int c = 255; c > 0; c--) begin
+      int other;
+      int swap;
+      other = $urandom_range(c);
+      swap = columns[c];
+      columns[c] = columns[other];
+      columns[other] = swap;
+    end
+    for (int r = 0; r < 256; r++) begin
+      void'(place_error(r, columns[r], 0));
+    end
+  endfunction
+
   // framing: 0 normal, 1 extra in_sob on row 10, 2 in_sob on row 1 in
   // place of row 0, 3 in_sob on rows 0 and 1; idle cycles go ahead of row
   // pause_row
@@ -686,6 +738,8 @@ module fec_tb;
       WALK: walk_error();
       HEAVY: heavy_errors();
       FAILING: failing_rows();
+      TURNS_COLUMNS: turns_columns();
+      TURNS_ROWS: turns_rows_of();
       default: ;
     endcase
 
@@ -698,7 +752,13 @@ module fec_tb;
       beat.idle = (r == pause_row) ? 16'(idle) : 16'd0;
       source_queue.push_back(beat);
     end
-    entry.checked = (pattern != VIRUS);
+    entry.checked = !(pattern inside {VIRUS, TURNS_COLUMNS, TURNS_ROWS});
+    entry.turns = (pattern == TURNS_COLUMNS) ? 2'd1 : (pattern == TURNS_ROWS) ? 2'd2 : 2'd0;
+    if (entry.turns != 0) begin
+      for (int r = 0; r < 256; r++) begin
+        turns_errors[entry.turns - 1][r] = error_rows[r];
+      end
+    end
     entry.from_case = 0;
     entry.base = 32'(slot * 256);
     expect_queue.push_back(entry);
@@ -785,6 +845,7 @@ module fec_tb;
     end
     for (int b = 0; b < block; b++) begin
       entry.checked = (b * 256 < case_out_rows);
+      entry.turns = 2'd0;
       entry.from_case = 1;
       entry.base = 32'(b * 256);
       expect_queue.push_back(entry);
@@ -1003,6 +1064,14 @@ module fec_tb;
     end
     if (sink_row == 0) begin
       sob_cycles.push_back(cycle);
+    end
+    if (entry.turns != 0) begin
+      wanted = clean_ring[entry.base + 32'(sink_row)];
+      turns_corrected[entry.turns - 1][sink_row] = (data == wanted);
+      turns_rows++;
+      if (data != wanted && (data ^ wanted) != turns_errors[entry.turns - 1][sink_row]) begin
+        fail($sformatf("turns: row %0d of B_%0d is neither corrected nor as sent", sink_row, entry.turns == 1 ? 0 : 3));
+      end
     end
     if (entry.checked) begin
       wanted = entry.from_case ? case_out[entry.base + 32'(sink_row)] : clean_ring[entry.base + 32'(sink_row)];
@@ -2248,7 +2317,9 @@ module fec_tb;
 
   task automatic run_slides();
     logic [31:0] data;
-    watchdog_limit = 10000;
+    int rows_base;
+    int out_base;
+    watchdog_limit = 14000;
 
     // With decoding held off every index keeps its syndromes, so no block
     // may leave on a clean slide. Each of the first eight blocks has one
@@ -2284,6 +2355,59 @@ module fec_tb;
     wait_resets_released();
     wait_block_leaving(blocks_out, 3000);
     check_part_counters("failing rows");
+
+    // A partition takes its rows with nonzero syndromes in turn, in the
+    // order of slot and local row. Index 1 holds local rows 0 to 15 of each
+    // partition and is decoded in full. Index 3 holds all 32 rows and is
+    // granted while decoding is held off, so the next row to take is its
+    // local row 0. Decoding then runs for a while and stops part way
+    // through index 3, and the rows that a partition corrected must be one
+    // run of those 48 rows. Indices 0 and 2 never wait and index 4 is not
+    // decodable before B_5, so both grants hold. B_0 and B_3 then leave
+    // with whatever is left.
+    fresh_core();
+    turns_rows = 0;
+    rows_base = rows_accepted;
+    out_base = blocks_out;
+    queue_blocks(1, TURNS_COLUMNS);
+    queue_blocks(2, CLEAN);
+    queue_blocks(1, TURNS_ROWS);
+    queue_blocks(1, CLEAN);
+    wait_resets_released();
+    wait (rows_accepted >= rows_base + 3 * 256 + 128);
+    write_reg(ADDR_CTRL, 32'h0);
+    wait (rows_accepted >= rows_base + 5 * 256);
+    wait_cycles(16);
+    write_reg(ADDR_CTRL, 32'h1);
+    wait_cycles(TURNS_CYCLES);
+    write_reg(ADDR_CTRL, 32'h0);
+    queue_blocks(6, CLEAN);
+    wait_blocks_out(out_base + 4, 4000);
+    if (turns_rows != 512) begin
+      fail($sformatf("turns: %0d rows of B_0 and B_3 came out", turns_rows));
+    end
+    for (int p = 0; p < 8; p++) begin
+      logic [47:0] corrected;
+      int changes;
+      for (int l = 0; l < 16; l++) begin
+        corrected[l] = turns_corrected[0][turns_source[8 * l + p]];
+      end
+      for (int l = 0; l < 32; l++) begin
+        corrected[16 + l] = turns_corrected[1][8 * l + p];
+      end
+      changes = 0;
+      for (int k = 0; k < 48; k++) begin
+        changes += corrected[k] != corrected[(k + 1) % 48];
+      end
+      $display("turns: partition %0d corrected rows 0x%04h of index 1 and 0x%08h of index 3",
+               p, corrected[15:0], corrected[47:16]);
+      if (corrected == 0 || corrected == '1) begin
+        fail($sformatf("turns: partition %0d corrected %0d of its 48 rows before decoding stopped",
+                       p, $countones(corrected)));
+      end else if (changes > 2) begin
+        fail($sformatf("turns: partition %0d did not take its rows in turn", p));
+      end
+    end
   endtask
 
   task automatic run_latency();
