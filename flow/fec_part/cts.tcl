@@ -25,10 +25,11 @@ foreach inst [$block getInsts] {
 }
 puts "sram clock pins taken off the tree: [llength $sram_pins]"
 
-# LVT buffers (the flops' flavour); the root is strong enough for the trunk
+# SLVT buffers, whose stages are about a fifth shorter than LVT at SS, to
+# keep the tree inside its 250 ps share (265 ps in LVT, partition run 6)
 clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
