@@ -45,6 +45,22 @@ foreach {check side} {setup max hold min} {
   figure boundary_${check}_worst_slack_ps $worst
 }
 
+# Outside shift the SDC takes the scan paths out of setup, since scan_en at
+# 0 deselects every scan input. That holds only if each scan flop's SE is
+# the constant 0 that case analysis propagates from the port.
+if {$mode in {func capture}} {
+  set enables [get_pins -hierarchical */SE -filter "direction == input"]
+  set enables [lsearch -all -inline -not [lmap pin $enables {
+    expr {[string match SDF* [get_property [get_property $pin cell] ref_name]] ? $pin : ""}
+  }] {}]
+  set free [lsearch -all -inline -not [lmap pin $enables {
+    expr {[sta::pin_sim_logic_value $pin] eq "0" ? "" : [get_full_name $pin]}
+  }] {}]
+  figure scan_enable_pins [llength $enables]
+  verdict [expr {[llength $enables] > 0 && [llength $free] == 0}] scan_enables_held_low \
+    [string trim "[llength $free] of [llength $enables] not at 0 [lrange $free 0 4]"] "every SE at 0"
+}
+
 source [file join [file dirname [info script]] clock_tree.tcl]
 
 finish "flat timing"

@@ -75,6 +75,16 @@ expect skew_limit "$summary" "^FAIL clk_skew_ps" $status
 unset FLAT_SDC CLOCK_INSERTION_LIMITS CLOCK_SKEW_LIMIT
 export FLAT_PART_SPEF=$part_spef
 
+# scan_en left free in the functional mode, so that the scan enables are
+# no longer held at 0
+grep -v "set_case_analysis 0 \[get_ports scan_en\]" flow/sdc/fec_top.sdc > "$out/free_scan_en.sdc"
+if cmp -s flow/sdc/fec_top.sdc "$out/free_scan_en.sdc"; then
+  echo "FAIL free_scan_en: no scan_en case analysis in flow/sdc/fec_top.sdc"
+  exit 1
+fi
+FLAT_OUT=$out/free_scan_en FLAT_SDC=$out/free_scan_en.sdc flow/check/flat_timing.sh $dev > "$out/free_scan_en.log" 2>&1
+expect free_scan_en "$out/free_scan_en/func/ss/summary.txt" "^FAIL scan_enables_held_low" $?
+
 # a missing SPEF, never accepted outside development
 FLAT_OUT=$out/no_spef FLAT_TOP_SPEF=$out/none.spef flow/check/flat_timing.sh > "$out/no_spef.log" 2>&1
 expect missing_spef "$out/no_spef/func/ss/session.log" "missing input .*\.spef" $?

@@ -99,6 +99,16 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core_edge -max $scan_budget [get_ports scan_out[*]]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out[*]]
 
+if {$mode in {func capture}} {
+  # scan_en is held at 0 here, so every scan flop and every partition takes
+  # its functional input and the chains carry no data at speed. The chain
+  # paths are set up in shift at 125 MHz; their hold stays timed in every mode.
+  set_false_path -setup -from [get_ports scan_in[*]]
+  set_false_path -setup -to [get_ports scan_out[*]]
+  set_false_path -setup -to [get_pins -hierarchical */SI]
+  set_false_path -setup -to [get_pins u_part*/scan_in[*]]
+}
+
 # The test controls are static within a mode, where case analysis holds
 # them. The tester settles them well ahead of the clock, so the flow gives
 # them the whole period across their fan-out to every scan flop.
@@ -111,10 +121,21 @@ if {$mode eq "func" || $mode eq "flow"} {
   # Both resets are asserted asynchronously and enter two-flop
   # synchronizers, so they are bounded to one core period and carry no hold check.
   set_max_delay -ignore_clock_latency 889 -from $resets
+}
+if {$mode eq "func"} {
   set_false_path -hold -from $resets
+} elseif {$mode eq "flow"} {
+  # The flow keeps the test modes' hold check on the resets, which bypass
+  # the synchronizers in shift, so that hold repair covers that path too.
+  set_input_delay {*}$core_edge -min 0 $resets
 } else {
   # test modes bypass the synchronizers and the tester drives the resets
   # like any other input
   set_input_delay {*}$core_edge -max $scan_budget $resets
   set_input_delay {*}$core_edge -min 0 $resets
+}
+if {$mode eq "capture"} {
+  # The test protocol holds both resets released through every at-speed
+  # capture, and pulses them only in shift and slow capture cycles.
+  set_case_analysis 1 $resets
 }
