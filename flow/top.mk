@@ -2,9 +2,12 @@ TOP       := build/fec_top
 TOP_FLOW  := flow/fec_top
 TOP_THREADS ?= 4
 
-# the partition's placed abstract and its slow timing view
-TOP_PART_LEF ?= build/fec_part/fec_part.lef
-TOP_PART_LIB ?= $(wildcard build/fec_part/views/fec_part_ss.lib)
+# The partition's abstract and slow timing view, the very files that
+# sign-off reads. Their content is part of every stage's stamp, so that the
+# top is rebuilt whenever they change (second routed top: built on an older
+# abstract than sign-off read, and the macros check failed).
+TOP_PART_LEF := build/fec_part/fec_part.lef
+TOP_PART_LIB := $(wildcard build/fec_part/views/fec_part_ss.lib)
 
 # the platform file sets DONT_USE_CELLS, so the whole list goes on make's
 # command line. DFFHQx4 has no scan twin.
@@ -44,7 +47,7 @@ echo "$(1) $$(($$(date +%s) - start)) s" | tee $(TOP)/logs/$(1).time
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-early
-.PHONY: top-cts top-grt top-hold top-route top-final top-gds
+.PHONY: top-cts top-grt top-skew top-hold top-route top-eco top-final top-gds
 .PHONY: top-clean top-force
 
 top-synth: $(TOP)/synth.odb
@@ -54,8 +57,10 @@ top-scan: $(TOP)/scan.odb
 top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-grt: $(TOP)/grt.odb
+top-skew: $(TOP)/skew.odb
 top-hold: $(TOP)/hold.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -132,12 +137,19 @@ $(TOP)/grt.stamp: $(TOP)/cts.odb top-force
 $(TOP)/grt.odb: $(TOP)/grt.stamp
 	$(call top_stage,grt,$(TOP)/cts.odb,$(TOP_SLOW_ENV))
 
+# AXI clock balance on the global routes, slow corner
+$(TOP)/skew.stamp: $(TOP)/grt.odb top-force
+	$(call top_stamp,$@,$< $(TOP_FLOW)/skew.tcl $(TOP_LATE_COMMON),)
+
+$(TOP)/skew.odb: $(TOP)/skew.stamp
+	$(call top_stage,skew,$(TOP)/grt.odb,$(TOP_SLOW_ENV))
+
 # hold repair on global routing, fast corner alone
-$(TOP)/hold.stamp: $(TOP)/grt.odb top-force
+$(TOP)/hold.stamp: $(TOP)/skew.odb top-force
 	$(call top_stamp,$@,$< $(TOP_FLOW)/hold.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/hold.odb: $(TOP)/hold.stamp
-	$(call top_stage,hold,$(TOP)/grt.odb,$(TOP_FAST_ENV))
+	$(call top_stage,hold,$(TOP)/skew.odb,$(TOP_FAST_ENV))
 
 # detailed route
 $(TOP)/route.stamp: $(TOP)/hold.odb top-force
@@ -146,12 +158,19 @@ $(TOP)/route.stamp: $(TOP)/hold.odb top-force
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call top_stage,route,$(TOP)/hold.odb,$(TOP_SLOW_ENV))
 
+# hold ECO on the routed layout, fast corner alone
+$(TOP)/eco.stamp: $(TOP)/route.odb top-force
+	$(call top_stamp,$@,$< $(TOP_FLOW)/eco.tcl $(TOP_LATE_COMMON),)
+
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call top_stage,eco,$(TOP)/route.odb,$(TOP_FAST_ENV))
+
 # fill, final database, DEF and netlist
-$(TOP)/final.stamp: $(TOP)/route.odb top-force
+$(TOP)/final.stamp: $(TOP)/eco.odb top-force
 	$(call top_stamp,$@,$< $(TOP_FLOW)/final.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call top_stage,final,$(TOP)/route.odb,$(TOP_BOTH_ENV))
+	$(call top_stage,final,$(TOP)/eco.odb,$(TOP_BOTH_ENV))
 
 # GDS with the partition's layout merged in
 $(TOP)/final.gds: $(TOP)/final.odb build/fec_part/final.gds flow/common/gds.sh

@@ -97,7 +97,11 @@ for mode in $modes; do
   for corner in $corners; do
     reports=$out/$mode/$corner
     status=$(cat "$reports/status" 2>/dev/null || echo missing)
-    warnings=$(grep -c "^Warning" "$reports/session.log" 2>/dev/null)
+    # The SDC's setup exception to the partitions' scan inputs names macro
+    # pins, which the flat netlist has as hierarchical pins; the flops' SI
+    # pins behind them carry the same exception here.
+    warnings=$(grep "^Warning" "$reports/session.log" 2>/dev/null \
+      | grep -cv "^Warning 1551: .* 'u_part[0-7]/scan_in\[[0-3]\]' is not a valid endpoint\.$")
     if [ "$status" != 0 ] || [ "$warnings" != 0 ] || ! grep -q ": [0-9]* passed, 0 failed" "$reports/summary.txt" 2>/dev/null; then
       failed=1
       echo "FAIL $mode $corner (exit status $status, $warnings warnings)" | tee -a "$summary"

@@ -36,63 +36,60 @@ set spine_y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin
 set middle [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2.0}]
 set half_left [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2.0}]
 set half_right [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2.0}]
+lassign [[[$block findBTerm clk] getBBox] xMin] port_x
+set port_x [expr {$port_x / double($dbu)}]
 
-# Trunk: up the west channel from the clock pin to the spine and along it
-# to the middle, where the partitions' branch and the top's own tree part.
+# Trunk: five stages of BUFx24 in SLVT, each about 150 um of wire on M6 or
+# M7 at double width and spacing, which the specification's clocking
+# section derives from the layers' RC at SS. Up the west channel, along the
+# spine to its middle, out to the quarter points, and from there straight
+# to the two columns' partition pins on each side, so that every partition
+# pin sits 690 um of wire and five stages from the clock pin.
+set trunk_cell BUFx24_ASAP7_75t_SL
 set sinks [$port_net getITerms]
 set west_x 4.0
-set net $port_net
-set index 0
-foreach {x y} [list $west_x 2.0 $west_x 50.0 $west_x 100.0 $west_x $spine_y \
-                 [expr {$middle / 3}] $spine_y [expr {2 * $middle / 3}] $spine_y $middle $spine_y] {
-  set net [clock_buffer clk_trunk_$index BUFx16f_ASAP7_75t_L $x $y $net]
-  incr index
-}
+set trunk_names {}
+set net [clock_buffer clk_trunk_0 $trunk_cell $port_x 1.0 $port_net]
+set net [clock_buffer clk_trunk_1 $trunk_cell $west_x $spine_y $net]
+set net [clock_buffer clk_trunk_2 $trunk_cell $half_left [expr {$spine_y + 1.0}] $net]
 set trunk_net $net
-
-# Partition branch: a binary tree out to the four columns. Each column
-# buffer feeds the south and the mirrored north partition, whose pins face
-# each other across the spine.
-set part_net [clock_buffer part_clk_root BUFx16f_ASAP7_75t_L $middle [expr {$spine_y + 2.0}] $trunk_net]
-set left [clock_buffer part_clk_left BUFx16f_ASAP7_75t_L $half_left $spine_y $part_net]
-set right [clock_buffer part_clk_right BUFx16f_ASAP7_75t_L $half_right $spine_y $part_net]
+set part_net [clock_buffer part_clk_root $trunk_cell $middle [expr {$spine_y + 1.0}] $trunk_net]
+set left [clock_buffer part_clk_left $trunk_cell $half_left [expr {$spine_y + 2.0}] $part_net]
+set right [clock_buffer part_clk_right $trunk_cell $half_right [expr {$spine_y + 2.0}] $part_net]
 foreach x $column_x parent [list $left $left $right $right] {
-  set column [clock_buffer part_clk_column_[lsearch $column_x $x] BUFx8_ASAP7_75t_L $x $spine_y $parent]
   foreach inst [dict get $columns [expr {int(round($x * $dbu))}]] {
-    [$inst findITerm clk] connect $column
+    [$inst findITerm clk] connect $parent
   }
 }
+set trunk_nets [list clk_trunk_0_out clk_trunk_1_out clk_trunk_2_out part_clk_root_out part_clk_left_out part_clk_right_out]
 
 # The top's registers, clock gates and the AXI clock mux take a second
 # binary tree of the same shape, each on the column nearest to it, so that
-# the tree builder starts from four points along the spine.
-set top_net [clock_buffer clk_top_root BUFx16f_ASAP7_75t_L $middle [expr {$spine_y - 2.0}] $trunk_net]
-set top_left [clock_buffer clk_top_left BUFx16f_ASAP7_75t_L $half_left [expr {$spine_y - 2.0}] $top_net]
-set top_right [clock_buffer clk_top_right BUFx16f_ASAP7_75t_L $half_right [expr {$spine_y - 2.0}] $top_net]
+# the tree builder starts from four points along the spine. This tree and
+# the leaves below it are SLVT, so that the top's registers come out ahead
+# of the partitions' and take the delay stages, not the partitions.
+set top_net [clock_buffer clk_top_root BUFx16f_ASAP7_75t_SL $middle [expr {$spine_y - 2.0}] $trunk_net]
+set top_left [clock_buffer clk_top_left BUFx16f_ASAP7_75t_SL $half_left [expr {$spine_y - 2.0}] $top_net]
+set top_right [clock_buffer clk_top_right BUFx16f_ASAP7_75t_SL $half_right [expr {$spine_y - 2.0}] $top_net]
 set top_columns {}
 foreach x $column_x parent [list $top_left $top_left $top_right $top_right] {
-  lappend top_columns [clock_buffer clk_top_column_[lsearch $column_x $x] BUFx16f_ASAP7_75t_L $x [expr {$spine_y - 2.0}] $parent]
+  lappend top_columns [clock_buffer clk_top_column_[lsearch $column_x $x] BUFx16f_ASAP7_75t_SL $x [expr {$spine_y - 2.0}] $parent]
 }
-# The divider, its complement copy and the test input of the AXI clock mux
-# take a branch of their own from the clock pin. The AXI tree below the mux
-# is then delayed to meet the core registers, with which it shares
-# synchronous paths, rather than starting behind a whole core tree.
+# The divider and the test input of the AXI clock mux take a branch of
+# their own from the clock pin. The AXI tree below the mux is then delayed
+# to meet the core registers, with which it shares synchronous paths, rather
+# than starting behind a whole core tree. The divider's complement copy is
+# data to core registers and stays on the core tree.
 set axil_pins {}
 foreach iterm $sinks {
   set name [[$iterm getInst] getName]
-  if {[string match {u_clk_rst.divider$*} $name] || [string match {u_clk_rst.axil_low$*} $name]
+  if {[string match {u_clk_rst.divider$*} $name]
       || ($name eq "u_clk_rst.u_axil_mux.mux" && [[$iterm getMTerm] getName] eq "A1")} {
     lappend axil_pins $iterm
   }
 }
-if {[llength $axil_pins] != 3} {
-  error "AXI clock branch: found [llength $axil_pins] of the divider, its copy and the mux input"
-}
-lassign [[[lindex $axil_pins 0] getInst] getLocation] axil_x axil_y
-set axil_net [clock_buffer clk_axil_root BUFx8_ASAP7_75t_L \
-  [expr {$axil_x / double($dbu)}] [expr {$axil_y / double($dbu)}] $port_net]
-foreach iterm $axil_pins {
-  $iterm connect $axil_net
+if {[llength $axil_pins] != 2} {
+  error "AXI clock branch: found [llength $axil_pins] of the divider and the mux input"
 }
 
 foreach iterm $sinks {
@@ -107,11 +104,107 @@ foreach iterm $sinks {
   $iterm connect [lindex $top_columns $nearest]
 }
 
+# AXI branches by region. The AXI registers lie in the south channel under
+# P0 and, for the read data, in the spine. Each region takes a branch of its
+# own from the mux, the spine's up the west channel, so that no AXI clock net
+# spans P0 (second routed top: one leaf ran from the south channel to the
+# spine over P0 with 609 ps of slew).
+lassign [[[$block findInst u_part0] getBBox] yMax] spine_bottom
+lassign [[[$block findInst u_part4] getBBox] yMin] spine_top
+set axil_mux [$block findInst u_clk_rst.u_axil_mux.mux]
+set axil_mux_net [[$axil_mux findITerm Y] getNet]
+lassign [$axil_mux getLocation] mux_x mux_y
+set mux_y [expr {$mux_y / double($dbu)}]
+proc in_spine {inst spine_bottom spine_top} {
+  lassign [$inst getLocation] - y
+  expr {$y > $spine_bottom && $y < $spine_top}
+}
+
+# An AXI clock gate whose registers lie in the other region moves to them,
+# and one with registers in both regions is cloned, so that each region's
+# gate clocks only that region's registers.
+foreach iterm [$axil_mux_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} { continue }
+  set gated [[$gate findITerm GCLK] getNet]
+  set sides {0 {} 1 {}}
+  foreach sink [$gated getITerms] {
+    if {[$sink getInst] eq $gate} { continue }
+    dict lappend sides [in_spine [$sink getInst] $spine_bottom $spine_top] $sink
+  }
+  set here [in_spine $gate $spine_bottom $spine_top]
+  set there [expr {!$here}]
+  if {[llength [dict get $sides $there]] == 0} { continue }
+  if {[llength [dict get $sides $here]] == 0} {
+    set target $gate
+  } else {
+    set target [odb::dbInst_create $block [$gate getMaster] [$gate getName]_[expr {$there ? "spine" : "south"}]]
+    foreach pin {CLK ENA SE} {
+      [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated getName]_[expr {$there ? "spine" : "south"}]]
+    $net setSigType CLOCK
+    [$target findITerm GCLK] connect $net
+    foreach sink [dict get $sides $there] {
+      $sink connect $net
+    }
+    $target setPlacementStatus PLACED
+  }
+  set x_sum 0
+  set y_sum 0
+  foreach sink [dict get $sides $there] {
+    lassign [[$sink getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set count [llength [dict get $sides $there]]
+  $target setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+  puts "AXI clock gate [$target getName]: $count registers in the [expr {$there ? "spine" : "south"}]"
+}
+
+set axil_regions {south {} spine {}}
+foreach iterm [$axil_mux_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $axil_mux} { continue }
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![string match ICG* [$master getName]]} { continue }
+  lassign [$inst getLocation] - y
+  set region [expr {$y > $spine_bottom && $y < $spine_top ? "spine" : "south"}]
+  dict lappend axil_regions $region $iterm
+}
+set axil_branches {}
+set axil_feeds {}
+foreach region {south spine} {
+  set members [dict get $axil_regions $region]
+  if {[llength $members] == 0} { continue }
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] - x y
+    set x_sum [expr {$x_sum + $x / double($dbu)}]
+    set y_sum [expr {$y_sum + $y / double($dbu)}]
+  }
+  set x [expr {$x_sum / [llength $members]}]
+  set y [expr {$y_sum / [llength $members]}]
+  if {$region eq "spine"} {
+    set feed [clock_buffer clk_axil_lift BUFx12f_ASAP7_75t_L $west_x [expr {($mux_y + $spine_y) / 2}] $axil_mux_net]
+    set branch [clock_buffer clk_axil_spine BUFx12f_ASAP7_75t_L $west_x [expr {$spine_y - 4.0}] $feed]
+    dict set axil_feeds spine [[$block findInst clk_axil_lift] findITerm A]
+  } else {
+    set branch [clock_buffer clk_axil_south BUFx12f_ASAP7_75t_L $x $y $axil_mux_net]
+    dict set axil_feeds south [[$block findInst clk_axil_south] findITerm A]
+  }
+  foreach iterm $members {
+    $iterm connect $branch
+  }
+  dict set axil_branches $region $branch
+  puts [format "AXI branch %s: %d sinks about %.1f %.1f um" $region [llength $members] $x $y]
+}
+
 # Every clock net below it, through clock gates and the mux, is listed,
 # since an unlisted net gets no tree.
-set axil_mux_net [[[$block findInst u_clk_rst.u_axil_mux.mux] findITerm Y] getNet]
-set clock_nets [concat [lmap net $top_columns {$net getName}] [list [$axil_mux_net getName]]]
-set pending [concat $top_columns [list $axil_mux_net]]
+set clock_nets [lmap net [concat $top_columns [dict values $axil_branches]] {$net getName}]
+set pending [concat $top_columns [dict values $axil_branches]]
 while {[llength $pending]} {
   set pending [lassign $pending net]
   foreach iterm [$net getITerms] {
@@ -129,25 +222,37 @@ while {[llength $pending]} {
 }
 puts "clock nets for the tree builder: [llength $clock_nets]"
 
+# The trunk keeps its stages: no repair buffer or resize on it. Its nets
+# along the west channel and the spine's middle take double width and
+# spacing, and so does the root net of the top's register tree, so that
+# the two trees that the balance matches are routed alike. The nets into
+# the partitions' clock pins keep the default rule: among the pins at the
+# partition edge, double spacing overflowed global routing (third top's
+# first global route, every overflow at the four clock pins' gcells).
+create_ndr -name trunk_double -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach name $trunk_nets {
+  if {$name ni {part_clk_left_out part_clk_right_out}} {
+    assign_ndr -ndr trunk_double -net $name
+  }
+  [$block findNet $name] setDoNotTouch 1
+  [[[$block findNet $name] getFirstOutput] getInst] setDoNotTouch 1
+}
+assign_ndr -ndr trunk_double -net clk_top_root_out
+
 # The tree builder merges the partitions into one blockage that covers the
 # spine, and pushes every buffer that falls inside it out to the die edge,
 # over 100 um from its sinks. Without that, buffers stay at their sinks in
 # the spine, and the legaliser moves them a few sites.
 clock_tree_synthesis \
   -clk_nets [join $clock_nets " "] \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
   -no_obstruction_aware \
   -repair_clock_nets \
   -dont_use_dummy_load
-
-# A leaf whose sinks lie on both sides of a partition crossed it unbuffered
-# (first routed top: the AXI read control register in the spine on a leaf
-# from the south channel, 532 ps of clock slew at TT).
-repair_clock_nets -max_wire_length 100
 
 # Delay at the root of the register tree, so that the top's registers meet
 # the partitions' registers. A partition's own insertion is the midpoint of
@@ -183,10 +288,14 @@ set_propagated_clock [all_clocks]
 # tree or the partitions' branch, until the two meet within half a stage.
 set top_root [[$block findInst clk_top_root] findITerm A]
 set part_root [[$block findInst part_clk_root] findITerm A]
-set axil_root [[$block findInst clk_axil_root] findITerm A]
 set top_side $trunk_net
 set part_side $trunk_net
-set axil_side $port_net
+set axil_side $axil_mux_net
+lassign [list [expr {$mux_x / double($dbu)}] $mux_y] axil_x axil_y
+foreach name $trunk_nets {
+  [$block findNet $name] setDoNotTouch 0
+  [[[$block findNet $name] getFirstOutput] getInst] setDoNotTouch 0
+}
 set stage 0
 while {1} {
   estimate_parasitics -placement
@@ -195,8 +304,12 @@ while {1} {
   set axil [register_arrival axil_clk]
   puts [format "clock balance: partition registers %.1f ps, top registers %.1f ps, AXI registers %.1f ps, %d delay stages" \
     [expr {$partition * 1e12}] [expr {$registers * 1e12}] [expr {$axil * 1e12}] $stage]
-  set later [tcl::mathfunc::max $partition $registers $axil]
-  if {$later - [tcl::mathfunc::min $partition $registers $axil] < 12e-12 || $stage >= 40} {
+  # The AXI tree reaches the spine from the southwest corner, so it can be
+  # the latest; then it is left as it is rather than delaying the core
+  # registers and the partitions behind it.
+  set later [tcl::mathfunc::max $partition $registers]
+  set core [expr {($partition + $registers) / 2}]
+  if {($later - [tcl::mathfunc::min $partition $registers] < 12e-12 && $axil > $core - 12e-12) || $stage >= 40} {
     break
   }
   if {$registers < $later - 12e-12} {
@@ -207,11 +320,73 @@ while {1} {
     set part_side [clock_buffer part_clk_delay_$stage BUFx4_ASAP7_75t_L [expr {$middle + 4.0 + $stage}] [expr {$spine_y + 4.0}] $part_side]
     $part_root connect $part_side
   }
-  if {$axil < $later - 12e-12} {
-    set axil_side [clock_buffer clk_axil_delay_$stage BUFx4_ASAP7_75t_L [expr {$axil_x / double($dbu) + 1.0 + $stage}] [expr {$axil_y / double($dbu) + 2.0}] $axil_side]
-    $axil_root connect $axil_side
+  if {$axil < $core - 12e-12} {
+    set axil_side [clock_buffer clk_axil_delay_$stage BUFx4_ASAP7_75t_L [expr {$axil_x + 1.0 + $stage}] [expr {$axil_y + 2.0}] $axil_side]
+    foreach feed [dict values $axil_feeds] {
+      $feed connect $axil_side
+    }
   }
   incr stage
+}
+foreach name $trunk_nets {
+  [$block findNet $name] setDoNotTouch 1
+  [[[$block findNet $name] getFirstOutput] getInst] setDoNotTouch 1
+}
+
+# The two AXI branches meet within half a delay stage: the earlier one
+# takes delay stages between the mux and its first buffer.
+proc axil_region_arrival {spine_bottom spine_top} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set sums {south 0.0 spine 0.0}
+  set counts {south 0 spine 0}
+  if {[dict exists $all axil_clk]} {
+    dict for {pin corners} [dict get $all axil_clk] {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] - y
+      set region [expr {$y > $spine_bottom && $y < $spine_top ? "spine" : "south"}]
+      dict set sums $region [expr {[dict get $sums $region] + [dict get $corners ss]}]
+      dict incr counts $region
+    }
+  }
+  set means {}
+  foreach region {south spine} {
+    if {[dict get $counts $region]} {
+      dict set means $region [expr {[dict get $sums $region] / [dict get $counts $region]}]
+    }
+  }
+  return $means
+}
+if {[dict size $axil_branches] == 2} {
+  set feeds {south clk_axil_south spine clk_axil_lift}
+  set sides [dict create south $axil_side spine $axil_side]
+  for {set stage 0} {$stage < 12} {incr stage} {
+    estimate_parasitics -placement
+    set means [axil_region_arrival $spine_bottom $spine_top]
+    puts [format "AXI branches: south %.1f ps, spine %.1f ps" [expr {[dict get $means south] * 1e12}] [expr {[dict get $means spine] * 1e12}]]
+    set early [expr {[dict get $means south] < [dict get $means spine] ? "south" : "spine"}]
+    if {abs([dict get $means south] - [dict get $means spine]) < 8e-12} {
+      break
+    }
+    set feed [$block findInst [dict get $feeds $early]]
+    lassign [$feed getLocation] x y
+    set side [clock_buffer clk_axil_${early}_delay_$stage BUFx4_ASAP7_75t_L [expr {$x / double($dbu) + 1.0 + $stage}] [expr {$y / double($dbu) + 1.0}] [dict get $sides $early]]
+    [$feed findITerm A] connect $side
+    dict set sides $early $side
+  }
+}
+
+# clock nets that span the spine and a channel outside it
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} { continue }
+  set inside 0
+  set outside 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { continue }
+    lassign [[$iterm getInst] getLocation] - y
+    if {$y > $spine_bottom && $y < $spine_top} { incr inside } else { incr outside }
+  }
+  if {$inside && $outside} {
+    puts "clock net across a partition row: [$net getName] ($inside pins in the spine, $outside outside)"
+  }
 }
 
 # Buffers at the centroid of a far group can land over a partition, more

@@ -7,13 +7,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 # Hold is repaired in a session with the fast corner alone. With the slow
 # corner beside it, the AXI clock takes the slow latency up to its divider
 # and shows misses that no sign-off session has. The shift mode goes first,
-# with its own clocks, then the functional one.
+# with its own clocks, then the functional and capture modes.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -allow_congestion
 
 global_route -start_incremental
-foreach mode {shift func} {
+foreach mode {shift func capture} {
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]

@@ -61,8 +61,15 @@ set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set upper_width 2.0
 set upper_pitch [expr {2 * $bump_pitch / 7}]
-add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] \
-  -pitch $upper_pitch -offset [expr {fmod($bump_y0 - $core_y0, $upper_pitch)}] -starts_with POWER
+
+# M8 pairs at half that pitch (7.1 um). From a bump, current spreads along
+# M8 up to 50 um to the middle between a net's bump columns, and that run
+# set most of the top's drop at the second routed top (15.7 and 16.3 mV
+# worst against 14 mV). M9 keeps the wider pitch, which leaves room for
+# the bump pads.
+set m8_pitch [expr {$upper_pitch / 2}]
+add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {$m8_pitch / 2 - $upper_width}] \
+  -pitch $m8_pitch -offset [expr {fmod($bump_y0 - $core_y0, $m8_pitch)}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] \
   -pitch $upper_pitch -offset [expr {fmod($bump_x0 - $core_x0, $upper_pitch)}] -starts_with POWER
 
@@ -75,11 +82,58 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: their M6 straps are their supply pins, reached from M7
-define_pdn_grid -name partition -macro -cells fec_part -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+# partitions: their M6 straps are their supply pins, reached from M7. The
+# halo stays inside the 2.0 um by which the rows are cut back, so that the
+# core straps reach past the outer rails of the spine's first and last rows
+# (second routed top: the straps stopped 0.06 um short of them and those
+# rails had no via, 84% and 95% drop).
+define_pdn_grid -name partition -macro -cells fec_part -voltage_domains CORE -halo {1.8 1.8 1.8 1.8}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# pdngen leaves a few via arrays, where a strap is split beside an M8
+# strap's edge, whose cuts stand a few nm outside their own M8 landing
+# (second routed top: V7.AUX.1 at the west die edge). Such vias are
+# removed; the straps they join keep their full-size vias.
+proc box_inside {inner outer} {
+  expr {[$inner xMin] >= [$outer xMin] && [$inner yMin] >= [$outer yMin]
+        && [$inner xMax] <= [$outer xMax] && [$inner yMax] <= [$outer yMax]}
+}
+set loose_vias {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [set via [$sbox getBlockVia]] eq "NULL"} {
+        continue
+      }
+      set metals {}
+      set cuts {}
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+          lappend cuts $box
+        } else {
+          lappend metals $box
+        }
+      }
+      set loose 0
+      foreach cut $cuts {
+        foreach metal $metals {
+          if {![box_inside $cut $metal]} {
+            set loose 1
+          }
+        }
+      }
+      if {$loose} {
+        lappend loose_vias $sbox
+      }
+    }
+  }
+}
+foreach sbox $loose_vias {
+  puts [format "removed via with loose cuts at %.3f %.3f" [ord::dbu_to_microns [$sbox xMin]] [ord::dbu_to_microns [$sbox yMin]]]
+  odb::dbSBox_destroy $sbox
+}
 
 # Under each bump the M9 strap is widened into a 10 um pad, which is also
 # the net's pin. The deck allows no M9 wider than 4 um (M9.W.5 sizes it down

@@ -12,6 +12,38 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   repair_tie_fanout -separation 0 $library/$cell/$port
 }
 
+# The AXI clock divider and the test clock mux sit beside the clk port,
+# where the AXI tree branches off the pin, and are held there through
+# placement, so that no repeater chain lands on the AXI clock path (third
+# top's first clock tree: 690 ps from the divider to the mux through eleven
+# repeaters laid for their old places). The divider is clocked early by
+# design, so the last stage of the clock stop line, a core register that
+# feeds it, is held beside it to keep that path short.
+lassign [[[$block findBTerm clk] getBBox] xMin] port_x
+set row [lindex [lsort -integer -index 0 [lmap row [$block getRows] {
+  expr {[lindex [$row getOrigin] 0] <= $port_x ? [list [lindex [$row getOrigin] 1] $row] : [continue]}
+}]] 2 1]
+lassign [$row getOrigin] row_x row_y
+set site_width [[$row getSite] getWidth]
+set offset 4.0
+set axil_clock_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {u_clk_rst.divider$*} $name] || [string match {u_clk_rst.stop_line\\\[5\\\]$*} $name]
+      || $name eq "u_clk_rst.u_axil_mux.mux"} {
+    set x [expr {$port_x + [ord::microns_to_dbu $offset]}]
+    set x [expr {$row_x + ($x - $row_x + $site_width - 1) / $site_width * $site_width}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus LOCKED
+    lappend axil_clock_cells $inst
+    set offset [expr {$offset + 2.0}]
+  }
+}
+if {[llength $axil_clock_cells] != 3} {
+  error "found [llength $axil_clock_cells] of the AXI clock divider, the clock mux and the last stop line stage"
+}
+
 # Timing-driven placement stops on an assertion in the rebuffer
 # (RequiredCmp::requiredsSave) once the partition's timing view is read, so
 # placement is driven by wire length and timing is repaired after it.
@@ -33,6 +65,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # legalisation
 snap_to_rows
 detailed_placement
+foreach inst $axil_clock_cells {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 check_power_grid -net VDD
