@@ -339,6 +339,10 @@ Both resets are synchronised in assertion and release by two-flop synchronisers 
 
 Both levels have full scan and clock gating. Clock gates are open while ``scan_en`` is 1. Each partition has four chains, 32 in all, and each of the 16 top chains passes through two partition chains and a share of the top's flops. Memory BIST runs March C- on all 24 SRAMs. It is written as RTL and run in simulation on the final netlist.
 
+Each mode is timed on its own. In func and capture ``scan_en`` is held at 0, so every scan flop and every partition takes its functional input and the chains carry no data at speed. The scan paths (from ``scan_in``, into the scan inputs of the flops and partitions, and to ``scan_out``) are therefore timed for setup in shift alone, at 125 MHz, and for hold in every mode. The flat timing check confirms in func and capture that the scan enable of every scan flop is the constant 0 that the mode gives.
+
+During at-speed capture the tester holds both resets released. It pulses them only in shift and in slow capture cycles, so capture mode holds ``rst_n`` and ``axil_rst_n`` at 1, and their paths through the synchroniser bypass are timed in shift. In func the resets are asynchronous inputs to the two-flop synchronisers and are bounded to one core period without a hold check.
+
 Floorplan
 ---------
 
@@ -400,9 +404,15 @@ The frozen outlines follow from the synthesized partition of the frozen RTL at 5
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the southwest corner and runs north in the west channel and east along the spine to its middle, in seven LVT BUFx16f stages. From the middle, two binary trees of the same shape reach the four partition columns. One drives the partitions' ``clk`` pins, which face each other across the spine, so that one buffer feeds the south and the north partition of a column. The other drives the top's own registers and clock gates, each of which hangs on the column nearest to it, and the tree builder builds the rest below the four column nets. The divider, its complement copy and the test input of the AXI clock mux take a branch of their own from the pin, near the corner.
+The core clock reaches the partitions through a trunk of five BUFx24 stages in SLVT. The first stage sits at the ``clk`` port at the southwest corner, the second at the west end of the spine, 150 um up the west channel, and the third at the spine's quarter point, 150 um east. The fourth, the root, sits at the middle of the spine and drives one buffer at each quarter point, which drives the clock pins of the two partition columns on its side directly. Each partition pin is thus 690 um of wire and five stages from the port, and all eight see the same path. The partitions' clock pins face each other across the spine, so one net serves the south and the north partition of two columns.
 
-The top balances three groups against each other at SS: the partitions' registers (pin arrival plus the insertion that the partition's timing view gives), the top's ``clk`` registers and the AXI registers. Delay stages go on whichever group is early until they meet within 12 ps. This keeps the skew of each domain within 100 ps through the hierarchy and lets the AXI and core registers share synchronous paths. The plan below assumed a trunk on M7 and M6 with repeaters about 150 um apart. The first routed run leaves the layers to the router, and its top share is well over the 300 ps (runs, first routed top).
+The stage length and buffer follow from the layers' RC at SS. At double width and spacing, M6 and M7 give about 6 ohm/um and 0.2 fF/um. A BUFx24 in SLVT has about 27 ps of intrinsic delay and 0.22 ps/fF of drive, and its input takes 2.35 fF. A stage of length L then takes 27 + 0.22 (0.2 L + 2.35) + 0.006 L (0.1 L + 2.35) ps, which is 50 ps for 150 um (332 ps/mm). The delay per mm is lowest between 200 and 250 um (316 ps/mm) and rises to 393 ps/mm at 100 um, so 150 um stays within 5% of the optimum while keeping the slew at each input short. The five stages (four of about 150 um and the last of 94 um to the pins) then take about 240 ps, and with the port driver the path to a partition pin is expected at 270 to 300 ps, inside the top's 300 ps share. The trunk nets along the west channel and the spine's middle carry a non-default rule of double width and spacing on M4 to M7. The two nets into the partition pins keep the default rule, since double spacing among the pins at the partition edge overflowed global routing. The trunk buffers and nets are marked so that no repair resizes or splits them. The router assigns the layers, and the tree is timed at the clock tree stage with the M5 RC of the platform's estimate, which overstates the trunk's delay.
+
+The top's own registers and clock gates take a second tree of the same shape from the trunk: a root at the middle of the spine, a buffer at each quarter point and a column buffer at each of the four partition columns. Each register or gate hangs on the column nearest to it, and the tree builder builds the rest below the column nets. Delay stages go between the trunk and whichever side is early, the top's tree or the partitions' branch, until the top's registers and the partitions' registers (pin arrival plus the insertion that the partition's timing view gives) meet within 12 ps at SS.
+
+The AXI clock starts at the divider, which is clocked from its own branch at the ``clk`` port together with the test input of the AXI clock mux. Both cells are placed beside the port and held there through placement, so the divider, the mux and the AXI tree below it begin at the corner rather than behind a whole core tree. The divider and the mux's ``clk`` input are therefore nodes of the tree, not sinks, and are early by design. The data paths into them stay timed. The last stage of the clock stop line, a core register that feeds the divider, is held beside it so that this path from a late register into an early one stays short. The divider's complement copy (``axil_low``) feeds only core registers and sits on the core tree. The AXI registers lie in the south channel under P0 and, for the read data, in the spine. Each region takes a branch of its own from the mux, the spine's up the west channel, so that no AXI clock net crosses a partition, and AXI clock gates with registers in both regions are cloned per region. Delay stages between the mux and the branches bring the AXI registers to the core registers' arrival, with which they share synchronous paths, and the earlier branch takes stages until the two meet within 8 ps.
+
+Skew is measured over each domain's registers without the tree's nodes (the divider), and the port budgets count from the registers' mean arrival. The third top run gave at the clock tree stage, on placement estimates at SS, 512.8 ps at the partitions' registers, 506.2 ps at the top's and 547.5 to 550.7 ps at the AXI registers after eleven delay stages (runs, third top run). The figures at sign-off are in Measured figures.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +525,7 @@ The counts below are from the first ORFS run of each level at ``CHIEN_P`` = 64, 
 Testbench on RTL
 ~~~~~~~~~~~~~~~~
 
-All twelve bench runs pass on RTL with ``signoff run signoff/fec_top.toml --only lock,design,bench``. Together they simulate 110,808 cycles, in 21.5 s of RTL simulation against an aim of 40 s. The workload run gave the figures below.
+All twelve bench runs pass on RTL with ``signoff run signoff/fec_top.toml --only lock,design,bench``. Together they simulate 114,620 cycles, in 16.2 s of RTL simulation against an aim of 40 s (the bench of the throughput fix and the held-issue phase of the slides run). The sustained runs are repeated on seeds 1 to 8 by the throughput check of ``make signoff``, and every one reads 256.00 cycles per block. The workload run gave the figures below.
 
 .. list-table::
    :header-rows: 1

@@ -34,6 +34,7 @@ fec_part   run 4, regfile straps        sign-off    +9.6      0           +6.4  
 fec_part   run 5/6, slew margin         sign-off    +9.6      0           +7.5       0         0      6,456        46,700        ``fec_part_first_route.rst``
 fec_top    second run                   global rt.  -105.5    -1,168      none       0         none   5,472        27,837        ``fec_top_second_route.rst``
 fec_top    second run                   sign-off    -127      -2,442      -108       0         open   not kept     32,380        ``fec_top_second_route.rst``
+fec_part   run 7, frozen outline        sign-off    +14.3     0           +6.8       0         0      6,422        46,225        ``fec_part_frozen_outline.rst``
 =========  ===========================  ==========  ========  ==========  =========  ========  =====  ===========  ============  ==========================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2

@@ -1,22 +1,22 @@
 name,figure,value
 fec_part,bench_block_cycles,256
-fec_part,bench_decoder_busy_pct,99.89
+fec_part,bench_decoder_busy_pct,99.91
 fec_part,bench_decodes_per_block,255.1
-fec_part,bench_egress_latency_cycles,45
+fec_part,bench_egress_latency_cycles,120
 fec_part,bench_load_end_ns,19049.1
 fec_part,bench_load_start_ns,2751.9
-fec_part,cell_area_um2,6456.16
+fec_part,cell_area_um2,6421.62
 fec_part,core_area_um2,16477
 fec_part,die_area_um2,16552.6
 fec_part,excepted_endpoints,0
 fec_part,exceptions,6
-fec_part,hold_slack_ns,0.007503
+fec_part,hold_slack_ns,0.006778
 fec_part,period_ns,0.889
-fec_part,power_mw,43.8429
-fec_part,setup_slack_ns,0.009597
+fec_part,power_mw,44.2304
+fec_part,setup_slack_ns,0.014266
 fec_part,synth_cells,45644
 fec_part,timed_endpoints,40011
-fec_part,wire_length_um,267771
+fec_part,wire_length_um,266387
 fec_top,bench_block_cycles,256
 fec_top,bench_decoder_busy_pct,99.89
 fec_top,bench_decodes_per_block,255.1
