@@ -51,7 +51,7 @@ foreach {check side} {setup max hold min} {
 if {$mode in {func capture}} {
   set enables [get_pins -hierarchical */SE -filter "direction == input"]
   set enables [lsearch -all -inline -not [lmap pin $enables {
-    expr {[string match SDF* [get_property [get_property $pin cell] ref_name]] ? $pin : ""}
+    expr {[string match SDF* [[[$pin instance] cell] name]] ? $pin : ""}
   }] {}]
   set free [lsearch -all -inline -not [lmap pin $enables {
     expr {[sta::pin_sim_logic_value $pin] eq "0" ? "" : [get_full_name $pin]}
