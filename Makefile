@@ -6,13 +6,14 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all test test-function test-model test-flow cases bench mutants part-early check-negative
+.PHONY: all test test-function test-model test-flow cases bench mutants part-early check-negative handoff
 
 all: test
 
 -include flow/part.mk
 -include flow/top.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
 
 # model self-check and case regeneration
 test-model:

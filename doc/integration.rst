@@ -1,88 +1,372 @@
 Integration notes
 =================
 
-The DSP carries four staircase decoder tiles for its 800G line. Each tile is the hardened block ``fec_top``, which contains eight copies of the hardened partition ``fec_part`` (``u_part0`` to ``u_part7``). The tile is a 526 x 262 um rectangle with ingress on the west edge, egress on the east edge, and the clock, reset, AXI4-Lite and test ports on the south edge near its southwest corner. It uses M1 to M7 for signals and M8 and M9 for power. Its ports and registers are given in Ports and registers, and its floorplan and budgets in the specification.
+The DSP carries four staircase decoder tiles for its 800G line. Each tile is the hardened block ``fec_top``, a 599.872 x 299.936 um rectangle in ASAP7 that contains eight copies of the hardened partition ``fec_part`` (``u_part0`` to ``u_part7``, 139.968 x 118.260 um each) in two rows on either side of a 40 um spine. Ingress enters at the west end of the spine and egress leaves at its east end. The clock, reset, AXI4-Lite and test ports are on the south edge, with ``clk`` at the southwest corner. The tile takes its supply only from the bump array over it. The behaviour at the ports and the registers is given in Ports and registers, and the floorplan, clocking and budgets in the specification.
 
-Hand-off views
---------------
+The tile is not signed off. The partition passed sign-off in its run 6. The latest top layout, top run 2, fails sign-off and the flat checks (section Sign-off status). Every figure below names the run that produced it, and the figures of top run 2 will be replaced by those of the signed-off top run.
 
-The Makefile builds the following views of both levels from a clean checkout.
+Ports and budgets
+-----------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Content
-   * - GDS
-     - layout of ``fec_top`` with the partitions, and of ``fec_part``
-   * - LEF
-     - abstracts with pins, blockages and the M9 supply straps
-   * - Liberty
-     - timing models at SS (0.63 V, 100 C) and FF, one corner per file
-   * - netlist
-     - final Verilog netlists
-   * - SPEF
-     - extracted parasitics per corner
-   * - SDC
-     - constraints by mode (func, shift, capture)
-   * - IR table and maps
-     - the five worst 20 um regions per rail at first route and at sign-off, and the IR maps under the virus load
-
-Clock arrival
--------------
-
-The tile's port budgets (ingress 356 ps, egress 444 ps, AXI4-Lite 978 ps, in and out) count from the mean clock arrival at the tile's port registers, not from the ``clk`` port. The registers of each neighbour must therefore receive their clock at the same time as the tile's port registers of that interface. Measured from the edge at the ``clk`` port, the neighbour's clock must arrive within the window below, at each corner.
+Input and output delays count from the clock arrival at a reference register of the tile, not from the ``clk`` port. The SDC takes as reference the register nearest the mean insertion of the clock's own registers in the tile (``at_mean_arrival``), separately for ``clk`` and ``axil_clk``. The minimum input and output delay of every port is 0 ps. The budgets assume that every input is driven by a BUFx4_ASAP7_75t_R and that every output drives 10 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 28 18 18
+   :widths: 30 9 11 16 12 22
+
+   * - Ports
+     - Dir
+     - Clock
+     - Maximum delay, func and capture (ps)
+     - Maximum delay, shift (ps)
+     - Neighbour
+   * - ``in_valid``, ``in_sob``, ``in_data[255:0]``
+     - in
+     - ``clk``
+     - 356
+     - 356
+     - inner decoder
+   * - ``in_ready``
+     - out
+     - ``clk``
+     - 356
+     - 356
+     - inner decoder
+   * - ``out_valid``, ``out_sob``, ``out_data[255:0]``
+     - out
+     - ``clk``
+     - 444
+     - 444
+     - framer
+   * - ``out_ready``
+     - in
+     - ``clk``
+     - 444
+     - 444
+     - framer
+   * - ``s_axil_*``
+     - in, out
+     - ``axil_clk``
+     - 978
+     - 978
+     - AXI master
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - ``clk``
+     - 444
+     - 4,000
+     - tester
+   * - ``rst_n``, ``axil_rst_n``
+     - in
+     - ``clk``
+     - see below (func), 444 (capture)
+     - 4,000
+     - reset controller, tester
+   * - ``test_mode``, ``scan_en``
+     - in
+     - ``clk``
+     - 0
+     - 0
+     - tester
+
+The clock ``clk`` has a period of 889 ps in the functional and capture modes and 8,000 ps in the shift mode, and ``axil_clk`` has twice the period of ``clk``. Of each cycle the tile keeps 506 ps for ingress, 418 ps for egress and 773 ps for AXI4-Lite after uncertainty, as derived in the specification, section Timing budgets. In the functional mode both resets enter two-flop synchronisers. They may be asserted and released at any time and are constrained only to reach the synchronisers within 889 ps of the port, without a hold check. In the capture and shift modes the resets bypass the synchronisers and are timed like data. ``test_mode`` and ``scan_en`` are static within a mode, where case analysis holds them. They are timed with the whole period across their fan-out, so the tester must settle them at least one period before the first clock edge that uses them.
+
+The pins of top run 2 lie as follows. The coordinates are those of the tile in R0, with the origin at its southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 14 36
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``in_valid``, ``in_sob``, ``in_ready``, ``in_data``
+     - west
+     - M4 and M6
+     - y 137.532 to 162.300, 0.096 apart, layers alternating
+   * - ``out_valid``, ``out_sob``, ``out_ready``, ``out_data``
+     - east
+     - M4 and M6
+     - y 137.532 to 162.300, as at the west edge
+   * - ``clk``
+     - south
+     - M7
+     - x 3.984
+   * - ``rst_n``, ``axil_rst_n``, ``axil_clk_o``, ``s_axil_*``
+     - south
+     - M5
+     - x 9.036 to 100.236, 0.8 apart
+   * - ``test_mode``, ``scan_en``
+     - south
+     - M5
+     - x 101.004 and 101.820
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x 131.628 to 588.972, in four groups of eight pins 1.92 apart under the east end of each partition column
+   * - ``VDD``, ``VSS``
+     - over the tile
+     - M9
+     - 36 bump pads each (section Power and bumps)
+
+Clock arrival window
+--------------------
+
+Because the budgets count from the tile's reference register, each neighbour must clock its registers at about the same time as that register, as set by Design review, DR-16. A neighbour whose registers are clocked d later than the reference register loses d of setup slack on the paths that it launches into the tile and gains d of hold slack. On the paths that the tile launches to it, the reverse holds. The window for a neighbour therefore runs from the reference arrival minus the smaller of its input hold slack and output setup slack, to the reference arrival plus the smaller of its input setup slack and output hold slack, with the slacks of the tile's port paths in the functional mode at that corner. The times are given after the clock edge at the ``clk`` port. A neighbour that uses less than its budget can widen the window on that side by the amount left unused.
+
+``make handoff`` measures the window of the layout at hand in the same way as sign-off (one corner per session, the functional mode, the extracted parasitics), and writes it to ``fec_top_clock_window.txt``. The figures below are from top run 2, which is not signed off, and they will be replaced by those of the signed-off top run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 18 17 17
 
    * - Neighbour
      - Clock
-     - Tile registers
-     - SS min and max (ps)
-     - FF min and max (ps)
+     - Corner
+     - Reference register (ps)
+     - Earliest (ps)
+     - Latest (ps)
    * - inner decoder
      - ``clk``
-     - ingress port registers
-     - from the first clock tree
-     - from the first clock tree
+     - SS
+     - 609.5
+     - 560.5
+     - 702.3
    * - framer
      - ``clk``
-     - egress port registers
-     - from the first clock tree
-     - from the first clock tree
+     - SS
+     - 609.5
+     - 495.2
+     - 594.8
    * - AXI master
      - ``axil_clk_o``
-     - AXI4-Lite port registers
-     - from the first clock tree
-     - from the first clock tree
+     - SS
+     - 782.4
+     - 777.6
+     - 832.3
+   * - inner decoder
+     - ``clk``
+     - FF
+     - 402.1
+     - 399.2
+     - 551.2
+   * - framer
+     - ``clk``
+     - FF
+     - 402.1
+     - 331.3
+     - 447.3
+   * - AXI master
+     - ``axil_clk_o``
+     - FF
+     - 499.5
+     - 493.9
+     - 511.6
 
-The window is the spread of the tile's insertion over the port registers of the interface. Any offset beyond it comes out of the port budget of the neighbour. The ``clk`` port is fed from the neighbouring clock source at the southwest corner.
+At SS the framer's window of top run 2 lies wholly before the reference, because ``out_ready`` misses its setup time by 14.7 ps at the ready register of egress lane 0. The AXI window is narrow because the AXI inputs keep only 4.8 ps (SS) and 5.6 ps (FF) of hold slack against a minimum input delay of 0 ps. The reference registers are ``u_ingress.credit[59]`` (SS) and ``u_ingress.ing_data[44]`` (FF) for ``clk``, and ``u_axil.w_bits[1]`` (SS) and ``u_axil.s_axil_rdata[7]`` (FF) for ``axil_clk``. Each is the register nearest the mean insertion of the tile's own registers of its clock. The partitions' registers are not counted, and they are clocked later (up to 777 ps flat at SS in top run 2).
 
-AXI clock
----------
+Forwarded AXI clock
+-------------------
 
-The AXI4-Lite slave runs on ``axil_clk``, which is ``clk`` divided by two inside the tile and synchronous to it. It leaves on ``axil_clk_o``, and the AXI master must run on that clock. ``axil_clk_o`` is held low for most of a core reset, as given in Ports and registers, section Resets. In the shift mode it carries ``clk`` at 125 MHz, so the AXI master must be in test or held in reset while the tile is scanned.
+The AXI4-Lite slave runs on ``axil_clk``, which is ``clk`` divided by two in a register at the southwest corner and passed through the test clock mux. It is synchronous to ``clk``. The tile forwards it on ``axil_clk_o``, and the AXI master must run on that clock. At the port its rising edge follows the ``clk`` edge by 758.8 ps at SS and 474.5 ps at FF (top run 2). To fall within the AXI window above, the master's registers must therefore be clocked 18.8 to 73.5 ps after the ``axil_clk_o`` pin at SS and 19.4 to 37.1 ps after it at FF.
 
-Reset sequence
---------------
+``axil_clk_o`` is held low for most of a core reset, as given in Ports and registers, section Resets. In the shift mode it carries ``clk`` at 125 MHz, so the AXI master must be in test or held in reset while the tile is scanned.
 
-Both resets are synchronous inside the tile, so ``clk`` must run while either is asserted. A typical bring-up is:
+Resets
+------
+
+Both resets are active low and are synchronised in assertion and release inside the tile, and no flop has an asynchronous clear. ``clk`` must run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Minimum length
+     - Resets
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - the whole tile, the AXI domain included, and stops ``axil_clk_o``
+   * - ``axil_rst_n``
+     - 8 ``clk`` cycles (4 ``axil_clk`` cycles)
+     - the AXI domain only, which sets CTRL.decode_en back to 1
+
+The ready and valid outputs are 0 within six ``clk`` cycles of a reset port being sampled low. A reset of the AXI domain drops outstanding transfers without a response, so the AXI master must be reset whenever ``axil_rst_n`` or ``rst_n`` is asserted. A typical bring-up is:
 
 1. Start ``clk``, and assert ``rst_n`` and ``axil_rst_n`` together with the AXI master's reset.
-2. Hold them low for at least the minimum length given in Ports and registers, section Resets, then release them in either order.
-3. Optionally run BIST through CTRL.bist_start and wait for STATUS.bist_done, before any traffic.
+2. Hold them low for at least 8 ``clk`` cycles, then release them in either order.
+3. Optionally run the memory BIST (section Test), before any traffic.
 4. Start the stream once ``in_ready`` is 1, beginning with a row that has ``in_sob`` at 1.
 
-Because a reset of the AXI domain drops outstanding transfers without a response, the AXI master must be reset whenever ``axil_rst_n`` or ``rst_n`` is asserted. A finite stream needs seven further blocks after its last one, as given in Ports and registers, section Latency and flush.
+A finite stream needs seven further blocks after its last one, as given in Ports and registers, section Latency and flush.
 
 Power and bumps
 ---------------
 
-The tile expects a bump array at 50 um pitch over its whole area, with VDD and VSS alternating, so each rail has one bump per 5,000 um2 and the tile holds about 55 sites. Its M9 straps are widened under each bump site, and sign-off feeds the grid at the real sites as pad-sized points. A change of the package's bump sites needs the top IR analysis to be run again.
+The tile expects a bump array at 50 um pitch over its whole area. Top run 2 has 12 columns and 6 rows of bump sites, centred on the tile, from (24.936, 24.968) to (574.936, 274.968) um. The columns alternate VDD and VSS from the west, with VDD in the first, so each rail has 36 bumps, one per 5,000 um2, and each rail's bumps are 100 um apart along a row. Under each site the M9 strap of its net widens into a 10 um pad of 2 um bars, which is a pin of ``VDD`` or ``VSS`` in the LEF. The tile has no other supply connection. Its rails stop 0.54 um inside the outline.
 
-Estimates
----------
+The currents below follow from the sign-off power of top run 2 under the power-virus load (376.7 mW at TT, 0.70 V, in the functional mode), of which the eight partitions take 350.7 mW (43.8 mW each, partition run 6). The static IR limit is set at 1.25 times this load. The average per bump assumes that the bumps share the current evenly. The current of the busiest bump was not extracted.
 
-IR drop figures are estimates, because the analysis takes 4.0 mW per ``fakeram_256x128`` and 3.0 mW per ``fakeregfile_128x64`` under the virus load in place of measured SRAM power. Timing through the SRAMs is an estimate too, because their Liberty views are typical only and are derated by 10%. The split of the IR limit between the top (2.0%) and the partitions (0.4%) stays open until the top grid is sized from the first synthesis (Design review, DR-17).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top run 2
+     - Virus load
+     - 1.25 times the virus load
+   * - power
+     - 376.7 mW
+     - 470.9 mW
+   * - current per rail (VDD and VSS)
+     - 538 mA
+     - 673 mA
+   * - average current per bump
+     - 14.9 mA
+     - 18.7 mA
+
+Sign-off feeds the grid at the bump pads as ideal sources, so the tile's IR limit covers the drop from the pads to the cells. That limit is 3% of the supply per rail at 1.25 times the virus load (21 mV at 0.70 V), shared as 2.0% for the top grid and 0.4% for a partition at the virus load itself (the specification, section Power grid). The drop ahead of the pads, in the package and the bumps, is outside the tile's share and must fit in what the DSP's own supply budget leaves above those 3%. Partition run 6 holds 0.291%. Top run 2 does not hold its share. Its drop reaches 83.8% on VDD and 94.7% on VSS in the first and last rows of the spine, whose outer rails have no via to the straps, and elsewhere reads a median of 8.9 and 8.1 mV and a worst of 15.7 and 16.3 mV against 14 mV. Flat at 1.25 times the load the same run reads 733 mV on VDD and 829 mV on VSS. These IR figures are estimates (section Hand-off views). A change of the package's bump sites needs the top IR analysis to be run again.
+
+Test
+----
+
+Both levels have full scan. The SRAMs are on no chain and are covered by the memory BIST.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - AXI domain clock
+   * - func
+     - 0
+     - 0
+     - 1.125 GHz
+     - divider
+   * - shift
+     - 1
+     - 1
+     - 125 MHz
+     - ``clk`` through the test clock mux
+   * - capture
+     - 1
+     - 0
+     - 1.125 GHz
+     - divider
+
+The tile has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Each passes through two of the 32 partition chains and a share of the top's flops. In top run 2 with partition run 6 the chains hold 3,574 to 3,576 flops, and chains 1, 3 and 5 invert, so their data leaves complemented. A full load therefore takes 3,576 shift cycles (28.6 us at 125 MHz). The chain order of each layout is written by the flow to ``scan_chains.tsv`` of each level.
+
+A pattern is applied as follows:
+
+1. Set ``test_mode`` to 1 and keep it there for the whole test. The reset ports then bypass their synchronisers and are driven by the tester like data.
+2. Shift with ``scan_en`` at 1 and ``clk`` at 125 MHz. All clock gates are open, the AXI flops shift on ``clk``, and the divider of the AXI clock is held at 0.
+3. Set ``scan_en`` to 0 and give the launch and capture pulses at the 889 ps period. The AXI flops then run on the divided clock. Because the divider ends the shift at 0, the change from shift to capture gives the AXI flops no extra edge (Design review, DR-11).
+4. Set ``scan_en`` back to 1 and unload while the next pattern is loaded.
+
+The memory BIST runs March C- on all 24 SRAMs at once in the functional mode. It is started through the AXI4-Lite slave with the window empty (STATUS.blocks at 0), by a write of CTRL with bist_start at 1. ``in_ready`` is 0 while STATUS.bist_busy is 1. The run ends with STATUS.bist_done at 1, and BIST_FAIL then holds one bit per SRAM (Ports and registers, section Registers). In the testbench's bist run the BIST finishes within 2,580 ``clk`` cycles (RTL, sign-off bench of top run 2). It overwrites the SRAMs, and traffic can resume afterwards without a reset.
+
+Routing layers and placement
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Level
+     - Signal layers
+     - Power layers
+     - Free over the block
+   * - ``fec_top``
+     - M1 to M7, over the partitions M7 only
+     - M1, M2, M5 to M9
+     - none
+   * - ``fec_part``
+     - M1 to M6
+     - M1, M2, M5, M6
+     - M7 and above
+
+The tile's LEF blocks M1 to M9 over its outline, so the DSP routes nothing across it. The blockage written from top run 2 ends 1.355 um short of the north edge, and that strip must be treated as blocked too.
+
+The four tiles are placed by the following rules:
+
+- Each tile is placed in R0, as signed off, or in MX. MX keeps the bump sites and their nets and moves the clock, AXI4-Lite and test pins to the north edge. Orientations that mirror about the y axis (MY, R180) exchange the VDD and VSS columns, and the 90 degree rotations turn the M8 and M9 straps and the pin layers across their routing direction, so none of these is allowed.
+- The tile's first bump site, 24.936 um from its west edge and 24.968 um from its south edge, must lie on a VDD bump of the package's 50 um grid. Tiles side by side keep the grid and the alternation of the columns at a pitch of 600 um plus a multiple of 100 um, and tiles one above the other at a pitch of 300 um plus a multiple of 50 um.
+- The west, east and south edges (north edge in MX) carry pins and need a routing channel outside the tile for the DSP's wires to reach them. An R0 tile and an MX tile above it face each other with their pinless edges.
+- The ``clk`` pin faces the neighbouring clock source, at the southwest corner in R0 and the northwest corner in MX.
+- No DRC has been run on tiles placed side by side, so an abutment must be checked on the DSP's layout.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from the layouts in ``build/fec_part`` and ``build/fec_top`` into ``build/handoff/fec_part`` and ``build/handoff/fec_top``, and ``make handoff-part`` builds those of the partition alone. Other layout folders can be given with ``HANDOFF_PART`` and ``HANDOFF_TOP``. The layout run is named by ``HANDOFF_PART_RUN`` and ``HANDOFF_TOP_RUN``, and the tile's views are not built until its run is named. The target stops with an error if any input is missing and never starts a layout run. Each folder holds a MANIFEST that names the layout run with the SHA-256 of its database, the sign-off report that read that database, the commit (marked dirty when the working tree has uncommitted files) and the source of every view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - View
+     - Files
+     - Content
+   * - GDS
+     - ``fec_top.gds``, ``fec_part.gds``
+     - the final layout. The tile's GDS contains the partitions.
+   * - LEF
+     - ``fec_top.lef``, ``fec_part.lef``
+     - abstracts with the signal pins, the supply pins on their own layers (M9 pads of the tile, M1, M2, M5 and M6 of the partition) and every used layer blocked
+   * - Liberty
+     - ``*_ss.lib``, ``*_tt.lib``, ``*_ff.lib``
+     - timing models at SS (0.63 V, 100 C), TT and FF
+   * - netlist
+     - ``fec_top.v``, ``fec_part.v``
+     - final Verilog netlists without fill and tap cells
+   * - SPEF
+     - ``*_ss.spef``, ``*_tt.spef``, ``*_ff.spef``
+     - the sign-off extraction
+   * - SDC
+     - ``*_func.sdc``, ``*_shift.sdc``, ``*_capture.sdc``
+     - the constraints of each mode, case analysis applied
+   * - clock window
+     - ``fec_top_clock_window.txt``
+     - the window of section Clock arrival window for this layout
+
+Each Liberty view is written in a session of its own with one corner loaded, from the level's netlist and SPEF, with the SDC in which the input drivers are left out, because the timing model would add a driver's delay to every arc. No case analysis is applied, so the arcs of every mode are present. The tile's view takes each partition from the partition's view of the same corner. The SPEF files are the sign-off extraction when the sign-off report read the same database and its figures are those recorded in ``runs/signoff.csv``. Otherwise the flow's own extraction is handed off, and the target prints a note and the MANIFEST says that the level is unsigned. The kit has one set of extraction rules, so the three SPEF files of a level are one extraction, and the corners differ in their libraries only. The mode SDCs are written back by the timer with all three corners loaded, with every port budget tied to its reference register, in ps and fF.
+
+OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in the shift and capture modes the gated registers would drop out of the mean clock arrival that places the reference register. The hand-off therefore reads the kit's register libraries from a copy in which the condition on the gate's clock arc is removed, as sign-off does, and stops if the kit's libraries no longer carry it. A reader who times the shift and capture SDCs with the libraries as shipped will find the gated registers unclocked.
+
+Each view is checked as it is written, and the target stops on the first failure:
+
+- SPEF: every driver with a load has its parasitics.
+- Liberty: every clock-to-output and clock tree arc is shorter at TT than at SS and shorter again at FF, so a view written with another corner's delays fails.
+- SDC: each mode holds ``test_mode`` and ``scan_en`` at the values of section Test.
+- LEF: every pin of the Liberty view is present with a shape, VDD and VSS have shapes on the level's top layer (M6 of the partition, M9 of the tile), and every routing layer up to it is blocked and none above.
+
+``make handoff-negative`` shows each check failing on a bad copy of the partition's views: a layout folder without its files, a LEF without supply pins, a fast view with the slow delays, a shift SDC without case analysis, and a SPEF with the parasitics of one net. It needs the views of ``make handoff-part`` and writes only to ``build/handoff/negative``.
+
+The tile's Liberty view has no arcs for the AXI4-Lite ports, because the timing model covers only clocks that are defined at ports, and ``axil_clk`` is generated inside the tile. The AXI4-Lite interface must therefore be timed from the SDC budgets and the clock window. Its clock tree arcs are not usable either, since at SS they give 444 ps as the longest insertion of ``clk`` while the tile's own registers reach 681 ps in top run 2. The clock-to-output and check arcs of the ``clk`` ports include the insertion of their registers.
+
+These views are estimates:
+
+- The Liberty views of both levels, because the SRAMs have typical views only, derated by 10% at every corner, and the tile's view rests on the partition's.
+- The IR figures of the tile, because the top is solved on the partition's abstract, with each partition's current at its supply pins, and the SRAM power is taken as 4.0 mW per ``fakeram_256x128`` and 3.0 mW per ``fakeregfile_128x64``. The IR tables and maps of each run are kept in ``runs/ir``.
+
+Sign-off status
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Result
+   * - partition run 6, ``signoff run``
+     - SIGNOFF PASS, 27 checks. Setup +9.6 ps at SS, hold +7.5 ps at FF, IR 0.291%, DRC and LVS clean, 43.8 mW.
+   * - top run 2, ``signoff run`` (on partition run 6)
+     - SIGNOFF FAIL, 23 checks pass. ``macros`` fails because the top was placed and routed on the partition's run-2 LEF. The pending list holds the open checks with their figures, which are setup -127 ps at SS (func) and -387 ps (capture), hold -32 ps at FF (func) and -108 ps (shift), slew over 320 ps on 303 pins, clock port skew of 127 ps (``clk``) and 168 ps (``axil_clk``), the IR drop given above and 7 DRC markers of V7.AUX.1 at the west edge.
+   * - top run 2, own checks
+     - Flat timing fails (setup -139 ps func and -470 ps capture at SS, hold -32 ps func at FF and -84 ps shift), flat ``clk`` insertion 777 ps against 600 ps, flat skew 578 ps (``clk``) and 324 ps (``axil_clk``), flat IR fails. The SLVT share (28.0%), the scan shift through all 16 chains and the four-state simulation pass.
+
+Memory BIST was run in simulation on the final netlists of partition run 6 and top run 1. The sign-off of top run 2 read the partition's timing views from its own flow, which carry the partition's pin loads without its wires. The hand-off views of the partition include the extracted wires, and at SS their clock-to-output arcs are 52 to 133 ps longer and their clock insertion 45 ps longer. Top run 2's timing at the partition pins is therefore optimistic by that much, while the flat timing check, which reads both netlists with their SPEF, is not affected.
+
+No run has yet made the at-speed capture check of DR-11 on a top layout, compared the Liberty views with the flat timing, checked the LEF abstracts against the GDS, read the written mode SDCs in a sign-off run, checked tiles placed side by side for DRC, or made ``signoff run --release``.

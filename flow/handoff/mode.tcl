@@ -1,0 +1,3 @@
+source flow/handoff/load.tcl
+
+write_sdc -no_timestamp -digits 6 $::env(HANDOFF_OUT)
