@@ -61,8 +61,12 @@ else
 fi
 export FLAT_PART_NETLIST=${FLAT_PART_NETLIST:-build/fec_part/final.v}
 export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/fec_top/final.v}
-export FLAT_PART_SPEF=${FLAT_PART_SPEF-build/fec_part/final.spef}
-export FLAT_TOP_SPEF=${FLAT_TOP_SPEF-build/fec_top/final.spef}
+# Sign-off's own extraction of each level, which counts the vias'
+# resistance that the flow's extraction leaves out (partition run 7: its
+# clock-to-output arcs 36 to 68 ps longer at SS). The kit has one set of
+# RC rules, so that one extraction serves both corners.
+export FLAT_PART_SPEF=${FLAT_PART_SPEF-build/signoff/fec_part/parasitics/SS.spef}
+export FLAT_TOP_SPEF=${FLAT_TOP_SPEF-build/signoff/fec_top/parasitics/SS.spef}
 
 # one session for each mode and corner
 mkdir -p "$out"

@@ -10,8 +10,8 @@ mkdir -p "$out"
 export FLAT_MODES=func FLAT_CORNERS=ss FLAT_JOBS=1
 part_netlist=${FLAT_PART_NETLIST:-build/fec_part/final.v}
 top_netlist=${FLAT_TOP_NETLIST:-build/fec_top/final.v}
-part_spef=${FLAT_PART_SPEF:-build/fec_part/final.spef}
-top_spef=${FLAT_TOP_SPEF:-build/fec_top/final.spef}
+part_spef=${FLAT_PART_SPEF:-build/signoff/fec_part/parasitics/SS.spef}
+top_spef=${FLAT_TOP_SPEF:-build/signoff/fec_top/parasitics/SS.spef}
 
 # Development only: a level without its final netlist takes the netlist of
 # the last development run of flat timing.
