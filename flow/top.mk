@@ -47,7 +47,7 @@ echo "$(1) $$(($$(date +%s) - start)) s" | tee $(TOP)/logs/$(1).time
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-early
-.PHONY: top-cts top-grt top-skew top-hold top-route top-eco top-final top-gds
+.PHONY: top-cts top-grt top-skew top-hold top-route top-final top-gds
 .PHONY: top-clean top-force
 
 top-synth: $(TOP)/synth.odb
@@ -60,7 +60,6 @@ top-grt: $(TOP)/grt.odb
 top-skew: $(TOP)/skew.odb
 top-hold: $(TOP)/hold.odb
 top-route: $(TOP)/route.odb
-top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -158,19 +157,12 @@ $(TOP)/route.stamp: $(TOP)/hold.odb top-force
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call top_stage,route,$(TOP)/hold.odb,$(TOP_SLOW_ENV))
 
-# hold ECO on the routed layout, fast corner alone
-$(TOP)/eco.stamp: $(TOP)/route.odb top-force
-	$(call top_stamp,$@,$< $(TOP_FLOW)/eco.tcl $(TOP_LATE_COMMON),)
-
-$(TOP)/eco.odb: $(TOP)/eco.stamp
-	$(call top_stage,eco,$(TOP)/route.odb,$(TOP_FAST_ENV))
-
 # fill, final database, DEF and netlist
-$(TOP)/final.stamp: $(TOP)/eco.odb top-force
+$(TOP)/final.stamp: $(TOP)/route.odb top-force
 	$(call top_stamp,$@,$< $(TOP_FLOW)/final.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call top_stage,final,$(TOP)/eco.odb,$(TOP_BOTH_ENV))
+	$(call top_stage,final,$(TOP)/route.odb,$(TOP_BOTH_ENV))
 
 # GDS with the partition's layout merged in
 $(TOP)/final.gds: $(TOP)/final.odb build/fec_part/final.gds flow/common/gds.sh
