@@ -35,6 +35,10 @@ fec_part   run 5/6, slew margin         sign-off    +9.6      0           +7.5  
 fec_top    second run                   global rt.  -105.5    -1,168      none       0         none   5,472        27,837        ``fec_top_second_route.rst``
 fec_top    second run                   sign-off    -127      -2,442      -108       0         open   not kept     32,380        ``fec_top_second_route.rst``
 fec_part   run 7, frozen outline        sign-off    +14.3     0           +6.8       0         0      6,422        46,225        ``fec_part_frozen_outline.rst``
+fec_top    third run                    clock tree  -1.2      -1.2        none       none      none   not kept     27,096        ``fec_top_third_route.rst``
+fec_top    third run                    global rt.  -94.9     -2,368      none       0         none   5,540        28,001        ``fec_top_third_route.rst``
+fec_top    third run, AXI balance       global rt.  -40.0     -633        none       0         none   5,539        27,995        ``fec_top_third_route.rst``
+fec_top    third run, hold repair       global rt.  not kept  not kept    +6.0       0         none   not kept     31,419        ``fec_top_third_route.rst``
 =========  ===========================  ==========  ========  ==========  =========  ========  =====  ===========  ============  ==========================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2

@@ -1,0 +1,167 @@
+Top: third run
+==============
+
+The third top run rebuilds the clock trunk, the AXI clock and the grid as
+the second run's sign-off called for (``fec_top_second_route.rst``), on the
+frozen outline and on the abstract of partition run 7, the very LEF and
+timing views that sign-off reads. Its stage scripts are those of commit
+5c6240d with the SDC of commit f300fe4, built with ``make top-gds
+TOP_THREADS=10``. Before it, an exploratory top (not kept) was built to
+the clock tree and global routing on the clock tree stage's abstract of
+partition run 7, to judge the trunk and the AXI clock before the routed
+partition was ready. Figures are the stages' own at SS in the functional
+mode unless named otherwise.
+
+AXI clock and the clock stop line
+---------------------------------
+
+The second run moved the divider, its copy and the test clock mux beside
+the ``clk`` port at the clock tree stage. The exploratory top showed what
+that left: the nets between them had been buffered at placement for their
+old places in the spine, and the AXI clock took 690 ps from the divider to
+the mux through eleven repeaters, so the AXI registers came out at 736 ps
+before any balancing.
+
+.. code-block:: text
+
+    11.3   11.3 ^ clk (in)
+    84.6   95.9 v u_clk_rst.divider$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+    36.2  132.1 v wire4818/Y (BUFx6f_ASAP7_75t_L)
+   107.8  307.0 v wire4815/Y (BUFx6f_ASAP7_75t_L)
+   ...
+   127.5  783.5 ^ u_clk_rst.u_axil_mux.mux/Y (AO22x2_ASAP7_75t_R)
+
+The divider and the mux are now placed beside the port before global
+placement and held there, and the AXI tree without delay stages reaches
+309 ps. With them there, the clock stop line's last stage, a core register
+in the spine clocked at 626 ps, missed setup into the divider and its copy,
+which the port branch clocks at 9 ps (-147 ps). The copy (``axil_low``)
+feeds only core registers and went back to the core tree, and the stop
+line's last stage is now held beside the divider, so that the one path from
+a late register into the early divider is short.
+
+Global routing: capacity over the partitions
+--------------------------------------------
+
+The first global route of this run overflowed on 1,040 gcells, every one
+of them over partition P0 on the vertical layers, on five nets of the AXI
+read word that placement had left as repeater pairs straight across P0
+from the south channel into the spine. Global routing gives no vertical
+capacity over a partition, so these nets can only pass through a channel,
+and 47 iterations did not find that detour.
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+       srcs: net:net869
+       comment: capacity:0 usage:1 overflow:1
+       bbox = (77.5200, 21.0900) - (78.0900, 21.6600) on Layer -
+
+The global routing stage now moves each repeater pair that joins the south
+or north channel to the spine across a partition into the nearest channel
+between partitions (50 pairs). The remaining 38 overflows lay in the
+gcells of the four partition clock pins, where the trunk's last nets ran
+at double width and spacing among the partition's pins. Those two nets now
+keep the default rule, and global routing ended without overflow after
+seven iterations (M2 23.1%, M3 11.1%, M4 26.1%, M5 8.4%, M6 20.8%, M7
+0.3%).
+
+AXI balance on the global routes
+--------------------------------
+
+At global routing the AXI registers came out at 596 ps and the top's core
+registers at 448 ps, and the AXI read word missed setup into the core by
+95 ps. The clock tree stage had balanced the two on placement estimates,
+which take the platform's M5 wire RC for every clock net and so make the
+SLVT trunk slower than it routes. The AXI delay stages are LVT, so at FF
+the two domains lie only 13 ps apart. A new stage between global routing
+and hold repair removes AXI delay stages at SS on the global routes until
+the AXI registers meet the core ones: six of eleven came out, and the AXI
+registers sit at 450.2 ps against 448.2 ps.
+
+==========================  ==============  ==============
+stage                       second run      third run
+==========================  ==============  ==============
+clock balance at SS         655 / 656 /     512.8 / 506.2 /
+(partition / top / AXI      652 ps          547.5 to 550.7 ps
+registers, clock tree)
+global routing, WNS         -105.5 ps       -94.9 ps
+global routing, TNS         -1,168 ps       -2,368 ps
+AXI balance, WNS            none            -40.0 ps
+AXI balance, TNS            none            -633 ps
+overflow                    none            none
+==========================  ==============  ==============
+
+After the AXI balance, the worst paths are the ingress broadcast from the
+west end of the spine to the far partition P3 (-40 ps, seven repeaters
+over about 300 um).
+
+Hold repair
+-----------
+
+Hold is repaired on the global routes at FF in shift, func and capture.
+The flow's own mode now keeps the resets' hold check, which the test modes
+have through the synchroniser bypass (second run: -108 ps in shift at
+sign-off). The three modes took 1,919, 1,504 and 1 buffers, 3,424 in all
+against 4,543 in the second run, and each ended at +6.0 ps.
+
+Detailed routing
+----------------
+
+Detailed routing at ten threads went from 11,676 violations after the
+first pass to 254, 77, 48 and 43 in the following iterations. Of the last
+43, 30 are RectOnly markers on M5 and 8 spacing markers on M4:
+
+.. code-block:: text
+
+   Viol/Layer          M3     M4     M5
+   Metal Spacing        1      8      1
+   Rect Only            0      3     30
+
+M5 allows rectangles only, and the trunk's non-default rule of double
+width on M4 to M7 meets the single-width vias and jogs there. The next run
+keeps the rule to M6 and M7. This record was written while routing went
+on; the routed database and its sign-off are not part of it.
+
+ECO on the routed layout
+------------------------
+
+A scripted hold and setup ECO on the routed database was tried on
+partition run 7's routed database before it was put in the top's flow. It
+does not work with this OpenROAD: ``repair_timing`` after
+``extract_parasitics`` stops with RSZ-0074 (no global route of the session
+reaches the net's pins); without a global route it crashes in the router's
+net callbacks and in buffer removal; with a fresh global route and buffer
+removal left out it resized 18 cells, but the incremental detailed route
+that followed saw the existing wiring as absent (613,000 violations at 30%
+of the first pass, 17 GB). The stage was taken out (commit ccb9616), and
+hold rests on the hold stage's repair on the global routes.
+
+Mutants of the top's bench
+--------------------------
+
+With the held-issue phase of the slides run (commit 54a3f8c), the top's
+control sample catches 19 of 20 mutants (was 18) and the full sample 28 of
+30. The three survivors are argued to be equivalent; the sign-off's own
+proofs of them were undecided, and all twelve runs printed the same output
+as the real RTL under each of them.
+
+- ``fec_chien.sv:169``, ``held_degree[1]`` inverted: the flop's hold
+  feedback takes the inverted output, so the bit toggles every cycle after
+  loading, and ``accepted`` reads it exactly two cycles after the load,
+  when it has been inverted twice. The next load is at least 8 cycles
+  later, and nothing else reads it.
+- ``fec_axil.sv:246``, reset value of ``part_select`` 2 instead of 0: the
+  value exists only while the core reset is asserted and for one cycle
+  after it. The AXI domain takes the core reset within two ``clk`` cycles
+  and stays in reset four more, so no read response can carry it.
+- ``fec_corr.sv:250``, ``done_tag == flip_ptr`` inverted: it drives only
+  ``flip_searched``. Search results return in issue order, at least 8
+  cycles apart, so the pointer can only pass an entry without local flips
+  one cycle later, which no consumer sees.
+
+What was not run
+----------------
+
+No sign-off, flat timing, IR, scan, at-speed or four-state check has read
+this run. The clock figures above are the stages' estimates.

@@ -2,39 +2,40 @@
 
 skye-fec is the staircase FEC decoder tile of a low-power data-center optical DSP. Rows of 256 bits arrive at one per cycle of a 1.125 GHz clock and form 256-row blocks, and each block is decoded in a window of up to eight blocks with a triple-error-correcting BCH(512) component code over GF(2^10), so one 65,536-bit block enters and leaves every 256 cycles (288 Gb/s coded). The tile is built in ASAP7 as a top `fec_top` and eight hardened copies of the partition `fec_part`, each holding two 256x128 data SRAMs and one 128x64 syndrome register file (24 macros in all).
 
-![Second routed top: the spine and channels between the eight partitions, M2 to M7](runs/pictures/fec_top_route2.png)
+![Second routed top with its units and the partition outlines](runs/pictures/fec_top_run2_units.png)
 
-The design is **not signed off**. Both levels have been taken to GDS and through a complete `signoff run`, and the project's own checks have run on the result (`runs/fec_part_first_route.rst`, `runs/fec_top_first_route.rst`). The partition is signed off (`SIGNOFF PASS`, run 6); the first routed top fails on slack, electrical, clocks, IR, DRC and the levels check, with the causes and fixes in its record. The second top run (`runs/fec_top_second_route.rst`, stage scripts of commit 428a673) carries those fixes: it is routed to GDS, and its `signoff run` (recorded in `runs/signoff.csv`) passes 23 checks; macros fails (the top was built on the partition's run-2 LEF) and electrical, slack, ir, clocks and drc stay open with their figures in `signoff/pending`. The RTL is ready to freeze at commit 8a6601a (unchanged since; later commits change the bench, the flow, the configurations and the records).
+The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 7, `SIGNOFF PASS`, `runs/fec_part_frozen_outline.rst`). The last top that went through a complete `signoff run` is top run 2 (`SIGNOFF FAIL`, 23 checks pass, `runs/fec_top_second_route.rst`); its databases were lost with a machine replacement, and its figures stand as recorded. The third top run (`runs/fec_top_third_route.rst`, stage scripts of commit 5c6240d with the changes of ccb9616) carries the rebuilt clock trunk, the AXI clock from the port, the AXI balance on the global routes and the grid fixes; it reached detailed routing, and its sign-off has not run. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
-Figures of the first rows come from `make test` on a clean checkout of commit `ab2901b`. The sign-off figures come from the runs named in each row, whose records are in `runs/`; each names the commit of its stage scripts. `bash .ci/run` with an empty HOME on a clean checkout of commit f6b8650 passed (`make test`) in 24 minutes, over the 20-minute aim, while a top routing run shared the machine.
+Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean checkout of commit 3dc27be passed `make test` in 17.5 minutes, run at low priority beside a top routing run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput under the power-virus load | at most 256 cycles per block | 256 cycles per block, decoder busy 99.9%, 255 decodes per block interval | `signoff run signoff/fec_top.toml --only lock,design,bench` |
-| saturating run (nearly every decode accepted) | 256 cycles per block, port occupancy at most 75% | passes | same run, `+test=saturate` |
-| partition sign-off | SIGNOFF PASS | run 6 (stage scripts of commit d0721dd): **SIGNOFF PASS**, 27 checks pass | runs/fec_part_first_route.rst |
-| partition setup at SS / hold at FF | 0 ps | +9.6 ps / +7.5 ps | partition run 6 |
-| partition clock latency and skew (SS) | share of 250 ps; 100 ps | 265 ps; 63.6 ps | partition run 6 |
-| partition IR drop, virus load | 0.4% share | 0.291% | partition run 6 |
-| partition power, virus load (TT) | | 43.8 mW | partition run 6 |
-| partition DRC, LVS, routing, electrical | clean | clean (worst slew 276 ps against 320 ps); the kit has no antenna rules | partition run 6 |
-| instances per partition (plan's estimate 24,000; limit 48,000) | | 46,700 placed cells and 1,942 taps | partition run 6 |
-| top sign-off | SIGNOFF PASS | run 1 (layout of commit 258955e): FAIL, 24 checks pass; slack, electrical, clocks, ir, drc, levels, record fail. Run 2 (commit 428a673): FAIL, 23 checks pass; macros fails; electrical, slack, ir, clocks, drc open | runs/fec_top_first_route.rst, runs/fec_top_second_route.rst |
-| core clock, flat timing at SS, every mode | 889 ps, 0 ps slack | top run 2: setup -139 ps func, -470 ps capture (reset into clock gate enables); hold -32 ps at FF func, -84 ps shift (top run 1: -1,986 ps setup) | top run 2 with partition run 6, `flow/check/flat_timing.sh` |
-| core clock insertion, flat (SS) | at most 600 ps | 777 ps: 456 to 497 ps to the partitions' clock roots, 161 to 279 ps inside (top run 1: 885 ps) | same |
-| clock skew, flat | 100 ps | `clk` 578 ps, `axil_clk` 324 ps | same |
-| flat static IR at 1.25 times the virus load | 3% per rail | 104.7% VDD, 118.4% VSS on the spine's first and last rows, whose outer rails have no via; elsewhere the top alone reads 11.8 / 14.2 mV at the 99th percentile (1.7% / 2.0%) and the partition 2.54 mV | top run 2, `flow/check/ir_table.py` |
-| power, virus load | | top 376.7 mW in run 2 (run 1: 382.0 mW, saturating run 380.9 mW); partition 43.8 mW (saturating run 41.8 mW, its IR also passes) | top run 1; partition run 6 |
+| throughput under the power-virus load | at most 256 cycles per block | 256.00 cycles per block on seeds 1 to 8 in the workload and saturating runs, decoder busy 99.9%, 255 decodes per block interval | `tests/throughput/run.sh` and the sign-off bench, commit e32028a |
+| egress latency, stream without errors | stated | 120 cycles from the successor's last row (was 45 before the throughput fix) | latency run, commit e32028a |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass | partition run 7, commit f7b1df7 |
+| partition setup at SS / hold at FF | 0 ps | +14.3 ps / +6.8 ps | partition run 7 |
+| partition clock insertion and skew (SS) | share of 250 ps; 100 ps | 230.5 ps; 47.4 ps (run 6: 265 ps; 63.6 ps) | partition run 7 |
+| partition IR drop, virus load | 0.4% share | 0.288% (2.02 mV), an overestimate (see Open) | partition run 7 |
+| partition power, virus load (TT) | | 44.2 mW, of which 23.6 mW in the three SRAMs | partition run 7 |
+| partition DRC, LVS, routing, electrical | clean | clean (worst slew 288 ps against 320 ps); the kit has no antenna rules | partition run 7 |
+| partition outline | 16,553 um2 | 139.968 x 118.260 um, 54.3% utilization at the start | partition run 7 |
+| instances per partition (plan's estimate 24,000; limit 48,000) | | 46,225 placed cells and 1,942 taps | partition run 7 |
+| top sign-off | SIGNOFF PASS | run 2: FAIL, 23 checks pass; macros, electrical, slack, ir, clocks, drc open. Run 3: not run | `runs/fec_top_second_route.rst`, `runs/fec_top_third_route.rst` |
+| top outline | 179,924 um2 | 599.872 x 299.936 um, channels 8.0 um and 10.708 um at the south and north edges | top run 3, `make top-check` |
+| core clock, flat timing at SS, every mode | 889 ps, 0 ps slack | run 2: setup -139 ps func, -470 ps capture; hold -32 ps at FF func, -84 ps shift. Run 3 at global routing: -40 ps after the AXI balance | top run 2 with partition run 6; top run 3 stage reports |
+| core clock insertion, flat (SS) | at most 600 ps | run 2: 777 ps. Run 3 on placement estimates: 512.8 ps at the partitions' registers, 506.2 ps at the top's | top run 2; top run 3 clock tree stage |
+| clock skew, flat | 100 ps | run 2: `clk` 578 ps, `axil_clk` 324 ps | top run 2 |
+| flat static IR at 1.25 times the virus load | 3% per rail | run 2: the spine's edge rows had no rail via; elsewhere the top alone read 15.7 / 16.3 mV against 14 mV | top run 2 |
+| hold buffers at the top | | run 3: 3,424 (run 2: 4,543) | top run 3 hold stage |
 | SLVT share of instances | at most 35% | 28.0% flat (partition 29.3%, top 13.3%) | top run 2, `flow/check/slvt.py` |
 | scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | top run 2 with partition run 6, `tests/scan/run.sh` |
-| four-state simulation after reset | no unknown control output | passes at both levels | `tests/xsim/run.sh` |
-| memory BIST on the final netlist | passes | passes (`gatesim`, bist run from four starts) | partition run 6, top run 1 |
-| partition utilization at the start | 54% | 54% from synthesis | `make part-floorplan` |
-| top channels | at most 12 um | 8.0 um between partitions and at the west and east edges, 11.3 um at the south and north edges | `make top-check` |
-| mutants caught (all, control) | 85%, 70% | top 28 of 30, 18 of 20; partition 87%, 80% | top run 1; partition run 6 |
-| coverage (lines, branches) | 90%, 90% | top 99.9%, 99.3%; partition 100%, 99.5% | same |
+| at-speed capture with the divider ending shift at 0 and 1 (DR-11) | same AXI clock edges | 12 of 12 runs pass; the negative run fails | top run 2 with partition run 6, `tests/scan/atspeed.sh` |
+| four-state simulation after reset | no unknown control output | passes at both levels | top run 2, `tests/xsim/run.sh` |
+| memory BIST on the final netlist | passes | passes | partition run 7 (`gatesim`) |
+| mutants caught (all, control) | 85%, 70% | top 28 of 30, 19 of 20 (the three survivors are argued equivalent in `runs/fec_top_third_route.rst`); partition 87%, 75% | sign-off bench of commit 54a3f8c; partition run 7 |
+| coverage (lines, branches) | 90%, 90% | partition 100%, 99.5%; top 99.9%, 99.3% | partition run 7; top run 2 |
 
 ## Closed and open
 
@@ -42,14 +43,19 @@ Closed:
 - specification, ports and registers, design review table and integration notes (`doc/`);
 - bit-accurate reference model with its self-check, and the generated test cases (`model/`, `tests/cases/`);
 - full-size RTL of both levels with `CHIEN_P` = 64, and the twelve-run top-level testbench, which passes on RTL and on both levels' netlists;
-- SDC by mode, synthesis, floorplan, power grid, scan swap and stitching, placement, clock trees, routing, fill and GDS at both levels, with a complete `signoff run` of each and the project's own checks (`make signoff`).
+- the throughput fix: 256.00 cycles per block on eight seeds, with its own review row (DR-19) and a check in `make signoff`;
+- the frozen outlines of both levels, derived in the specification;
+- the partition's sign-off on the frozen outline, with its clock insertion inside its 250 ps share;
+- hand-off views of the partition (`make handoff-part`), with their checks and a negative run.
 
 Open (each in `signoff/pending` with its figure):
-- top: the spine's edge rows without rail vias, the clock trunk (insertion 777 ps flat against 600 ps), flat clock skew, the AXI clock's port skew and slew, reset paths in the capture and shift modes, hold into the crossbar's scan inputs, and a top built on the partition's final abstract (the second run used run 2's);
-- the sustained runs read 256.06 to 256.24 cycles per block on seeds other than 1;
-- two mutants of all modules and two of control logic survive the top's bench;
-- the partition has 46,700 placed cells against the plan's estimate of 24,000 (see the specification, section Measured figures);
-- the IR split between the levels (design review, DR-17) and the neighbour clock window (DR-16).
+- the top's sign-off: run 3 has the rebuilt clock trunk and AXI clock and the grid fixes, but its detailed route still had 43 violations after six iterations (30 RectOnly markers on M5 from the trunk's double-width rule, which the next run keeps to M6 and M7), and no sign-off has read it;
+- the flat checks through the hierarchy (timing in every mode, insertion, skew, port-register skew, clock slew, IR at 1.25 times the virus load), last run on top run 2;
+- the partition's timing views for the top come from the flow's extraction, which leaves out via resistance; views from sign-off's extraction read clock-to-output 36 to 68 ps longer at SS, so the top's timing at the partition pins is optimistic until the abstract is written from sign-off's extraction (the flat timing check already reads it);
+- the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
+- the IR split between the levels (DR-17) and the neighbour clock window (DR-16), which need the top's sign-off;
+- a hold and setup ECO on the routed top was tried and abandoned (the incremental detailed route lost the existing wiring);
+- the partition has 46,225 placed cells against the plan's estimate of 24,000 (specification, section Measured figures).
 
 ## Use
 
@@ -60,6 +66,8 @@ The test command, run by CI on every landing:
 It runs the model's self-check and case check, `signoff run signoff/fec_top.toml --only lock,design,bench,mutants`, the partition flow through placement with its floorplan check and early sign-off, the top through placement on the partition's abstract with its floorplan check and early sign-off, and the two floorplan checks on bad copies, which must fail.
 
 Other targets: `make bench`, `make cases`, `make part-gds`, `make top-gds`, and `make signoff`, which builds both levels from a clean checkout to GDS, runs `signoff run` on each and then the project's own checks (flat timing, clock insertion and skew through the hierarchy, SLVT share, flat IR table and maps, power of the second sustained run, scan shift and four-state simulations, and a negative run of each).
+
+`make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode) with a MANIFEST into `build/handoff`, from the layouts in `build/fec_part` and `build/fec_top` (Integration notes, section Hand-off views).
 
 Tools: the project's sign-off command `signoff`, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD and OpenSTA (`sta`), Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout and Python 3 with NumPy.
 
