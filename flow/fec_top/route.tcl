@@ -3,6 +3,18 @@ source flow/fec_top/load.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The trunk's rule keeps double width and spacing on M6 and M7 only. On M4
+# and M5 it met the single-width vias and jogs, and M5 allows rectangles
+# only (third top: 30 RectOnly and 8 spacing markers left after six
+# iterations, without progress).
+set ndr [$block findNonDefaultRule trunk_double]
+foreach name {M4 M5} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set rule [$ndr getLayerRule $layer]
+  $rule setWidth [$layer getWidth]
+  $rule setSpacing [$layer getSpacing]
+}
+
 # detailed route
 detailed_route \
   -output_drc $::env(TOP_REPORTS)/route_drc.rpt \
