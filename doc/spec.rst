@@ -406,7 +406,7 @@ Clock tree
 
 The core clock reaches the partitions through a trunk of five BUFx24 stages in SLVT. The first stage sits at the ``clk`` port at the southwest corner, the second at the west end of the spine, 150 um up the west channel, and the third at the spine's quarter point, 150 um east. The fourth, the root, sits at the middle of the spine and drives one buffer at each quarter point, which drives the clock pins of the two partition columns on its side directly. Each partition pin is thus 690 um of wire and five stages from the port, and all eight see the same path. The partitions' clock pins face each other across the spine, so one net serves the south and the north partition of two columns.
 
-The stage length and buffer follow from the layers' RC at SS. At double width and spacing, M6 and M7 give about 6 ohm/um and 0.2 fF/um. A BUFx24 in SLVT has about 27 ps of intrinsic delay and 0.22 ps/fF of drive, and its input takes 2.35 fF. A stage of length L then takes 27 + 0.22 (0.2 L + 2.35) + 0.006 L (0.1 L + 2.35) ps, which is 50 ps for 150 um (332 ps/mm). The delay per mm is lowest between 200 and 250 um (316 ps/mm) and rises to 393 ps/mm at 100 um, so 150 um stays within 5% of the optimum while keeping the slew at each input short. The five stages (four of about 150 um and the last of 94 um to the pins) then take about 240 ps, and with the port driver the path to a partition pin is expected at 270 to 300 ps, inside the top's 300 ps share. The trunk nets along the west channel and the spine's middle carry a non-default rule of double width and spacing on M4 to M7. The two nets into the partition pins keep the default rule, since double spacing among the pins at the partition edge overflowed global routing. The trunk buffers and nets are marked so that no repair resizes or splits them. The router assigns the layers, and the tree is timed at the clock tree stage with the M5 RC of the platform's estimate, which overstates the trunk's delay.
+The stage length and buffer follow from the layers' RC at SS. At double width and spacing, M6 and M7 give about 6 ohm/um and 0.2 fF/um. A BUFx24 in SLVT has about 27 ps of intrinsic delay and 0.22 ps/fF of drive, and its input takes 2.35 fF. A stage of length L then takes 27 + 0.22 (0.2 L + 2.35) + 0.006 L (0.1 L + 2.35) ps, which is 50 ps for 150 um (332 ps/mm). The delay per mm is lowest between 200 and 250 um (316 ps/mm) and rises to 393 ps/mm at 100 um, so 150 um stays within 5% of the optimum while keeping the slew at each input short. The five stages (four of about 150 um and the last of 94 um to the pins) then take about 240 ps, and with the port driver the path to a partition pin is expected at 270 to 300 ps, inside the top's 300 ps share. The trunk nets along the west channel and the spine's middle carry a non-default rule of double width and spacing on M6 and M7. On M4 and M5 the double width met single-width vias and jogs, and M5 allows rectangles only, so those two layers keep the default width there. The two nets into the partition pins keep the default rule, since double spacing among the pins at the partition edge overflowed global routing. The trunk buffers and nets are marked so that no repair resizes or splits them. The router assigns the layers, and the tree is timed at the clock tree stage with the M5 RC of the platform's estimate, which overstates the trunk's delay.
 
 The top's own registers and clock gates take a second tree of the same shape from the trunk: a root at the middle of the spine, a buffer at each quarter point and a column buffer at each of the four partition columns. Each register or gate hangs on the column nearest to it, and the tree builder builds the rest below the column nets. Delay stages go between the trunk and whichever side is early, the top's tree or the partitions' branch, until the top's registers and the partitions' registers (pin arrival plus the insertion that the partition's timing view gives) meet within 12 ps at SS.
 

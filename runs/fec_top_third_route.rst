@@ -5,8 +5,9 @@ The third top run rebuilds the clock trunk, the AXI clock and the grid as
 the second run's sign-off called for (``fec_top_second_route.rst``), on the
 frozen outline and on the abstract of partition run 7, the very LEF and
 timing views that sign-off reads. Its stage scripts are those of commit
-5c6240d with the SDC of commit f300fe4, built with ``make top-gds
-TOP_THREADS=10``. Before it, an exploratory top (not kept) was built to
+5c6240d with the SDC of commit f300fe4 and the route stage of commit
+abfd367, built with ``make top-gds`` at ten threads up to the hold stage
+and twelve for detailed routing. Before it, an exploratory top (not kept) was built to
 the clock tree and global routing on the clock tree stage's abstract of
 partition run 7, to judge the trunk and the AXI clock before the routed
 partition was ready. Figures are the stages' own at SS in the functional
@@ -119,9 +120,13 @@ first pass to 254, 77, 48 and 43 in the following iterations. Of the last
    Rect Only            0      3     30
 
 M5 allows rectangles only, and the trunk's non-default rule of double
-width on M4 to M7 meets the single-width vias and jogs there. The next run
-keeps the rule to M6 and M7. This record was written while routing went
-on; the routed database and its sign-off are not part of it.
+width on M4 to M7 meets the single-width vias and jogs there. The count
+stayed at 42 to 43 over three more iterations, so routing was stopped
+after 90 minutes, and the route stage now sets the rule's M4 and M5 width
+and spacing back to the layers' defaults before detailed routing (commit
+abfd367). The tree builder's own rules on 408 clock nets (double spacing
+at default width) stay. Routing restarted from the hold stage at twelve
+threads.
 
 ECO on the routed layout
 ------------------------

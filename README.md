@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![Second routed top with its units and the partition outlines](runs/pictures/fec_top_run2_units.png)
 
-The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 7, `SIGNOFF PASS`, `runs/fec_part_frozen_outline.rst`). The last top that went through a complete `signoff run` is top run 2 (`SIGNOFF FAIL`, 23 checks pass, `runs/fec_top_second_route.rst`); its databases were lost with a machine replacement, and its figures stand as recorded. The third top run (`runs/fec_top_third_route.rst`, stage scripts of commit 5c6240d with the changes of ccb9616) carries the rebuilt clock trunk, the AXI clock from the port, the AXI balance on the global routes and the grid fixes; it reached detailed routing, and its sign-off has not run. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 7, `SIGNOFF PASS`, `runs/fec_part_frozen_outline.rst`). The last top that went through a complete `signoff run` is top run 2 (`SIGNOFF FAIL`, 23 checks pass, `runs/fec_top_second_route.rst`); its databases were lost with a machine replacement, and its figures stand as recorded. The third top run (`runs/fec_top_third_route.rst`, stage scripts of commit 5c6240d with the changes of ccb9616) carries the rebuilt clock trunk, the AXI clock from the port, the AXI balance on the global routes and the grid fixes; its detailed routing was restarted once (trunk rule on M5), and its sign-off has not run. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ Closed:
 - hand-off views of the partition (`make handoff-part`), with their checks and a negative run.
 
 Open (each in `signoff/pending` with its figure):
-- the top's sign-off: run 3 has the rebuilt clock trunk and AXI clock and the grid fixes, but its detailed route still had 43 violations after six iterations (30 RectOnly markers on M5 from the trunk's double-width rule, which the next run keeps to M6 and M7), and no sign-off has read it;
+- the top's sign-off: run 3 has the rebuilt clock trunk and AXI clock and the grid fixes, but its first detailed route stalled at 43 markers (30 RectOnly on M5 from the trunk's double-width rule, now kept to M6 and M7), routing was restarted, and no sign-off has read it;
 - the flat checks through the hierarchy (timing in every mode, insertion, skew, port-register skew, clock slew, IR at 1.25 times the virus load), last run on top run 2;
 - the partition's timing views for the top come from the flow's extraction, which leaves out via resistance; views from sign-off's extraction read clock-to-output 36 to 68 ps longer at SS, so the top's timing at the partition pins is optimistic until the abstract is written from sign-off's extraction (the flat timing check already reads it);
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
