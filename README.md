@@ -34,8 +34,8 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | at-speed capture with the divider ending shift at 0 and 1 (DR-11) | same AXI clock edges | 12 of 12 runs pass; the negative run fails | top run 2 with partition run 6, `tests/scan/atspeed.sh` |
 | four-state simulation after reset | no unknown control output | passes at both levels | top run 2, `tests/xsim/run.sh` |
 | memory BIST on the final netlist | passes | passes | partition run 7 (`gatesim`) |
-| mutants caught (all, control) | 85%, 70% | top 28 of 30, 19 of 20 (the three survivors are argued equivalent in `runs/fec_top_third_route.rst`); partition 87%, 75% | sign-off bench of commit 54a3f8c; partition run 7 |
-| coverage (lines, branches) | 90%, 90% | partition 100%, 99.5%; top 99.9%, 99.3% | partition run 7; top run 2 |
+| mutants caught (all, control) | 85%, 70% | top 28 of 30, 19 of 20 (the three survivors are argued equivalent in `runs/fec_top_third_route.rst`); partition 87%, 75% | `signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants,rtl` at commit 2a7f693 (rtl not run: no top layout); partition run 7 |
+| coverage (lines, branches) | 90%, 90% | top 99.9%, 99.4%; partition 100%, 99.5% | same run; partition run 7 |
 
 ## Closed and open
 
