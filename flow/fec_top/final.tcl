@@ -5,6 +5,13 @@ source flow/fec_top/report.tcl
 # filler cells carry the rails only, so they go in after routing
 # each flavour takes fillers of its own implant
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# global_connect passes over dont-touch cells, which left the trunk buffers'
+# supply pins on no net (third top: grid and ir failed on them), so the
+# trunk is released first
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 global_connect
 check_placement -verbose
 
