@@ -165,8 +165,78 @@ as the real RTL under each of them.
   cycles apart, so the pointer can only pass an entry without local flips
   one cycle later, which no consumer sees.
 
+Sign-off
+--------
+
+Detailed routing ended without a violation after 85 minutes at twelve
+threads (route stage of commit abfd367), and ``signoff run
+signoff/fec_top.toml -j 13`` read the result with the configuration of
+commit 707a280 (the crossing entry for ``scan_in`` came after the run
+started).
+
+==============================  ==================  ==================
+Figure                          run 2               run 3
+==============================  ==================  ==================
+setup, func SS                  -127 ps, 86 ends    -14.9 ps, 16 ends
+setup, capture SS               -387 ps             -14.9 ps, 16 ends
+hold, func FF                   -32 ps              -28.1 ps, 57 ends
+hold, shift FF                  -108 ps (SS)        -52.3 ps, 92 ends
+output hold, shift FF           not kept            -76.0 ps, 2 ends
+slew over 320 ps, SS            303 pins            215 pins, worst
+                                                    552 ps (wire4886/A)
+clock-pin slew, TT              609 ps, 19 pins     273 ps, 2 pins
+                                                    (stop line stage)
+port skew, clk, SS              127 ps              91.9 ps (limit
+                                                    44.5 ps)
+top hold buffers                4,543               3,424
+macros                          FAIL (old LEF)      pass
+routing, lvs                    pass                pass
+==============================  ==================  ==================
+
+The worst setup paths run from ``u_part3/xo_valid`` to the crossbar's
+head clock gate enables of destination 2, the longest crossbar reach. The
+worst hold paths are crossbar queue outputs into the next entry's scan
+input, and in shift the AXI BIST request. The clock-pin slew of 273 ps is
+at the clock stop line's last stage, which is held beside the divider in
+the south channel and hangs on a leaf of the column-0 tree from the spine.
+
+``grid`` and ``ir`` failed on the six trunk buffers, whose supply pins
+were on no net: ``global_connect`` passes over cells marked dont-touch
+(ODB-0383). A scratch session on the final database tied them once the
+mark was cleared, and the final stage now does so (commit 686d835), but
+this run's database was not rebuilt, so it has no IR figure.
+``crossings`` failed on ``scan_in`` into the partitions' scan inputs in
+func and capture, which the SDC's setup exception makes asynchronous; the
+configuration now lists them as static with the reason.
+
+Flat timing
+-----------
+
+``flow/check/flat_timing.sh`` read both final netlists with sign-off's
+extraction of each level (partition run 7, top run 3):
+
+.. code-block:: text
+
+   mode     corner  setup ws   setup tns   hold ws    hold tns   clk ins clk skew  axil ins axil skew
+   func     ss       -105.99   -23310.28     -0.24       -0.24    607.27   202.15    456.59    58.93
+   func     ff        103.32        0.00    -90.65    -3932.97    461.21   152.21    256.42    35.73
+   shift    ss       2682.69        0.00    -59.05     -161.09    607.27   202.15    373.33    58.92
+   shift    ff       3164.79        0.00   -132.76    -4870.99    461.21   152.21    215.65    35.73
+   capture  ss       -105.99   -23344.64    -23.32     -102.05    607.27   202.15    456.59    58.93
+   capture  ff         96.40        0.00    -98.53    -4205.21    461.21   152.21    256.42    35.73
+
+The flat ``clk`` insertion fell from 777 to 607 ps against 600 ps, and
+its skew from 578 to 202 ps. The AXI clock meets both of its limits (457
+ps against 715 ps, skew 59 ps). The worst setup path is the one that
+sign-off reads at -14.9 ps on the partition's views, from
+``u_part3/u_corr/xo_valid`` to the crossbar head gate of destination 2;
+flat it misses by 106 ps. The difference is the via resistance that the
+flow's extraction, and so the partition's views, leave out.
+
 What was not run
 ----------------
 
-No sign-off, flat timing, IR, scan, at-speed or four-state check has read
-this run. The clock figures above are the stages' estimates.
+The IR check (no figure, see above), the flat IR table and maps, the
+scan shift, at-speed and four-state simulations and the hand-off views
+of the top were not run on this layout.
+

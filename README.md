@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![Second routed top with its units and the partition outlines](runs/pictures/fec_top_run2_units.png)
 
-The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 7, `SIGNOFF PASS`, `runs/fec_part_frozen_outline.rst`). The last top that went through a complete `signoff run` is top run 2 (`SIGNOFF FAIL`, 23 checks pass, `runs/fec_top_second_route.rst`); its databases were lost with a machine replacement, and its figures stand as recorded. The third top run (`runs/fec_top_third_route.rst`, stage scripts of commit 5c6240d with the changes of ccb9616) carries the rebuilt clock trunk, the AXI clock from the port, the AXI balance on the global routes and the grid fixes; its detailed routing was restarted once (trunk rule on M5), and its sign-off has not run. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 7, `SIGNOFF PASS`, `runs/fec_part_frozen_outline.rst`). The last top that went through a complete `signoff run` is top run 2 (`SIGNOFF FAIL`, 23 checks pass, `runs/fec_top_second_route.rst`); its databases were lost with a machine replacement, and its figures stand as recorded. The third top run (`runs/fec_top_third_route.rst`, stage scripts of commit 5c6240d with the route stage of abfd367) carries the rebuilt clock trunk, the AXI clock from the port, the AXI balance on the global routes and the grid fixes. It routed without a violation, and its `signoff run` does not pass: setup -14.9 ps, hold -52 ps, slew, clock-pin slew and port skew, and grid and ir, which failed on the trunk buffers' unconnected supply pins (fixed in the final stage since, not rebuilt). The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
@@ -22,12 +22,12 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | partition DRC, LVS, routing, electrical | clean | clean (worst slew 288 ps against 320 ps); the kit has no antenna rules | partition run 7 |
 | partition outline | 16,553 um2 | 139.968 x 118.260 um, 54.3% utilization at the start | partition run 7 |
 | instances per partition (plan's estimate 24,000; limit 48,000) | | 46,225 placed cells and 1,942 taps | partition run 7 |
-| top sign-off | SIGNOFF PASS | run 2: FAIL, 23 checks pass; macros, electrical, slack, ir, clocks, drc open. Run 3: not run | `runs/fec_top_second_route.rst`, `runs/fec_top_third_route.rst` |
+| top sign-off | SIGNOFF PASS | run 3: not passed; macros, routing, lvs, power, sdc, constrained, exceptions now pass; slack, electrical, clocks, grid, ir, crossings fail (run 2: 23 checks pass) | `runs/fec_top_second_route.rst`, `runs/fec_top_third_route.rst` |
 | top outline | 179,924 um2 | 599.872 x 299.936 um, channels 8.0 um and 10.708 um at the south and north edges | top run 3, `make top-check` |
-| core clock, flat timing at SS, every mode | 889 ps, 0 ps slack | run 2: setup -139 ps func, -470 ps capture; hold -32 ps at FF func, -84 ps shift. Run 3 at global routing: -40 ps after the AXI balance | top run 2 with partition run 6; top run 3 stage reports |
-| core clock insertion, flat (SS) | at most 600 ps | run 2: 777 ps. Run 3 on placement estimates: 512.8 ps at the partitions' registers, 506.2 ps at the top's | top run 2; top run 3 clock tree stage |
-| clock skew, flat | 100 ps | run 2: `clk` 578 ps, `axil_clk` 324 ps | top run 2 |
-| flat static IR at 1.25 times the virus load | 3% per rail | run 2: the spine's edge rows had no rail via; elsewhere the top alone read 15.7 / 16.3 mV against 14 mV | top run 2 |
+| core clock, flat timing at SS, every mode | 889 ps, 0 ps slack | run 3: setup -106 ps func and capture (sign-off on the partition views: -14.9 ps); hold -90.7 ps func FF, -132.8 ps shift FF (run 2: -139 ps, -470 ps capture) | top run 3 with partition run 7, `flow/check/flat_timing.sh` |
+| core clock insertion, flat (SS) | at most 600 ps | 607.3 ps (run 2: 777 ps); `axil_clk` 456.6 ps against 715 ps | same |
+| clock skew, flat | 100 ps | `clk` 202 ps, `axil_clk` 58.9 ps (run 2: 578 ps, 324 ps) | same |
+| flat static IR at 1.25 times the virus load | 3% per rail | not measured on run 3 (trunk supply pins unconnected); run 2: the spine's edge rows had no rail via, elsewhere the top alone read 15.7 / 16.3 mV against 14 mV | top run 2 |
 | hold buffers at the top | | run 3: 3,424 (run 2: 4,543) | top run 3 hold stage |
 | SLVT share of instances | at most 35% | 28.0% flat (partition 29.3%, top 13.3%) | top run 2, `flow/check/slvt.py` |
 | scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | top run 2 with partition run 6, `tests/scan/run.sh` |
@@ -49,8 +49,8 @@ Closed:
 - hand-off views of the partition (`make handoff-part`), with their checks and a negative run.
 
 Open (each in `signoff/pending` with its figure):
-- the top's sign-off: run 3 has the rebuilt clock trunk and AXI clock and the grid fixes, but its first detailed route stalled at 43 markers (30 RectOnly on M5 from the trunk's double-width rule, now kept to M6 and M7), routing was restarted, and no sign-off has read it;
-- the flat checks through the hierarchy (timing in every mode, insertion, skew, port-register skew, clock slew, IR at 1.25 times the virus load), last run on top run 2;
+- the top's sign-off (run 3): setup -14.9 ps at the crossbar's farthest reach, hold -28 ps (func FF) and -52 ps (shift FF), 215 pins over the slew limit, 273 ps of clock-pin slew at the clock stop line's last stage, `clk` port skew 92 ps against 44.5 ps, and grid and ir on the trunk buffers' supply pins;
+- flat through the hierarchy: setup -106 ps, hold -133 ps, `clk` insertion 607 ps against 600 ps and skew 202 ps against 100 ps; the flat IR, scan, at-speed and four-state runs were not repeated on run 3;
 - the partition's timing views for the top come from the flow's extraction, which leaves out via resistance; views from sign-off's extraction read clock-to-output 36 to 68 ps longer at SS, so the top's timing at the partition pins is optimistic until the abstract is written from sign-off's extraction (the flat timing check already reads it);
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
 - the IR split between the levels (DR-17) and the neighbour clock window (DR-16), which need the top's sign-off;
