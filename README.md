@@ -2,7 +2,7 @@
 
 skye-fec is the staircase FEC decoder tile of a low-power data-center optical DSP. Rows of 256 bits arrive at one per cycle of a 1.125 GHz clock and form 256-row blocks, and each block is decoded in a window of up to eight blocks with a triple-error-correcting BCH(512) component code over GF(2^10), so one 65,536-bit block enters and leaves every 256 cycles (288 Gb/s coded). The tile is built in ASAP7 as a top `fec_top` and eight hardened copies of the partition `fec_part`, each holding two 256x128 data SRAMs and one 128x64 syndrome register file (24 macros in all).
 
-![Second routed top with its units and the partition outlines](runs/pictures/fec_top_run2_units.png)
+![Third routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run3_units.png)
 
 The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 7, `SIGNOFF PASS`, `runs/fec_part_frozen_outline.rst`). The last top that went through a complete `signoff run` is top run 2 (`SIGNOFF FAIL`, 23 checks pass, `runs/fec_top_second_route.rst`); its databases were lost with a machine replacement, and its figures stand as recorded. The third top run (`runs/fec_top_third_route.rst`, stage scripts of commit 5c6240d with the route stage of abfd367) carries the rebuilt clock trunk, the AXI clock from the port, the AXI balance on the global routes and the grid fixes. It routed without a violation, and its `signoff run` does not pass: setup -14.9 ps, hold -52 ps, slew, clock-pin slew and port skew, and grid and ir, which failed on the trunk buffers' unconnected supply pins (fixed in the final stage since, not rebuilt). The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
