@@ -200,6 +200,18 @@ input, and in shift the AXI BIST request. The clock-pin slew of 273 ps is
 at the clock stop line's last stage, which is held beside the divider in
 the south channel and hangs on a leaf of the column-0 tree from the spine.
 
+The verdict was ``SIGNOFF FAIL fec_top (not signed off): 22 passed;
+failed: crossings, macros, grid, drc, record; open: ir, slack, clocks,
+electrical``. ``macros`` and ``drc`` failed only because their pending
+rows had nothing left to hold: the top now reads the abstract that
+sign-off reads, and the deck found no marker in the 360 windows it ran
+(the V7.AUX.1 markers of the second run are gone with the via cleanup).
+Both rows are removed. ``record`` failed because the figures moved from
+the second run (setup, hold, the exceptions and the bench's egress
+latency); the figures were not recorded, since the run does not pass.
+``levels``, ``lvs``, ``routing``, ``power``, ``sdc``, ``constrained`` and
+``exceptions`` pass.
+
 ``grid`` and ``ir`` failed on the six trunk buffers, whose supply pins
 were on no net: ``global_connect`` passes over cells marked dont-touch
 (ODB-0383). A scratch session on the final database tied them once the

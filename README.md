@@ -22,7 +22,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | partition DRC, LVS, routing, electrical | clean | clean (worst slew 288 ps against 320 ps); the kit has no antenna rules | partition run 7 |
 | partition outline | 16,553 um2 | 139.968 x 118.260 um, 54.3% utilization at the start | partition run 7 |
 | instances per partition (plan's estimate 24,000; limit 48,000) | | 46,225 placed cells and 1,942 taps | partition run 7 |
-| top sign-off | SIGNOFF PASS | run 3: not passed; macros, routing, lvs, power, sdc, constrained, exceptions now pass; slack, electrical, clocks, grid, ir, crossings fail (run 2: 23 checks pass) | `runs/fec_top_second_route.rst`, `runs/fec_top_third_route.rst` |
+| top sign-off | SIGNOFF PASS | run 3: FAIL, 22 checks pass; macros and drc clean (only their old pending rows failed), routing, lvs, power, sdc, constrained, exceptions pass; slack, electrical, clocks, grid, ir, crossings, record fail (run 2: 23 checks pass) | `runs/fec_top_second_route.rst`, `runs/fec_top_third_route.rst` |
 | top outline | 179,924 um2 | 599.872 x 299.936 um, channels 8.0 um and 10.708 um at the south and north edges | top run 3, `make top-check` |
 | core clock, flat timing at SS, every mode | 889 ps, 0 ps slack | run 3: setup -106 ps func and capture (sign-off on the partition views: -14.9 ps); hold -90.7 ps func FF, -132.8 ps shift FF (run 2: -139 ps, -470 ps capture) | top run 3 with partition run 7, `flow/check/flat_timing.sh` |
 | core clock insertion, flat (SS) | at most 600 ps | 607.3 ps (run 2: 777 ps); `axil_clk` 456.6 ps against 715 ps | same |
