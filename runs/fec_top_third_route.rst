@@ -215,8 +215,20 @@ latency); the figures were not recorded, since the run does not pass.
 ``grid`` and ``ir`` failed on the six trunk buffers, whose supply pins
 were on no net: ``global_connect`` passes over cells marked dont-touch
 (ODB-0383). A scratch session on the final database tied them once the
-mark was cleared, and the final stage now does so (commit 686d835), but
-this run's database was not rebuilt, so it has no IR figure.
+mark was cleared, and the final stage now does so (commit 686d835). The final stage and
+the GDS were then rebuilt from the same routed database, and
+``signoff run signoff/fec_top.toml --only grid,power,ir`` read the
+result: ``grid`` is clean (only its pending row failed), the power at the
+virus load is 380.5 mW (353.8 mW of it in the partitions at their own
+run's 44.23 mW), and the top's drop at the real bump sites is 13.73 mV
+(1.96%) against its 2.0% share (second run: 15.7 and 16.3 mV away from the
+edge rows, and no via on those rows). ``flow/check/ir_table.py`` then
+gives the flat drop at 1.25 times the virus load as 14.90 mV (2.13%) on
+VDD and 17.16 mV (2.45%) on VSS, against 3%
+(``runs/ir/flat_top_run3_part_run7_table.txt``). These rest on the SRAM
+powers that sign-off adds to the models' own (7.21 and 9.20 mW per
+SRAM), so they are estimates on the high side. The split of design
+review DR-17 holds: 1.96% in the top grid and 0.288% in a partition.
 ``crossings`` failed on ``scan_in`` into the partitions' scan inputs in
 func and capture, which the SDC's setup exception makes asynchronous; the
 configuration now lists them as static with the reason.
@@ -248,7 +260,9 @@ flow's extraction, and so the partition's views, leave out.
 What was not run
 ----------------
 
-The IR check (no figure, see above), the flat IR table and maps, the
-scan shift, at-speed and four-state simulations and the hand-off views
-of the top were not run on this layout.
+The IR maps per rail and the five-worst-region tables with causes, the
+saturating run's power, the scan shift, at-speed and four-state
+simulations, the SLVT count and the hand-off views of the top were not
+run on this layout. The full sign-off run read the final database before
+the rebuild, whose only change is the trunk buffers' supply connection.
 

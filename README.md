@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![Third routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run3_units.png)
 
-The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 7, `SIGNOFF PASS`, `runs/fec_part_frozen_outline.rst`). The last top that went through a complete `signoff run` is top run 2 (`SIGNOFF FAIL`, 23 checks pass, `runs/fec_top_second_route.rst`); its databases were lost with a machine replacement, and its figures stand as recorded. The third top run (`runs/fec_top_third_route.rst`, stage scripts of commit 5c6240d with the route stage of abfd367) carries the rebuilt clock trunk, the AXI clock from the port, the AXI balance on the global routes and the grid fixes. It routed without a violation, and its `signoff run` does not pass: setup -14.9 ps, hold -52 ps, slew, clock-pin slew and port skew, and grid and ir, which failed on the trunk buffers' unconnected supply pins (fixed in the final stage since, not rebuilt). The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 7, `SIGNOFF PASS`, `runs/fec_part_frozen_outline.rst`). The last top that went through a complete `signoff run` is top run 2 (`SIGNOFF FAIL`, 23 checks pass, `runs/fec_top_second_route.rst`); its databases were lost with a machine replacement, and its figures stand as recorded. The third top run (`runs/fec_top_third_route.rst`, stage scripts of commit 5c6240d with the route stage of abfd367) carries the rebuilt clock trunk, the AXI clock from the port, the AXI balance on the global routes and the grid fixes. It routed without a violation, and its `signoff run` does not pass: setup -14.9 ps, hold -52 ps, slew, clock-pin slew and port skew, while grid and ir pass on the final stage rebuilt with the trunk buffers' supply pins connected (top drop 13.73 mV, 1.96%; flat 2.45% at 1.25 times the virus load). The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
@@ -27,7 +27,9 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | core clock, flat timing at SS, every mode | 889 ps, 0 ps slack | run 3: setup -106 ps func and capture (sign-off on the partition views: -14.9 ps); hold -90.7 ps func FF, -132.8 ps shift FF (run 2: -139 ps, -470 ps capture) | top run 3 with partition run 7, `flow/check/flat_timing.sh` |
 | core clock insertion, flat (SS) | at most 600 ps | 607.3 ps (run 2: 777 ps); `axil_clk` 456.6 ps against 715 ps | same |
 | clock skew, flat | 100 ps | `clk` 202 ps, `axil_clk` 58.9 ps (run 2: 578 ps, 324 ps) | same |
-| flat static IR at 1.25 times the virus load | 3% per rail | not measured on run 3 (trunk supply pins unconnected); run 2: the spine's edge rows had no rail via, elsewhere the top alone read 15.7 / 16.3 mV against 14 mV | top run 2 |
+| top IR drop at the bumps, virus load | 2.0% share | 13.73 mV, 1.96% (run 2: 15.7 / 16.3 mV away from the edge rows, whose rails had no via), an overestimate (see Open) | top run 3, final stage rebuilt, `signoff run --only grid,power,ir` |
+| flat static IR at 1.25 times the virus load | 3% per rail | VDD 14.90 mV (2.13%), VSS 17.16 mV (2.45%) | top run 3 with partition run 7, `flow/check/ir_table.py` |
+| top power, virus load (TT) | | 380.5 mW, of which 353.8 mW in the partitions | same |
 | hold buffers at the top | | run 3: 3,424 (run 2: 4,543) | top run 3 hold stage |
 | SLVT share of instances | at most 35% | 28.0% flat (partition 29.3%, top 13.3%) | top run 2, `flow/check/slvt.py` |
 | scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | top run 2 with partition run 6, `tests/scan/run.sh` |
@@ -53,7 +55,7 @@ Open (each in `signoff/pending` with its figure):
 - flat through the hierarchy: setup -106 ps, hold -133 ps, `clk` insertion 607 ps against 600 ps and skew 202 ps against 100 ps; the flat IR, scan, at-speed and four-state runs were not repeated on run 3;
 - the partition's timing views for the top come from the flow's extraction, which leaves out via resistance; views from sign-off's extraction read clock-to-output 36 to 68 ps longer at SS, so the top's timing at the partition pins is optimistic until the abstract is written from sign-off's extraction (the flat timing check already reads it);
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
-- the IR split between the levels (DR-17) and the neighbour clock window (DR-16), which need the top's sign-off;
+- the neighbour clock window (DR-16), which needs the top's hand-off views; the IR maps and region tables of run 3;
 - a hold and setup ECO on the routed top was tried and abandoned (the incremental detailed route lost the existing wiring);
 - the partition has 46,225 placed cells against the plan's estimate of 24,000 (specification, section Measured figures).
 
