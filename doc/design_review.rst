@@ -36,7 +36,7 @@ The plan was reviewed before design work by working concrete cases through it an
      - high
      - The top's 1.7% IR share assumed each rail's bumps 50 um apart. With VDD and VSS alternating at 50 um, each rail has one bump per 5,000 um2, and the only ASAP7 figure doubles to about 2.6%.
      - Split re-set to 2.0% top and 0.4% partition at virus power (2.4% flat, 3% at 1.25 times). Real bump sites as pad-sized feed points, M9 widened under each bump. See also DR-17.
-     - top IR at the bump sites, partition IR and the flat sum in the first full pass. Not run yet.
+     - top run 3 with partition run 7: top 1.96% at the bump sites, partition 0.288%, flat 2.13% (VDD) and 2.45% (VSS) at 1.25 times the virus load. Passes, as an estimate on the high side (the SRAM powers are added to the models' own).
    * - DR-6
      - medium
      - One bank of column accumulators finishes at row 255 and must take row 0 of the next block a cycle later, while its 16 words take 16 cycles to write. Rows 0 to 15 are lost, or ingress stalls to 272 cycles per block.
@@ -95,8 +95,8 @@ The plan was reviewed before design work by working concrete cases through it an
    * - DR-17
      - high
      - The top's 2.0% IR share is contradicted by the plan's supporting figure, which gives about 2.6% at the tile's bump density and 1.6 W/mm2.
-     - Open. A power map from the first synthesis and a solved grid from the bumps to the partitions' M6 pins must set the width and pitch of the M7 to M9 straps before the partitions are hardened.
-     - top, partition and flat IR in the first full pass. Not run yet.
+     - Closed by the solved grid. M7 pairs at 10.8 um (doubled over the partitions' middle thirds) and M8 and M9 pairs 2 um wide at 7.1 and 14.3 um hold the top's drop at its 2.0% share at the real bump sites.
+     - top run 3: 13.73 mV (1.96%) at virus power (second run: 15.7 and 16.3 mV with M8 at 14.3 um). Passes.
    * - DR-18
      - low
      - When all three roots of a decode flip bits in one data SRAM of one partition, each flip takes a read and a write of the SRAM. On an idle tile the data flip of the third message then lands at cycle 9 after the search ends, beyond the 7 cycles of hazard rule 3.
