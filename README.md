@@ -8,7 +8,7 @@ The tile is **not signed off**. The partition is signed off on the frozen outlin
 
 ## Targets and results
 
-Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean checkout of commit 3dc27be passed `make test` in 17.5 minutes, and on commit abfd367 in 49 minutes, both at low priority beside layout runs; later commits change documents, records, the final stage and the sign-off configuration.
+Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean checkout of commit 4b5f55a passed `make test` in 17.2 minutes on an otherwise idle machine.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
