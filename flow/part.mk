@@ -132,11 +132,19 @@ $(PART)/final.gds: $(PART)/final.odb flow/common/gds.sh
 	flow/common/gds.sh fec_part $(PART) > $(PART)/logs/gds.log 2>&1 || { tail -n 30 $(PART)/logs/gds.log; exit 1; }
 
 # Abstract for the top: LEF and one timing view per corner. CI takes it
-# from the placed database; the sign-off build from the routed one.
+# from the placed database; the sign-off build from the routed one, with
+# the sign-off run's extraction of that very database, since the flow's
+# own leaves out via resistance (partition run 7: clock-to-output 36 to
+# 68 ps short at SS).
 PART_ABSTRACT_SOURCE ?= place
+PART_ABSTRACT_SPEF ?=
+PART_ABSTRACT_SPEF_FILES = $(if $(PART_ABSTRACT_SPEF),$(addprefix $(PART_ABSTRACT_SPEF)/,SS.spef TT.spef FF.spef))
 
 $(PART)/abstract.stamp: $(PART)/$(PART_ABSTRACT_SOURCE).odb part-force
-	$(call part_stamp,$@,$< $(PART_FLOW)/abstract.tcl $(PART_COMMON),$(PART_ABSTRACT_SOURCE))
+	@if [ -n "$(PART_ABSTRACT_SPEF)" ]; then \
+	  $(PYTHON) flow/handoff/manifest.py extraction fec_part $(PART) $(dir $(PART_ABSTRACT_SPEF:/=)) || exit 1; \
+	fi
+	$(call part_stamp,$@,$< $(PART_FLOW)/abstract.tcl $(PART_COMMON) $(PART_ABSTRACT_SPEF_FILES),$(PART_ABSTRACT_SOURCE))
 
 $(PART)/fec_part.lef: $(PART)/abstract.stamp
 	@mkdir -p $(PART)/views
@@ -144,6 +152,7 @@ $(PART)/fec_part.lef: $(PART)/abstract.stamp
 	  echo "fec_part: abstract $$corner"; \
 	  env PART_IN=$(PART)/$(PART_ABSTRACT_SOURCE).odb PART_SDC=flow/sdc/fec_part.sdc PART_VIEWS=1 \
 	      PART_CORNERS=$$corner PART_VIEW_DIR=$(PART)/views PART_REPORTS=$(PART)/reports \
+	      PART_SPEF=$(if $(PART_ABSTRACT_SPEF),$(PART_ABSTRACT_SPEF)/$$(echo $$corner | tr a-z A-Z).spef) \
 	      PART_DONT_USE="$(PART_DONT_USE)" \
 	    $(PART_OPENROAD) $(PART_FLOW)/abstract.tcl > $(PART)/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -n 30 $(PART)/logs/abstract_$$corner.log; exit 1; }; \

@@ -10,6 +10,29 @@ source flow/common/load.tcl
 set corner $::env(PART_CORNERS)
 if {$placed} {
   estimate_parasitics -placement
+} elseif {[info exists ::env(PART_SPEF)] && $::env(PART_SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(PART_SPEF)
+
+  # every driver with a load must have its extracted wire
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    error "partially annotated drivers in $::env(PART_SPEF)"
+  }
+  set bare 0
+  foreach line [split $annotation \n] {
+    if {[regexp {^ (\S+)$} $line -> name]} {
+      set pin [get_pins -quiet [string map {\\/ /} $name]]
+      if {[llength $pin] && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin]]] > 1} {
+        incr bare
+      }
+    }
+  }
+  if {$bare} {
+    error "$bare loaded drivers without parasitics in $::env(PART_SPEF)"
+  }
 } else {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

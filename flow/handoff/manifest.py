@@ -2,6 +2,7 @@
 """Provenance of the hand-off views of one level.
 
 usage: flow/handoff/manifest.py run LEVEL LEVEL_DIR SIGNOFF_DIR
+       flow/handoff/manifest.py extraction LEVEL LEVEL_DIR SIGNOFF_DIR
        flow/handoff/manifest.py write LEVEL LEVEL_DIR SIGNOFF_DIR SOURCES OUT RUN
 """
 import csv
@@ -119,7 +120,23 @@ def write(level, level_dir, signoff_dir, sources, out, layout_run):
     Path(out).write_text("\n".join(lines) + "\n")
 
 
+# The sign-off run's extraction stands for a database only when that run
+# read the very same database.
+def extraction(level, level_dir, signoff_dir):
+    report_path = Path(signoff_dir) / "report.json"
+    if not report_path.is_file():
+        return f"no sign-off report {report_path}"
+    database = f"build/{level}/final.odb"
+    if json.loads(report_path.read_text()).get("inputs", {}).get(database) != digest(Path(level_dir) / "final.odb"):
+        return f"{report_path} was made on another {database}"
+    return None
+
+
 def main(argv):
+    if len(argv) == 5 and argv[1] == "extraction":
+        reason = extraction(*argv[2:5])
+        print(f"{argv[2]}: extraction of {argv[4]} " + (f"refused: {reason}" if reason else "read this database"))
+        return 1 if reason else 0
     if len(argv) == 5 and argv[1] == "run":
         run, reason = signed_run(*argv[2:5])
         print(run if run else f"unsigned: {reason}")
