@@ -92,8 +92,23 @@ if {[llength $axil_pins] != 2} {
   error "AXI clock branch: found [llength $axil_pins] of the divider and the mux input"
 }
 
+# The clock stop line's last stage sits beside the divider at the clk port,
+# far below the spine. It leaves the tree for the build and is hung on it
+# afterwards (third top: 273 ps of clock slew at TT on a column leaf's long
+# wire down the west channel).
+set stop_pin {}
 foreach iterm $sinks {
-  if {[[[$iterm getInst] getMaster] getName] eq "fec_part" || $iterm in $axil_pins} { continue }
+  if {[string match {u_clk_rst.stop_line\\\[5\\\]$*} [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    set stop_pin $iterm
+  }
+}
+if {$stop_pin eq ""} {
+  error "no clock pin of the clock stop line's last stage on the clk port net"
+}
+$stop_pin disconnect
+
+foreach iterm $sinks {
+  if {[[[$iterm getInst] getMaster] getName] eq "fec_part" || $iterm in $axil_pins || $iterm eq $stop_pin} { continue }
   lassign [$iterm getAvgXY] - x y
   set nearest 0
   foreach column_index {1 2 3} {
@@ -254,32 +269,53 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 
+# The stop line's last stage takes a leaf of its own, fed like the column-0
+# leaf buffer nearest to it, with a repeater halfway up the west channel,
+# so that it is clocked about as late as the registers that feed it.
+set column_leaves {}
+foreach iterm [[lindex $top_columns 0] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match clkbuf* [$inst getName]]} {
+    lappend column_leaves $inst
+  }
+}
+set pending $column_leaves
+set leaf {}
+set leaf_distance 1e18
+lassign [[$stop_pin getInst] getLocation] stop_x stop_y
+while {[llength $pending]} {
+  set pending [lassign $pending inst]
+  set below 0
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} { continue }
+    foreach load [[$out getNet] getITerms] {
+      if {[$load isInputSignal] && [string match clkbuf* [[$load getInst] getName]]} {
+        lappend pending [$load getInst]
+        set below 1
+      }
+    }
+  }
+  lassign [$inst getLocation] x y
+  if {!$below && abs($x - $stop_x) + abs($y - $stop_y) < $leaf_distance} {
+    set leaf $inst
+    set leaf_distance [expr {abs($x - $stop_x) + abs($y - $stop_y)}]
+  }
+}
+if {$leaf eq ""} {
+  error "no leaf buffer below [[lindex $top_columns 0] getName] for the clock stop line"
+}
+set leaf_in [[$leaf findITerm A] getNet]
+set stop_x [expr {$stop_x / double($dbu)}]
+set stop_y [expr {$stop_y / double($dbu)}]
+set stop_net [clock_buffer clk_stop_line_repeater BUFx8_ASAP7_75t_SL $west_x [expr {($stop_y + $spine_y) / 2}] $leaf_in]
+set stop_net [clock_buffer clk_stop_line_leaf [[$leaf getMaster] getName] [expr {$stop_x + 2.0}] [expr {$stop_y + 0.3}] $stop_net]
+$stop_pin connect $stop_net
+puts [format "clock stop line on a leaf fed like %s, %.1f um away" [$leaf getName] [expr {$leaf_distance / double($dbu)}]]
+
 # Delay at the root of the register tree, so that the top's registers meet
 # the partitions' registers. A partition's own insertion is the midpoint of
 # its view's clock tree paths.
-proc view_insertion {lib} {
-  set text [exec cat $lib]
-  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> early
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> late
-  return [expr {($early + $late) / 2.0 * 1e-12}]
-}
 set part_insertion [view_insertion $::env(TOP_PART_LIB)]
-
-proc partition_arrival {partitions} {
-  sta::worst_slack_cmd max
-  set sum 0
-  foreach inst $partitions {
-    set pin [get_pins [$inst getName]/clk]
-    set vertex [lindex [$pin vertices] 0]
-    set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] clk ss]}]
-  }
-  return [expr {$sum / [llength $partitions]}]
-}
-
-proc register_arrival {clock} {
-  lassign [::clock_arrival::measure $clock] - - means
-  return [dict get $means ss]
-}
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

@@ -88,8 +88,10 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 report_stage grt_pre_repair
 
-# repair on the routed parasitics
-repair_design -max_wire_length 100
+# Repair on the routed parasitics, with margin: sign-off's extraction
+# reads slews 10 to 15% above these (third top: 215 pins over 320 ps at
+# SS, 357 ps on a ten-load AO21x1 net that this repair had passed).
+repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 snap_to_rows
 detailed_placement

@@ -12,13 +12,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -allow_congestion
 
+# The margin covers what sign-off's extraction and the partitions' own
+# clock trees add at FF (third top: the flow ended at +6 ps and sign-off
+# read -28 ps in func and -52 ps in shift).
 global_route -start_incremental
 foreach mode {shift func capture} {
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 6
+  repair_timing -hold -hold_margin 15
 }
 snap_to_rows
 detailed_placement

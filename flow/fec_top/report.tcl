@@ -35,3 +35,28 @@ proc report_stage {stage} {
   puts [exec cat $path]
 }
 set ::stage_start [clock seconds]
+
+# A partition's own insertion is the midpoint of its view's clock tree
+# paths; its registers lie between the two.
+proc view_insertion {lib} {
+  set text [exec cat $lib]
+  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> early
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> late
+  return [expr {($early + $late) / 2.0 * 1e-12}]
+}
+
+proc partition_arrival {partitions} {
+  sta::worst_slack_cmd max
+  set sum 0
+  foreach inst $partitions {
+    set pin [get_pins [$inst getName]/clk]
+    set vertex [lindex [$pin vertices] 0]
+    set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] clk ss]}]
+  }
+  return [expr {$sum / [llength $partitions]}]
+}
+
+proc register_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] - - means
+  return [dict get $means ss]
+}

@@ -17,6 +17,142 @@ global_route -congestion_iterations 100 -allow_congestion
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# The same holds for the top's registers against the partitions: the tree
+# stage set the delay stages at the root of the top's register tree on the
+# M5 estimate. They are set again here, one BUFx4 stage at a time, until the
+# top's registers meet the partitions' registers within half a stage or the
+# difference changes sign.
+source flow/fec_top/rows.tcl
+set partitions [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "fec_part" ? $inst : [continue]}
+}]
+set part_insertion [view_insertion $::env(TOP_PART_LIB)]
+set top_root [[$block findInst clk_top_root] findITerm A]
+proc insert_delay_stage {iterm name} {
+  set block [ord::get_db_block]
+  lassign [[$iterm getInst] getLocation] x y
+  set in_net [$iterm getNet]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set out_net [odb::dbNet_create $block ${name}_out]
+  $out_net setSigType CLOCK
+  [$stage findITerm A] connect $in_net
+  [$stage findITerm Y] connect $out_net
+  $iterm connect $out_net
+  $stage setLocation [expr {$x - [ord::microns_to_dbu 2.0]}] $y
+  $stage setPlacementStatus PLACED
+}
+
+# The top's register clock pins by the root net of their subtree, from the
+# tree builder's buffer names (clkbuf_3_5__f_ROOT, clkbuf_leaf_12_ROOT).
+proc subtree_arrivals {} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set found {}
+  dict for {pin corners} [dict get $all clk] {
+    set net [get_nets -of_objects $pin]
+    set root [get_full_name $net]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      regsub {^clkbuf_(leaf_)?([0-9]+_)+(_f_)?} [get_full_name [get_cells -of_objects $driver]] "" root
+    }
+    dict lappend found $root [dict get $corners ss]
+  }
+  return $found
+}
+
+# Each column's ungated registers form a subtree of their own, which came
+# out up to 100 ps ahead of the gated ones once routed (third top: columns
+# 2 and 3 at 441 and 410 ps, the rest 495 to 513 ps at SS). An early
+# subtree takes delay stages at its root until it meets the mean of all the
+# top's registers.
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -global_routing
+  set groups [subtree_arrivals]
+  set total 0.0
+  set count 0
+  dict for {root times} $groups {
+    foreach time $times {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  set mean [expr {$total / $count}]
+  set early {}
+  dict for {root times} $groups {
+    if {![string match clk_top_column_*_out_regs $root]} { continue }
+    set sum 0.0
+    foreach time $times {
+      set sum [expr {$sum + $time}]
+    }
+    set subtree [expr {$sum / [llength $times]}]
+    puts [format "register subtree %s: %d registers at %.1f ps, all registers %.1f ps" \
+      $root [llength $times] [expr {$subtree * 1e12}] [expr {$mean * 1e12}]]
+    if {$subtree < $mean - 12e-12} {
+      lappend early $root
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  global_route -start_incremental
+  foreach root $early {
+    set driver [[$block findNet $root] getFirstOutput]
+    insert_delay_stage [[$driver getInst] findITerm A] clk_delay_subtree_${round}_[lsearch $early $root]
+  }
+  snap_to_rows
+  detailed_placement
+  global_route -end_incremental
+}
+
+set trunk_nets [list clk_trunk_0_out clk_trunk_1_out clk_trunk_2_out part_clk_root_out part_clk_left_out part_clk_right_out]
+foreach name $trunk_nets {
+  [$block findNet $name] setDoNotTouch 0
+  [[[$block findNet $name] getFirstOutput] getInst] setDoNotTouch 0
+}
+set added 0
+set last_sign 0
+while {1} {
+  estimate_parasitics -global_routing
+  set partition [expr {[partition_arrival $partitions] + $part_insertion}]
+  set registers [register_arrival clk]
+  set core_stages [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match clk_delay_* [$inst getName]] ? [$inst getName] : [continue]}
+  }]]
+  puts [format "core balance: partition registers %.1f ps, top registers %.1f ps, %d delay stages" \
+    [expr {$partition * 1e12}] [expr {$registers * 1e12}] [llength $core_stages]]
+  set sign [expr {$registers < $partition ? -1 : 1}]
+  if {abs($registers - $partition) < 12e-12 || ($last_sign != 0 && $sign != $last_sign) || $added >= 12} {
+    break
+  }
+  if {$sign > 0 && ![llength $core_stages]} {
+    break
+  }
+  set last_sign $sign
+
+  global_route -start_incremental
+  if {$sign < 0} {
+    insert_delay_stage $top_root clk_delay_skew_$added
+    incr added
+  } else {
+    set last [$block findInst [lindex $core_stages end]]
+    set in_net [[$last findITerm A] getNet]
+    set out_net [[$last findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $last} {
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $out_net
+  }
+  snap_to_rows
+  detailed_placement
+  global_route -end_incremental
+}
+foreach name $trunk_nets {
+  [$block findNet $name] setDoNotTouch 1
+  [[[$block findNet $name] getFirstOutput] getInst] setDoNotTouch 1
+}
+
 set stages [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[string match clk_axil_delay_* [$inst getName]] ? [$inst getName] : [continue]}
 }]]
