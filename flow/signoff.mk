@@ -20,8 +20,9 @@ signoff: signoff-part signoff-top signoff-own signoff-summary
 signoff-part:
 	@rm -rf $(SIGNOFF_STATUS)
 	$(call signoff_step,part_layout,$(MAKE) part-gds PART_THREADS=$(THREADS))
-	$(call signoff_step,part_abstract,$(MAKE) part-abstract PART_ABSTRACT_SOURCE=final PART_THREADS=$(THREADS))
 	$(call signoff_step,part_run,$(SIGNOFF) run signoff/fec_part.toml -j $(SIGNOFF_JOBS))
+	$(call signoff_step,part_abstract,$(MAKE) part-abstract PART_ABSTRACT_SOURCE=final \
+	  PART_ABSTRACT_SPEF=build/signoff/fec_part/parasitics PART_THREADS=$(THREADS))
 
 signoff-top:
 	$(call signoff_step,top_layout,$(MAKE) top-gds TOP_THREADS=$(THREADS))
