@@ -257,11 +257,54 @@ sign-off reads at -14.9 ps on the partition's views, from
 flat it misses by 106 ps. The difference is the via resistance that the
 flow's extraction, and so the partition's views, leave out.
 
+Where the flat skew comes from
+------------------------------
+
+The arrivals at the top's register clock pins, read on the final database
+with sign-off's extraction at SS, split by the subtree that the tree
+builder made below each column buffer:
+
+==============================  =========  ==========  =============
+subtree                         registers  mean (ps)   range (ps)
+==============================  =========  ==========  =============
+column 0, ungated registers     772        511.2       478.9 to 556.7
+column 1, ungated registers     993        494.7       477.3 to 515.0
+column 2, ungated registers     132        441.0       438.0 to 456.5
+column 3, ungated registers     111        409.6       405.1 to 412.1
+behind clock gates              4,292      512.7       470.4 to 559.1
+==============================  =========  ==========  =============
+
+The clock tree stage balanced these subtrees on placement estimates, and
+the ungated registers of columns 2 and 3, among them ``u_egress.out_stall``
+and the egress and crossbar port registers, routed 70 to 100 ps early.
+That sets the flat skew's low end (405 ps) and the ``clk`` port skew
+(92 ps). In the partition alone, with sign-off's extraction, the
+registers lie at 211 to 261 ps, but the register file's two clocks hang on
+a delay buffer of a balancing chain (160 ps) and one data SRAM on a leaf
+of the root net (186 ps). The partition alone therefore spans 101 ps, and
+the flat skew cannot come under 100 ps until its macro clocks are
+balanced.
+
+IR maps
+-------
+
+``flow/check/ir_maps.py build/signoff/fec_top_ir run3 build/signoff/fec_part run7``
+drew the maps of each rail for the top at the bumps
+(``runs/ir/top_run3_VDD.png``, ``top_run3_VSS.png``), for the partition
+(``part_run7_*.png``) and flat at 1.25 times the virus load
+(``flat_top_run3_part_run7_*.png``), and wrote the five worst 20 um
+regions per rail with their causes
+(``runs/ir/top_run3_part_run7_regions.txt``). The top's worst VSS region
+(13.73 mV) is the west end of the spine, 68 um from the nearest bump,
+where the ingress registers draw 1.30 mW and the second trunk stage 0.39
+mW. The worst VDD regions (10.5 to 11.2 mV) hold repair buffers of the
+ingress and egress buses in the spine next to P1, P2, P5 and P7. All rest on the SRAM
+powers of the sign-off configuration and are estimates.
+
 What was not run
 ----------------
 
-The IR maps per rail and the five-worst-region tables with causes, the
-saturating run's power, the scan shift, at-speed and four-state
+The saturating run's power, the scan shift, at-speed and four-state
 simulations, the SLVT count and the hand-off views of the top were not
 run on this layout. The full sign-off run read the final database before
 the rebuild, whose only change is the trunk buffers' supply connection.
