@@ -77,9 +77,12 @@ foreach entry $sram_pins {
   lassign $entry iterm net_name
   set root [$block findNet $net_name]
   set leaves {}
+  # Only the tree builder's leaf buffers: a delay buffer of a balancing
+  # chain that also drives registers sits up to 90 ps earlier (partition
+  # run 7: the register file's clocks 70 to 100 ps ahead of the registers).
   foreach pair [clock_buffers_below $root] {
     lassign $pair inst in_net
-    if {[drives_registers $inst]} {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [drives_registers $inst]} {
       lappend leaves $pair
     }
   }
@@ -127,6 +130,45 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC)
 set_propagated_clock [all_clocks]
+
+# A leaf under a shallower branch still clocks its macro early (partition
+# run 7: one SRAM 60 ps ahead on a leaf of the root net). Each macro clock
+# buffer takes delay stages until its pin meets the registers' mean.
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] - - means
+  set registers [dict get $means ss]
+  set early {}
+  for {set index 0} {$index < [llength $sram_pins]} {incr index} {
+    set iterm [[$block findInst sram_clkbuf_$index] findITerm Y]
+    set load [lindex [lmap sink [[$iterm getNet] getITerms] {expr {$sink eq $iterm ? [continue] : $sink}}] 0]
+    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk ss]
+    puts [format "macro clock %s: %.1f ps, registers %.1f ps" [get_full_name $pin] [expr {$arrival * 1e12}] [expr {$registers * 1e12}]]
+    if {$arrival < $registers - 12e-12} {
+      lappend early $index
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach index $early {
+    set buffer [$block findInst sram_clkbuf_$index]
+    set input [$buffer findITerm A]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] sram_clk_delay_${index}_$round]
+    set stage_net [odb::dbNet_create $block sram_clk_delay_${index}_${round}_out]
+    $stage_net setSigType CLOCK
+    [$stage findITerm A] connect [$input getNet]
+    [$stage findITerm Y] connect $stage_net
+    $input connect $stage_net
+    lassign [$buffer getLocation] x y
+    $stage setLocation [expr {$x - 1000 * ($round + 1)}] $y
+    $stage setPlacementStatus PLACED
+  }
+  detailed_placement
+}
+global_connect
+
 estimate_parasitics -placement
 report_stage cts_pre_repair
 
