@@ -115,7 +115,7 @@ while {1} {
   set partition [expr {[partition_arrival $partitions] + $part_insertion}]
   set registers [register_arrival clk]
   set core_stages [lsort -dictionary [lmap inst [$block getInsts] {
-    expr {[string match clk_delay_* [$inst getName]] ? [$inst getName] : [continue]}
+    expr {[regexp {^clk_delay_(skew_)?[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]}
   }]]
   puts [format "core balance: partition registers %.1f ps, top registers %.1f ps, %d delay stages" \
     [expr {$partition * 1e12}] [expr {$registers * 1e12}] [llength $core_stages]]
