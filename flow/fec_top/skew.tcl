@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/fec_top/load.tcl
 source flow/fec_top/report.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # The clock tree stage balances the AXI registers against the core ones on
 # placement estimates with the M5 wire RC, which makes the core trunk slower
@@ -181,6 +182,19 @@ while {1} {
   odb::dbNet_destroy $out_net
   global_route -end_incremental
 }
+
+# Setup is repaired again on the balanced clocks, which moved whole
+# subtrees by up to 100 ps (fourth top: the crossbar's far reach from P3
+# and P7 missed by 58 ps after the balance).
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+snap_to_rows
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
 report_stage skew
 
 write_db $::env(TOP_OUT)
