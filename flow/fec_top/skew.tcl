@@ -186,9 +186,9 @@ while {1} {
 # Setup is repaired again on the balanced clocks, which moved whole
 # subtrees by up to 100 ps (fourth top: the crossbar's far reach from P3
 # and P7 missed by 58 ps after the balance).
-global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
+global_route -start_incremental
 snap_to_rows
 detailed_placement
 global_route -end_incremental
