@@ -47,7 +47,7 @@ echo "$(1) $$(($$(date +%s) - start)) s" | tee $(TOP)/logs/$(1).time
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-early
-.PHONY: top-cts top-grt top-skew top-hold top-route top-final top-gds
+.PHONY: top-cts top-grt top-skew top-setup top-hold top-route top-final top-gds
 .PHONY: top-clean top-force
 
 top-synth: $(TOP)/synth.odb
@@ -58,6 +58,7 @@ top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-grt: $(TOP)/grt.odb
 top-skew: $(TOP)/skew.odb
+top-setup: $(TOP)/setup.odb
 top-hold: $(TOP)/hold.odb
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.odb
@@ -143,12 +144,19 @@ $(TOP)/skew.stamp: $(TOP)/grt.odb top-force
 $(TOP)/skew.odb: $(TOP)/skew.stamp
 	$(call top_stage,skew,$(TOP)/grt.odb,$(TOP_SLOW_ENV))
 
+# setup repair on the balanced clocks, slow corner
+$(TOP)/setup.stamp: $(TOP)/skew.odb top-force
+	$(call top_stamp,$@,$< $(TOP_FLOW)/setup.tcl $(TOP_LATE_COMMON),)
+
+$(TOP)/setup.odb: $(TOP)/setup.stamp
+	$(call top_stage,setup,$(TOP)/skew.odb,$(TOP_SLOW_ENV))
+
 # hold repair on global routing, fast corner alone
-$(TOP)/hold.stamp: $(TOP)/skew.odb top-force
+$(TOP)/hold.stamp: $(TOP)/setup.odb top-force
 	$(call top_stamp,$@,$< $(TOP_FLOW)/hold.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/hold.odb: $(TOP)/hold.stamp
-	$(call top_stage,hold,$(TOP)/skew.odb,$(TOP_FAST_ENV))
+	$(call top_stage,hold,$(TOP)/setup.odb,$(TOP_FAST_ENV))
 
 # detailed route
 $(TOP)/route.stamp: $(TOP)/hold.odb top-force

@@ -183,21 +183,6 @@ while {1} {
   global_route -end_incremental
 }
 
-# Setup is repaired again on the balanced clocks, which moved whole
-# subtrees by up to 100 ps (fourth top: the crossbar's far reach from P3
-# and P7 missed by 58 ps after the balance). The balance's removed cells
-# leave the router's parasitics inconsistent (EST-0104), so the design is
-# routed again first.
-global_route -congestion_iterations 100 -allow_congestion
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
-global_route -start_incremental
-snap_to_rows
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-global_connect
-estimate_parasitics -global_routing
 report_stage skew
 
 write_db $::env(TOP_OUT)
