@@ -410,7 +410,7 @@ The stage length and buffer follow from the layers' RC at SS. At double width an
 
 The top's own registers and clock gates take a second tree of the same shape from the trunk: a root at the middle of the spine, a buffer at each quarter point and a column buffer at each of the four partition columns. Each register or gate hangs on the column nearest to it, and the tree builder builds the rest below the column nets. Delay stages go between the trunk and whichever side is early, the top's tree or the partitions' branch, until the top's registers and the partitions' registers (pin arrival plus the insertion that the partition's timing view gives) meet within 12 ps at SS.
 
-The clock tree stage balances on placement estimates with the M5 wire RC, and the routed tree differs from them. On the global routes the balance is therefore set again at SS. The tree builder gives each column's ungated registers a subtree of their own, and a subtree more than 12 ps ahead of the mean of all the top's registers takes BUFx4 delay stages at its root (third top run, routed: columns 2 and 3 at 441 and 410 ps against 495 to 513 ps for the rest). The stages at the root of the top's tree are then added or removed until the top's registers meet the partitions' registers within 12 ps, and only then is the AXI tree balanced to the core. The partition's timing views for the top are written from sign-off's extraction of the routed partition, since the flow's own extraction leaves out via resistance and made the partition's clock tree 36 ps short at SS.
+The clock tree stage balances on placement estimates with the M5 wire RC, and the routed tree differs from them. On the global routes the balance is therefore set again at SS. The tree builder gives each column's ungated registers a subtree of their own, and a subtree more than 12 ps ahead of the mean of all the top's registers takes BUFx4 delay stages at its root (third top run, routed: columns 2 and 3 at 441 and 410 ps against 495 to 513 ps for the rest). The stages at the root of the top's tree are then added or removed until the top's registers meet the partitions' registers within 12 ps, and only then is the AXI tree balanced to the core. Setup is then repaired once more at SS on the balanced clocks, ahead of hold repair. The partition's timing views for the top are written from sign-off's extraction of the routed partition, since the flow's own extraction leaves out via resistance and made the partition's clock tree 36 ps short at SS.
 
 The AXI clock starts at the divider, which is clocked from its own branch at the ``clk`` port together with the test input of the AXI clock mux. Both cells are placed beside the port and held there through placement, so the divider, the mux and the AXI tree below it begin at the corner rather than behind a whole core tree. The divider and the mux's ``clk`` input are therefore nodes of the tree, not sinks, and are early by design. The data paths into them stay timed. The last stage of the clock stop line, a core register that feeds the divider, is held beside it so that this path from a late register into an early one stays short. It takes a leaf buffer of its own beside it, fed like the nearest column-0 leaf through a repeater halfway up the west channel, since a column leaf's wire down the channel gave it 273 ps of clock slew at TT (third top run). The divider's complement copy (``axil_low``) feeds only core registers and sits on the core tree. The AXI registers lie in the south channel under P0 and, for the read data, in the spine. Each region takes a branch of its own from the mux, the spine's up the west channel, so that no AXI clock net crosses a partition, and AXI clock gates with registers in both regions are cloned per region. Delay stages between the mux and the branches bring the AXI registers to the core registers' arrival, with which they share synchronous paths, and the earlier branch takes stages until the two meet within 8 ps.
 
