@@ -47,7 +47,7 @@ echo "$(1) $$(($$(date +%s) - start)) s" | tee $(TOP)/logs/$(1).time
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-early
-.PHONY: top-cts top-grt top-skew top-setup top-hold top-route top-final top-gds
+.PHONY: top-cts top-grt top-skew top-setup top-hold top-route top-final top-gds top-eco
 .PHONY: top-clean top-force
 
 top-synth: $(TOP)/synth.odb
@@ -164,6 +164,14 @@ $(TOP)/route.stamp: $(TOP)/hold.odb top-force
 
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call top_stage,route,$(TOP)/hold.odb,$(TOP_SLOW_ENV))
+
+# Timing ECO on the routed database with sign-off's extraction of it. It is
+# not part of top-gds: in its one trial its detailed route had not ended
+# after 100 minutes at three threads.
+TOP_ECO_SPEF ?= build/signoff/fec_top/parasitics/SS.spef
+
+top-eco: $(TOP)/route.odb
+	$(call top_stage,eco,$(TOP)/route.odb,TOP_SPEF=$(TOP_ECO_SPEF))
 
 # fill, final database, DEF and netlist
 $(TOP)/final.stamp: $(TOP)/route.odb top-force

@@ -1,0 +1,174 @@
+# Each corner is repaired in an openroad session of its own: with the slow
+# corner loaded beside the fast one, the fast corner takes slow latencies up
+# to the AXI divider. The first session therefore only runs the others.
+if {![info exists ::env(ECO_STEP)]} {
+  set threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 3}]
+  set design_out [file rootname $::env(TOP_OUT)]_design.odb
+  foreach {step corner input output} [list \
+      design ss $::env(TOP_IN) $design_out \
+      hold ff $design_out $::env(TOP_OUT)] {
+    set ::env(ECO_STEP) $step
+    set ::env(TOP_CORNERS) $corner
+    set ::env(TOP_IN) $input
+    set ::env(TOP_OUT) $output
+    exec openroad -exit -no_init -no_splash -threads $threads [info script] >@ stdout 2>@ stderr
+  }
+  exit
+}
+
+set ::clock_tree_built 1
+source flow/fec_top/load.tcl
+source flow/fec_top/rows.tcl
+source flow/fec_top/report.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+proc placement {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+  }
+  return $cells
+}
+
+# Only new and resized cells move in legalisation: every other cell is
+# locked around it. Nets on cells that are new, resized or moved lose their
+# wires, so that the router connects them again and leaves the rest.
+proc legalise {before} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  snap_to_rows
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set nets {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict keys $nets]
+}
+
+# fill goes back in at the end if the input had it
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    incr fillers
+  }
+}
+if {$fillers > 0} {
+  remove_fillers
+  odb::dbBoolProperty_create $block eco_refill 1
+}
+
+# Sign-off's extraction times every net that the ECO leaves alone. Nets
+# that change are estimated on Steiner trees: with routing as the source,
+# the resizer buffers along the global routes loaded from the database,
+# which are no tree there (RSZ-0074 on a rebuffer net, or a crash in
+# getPinGridPositions). The estimate of every net comes first, because
+# estimating single nets before it crashes.
+estimate_parasitics -placement
+read_spef -corner $corners $::env(TOP_SPEF)
+set changed {}
+set earlier [file rootname $::env(TOP_IN)].nets
+if {[file exists $earlier]} {
+  set changed [split [string trim [exec cat $earlier]] \n]
+  foreach name $changed {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+}
+
+global_route -start_incremental
+set before [placement]
+
+if {$::env(ECO_STEP) eq "design"} {
+  # slew and capacitance at the slow corner
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  repair_design -slew_margin 10 -cap_margin 10
+} else {
+  # hold at the fast corner, shift mode first with its own clocks
+  foreach mode {shift func capture} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin 10
+  }
+}
+
+set changed [lsort -unique [concat $changed [legalise $before]]]
+global_route -end_incremental
+check_placement -verbose
+set out [open [file rootname $::env(TOP_OUT)].nets w]
+puts $out [join $changed \n]
+close $out
+puts "eco: [llength $changed] nets to route"
+
+if {$::env(ECO_STEP) eq "design"} {
+  write_db $::env(TOP_OUT)
+  exit
+}
+
+# every net to route needs its guides
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  error "$unguided nets have no route guides"
+}
+
+# detailed route
+detailed_route \
+  -output_drc $::env(TOP_REPORTS)/eco_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco_route_violations $violations"
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+if {[odb::dbBoolProperty_find $block eco_refill] ne "NULL"} {
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+}
+global_connect
+report_stage eco
+
+if {$violations > 0} {
+  write_db [file rootname $::env(TOP_OUT)]_violations.odb
+  error "detailed route left $violations violations"
+}
+write_db $::env(TOP_OUT)
