@@ -39,14 +39,15 @@ done
 endef
 
 # The sign-off run's extraction is used when that run read this database,
-# else the flow's own. $(1) level, $(2) level folder; sets spef_ss and so on.
+# signed off or not, else the flow's own. $(1) level, $(2) level folder;
+# sets spef_ss and so on.
 define handoff_spef
-if $(PYTHON) flow/handoff/manifest.py run $(1) $(2) build/signoff/$(1) > $(HANDOFF)/logs/$(1)_run.log \
+if $(PYTHON) flow/handoff/manifest.py extraction $(1) $(2) build/signoff/$(1) > $(HANDOFF)/logs/$(1)_run.log \
    && [ -s build/signoff/$(1)/parasitics/SS.spef ]; then \
   spef_ss=build/signoff/$(1)/parasitics/SS.spef; spef_tt=build/signoff/$(1)/parasitics/TT.spef; \
   spef_ff=build/signoff/$(1)/parasitics/FF.spef; \
 else \
-  echo "note: $(1) is $$(cat $(HANDOFF)/logs/$(1)_run.log), so the flow's own extraction is handed off"; \
+  echo "note: $$(cat $(HANDOFF)/logs/$(1)_run.log), so the flow's own extraction is handed off"; \
   spef_ss=$(2)/final.spef; spef_tt=$(2)/final.spef; spef_ff=$(2)/final.spef; \
 fi
 endef
