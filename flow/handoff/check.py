@@ -106,6 +106,7 @@ def check_liberty(slow_path, typical_path, fast_path):
     if set(slow) != set(typical) or set(slow) != set(fast):
         errors.append("the three views have different arcs")
     compared = 0
+    offsets = []
     for key in sorted(slow):
         if key[2] not in ("rising_edge", "falling_edge", "min_clock_tree_path", "max_clock_tree_path"):
             continue
@@ -113,6 +114,13 @@ def check_liberty(slow_path, typical_path, fast_path):
             values = [arcs.get(key, {}).get(table) for arcs in (slow, typical, fast)]
             if None in values:
                 errors.append(f"{key[0]} {key[2]} {table} is missing in a view")
+                continue
+            # Entries under 1 ps hold no cell delay: at the top, the divider
+            # taps the clock at the port (0.4 ps of wire), and the falling
+            # edge of its divided clock counts back half a period (-444 ps
+            # at every corner).
+            if max(values) < 1.0:
+                offsets.append(f"{key[0]} {key[2]} {table}")
                 continue
             compared += 1
             if not values[0] > values[1] > values[2]:
@@ -123,7 +131,8 @@ def check_liberty(slow_path, typical_path, fast_path):
     tree = {key[2]: [arcs[key].get("cell_rise") for arcs in (slow, typical, fast)]
             for key in slow if key[2].endswith("clock_tree_path") and key in typical and key in fast}
     summary = f"{compared} arcs shrink from slow to fast; clock tree rise min {tree.get('min_clock_tree_path')}, " \
-              f"max {tree.get('max_clock_tree_path')} ps"
+              f"max {tree.get('max_clock_tree_path')} ps" + \
+              (f"; under 1 ps, not compared: {', '.join(offsets)}" if offsets else "")
     return errors[:10] + ([f"and {len(errors) - 10} more"] if len(errors) > 10 else []), summary
 
 
