@@ -118,3 +118,106 @@ stage's database was overwritten; its routed and final databases, GDS,
 netlist and views are those that sign-off and the top read, and the top's
 GDS was made with the partition's GDS taken as up to date.
 
+Sign-off
+--------
+
+``signoff run signoff/fec_top.toml -j 13`` read the final database with
+the configuration of commit 952ee8d:
+
+==============================  ==================  ==================
+Figure                          run 3               run 4
+==============================  ==================  ==================
+setup, func and capture SS      -14.9 ps, 16 ends   -29.9 ps, 35 ends
+hold, func FF                   -28.1 ps, 57 ends   -13.0 ps, 57 ends
+hold, shift FF                  -52.3 ps, 92 ends   -30.7 ps, 94 ends
+output hold, shift FF           -76.0 ps            -69.6 ps
+                                                    (scan_out[1])
+slew over 320 ps                215 pins (SS),      24 pins (SS), 42
+                                worst 552 ps        (FF), worst 391 ps
+clock-pin slew, TT              273 ps              46.6 ps, pass
+port skew, clk, SS              91.9 ps             58.9 ps, pass
+top hold buffers                3,424               5,339
+IR drop at the bumps            13.73 mV (1.96%)    12.87 mV (1.84%)
+power, virus load (TT)          380.5 mW            380.4 mW
+drc, lvs, routing, grid         pass                pass
+==============================  ==================  ==================
+
+The verdict is ``SIGNOFF FAIL fec_top (not signed off): 26 passed;
+failed: crossings, clocks, record; open: slack, electrical``.
+``crossings`` and ``clocks`` failed only on their pending rows, since
+both now pass, and the rows are removed. ``record`` failed because the
+figures moved from the recorded second run. The setup miss is now read on
+the partition views with sign-off's extraction, and is the crossbar's far
+reach (from ``u_part3/xo_pos[8]`` into ``u_xbar.g_dest[7].head[8]``). The
+output hold at ``scan_out[1]`` comes from the end of scan chain 1 on an
+AXI register (``u_axil.w_bits[2]``), which in shift and func is clocked
+about 180 ps ahead of the core registers that the port budget counts
+from; the flow's hold stage read it as met.
+
+Flat timing and clocks
+----------------------
+
+``flow/check/flat_timing.sh`` read both final netlists with sign-off's
+extraction of each level (partition run 7, top run 4):
+
+.. code-block:: text
+
+   mode     corner  setup ws   setup tns   hold ws    hold tns   clk ins clk skew  axil ins axil skew
+   func     ss        -48.06    -1991.32     16.98        0.00    626.41   123.11    506.60    58.94
+   func     ff        157.32        0.00    -60.54     -270.30    472.77    88.25    285.48    35.74
+   shift    ss       2817.02        0.00     -2.46       -2.46    626.41   123.11    424.09    58.94
+   shift    ff       3257.95        0.00   -101.70    -1009.98    472.77    88.25    245.00    35.74
+   capture  ss        -48.06    -1991.32     -2.46       -2.46    626.41   123.11    506.60    58.94
+   capture  ff        150.86        0.00    -67.73     -359.19    472.77    88.25    285.48    35.74
+
+Flat setup improved from -106 to -48 ps and flat hold from -133 to -102
+ps; apart from the two ``scan_out`` ports, no hold endpoint misses by
+more than 31 ps. The ``clk`` skew fell from 202 to 123 ps at SS and
+passes at FF (88 ps). The latest ``clk`` sink is now the clock stop
+line's last stage at 626 ps, one register on its own leaf, which the
+repeater and the leaf made 12 ps later than the partitions' latest
+registers (613.8 ps); the insertion misses 600 ps either way, since the
+trunk takes 364 to 372 ps to the partition pins and the partition's own
+tree 242 ps with its four balancing buffers. The earliest sinks are the
+partitions' register file and SRAM clocks at 503 ps. The partition clock
+tree change of commit d99d4f2, built to routing in a scratch folder with
+the flow's extraction, puts every register and macro clock pin of the
+partition within 211 to 261 ps (run 7: 160 to 261 ps); it is not yet
+signed off.
+
+Project checks on the final netlists of top run 4 and partition run 7:
+``tests/scan/run.sh`` shifts all 16 chains (SCAN PASS),
+``tests/scan/atspeed.sh`` passes with the divider set either way before
+the last shift edge, ``tests/xsim/run.sh`` finds no unknown control
+output after reset, and ``flow/check/slvt.py`` counts 29.11% SLVT flat
+(partition 30.59%, top 12.73%).
+
+IR
+--
+
+The top's drop at the bumps is 12.87 mV (1.84%), flat at 1.25 times the
+virus load 14.90 mV (2.13%) on VDD and 16.08 mV (2.30%) on VSS
+(``flow/check/ir_maps.py build/signoff/fec_top run4 build/signoff/fec_part
+run7``, ``runs/ir/top_run4_*.png``, ``flat_top_run4_part_run7_*.png``,
+``top_run4_part_run7_regions.txt``). The worst VSS region is still the
+west end of the spine (0, 140 um); it fell from 13.73 to 12.87 mV as the
+region's power fell from 1.70 to 1.49 mW (ingress 1.30 to 1.21 mW, clock
+buffers 0.39 to 0.27 mW, one stage fewer there). None of the run's fixes was for IR, so
+no timing was traded for it.
+
+ECO on the routed layout
+------------------------
+
+A timing ECO stage (``make top-eco``, ``flow/fec_top/eco.tcl``) was
+written and tried on the third run's routed database: slew repair at SS
+and hold repair at FF on sign-off's extraction work (hold +10 ps in shift
+with 406 buffers in a trial; 1,850 buffers for all modes), but its
+incremental detailed route had not ended after 100 minutes at three
+threads and was stopped, so it is not part of ``top-gds``. It was not run
+on this run's database.
+
+What was not run
+----------------
+
+The saturating run's power, memory BIST on the top's final netlist (the
+``gatesim`` check of sign-off passes), and the ECO on this database.
