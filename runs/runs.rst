@@ -39,7 +39,7 @@ fec_top    third run                    clock tree  -1.2      -1.2        none  
 fec_top    third run                    global rt.  -94.9     -2,368      none       0         none   5,540        28,001        ``fec_top_third_route.rst``
 fec_top    third run, AXI balance       global rt.  -40.0     -633        none       0         none   5,539        27,995        ``fec_top_third_route.rst``
 fec_top    third run, hold repair       global rt.  not kept  not kept    +6.0       0         none   not kept     31,419        ``fec_top_third_route.rst``
-fec_top    third run                    sign-off    -14.9     not kept    -76.0      0         0      not kept     not kept             ``fec_top_third_route.rst``
+fec_top    third run                    sign-off    -14.9     not kept    -76.0      0         0      not kept     not kept      ``fec_top_third_route.rst``
 fec_top    fourth run                   global rt.  -109.3    -2,385      none       0         none   5,563        28,138        ``fec_top_fourth_route.rst``
 fec_top    fourth run, clock balance    global rt.  -57.9     -8,329      none       0         none   5,563        28,137        ``fec_top_fourth_route.rst``
 fec_top    fourth run, setup repair     global rt.  -29.9     -1,525      none       0         none   5,564        28,144        ``fec_top_fourth_route.rst``
