@@ -3,7 +3,7 @@ Integration notes
 
 The DSP carries four staircase decoder tiles for its 800G line. Each tile is the hardened block ``fec_top``, a 599.872 x 299.936 um rectangle in ASAP7 that contains eight copies of the hardened partition ``fec_part`` (``u_part0`` to ``u_part7``, 139.968 x 118.260 um each) in two rows on either side of a 40 um spine. Ingress enters at the west end of the spine and egress leaves at its east end. The clock, reset, AXI4-Lite and test ports are on the south edge, with ``clk`` at the southwest corner. The tile takes its supply only from the bump array over it. The behaviour at the ports and the registers is given in Ports and registers, and the floorplan, clocking and budgets in the specification.
 
-The tile is not signed off. The partition passed sign-off in its run 6. The latest top layout, top run 2, fails sign-off and the flat checks (section Sign-off status). Every figure below names the run that produced it, and the figures of top run 2 will be replaced by those of the signed-off top run.
+The tile is not signed off. The partition passed sign-off in its run 7. The latest top layout, top run 4, fails sign-off on slack and slew and fails the flat timing, insertion and skew checks (section Sign-off status). Every figure below names the run that produced it, and the figures of top run 4 will be replaced by those of the signed-off top run.
 
 Ports and budgets
 -----------------
@@ -71,7 +71,7 @@ Input and output delays count from the clock arrival at a reference register of 
 
 The clock ``clk`` has a period of 889 ps in the functional and capture modes and 8,000 ps in the shift mode, and ``axil_clk`` has twice the period of ``clk``. Of each cycle the tile keeps 506 ps for ingress, 418 ps for egress and 773 ps for AXI4-Lite after uncertainty, as derived in the specification, section Timing budgets. In the functional mode both resets enter two-flop synchronisers. They may be asserted and released at any time and are constrained only to reach the synchronisers within 889 ps of the port, without a hold check. In the capture and shift modes the resets bypass the synchronisers and are timed like data. ``test_mode`` and ``scan_en`` are static within a mode, where case analysis holds them. They are timed with the whole period across their fan-out, so the tester must settle them at least one period before the first clock edge that uses them.
 
-The pins of top run 2 lie as follows. The coordinates are those of the tile in R0, with the origin at its southwest corner.
+The pins lie as follows, unchanged from top run 2 to top run 4, since the floorplan places them from fixed numbers. The coordinates are those of the tile in R0, with the origin at its southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ Clock arrival window
 
 Because the budgets count from the tile's reference register, each neighbour must clock its registers at about the same time as that register, as set by Design review, DR-16. A neighbour whose registers are clocked d later than the reference register loses d of setup slack on the paths that it launches into the tile and gains d of hold slack. On the paths that the tile launches to it, the reverse holds. The window for a neighbour therefore runs from the reference arrival minus the smaller of its input hold slack and output setup slack, to the reference arrival plus the smaller of its input setup slack and output hold slack, with the slacks of the tile's port paths in the functional mode at that corner. The times are given after the clock edge at the ``clk`` port. A neighbour that uses less than its budget can widen the window on that side by the amount left unused.
 
-``make handoff`` measures the window of the layout at hand in the same way as sign-off (one corner per session, the functional mode, the extracted parasitics), and writes it to ``fec_top_clock_window.txt``. The figures below are from top run 2, which is not signed off, and they will be replaced by those of the signed-off top run.
+``make handoff`` measures the window of the layout at hand in the same way as sign-off (one corner per session, the functional mode, the extracted parasitics), and writes it to ``fec_top_clock_window.txt``. The figures below are from top run 4 on partition run 7 (``make handoff-top HANDOFF_TOP_RUN='top run 4'``), which is not signed off, and they will be replaced by those of the signed-off top run.
 
 .. list-table::
    :header-rows: 1
@@ -130,46 +130,46 @@ Because the budgets count from the tile's reference register, each neighbour mus
    * - inner decoder
      - ``clk``
      - SS
-     - 609.5
-     - 560.5
-     - 702.3
+     - 526.6
+     - 500.3
+     - 624.9
    * - framer
      - ``clk``
      - SS
-     - 609.5
-     - 495.2
-     - 594.8
+     - 526.6
+     - 523.2
+     - 559.8
    * - AXI master
      - ``axil_clk_o``
      - SS
-     - 782.4
-     - 777.6
-     - 832.3
+     - 464.4
+     - 425.3
+     - 527.2
    * - inner decoder
      - ``clk``
      - FF
-     - 402.1
-     - 399.2
-     - 551.2
+     - 387.9
+     - 396.8
+     - 577.4
    * - framer
      - ``clk``
      - FF
-     - 402.1
-     - 331.3
-     - 447.3
+     - 387.9
+     - 354.4
+     - 456.2
    * - AXI master
      - ``axil_clk_o``
      - FF
-     - 499.5
-     - 493.9
-     - 511.6
+     - 253.6
+     - 250.5
+     - 286.1
 
-At SS the framer's window of top run 2 lies wholly before the reference, because ``out_ready`` misses its setup time by 14.7 ps at the ready register of egress lane 0. The AXI window is narrow because the AXI inputs keep only 4.8 ps (SS) and 5.6 ps (FF) of hold slack against a minimum input delay of 0 ps. The reference registers are ``u_ingress.credit[59]`` (SS) and ``u_ingress.ing_data[44]`` (FF) for ``clk``, and ``u_axil.w_bits[1]`` (SS) and ``u_axil.s_axil_rdata[7]`` (FF) for ``axil_clk``. Each is the register nearest the mean insertion of the tile's own registers of its clock. The partitions' registers are not counted, and they are clocked later (up to 777 ps flat at SS in top run 2).
+At SS the framer's window is narrow (523.2 to 559.8 ps), because the smaller of the egress ports' input hold and output setup slack is 3.4 ps. At FF the inner decoder's window lies wholly after the reference, because the smaller of the ingress ports' input hold and output setup slack is -8.9 ps, so the inner decoder must clock its registers at least that much later than the tile's reference register. The reference registers are ``u_sched.lanes_waiting[0]`` (SS) and ``u_xbar.g_dest[4].g_sent[0].count[7]`` (FF) for ``clk``, and ``u_axil.w_bits[2]`` (SS) and ``u_axil.s_axil_rdata[12]`` (FF) for ``axil_clk``. Each is the register nearest the mean insertion of the tile's own registers of its clock. The partitions' registers are not counted, and they are clocked later (up to 614 ps flat at SS in top run 4).
 
 Forwarded AXI clock
 -------------------
 
-The AXI4-Lite slave runs on ``axil_clk``, which is ``clk`` divided by two in a register at the southwest corner and passed through the test clock mux. It is synchronous to ``clk``. The tile forwards it on ``axil_clk_o``, and the AXI master must run on that clock. At the port its rising edge follows the ``clk`` edge by 758.8 ps at SS and 474.5 ps at FF (top run 2). To fall within the AXI window above, the master's registers must therefore be clocked 18.8 to 73.5 ps after the ``axil_clk_o`` pin at SS and 19.4 to 37.1 ps after it at FF.
+The AXI4-Lite slave runs on ``axil_clk``, which is ``clk`` divided by two in a register at the southwest corner and passed through the test clock mux. It is synchronous to ``clk``. The tile forwards it on ``axil_clk_o``, and the AXI master must run on that clock. At the port its rising edge follows the ``clk`` edge by 163.6 ps at SS and 83.0 ps at FF (top run 4). To fall within the AXI window above, the master's registers must therefore be clocked 261.7 to 363.6 ps after the ``axil_clk_o`` pin at SS and 167.5 to 203.1 ps after it at FF.
 
 ``axil_clk_o`` is held low for most of a core reset, as given in Ports and registers, section Resets. In the shift mode it carries ``clk`` at 125 MHz, so the AXI master must be in test or held in reset while the tile is scanned.
 
@@ -256,7 +256,7 @@ Both levels have full scan. The SRAMs are on no chain and are covered by the mem
      - 1.125 GHz
      - divider
 
-The tile has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Each passes through two of the 32 partition chains and a share of the top's flops. In top run 2 with partition run 6 the chains hold 3,574 to 3,576 flops, and chains 1, 3 and 5 invert, so their data leaves complemented. A full load therefore takes 3,576 shift cycles (28.6 us at 125 MHz). The chain order of each layout is written by the flow to ``scan_chains.tsv`` of each level.
+The tile has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Each passes through two of the 32 partition chains and a share of the top's flops. In top run 4 with partition run 7 the chains hold 3,572 to 3,574 flops, and the even chains from 2 to 14 invert, so their data leaves complemented. A full load therefore takes 3,574 shift cycles (28.6 us at 125 MHz). The chain order of each layout is written by the flow to ``scan_chains.tsv`` of each level.
 
 A pattern is applied as follows:
 
@@ -287,7 +287,7 @@ Routing layers and placement
      - M1, M2, M5, M6
      - M7 and above
 
-The tile's LEF blocks M1 to M9 over its outline, so the DSP routes nothing across it. The blockage written from top run 2 ends 1.355 um short of the north edge, and that strip must be treated as blocked too.
+The tile's LEF blocks M1 to M9 over its outline, so the DSP routes nothing across it. The blockage written from top run 4 ends 1.355 um short of the north edge, and that strip must be treated as blocked too.
 
 The four tiles are placed by the following rules:
 
@@ -331,20 +331,20 @@ Hand-off views
      - ``fec_top_clock_window.txt``
      - the window of section Clock arrival window for this layout
 
-Each Liberty view is written in a session of its own with one corner loaded, from the level's netlist and SPEF, with the SDC in which the input drivers are left out, because the timing model would add a driver's delay to every arc. No case analysis is applied, so the arcs of every mode are present. The tile's view takes each partition from the partition's view of the same corner. The SPEF files are the sign-off extraction when the sign-off report read the same database and its figures are those recorded in ``runs/signoff.csv``. Otherwise the flow's own extraction is handed off, and the target prints a note and the MANIFEST says that the level is unsigned. The kit has one set of extraction rules, so the three SPEF files of a level are one extraction, and the corners differ in their libraries only. The mode SDCs are written back by the timer with all three corners loaded, with every port budget tied to its reference register, in ps and fF.
+Each Liberty view is written in a session of its own with one corner loaded, from the level's netlist and SPEF, with the SDC in which the input drivers are left out, because the timing model would add a driver's delay to every arc. No case analysis is applied, so the arcs of every mode are present. The tile's view takes each partition from the partition's view of the same corner. The SPEF files are the sign-off extraction when the sign-off report read the same database, signed off or not. Otherwise the flow's own extraction is handed off, and the target prints a note. The MANIFEST names the sign-off run only when its figures are those recorded in ``runs/signoff.csv``, and otherwise says that the level is unsigned. The kit has one set of extraction rules, so the three SPEF files of a level are one extraction, and the corners differ in their libraries only. The mode SDCs are written back by the timer with all three corners loaded, with every port budget tied to its reference register, in ps and fF.
 
 OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in the shift and capture modes the gated registers would drop out of the mean clock arrival that places the reference register. The hand-off therefore reads the kit's register libraries from a copy in which the condition on the gate's clock arc is removed, as sign-off does, and stops if the kit's libraries no longer carry it. A reader who times the shift and capture SDCs with the libraries as shipped will find the gated registers unclocked.
 
 Each view is checked as it is written, and the target stops on the first failure:
 
 - SPEF: every driver with a load has its parasitics.
-- Liberty: every clock-to-output and clock tree arc is shorter at TT than at SS and shorter again at FF, so a view written with another corner's delays fails.
+- Liberty: every clock-to-output and clock tree arc is shorter at TT than at SS and shorter again at FF, so a view written with another corner's delays fails. Entries under 1 ps hold no cell delay and are listed instead: the tile's ``clk`` reaches the divider at its port after 0.4 ps of wire, and the falling edge of the divided clock counts back half a period.
 - SDC: each mode holds ``test_mode`` and ``scan_en`` at the values of section Test.
 - LEF: every pin of the Liberty view is present with a shape, VDD and VSS have shapes on the level's top layer (M6 of the partition, M9 of the tile), and every routing layer up to it is blocked and none above.
 
 ``make handoff-negative`` shows each check failing on a bad copy of the partition's views: a layout folder without its files, a LEF without supply pins, a fast view with the slow delays, a shift SDC without case analysis, and a SPEF with the parasitics of one net. It needs the views of ``make handoff-part`` and writes only to ``build/handoff/negative``.
 
-The tile's Liberty view has no arcs for the AXI4-Lite ports, because the timing model covers only clocks that are defined at ports, and ``axil_clk`` is generated inside the tile. The AXI4-Lite interface must therefore be timed from the SDC budgets and the clock window. Its clock tree arcs are not usable either, since at SS they give 444 ps as the longest insertion of ``clk`` while the tile's own registers reach 681 ps in top run 2. The clock-to-output and check arcs of the ``clk`` ports include the insertion of their registers.
+The tile's Liberty view has no arcs for the AXI4-Lite ports, because the timing model covers only clocks that are defined at ports, and ``axil_clk`` is generated inside the tile. The AXI4-Lite interface must therefore be timed from the SDC budgets and the clock window. Its clock tree arcs are not usable either, since at SS they give 0.4 ps (the divider at the port) as the shortest and 580.7 ps as the longest insertion of ``clk``, while flat timing reads 503 to 626 ps at the registers in top run 4. The clock-to-output and check arcs of the ``clk`` ports include the insertion of their registers.
 
 These views are estimates:
 
@@ -360,13 +360,13 @@ Sign-off status
 
    * - Run
      - Result
-   * - partition run 6, ``signoff run``
-     - SIGNOFF PASS, 27 checks. Setup +9.6 ps at SS, hold +7.5 ps at FF, IR 0.291%, DRC and LVS clean, 43.8 mW.
-   * - top run 2, ``signoff run`` (on partition run 6)
-     - SIGNOFF FAIL, 23 checks pass. ``macros`` fails because the top was placed and routed on the partition's run-2 LEF. The pending list holds the open checks with their figures, which are setup -127 ps at SS (func) and -387 ps (capture), hold -32 ps at FF (func) and -108 ps (shift), slew over 320 ps on 303 pins, clock port skew of 127 ps (``clk``) and 168 ps (``axil_clk``), the IR drop given above and 7 DRC markers of V7.AUX.1 at the west edge.
-   * - top run 2, own checks
-     - Flat timing fails (setup -139 ps func and -470 ps capture at SS, hold -32 ps func at FF and -84 ps shift), flat ``clk`` insertion 777 ps against 600 ps, flat skew 578 ps (``clk``) and 324 ps (``axil_clk``), flat IR fails. The SLVT share (28.0%), the scan shift through all 16 chains and the four-state simulation pass.
+   * - partition run 7, ``signoff run``
+     - SIGNOFF PASS, 28 checks. Setup +14.3 ps at SS, hold +6.8 ps at FF, clock insertion 230.5 ps, IR 0.288%, DRC and LVS clean, 44.23 mW.
+   * - top run 4, ``signoff run`` (on partition run 7)
+     - SIGNOFF FAIL, 26 checks pass, among them clocks, drc, lvs, routing, grid, ir and macros. Open: setup -29.9 ps at SS on 35 endpoints at the crossbar's far reach, hold -13.0 ps (func) and -30.7 ps (shift) at FF, output hold -69.6 ps at ``scan_out[1]``, and 24 pins over the 320 ps slew limit at SS (42 at FF).
+   * - top run 4, own checks
+     - Flat timing fails: setup -48 ps at SS (func and capture), hold -60.5 ps (func), -101.7 ps (shift) and -67.7 ps (capture) at FF, worst at ``scan_out[1]``. The flat ``clk`` insertion is 626 ps against 600 ps and its skew 123 ps at SS against 100 ps (88 ps at FF). Flat IR at 1.25 times the virus load, the SLVT share (29.11%), the scan shift through all 16 chains, the at-speed capture of DR-11 and the four-state simulation pass.
 
-Memory BIST was run in simulation on the final netlists of partition run 6 and top run 1. The sign-off of top run 2 read the partition's timing views from its own flow, which carry the partition's pin loads without its wires. The hand-off views of the partition include the extracted wires, and at SS their clock-to-output arcs are 52 to 133 ps longer and their clock insertion 45 ps longer. Top run 2's timing at the partition pins is therefore optimistic by that much, while the flat timing check, which reads both netlists with their SPEF, is not affected.
+Memory BIST was run in simulation on the partition's final netlist by sign-off's ``gatesim`` check (partition run 7), and the same check passed at the top in run 4. The top's sign-off of run 4 read the partition's timing views written from sign-off's extraction of partition run 7, the same extraction that the hand-off views and the flat timing check use.
 
-No run has yet made the at-speed capture check of DR-11 on a top layout, compared the Liberty views with the flat timing, checked the LEF abstracts against the GDS, read the written mode SDCs in a sign-off run, checked tiles placed side by side for DRC, or made ``signoff run --release``.
+No run has yet compared the Liberty views with the flat timing, checked the LEF abstracts against the GDS, read the written mode SDCs in a sign-off run, checked tiles placed side by side for DRC, or made ``signoff run --release``.
