@@ -91,7 +91,7 @@ The plan was reviewed before design work by working concrete cases through it an
      - medium
      - Port delays had no defined clock reference. Counted from the ``clk`` port, the egress output delay leaves 418 ps for insertion, clock-to-output delay and route, so it fails with 450 ps or more of insertion to the egress registers.
      - Port budgets count from the mean clock arrival at the port registers (``at_mean_arrival``). The neighbours' clocks must then arrive with the tile's insertion, and the integration notes give the required arrival window relative to the ``clk`` port per corner.
-     - the constraint checks in CI, and port budgets at the port registers in the first full pass. The latter is not run yet.
+     - the constraint checks in CI, and the window measured by ``make handoff-top`` on top run 4 (Integration notes, section Clock arrival window). Open until the top is signed off: at FF the ingress ports keep -8.9 ps, so the inner decoder's window lies after the reference.
    * - DR-17
      - high
      - The top's 2.0% IR share is contradicted by the plan's supporting figure, which gives about 2.6% at the tile's bump density and 1.6 W/mm2.
