@@ -178,7 +178,15 @@ line's last stage at 626 ps, one register on its own leaf, which the
 repeater and the leaf made 12 ps later than the partitions' latest
 registers (613.8 ps); the insertion misses 600 ps either way, since the
 trunk takes 364 to 372 ps to the partition pins and the partition's own
-tree 242 ps with its four balancing buffers. The earliest sinks are the
+tree 242 ps with its four balancing buffers. The final DEF shows why the
+trunk is slower than the specification's estimate: the west channel net
+runs 148 um on M5, the spine nets ``clk_trunk_1_out``,
+``clk_trunk_2_out`` and ``part_clk_root_out`` 149, 146 and 296 um on M4
+(at default width, since the route stage resets the rule there), and only
+the two nets into the partition pins on M6. A trial that routed only the
+trunk nets as clock nets with the clock layer range set to M6 and M7
+(the other clock nets routed as signals) did not finish its global route
+in 11 minutes and was stopped. The earliest sinks are the
 partitions' register file and SRAM clocks at 503 ps. The partition clock
 tree change of commit d99d4f2, built to routing in a scratch folder with
 the flow's extraction, puts every register and macro clock pin of the
