@@ -29,8 +29,10 @@ TT       62.0 / 140.6          94.7 / 176.8
 FF       52.0 / 117.2          81.9 / 154.5
 =======  ====================  ====================
 
-The LEF is unchanged. ``make signoff`` now runs the partition's sign-off
-before its abstract.
+The view session also stops when a loaded driver has no parasitics in the
+SPEF; with one net taken out of the sign-off SPEF it stopped with "1
+loaded drivers without parasitics". The LEF is unchanged. ``make
+signoff`` now runs the partition's sign-off before its abstract.
 
 Clock
 -----
