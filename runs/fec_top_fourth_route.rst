@@ -215,6 +215,25 @@ region's power fell from 1.70 to 1.49 mW (ingress 1.30 to 1.21 mW, clock
 buffers 0.39 to 0.27 mW, one stage fewer there). None of the run's fixes was for IR, so
 no timing was traded for it.
 
+Power of the two sustained runs
+-------------------------------
+
+``signoff run ... -D power_run=+test=saturate --only power,ir`` read the
+saturating run at both levels, and ``flow/check/unit_power.py`` split
+both runs by unit (``runs/power/top_run4_units.txt``,
+``runs/power/part_run7_units.txt``). The partition draws 44.20 mW under
+the virus load and 42.10 mW in the saturating run, of which the three
+SRAMs take 23.6 mW in both (the sign-off configuration's added SRAM power,
+an overestimate) and the root search falls from 2.53 to 1.16 mW. The top's
+own cells draw 26.2 and 25.2 mW, most in the ingress (12.2 and 11.1 mW),
+the egress and the clock tree; the sign-off counts each partition with its
+own run's virus power in both columns, so the tile's figure for the
+saturating run (379.0 mW) is high by up to 8 x 2.1 mW. The virus load is
+the larger, so its maps stand. At 380.0 mW and 0.70 V each rail carries
+543 mA (679 mA at 1.25 times), 15.1 mA per bump with the current shared
+evenly over 36 bumps per rail; the saturating run's top drop is 12.55 mV
+(1.79%).
+
 ECO on the routed layout
 ------------------------
 
@@ -229,5 +248,5 @@ on this run's database.
 What was not run
 ----------------
 
-The saturating run's power, memory BIST on the top's final netlist (the
+Memory BIST on the top's final netlist (the
 ``gatesim`` check of sign-off passes), and the ECO on this database.

@@ -51,6 +51,14 @@ def main(argv):
         names.append(name)
         columns.append((level, watts))
 
+    # groups under 50 uW in every run (single top-level registers of the
+    # partition, stray delay buffers) are summed into one row
+    small = {unit for _, watts in columns for unit in watts
+             if all(watts.get(unit, 0.0) < 50e-6 for _, watts in columns)}
+    if len(small) > 1:
+        label = f"other ({len(small)} groups under 0.05 mW)"
+        for _, watts in columns:
+            watts[label] = sum(watts.pop(unit, 0.0) for unit in small)
     units = sorted({unit for _, watts in columns for unit in watts},
                    key=lambda unit: -max(watts.get(unit, 0.0) for _, watts in columns))
     width = max(len(unit) for unit in units + ["total", "mA per VDD bump, even share"])

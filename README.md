@@ -29,7 +29,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | clock skew, flat | 100 ps | `clk` 123.1 ps at SS, 88.3 ps at FF; `axil_clk` 58.9 ps (run 3: 202 ps) | same |
 | top IR drop at the bumps, virus load | 2.0% share | 12.87 mV, 1.84% (run 3: 13.73 mV), an overestimate (see Open) | top run 4, `signoff run` |
 | flat static IR at 1.25 times the virus load | 3% per rail | VDD 14.90 mV (2.13%), VSS 16.08 mV (2.30%) | top run 4 with partition run 7, `flow/check/ir_maps.py`, maps in `runs/ir` |
-| top power, virus load (TT) | | 380.4 mW, of which 353.8 mW in the partitions | top run 4, `signoff run` |
+| top power, virus load (TT) | | 380.4 mW, of which 353.8 mW in the partitions; saturating run 379.0 mW with the partitions at their virus power (partition alone: 44.20 and 42.10 mW); by unit in `runs/power` | top run 4 and partition run 7, `signoff run`, `flow/check/unit_power.py` |
 | hold buffers at the top | | run 4: 5,339 at a 15 ps margin (run 3: 3,424 at 6 ps) | top run 4 hold stage |
 | SLVT share of instances | at most 35% | 29.11% flat (partition 30.59%, top 12.73%) | top run 4 with partition run 7, `flow/check/slvt.py` |
 | scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | top run 4 with partition run 7, `tests/scan/run.sh` |
@@ -58,7 +58,6 @@ Open (each in `signoff/pending` with its figure):
 - the partition clock tree change that balances its macro clocks (commit d99d4f2) is built only to routing in a scratch folder (all clock pins within 211 to 261 ps), so `make` now rebuilds the partition from its clock tree, and partition run 7 is not what the committed scripts produce;
 - the timing ECO on the routed top (`make top-eco`) repairs hold and slew on sign-off's extraction, but its incremental detailed route did not end within 100 minutes at three threads in its one trial;
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
-- the saturating run's power was not repeated on run 4;
 - the partition has 46,225 placed cells against the plan's estimate of 24,000 (specification, section Measured figures).
 
 ## Use
