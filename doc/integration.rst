@@ -204,20 +204,20 @@ A finite stream needs seven further blocks after its last one, as given in Ports
 Power and bumps
 ---------------
 
-The tile expects a bump array at 50 um pitch over its whole area. Top runs 2 and 3 have 12 columns and 6 rows of bump sites, centred on the tile, from (24.936, 24.968) to (574.936, 274.968) um. The columns alternate VDD and VSS from the west, with VDD in the first, so each rail has 36 bumps, one per 5,000 um2, and each rail's bumps are 100 um apart along a row. Under each site the M9 strap of its net widens into a 10 um pad of 2 um bars, which is a pin of ``VDD`` or ``VSS`` in the LEF. The tile has no other supply connection. Its rails stop 0.54 um inside the outline.
+The tile expects a bump array at 50 um pitch over its whole area. Top runs 2 to 4 have 12 columns and 6 rows of bump sites, centred on the tile, from (24.936, 24.968) to (574.936, 274.968) um. The columns alternate VDD and VSS from the west, with VDD in the first, so each rail has 36 bumps, one per 5,000 um2, and each rail's bumps are 100 um apart along a row. Under each site the M9 strap of its net widens into a 10 um pad of 2 um bars, which is a pin of ``VDD`` or ``VSS`` in the LEF. The tile has no other supply connection. Its rails stop 0.54 um inside the outline.
 
-The currents below follow from the sign-off power of top run 3 under the power-virus load (380.5 mW at TT, 0.70 V, in the functional mode, ``signoff run --only grid,power,ir`` on its rebuilt final stage), of which the eight partitions take 353.8 mW (44.23 mW each, partition run 7). The static IR limit is set at 1.25 times this load. The average per bump assumes that the bumps share the current evenly. The current of the busiest bump was not extracted.
+The currents below follow from the sign-off power of top run 4 under the power-virus load (380.4 mW at TT, 0.70 V, in the functional mode), of which the eight partitions take 353.8 mW (44.23 mW each, partition run 7). The saturating run draws less (379.0 mW with the partitions counted at their virus power, 42.10 mW for a partition alone). The power of both runs by unit is in ``runs/power``. The static IR limit is set at 1.25 times this load. The average per bump assumes that the bumps share the current evenly. The current of the busiest bump was not extracted.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Top run 3
+   * - Top run 4
      - Virus load
      - 1.25 times the virus load
    * - power
-     - 380.5 mW
-     - 475.6 mW
+     - 380.4 mW
+     - 475.5 mW
    * - current per rail (VDD and VSS)
      - 544 mA
      - 679 mA
@@ -225,7 +225,7 @@ The currents below follow from the sign-off power of top run 3 under the power-v
      - 15.1 mA
      - 18.9 mA
 
-Sign-off feeds the grid at the bump pads as ideal sources, so the tile's IR limit covers the drop from the pads to the cells. That limit is 3% of the supply per rail at 1.25 times the virus load (21 mV at 0.70 V), shared as 2.0% for the top grid and 0.4% for a partition at the virus load itself (the specification, section Power grid). The drop ahead of the pads, in the package and the bumps, is outside the tile's share and must fit in what the DSP's own supply budget leaves above those 3%. Partition run 7 holds 0.288% (2.02 mV) and top run 3 1.96% (13.73 mV, at the west end of the spine). Flat at 1.25 times the load the same pair reads 14.90 mV (2.13%) on VDD and 17.16 mV (2.45%) on VSS. The maps of each rail are in ``runs/ir`` (``top_run3_*.png``, ``part_run7_*.png`` and ``flat_top_run3_part_run7_*.png``). These IR figures are estimates on the high side, since the SRAM power in the solves is 7.21 mW per 256x128 and 9.20 mW per 128x64 (section Hand-off views). A change of the package's bump sites needs the top IR analysis to be run again.
+Sign-off feeds the grid at the bump pads as ideal sources, so the tile's IR limit covers the drop from the pads to the cells. That limit is 3% of the supply per rail at 1.25 times the virus load (21 mV at 0.70 V), shared as 2.0% for the top grid and 0.4% for a partition at the virus load itself (the specification, section Power grid). The drop ahead of the pads, in the package and the bumps, is outside the tile's share and must fit in what the DSP's own supply budget leaves above those 3%. Partition run 7 holds 0.288% (2.02 mV) and top run 4 1.84% (12.87 mV, at the west end of the spine). Flat at 1.25 times the load the same pair reads 14.90 mV (2.13%) on VDD and 16.08 mV (2.30%) on VSS. The maps of each rail and the five worst regions per rail are in ``runs/ir`` (``top_run4_*.png``, ``part_run7_*.png``, ``flat_top_run4_part_run7_*.png`` and ``top_run4_part_run7_regions.txt``). These IR figures are estimates on the high side, since the SRAM power in the solves is 7.21 mW per 256x128 and 9.20 mW per 128x64 (section Hand-off views). A change of the package's bump sites needs the top IR analysis to be run again.
 
 Test
 ----
