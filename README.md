@@ -36,6 +36,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | at-speed capture with the divider ending shift at 0 and 1 (DR-11) | same AXI clock edges | 3 patterns at 2 and 4 capture pulses pass either way | top run 4 with partition run 7, `tests/scan/atspeed.sh` |
 | four-state simulation after reset | no unknown control output | passes at both levels | top run 4 with partition run 7, `tests/xsim/run.sh` |
 | memory BIST on the final netlist | passes | passes | partition run 7 (`gatesim`) |
+| hand-off views of both levels | every view | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and the clock window, each with its MANIFEST; every view check passes and `make handoff-negative` fails each on its bad copy | `make handoff-top HANDOFF_TOP_RUN='top run 4'` on top run 4 and partition run 7, commit f80f7c3 |
 | mutants caught (all, control) | 85%, 70% | top 28 of 30, 19 of 20 (the three survivors are argued equivalent in `runs/fec_top_third_route.rst`); partition 87%, 75% | top run 4 `signoff run`; partition run 7 |
 | coverage (lines, branches) | 90%, 90% | top 99.9%, 99.4%; partition 100%, 99.5% | top run 4 `signoff run`; partition run 7 |
 
@@ -54,11 +55,13 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 - the top's sign-off (run 4): setup -29.9 ps on 35 endpoints at the crossbar's far reach, where 348 ps of partition clock-to-output and about 660 ps of crossbar logic and wire share one cycle (the specification's remedy is another register stage in the top, an RTL change); hold -13 ps (func FF) and -31 ps (shift FF); output hold -69.6 ps at `scan_out[1]`, whose chain ends on an AXI register clocked about 180 ps ahead of the core mean; 24 pins over the slew limit at SS (42 at FF);
+- the `clk` insertion limit, missed by three runs with different trunks (run 2: 777 ps, run 3: 607 ps, run 4: 626 ps); the best is 607 ps (run 3), limited by the trunk, which the router put on M4 and M5 instead of M6 and M7 (371 ps to the partition pins against the plan's 300 ps), and by the partition's own tree (242 ps with four balancing buffers);
 - flat through the hierarchy: setup -48 ps, hold -102 ps at `scan_out[1]`, `clk` insertion 626 ps against 600 ps (the partitions' registers alone 614 ps: 372 ps of trunk and 242 ps of the partition's own tree) and skew 123 ps against 100 ps (the partition's register file and SRAM clocks 100 ps ahead of its registers);
 - the partition clock tree change that balances its macro clocks (commit d99d4f2) is built only to routing in a scratch folder (all clock pins within 211 to 261 ps), so `make` now rebuilds the partition from its clock tree, and partition run 7 is not what the committed scripts produce;
 - the timing ECO on the routed top (`make top-eco`) repairs hold and slew on sign-off's extraction, but its incremental detailed route did not end within 100 minutes at three threads in its one trial;
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
-- the partition has 46,225 placed cells against the plan's estimate of 24,000 (specification, section Measured figures).
+- the partition has 46,225 placed cells against the plan's estimate of 24,000 (specification, section Measured figures);
+- release 1.0: not made, since the tile is not signed off and no `make signoff` from a clean checkout was run on a release commit.
 
 ## Use
 
