@@ -363,7 +363,7 @@ Sign-off status
    * - partition run 7, ``signoff run``
      - SIGNOFF PASS, 28 checks. Setup +14.3 ps at SS, hold +6.8 ps at FF, clock insertion 230.5 ps, IR 0.288%, DRC and LVS clean, 44.23 mW.
    * - top run 4, ``signoff run`` (on partition run 7)
-     - SIGNOFF FAIL, 26 checks pass, among them clocks, drc, lvs, routing, grid, ir and macros. Open: setup -29.9 ps at SS on 35 endpoints at the crossbar's far reach, hold -13.0 ps (func) and -30.7 ps (shift) at FF, output hold -69.6 ps at ``scan_out[1]``, and 24 pins over the 320 ps slew limit at SS (42 at FF).
+     - SIGNOFF OPEN, 28 checks pass, among them clocks, crossings, drc, lvs, routing, grid, ir and macros. Open: setup -29.9 ps at SS on 35 endpoints at the crossbar's far reach, hold -13.0 ps (func) and -30.7 ps (shift) at FF, output hold -69.6 ps at ``scan_out[1]``, and 24 pins over the 320 ps slew limit at SS (42 at FF).
    * - top run 4, own checks
      - Flat timing fails: setup -48 ps at SS (func and capture), hold -60.5 ps (func), -101.7 ps (shift) and -67.7 ps (capture) at FF, worst at ``scan_out[1]``. The flat ``clk`` insertion is 626 ps against 600 ps and its skew 123 ps at SS against 100 ps (88 ps at FF). Flat IR at 1.25 times the virus load, the SLVT share (29.11%), the scan shift through all 16 chains, the at-speed capture of DR-11 and the four-state simulation pass.
 

@@ -147,7 +147,10 @@ drc, lvs, routing, grid         pass                pass
 The verdict is ``SIGNOFF FAIL fec_top (not signed off): 26 passed;
 failed: crossings, clocks, record; open: slack, electrical``.
 ``crossings`` and ``clocks`` failed only on their pending rows, since
-both now pass, and the rows are removed. ``record`` failed because the
+both now pass, and the rows are removed. With them gone, ``signoff run
+signoff/fec_top.toml -j 12 --record`` read the same database again and
+gave ``SIGNOFF OPEN fec_top (not signed off): 28 passed; open: slack,
+electrical``, and its figures are recorded in ``runs/signoff.csv``. ``record`` failed because the
 figures moved from the recorded second run. The setup miss is now read on
 the partition views with sign-off's extraction, and is the crossbar's far
 reach (from ``u_part3/xo_pos[8]`` into ``u_xbar.g_dest[7].head[8]``). The

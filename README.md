@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![Fourth routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run4_units.png)
 
-The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 7, `SIGNOFF PASS`, `runs/fec_part_frozen_outline.rst`). The latest top, top run 4 (`runs/fec_top_fourth_route.rst`, stage scripts of commit 952ee8d, on partition run 7), routes without a violation and passes 26 of the sign-off command's checks, clocks, drc, lvs, grid and ir among them; its `signoff run` is `SIGNOFF FAIL` on slack (setup -29.9 ps at the crossbar's far reach, output hold -69.6 ps at `scan_out[1]`) and electrical (24 pins over the slew limit at SS). Flat through the hierarchy, setup misses by 48 ps, hold by 102 ps at `scan_out[1]`, the `clk` insertion is 626 ps against 600 ps and its skew 123 ps against 100 ps. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 7, `SIGNOFF PASS`, `runs/fec_part_frozen_outline.rst`). The latest top, top run 4 (`runs/fec_top_fourth_route.rst`, stage scripts of commit 952ee8d, on partition run 7), routes without a violation and passes 28 of the sign-off command's checks, clocks, crossings, drc, lvs, grid and ir among them; its recorded `signoff run` is `SIGNOFF OPEN` on slack (setup -29.9 ps at the crossbar's far reach, output hold -69.6 ps at `scan_out[1]`) and electrical (24 pins over the slew limit at SS). Flat through the hierarchy, setup misses by 48 ps, hold by 102 ps at `scan_out[1]`, the `clk` insertion is 626 ps against 600 ps and its skew 123 ps against 100 ps. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | partition DRC, LVS, routing, electrical | clean | clean (worst slew 288 ps against 320 ps); the kit has no antenna rules | partition run 7 |
 | partition outline | 16,553 um2 | 139.968 x 118.260 um, 54.3% utilization at the start | partition run 7 |
 | instances per partition (plan's estimate 24,000; limit 48,000) | | 46,225 placed cells and 1,942 taps | partition run 7 |
-| top sign-off | SIGNOFF PASS | run 4: FAIL, 26 checks pass (clocks, drc, lvs, routing, grid, ir, macros, power, sdc, constrained, exceptions among them); open: slack and electrical; crossings and clocks failed only on their pending rows, now removed (run 3: 22 checks pass) | `runs/fec_top_fourth_route.rst`, commit 952ee8d |
+| top sign-off | SIGNOFF PASS | run 4: OPEN, 28 checks pass (clocks, crossings, drc, lvs, routing, grid, ir, macros, power, sdc, constrained, exceptions among them), open: slack and electrical; figures recorded with `--record` (run 3: FAIL, 22 checks pass) | `runs/fec_top_fourth_route.rst`, commit 952ee8d |
 | top outline | 179,924 um2 | 599.872 x 299.936 um, channels 8.0 um and 10.708 um at the south and north edges | top run 4, `make top-check` |
 | core clock, flat timing at SS and FF, every mode | 889 ps, 0 ps slack | run 4: setup -48.1 ps func and capture (sign-off on the partition views: -29.9 ps); hold -60.5 ps func FF, -101.7 ps shift FF, both at `scan_out[1]`, other endpoints within -31 ps (run 3: -106 ps, -132.8 ps) | top run 4 with partition run 7, `flow/check/flat_timing.sh` |
 | core clock insertion, flat (SS) | at most 600 ps | 626.4 ps at the clock stop line's last stage, 613.8 ps at the partitions' registers (run 3: 607.3 ps); `axil_clk` 506.6 ps against 715 ps | same |
