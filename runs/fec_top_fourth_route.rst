@@ -188,10 +188,14 @@ trunk is slower than the specification's estimate: the west channel net
 runs 148 um on M5, the spine nets ``clk_trunk_1_out``,
 ``clk_trunk_2_out`` and ``part_clk_root_out`` 149, 146 and 296 um on M4
 (at default width, since the route stage resets the rule there), and only
-the two nets into the partition pins on M6. A trial that routed only the
-trunk nets as clock nets with the clock layer range set to M6 and M7
-(the other clock nets routed as signals) did not finish its global route
-in 11 minutes and was stopped. The earliest sinks are the
+the two nets into the partition pins on M6. Two global routes of this run's clock tree database
+tried to hold it there by the clock layer range: with the range at M6 and
+M7 and every other clock net routed as a signal, the route had not ended
+after 11 minutes and was stopped; with the range at M6 and M7 for all
+clock nets it had not ended after 25 minutes (the same route with M4 to M7
+takes 166 s and brings the partition pins to 335 to 344 ps on its
+estimate). The trunk needs its own routing (pre-routed on M6 and M7 by
+script) in the next run. The earliest sinks are the
 partitions' register file and SRAM clocks at 503 ps. The partition clock
 tree change of commit d99d4f2, built to routing in a scratch folder with
 the flow's extraction, puts every register and macro clock pin of the
