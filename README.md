@@ -8,7 +8,7 @@ The tile is **not signed off**. The partition is signed off on the frozen outlin
 
 ## Targets and results
 
-Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean checkout of commit f4ca36b passed `make test` in 15.1 minutes, beside a top layout run.
+Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean checkout of commit a1cd65e passed `make test` in 18.5 minutes, beside other runs.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
