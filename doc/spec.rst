@@ -337,7 +337,7 @@ The divider is held at 0 while ``scan_en`` is 1 and for most of a core reset, an
 
 Both resets are synchronised in assertion and release by two-flop synchronisers in the ``clk`` domain (wrapper ``fec_sync``). No flop has an asynchronous clear, because no ASAP7 scan flop has one, and all logic uses synchronous reset or none. The core reset reaches the partitions through two pipeline registers. A core reset also resets the AXI domain and stops the AXI clock. In test mode the reset ports bypass the synchronisers. The behaviour at the ports, the timing and the minimum lengths are given in Ports and registers, section Resets.
 
-Both levels have full scan and clock gating. Clock gates are open while ``scan_en`` is 1. Each partition has four chains, 32 in all, and each of the 16 top chains passes through two partition chains and a share of the top's flops. Memory BIST runs March C- on all 24 SRAMs. It is written as RTL and run in simulation on the final netlist.
+Both levels have full scan and clock gating. Clock gates are open while ``scan_en`` is 1. Each partition has four chains, 32 in all, and each of the 16 top chains passes through two partition chains and a share of the top's flops. A top chain follows its flops' placement towards its ``scan_out`` port and ends on a core register: in shift the AXI registers take ``clk`` through the test input of the AXI clock mux, about 180 ps ahead of the core registers' mean from which the scan ports are timed, and a chain that ended on one missed output hold at ``scan_out[1]`` by 69.6 ps at FF (fourth top run). Memory BIST runs March C- on all 24 SRAMs. It is written as RTL and run in simulation on the final netlist.
 
 Each mode is timed on its own. In func and capture ``scan_en`` is held at 0, so every scan flop and every partition takes its functional input and the chains carry no data at speed. The scan paths (from ``scan_in``, into the scan inputs of the flops and partitions, and to ``scan_out``) are therefore timed for setup in shift alone, at 125 MHz, and for hold in every mode. The flat timing check confirms in func and capture that the scan enable of every scan flop is the constant 0 that the mode gives.
 
@@ -406,9 +406,9 @@ Clock tree
 
 The core clock reaches the partitions through a trunk of five BUFx24 stages in SLVT. The first stage sits at the ``clk`` port at the southwest corner, the second at the west end of the spine, 150 um up the west channel, and the third at the spine's quarter point, 150 um east. The fourth, the root, sits at the middle of the spine and drives one buffer at each quarter point, which drives the clock pins of the two partition columns on its side directly. Each partition pin is thus 690 um of wire and five stages from the port, and all eight see the same path. The partitions' clock pins face each other across the spine, so one net serves the south and the north partition of two columns.
 
-The stage length and buffer follow from the layers' RC at SS. At double width and spacing, M6 and M7 give about 6 ohm/um and 0.2 fF/um. A BUFx24 in SLVT has about 27 ps of intrinsic delay and 0.22 ps/fF of drive, and its input takes 2.35 fF. A stage of length L then takes 27 + 0.22 (0.2 L + 2.35) + 0.006 L (0.1 L + 2.35) ps, which is 50 ps for 150 um (332 ps/mm). The delay per mm is lowest between 200 and 250 um (316 ps/mm) and rises to 393 ps/mm at 100 um, so 150 um stays within 5% of the optimum while keeping the slew at each input short. The five stages (four of about 150 um and the last of 94 um to the pins) then take about 240 ps, and with the port driver the path to a partition pin is expected at 270 to 300 ps, inside the top's 300 ps share. The trunk nets along the west channel and the spine's middle carry a non-default rule of double width and spacing on M6 and M7. On M4 and M5 the double width met single-width vias and jogs, and M5 allows rectangles only, so those two layers keep the default width there. The two nets into the partition pins keep the default rule, since double spacing among the pins at the partition edge overflowed global routing. The trunk buffers and nets are marked so that no repair resizes or splits them. The router assigns the layers, and the tree is timed at the clock tree stage with the M5 RC of the platform's estimate, which overstates the trunk's delay.
+The stage length and buffer follow from the layers' RC at SS. At double width and spacing, M6 and M7 give about 6 ohm/um and 0.2 fF/um. A BUFx24 in SLVT has about 27 ps of intrinsic delay and 0.22 ps/fF of drive, and its input takes 2.35 fF. A stage of length L then takes 27 + 0.22 (0.2 L + 2.35) + 0.006 L (0.1 L + 2.35) ps, which is 50 ps for 150 um (332 ps/mm). The delay per mm is lowest between 200 and 250 um (316 ps/mm) and rises to 393 ps/mm at 100 um, so 150 um stays within 5% of the optimum while keeping the slew at each input short. The five stages (four of about 150 um and the last of 94 um to the pins) then take about 240 ps, and with the port driver the path to a partition pin is expected at 270 to 300 ps, inside the top's 300 ps share. The trunk nets along the west channel and the spine's middle carry a non-default rule of double width and spacing on M6 and M7. On M4 and M5 the double width met single-width vias and jogs, and M5 allows rectangles only, so those two layers keep the default width there. The two nets into the partition pins keep the default rule, since double spacing among the pins at the partition edge overflowed global routing. The trunk buffers and nets are marked so that no repair resizes or splits them. The five long nets, up the west channel, along the spine to the root, and the root nets of the partitions' branch and of the top's tree, are routed on M6 along the spine and on M7 up the channel by route guides of their own, which replace the global router's before detailed routing. The global router put them on M4 and M5 (fourth top run), and its clock layer range applies to the whole clock network, with which global routing did not end. Every stage before detailed routing times these five nets by a pi model and Elmore delays of that route at the double-width RC of M6 and M7, in place of the placement or global-route estimate. The model was compared with sign-off's extraction of the fourth run: with M4's RC it read the west-end spine net 8 ps slower than its extraction on M4.
 
-The top's own registers and clock gates take a second tree of the same shape from the trunk: a root at the middle of the spine, a buffer at each quarter point and a column buffer at each of the four partition columns. Each register or gate hangs on the column nearest to it, and the tree builder builds the rest below the column nets. Delay stages go between the trunk and whichever side is early, the top's tree or the partitions' branch, until the top's registers and the partitions' registers (pin arrival plus the insertion that the partition's timing view gives) meet within 12 ps at SS.
+The top's own registers and clock gates take a second tree of the same shape from the trunk: a root at the middle of the spine, a buffer at each quarter point and a column buffer at each of the four partition columns. Each register or gate hangs on the column nearest to it, and the tree builder builds the rest below the column nets. Delay stages go between the trunk and whichever side is early, the top's tree or the partitions' branch, until the top's registers and the partitions' registers (pin arrival plus the insertion that the partition's timing view gives) meet within 12 ps at SS. The crossbar's head registers are the exception: they are clocked two BUFx4 stages, about 48 ps at SS, behind their clock gates. Their data come from the partitions' ``xo_`` outputs up to 430 um along the spine, and in the fourth top run sign-off read -29.9 ps at SS into them, after setup repair on the global routes had stopped at the same figure, while their own paths into the partitions' ``xi_`` inputs kept 372 ps. The late clock takes its time from there.
 
 The clock tree stage balances on placement estimates with the M5 wire RC, and the routed tree differs from them. On the global routes the balance is therefore set again at SS. The tree builder gives each column's ungated registers a subtree of their own, and a subtree more than 12 ps ahead of the mean of all the top's registers takes BUFx4 delay stages at its root (third top run, routed: columns 2 and 3 at 441 and 410 ps against 495 to 513 ps for the rest). The stages at the root of the top's tree are then added or removed until the top's registers meet the partitions' registers within 12 ps, and only then is the AXI tree balanced to the core. Setup is then repaired once more at SS on the balanced clocks, ahead of hold repair. The partition's timing views for the top are written from sign-off's extraction of the routed partition, since the flow's own extraction leaves out via resistance and made the partition's clock tree 36 ps short at SS.
 

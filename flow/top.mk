@@ -65,7 +65,7 @@ top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
 # from the clock tree on, the fast corner joins for hold
-TOP_LATE_COMMON = $(TOP_COMMON) $(TOP_FLOW)/report.tcl $(TOP_FLOW)/rows.tcl $(TOP_PART_LIB:_ss.lib=_ff.lib)
+TOP_LATE_COMMON = $(TOP_COMMON) $(TOP_FLOW)/report.tcl $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/trunk.tcl $(TOP_PART_LIB:_ss.lib=_ff.lib)
 TOP_SLOW_ENV = TOP_CORNERS=ss
 TOP_FAST_ENV = TOP_CORNERS=ff
 TOP_BOTH_ENV = TOP_CORNERS='ss ff'

@@ -1,6 +1,7 @@
 source flow/fec_top/load.tcl
 source flow/fec_top/rows.tcl
 source flow/fec_top/report.tcl
+source flow/fec_top/trunk.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -312,6 +313,39 @@ set stop_net [clock_buffer clk_stop_line_leaf [[$leaf getMaster] getName] [expr 
 $stop_pin connect $stop_net
 puts [format "clock stop line on a leaf fed like %s, %.1f um away" [$leaf getName] [expr {$leaf_distance / double($dbu)}]]
 
+# The crossbar's head registers are clocked two BUFx4 stages (about 48 ps
+# at SS) behind their clock gates. Their data come from the partitions'
+# xo_ outputs up to 430 um along the spine, through the partition's own
+# clock tree and output register, and in the fourth top run sign-off read
+# -29.9 ps at SS into them, all on the far reach, where setup repair on the
+# global routes had already stopped at -29.9 ps. Their outputs into the
+# partitions' xi_ inputs kept 372 ps at SS, so the late clock takes its time
+# from there. Hold into them (scan inputs in shift) is repaired as usual.
+set heads 0
+foreach gate [$block getInsts] {
+  if {![regexp {^u_xbar\.g_dest\\?\[[0-9]+\\?\]\.u_head_gate\.gate$} [$gate getName]]} { continue }
+  set gclk [$gate findITerm GCLK]
+  set out_net [$gclk getNet]
+  lassign [$gate getLocation] x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  set name [string map {. _ [ _ ] _ \\ {}} [$gate getName]]
+  $gclk disconnect
+  set net [odb::dbNet_create $block ${name}_skew_in]
+  $net setSigType CLOCK
+  $gclk connect $net
+  set net [clock_buffer ${name}_skew_0 BUFx4_ASAP7_75t_L [expr {$x + 1.0}] $y $net]
+  set last [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_skew_1]
+  [$last findITerm A] connect $net
+  [$last findITerm Y] connect $out_net
+  $last setLocation [ord::microns_to_dbu [expr {$x + 2.0}]] [ord::microns_to_dbu $y]
+  $last setPlacementStatus PLACED
+  incr heads
+}
+if {$heads != 8} {
+  error "crossbar head clock gates: found $heads of 8"
+}
+
 # Delay at the root of the register tree, so that the top's registers meet
 # the partitions' registers. A partition's own insertion is the midpoint of
 # its view's clock tree paths.
@@ -335,6 +369,7 @@ foreach name $trunk_nets {
 set stage 0
 while {1} {
   estimate_parasitics -placement
+  trunk_parasitics
   set partition [expr {[partition_arrival $partitions] + $part_insertion}]
   set registers [register_arrival clk]
   set axil [register_arrival axil_clk]
@@ -396,6 +431,7 @@ if {[dict size $axil_branches] == 2} {
   set sides [dict create south $axil_side spine $axil_side]
   for {set stage 0} {$stage < 12} {incr stage} {
     estimate_parasitics -placement
+    trunk_parasitics
     set means [axil_region_arrival $spine_bottom $spine_top]
     puts [format "AXI branches: south %.1f ps, spine %.1f ps" [expr {[dict get $means south] * 1e12}] [expr {[dict get $means spine] * 1e12}]]
     set early [expr {[dict get $means south] < [dict get $means spine] ? "south" : "spine"}]
@@ -430,6 +466,7 @@ foreach net [$block getNets] {
 snap_to_rows
 detailed_placement -max_displacement {2000 600}
 estimate_parasitics -placement
+trunk_parasitics
 report_stage cts_pre_repair
 
 repair_design -max_wire_length 100
@@ -443,12 +480,14 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+trunk_parasitics
 repair_timing -setup -setup_margin 5 -repair_tns 100
 snap_to_rows
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+trunk_parasitics
 report_stage cts
 
 report_clock_skew -scenes ss > $::env(TOP_REPORTS)/cts_skew_ss.txt

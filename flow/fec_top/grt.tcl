@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/fec_top/load.tcl
+source flow/fec_top/trunk.tcl
 source flow/fec_top/rows.tcl
 source flow/fec_top/report.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
@@ -85,24 +86,29 @@ detailed_placement
 pin_access
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $::env(TOP_REPORTS)/grt_congestion.rpt
-estimate_parasitics -global_routing
+estimate_routed
 report_stage grt_pre_repair
 
 # Repair on the routed parasitics, with margin: sign-off's extraction
 # reads slews 10 to 15% above these (third top: 215 pins over 320 ps at
-# SS, 357 ps on a ten-load AO21x1 net that this repair had passed).
-repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 20
+# SS, 357 ps on a ten-load AO21x1 net that this repair had passed), and at
+# a 20% margin still up to 28% above on the scan enable's leaves (fourth
+# top: 24 pins over 320 ps at SS, 21 of them scan enable pins at 321 to
+# 329 ps).
+estimate_unmodelled
+repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 snap_to_rows
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_routed
 # setup in the functional mode, as at the clock tree
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+estimate_routed
 repair_timing -setup -setup_margin 5 -repair_tns 100
+estimate_unmodelled
 global_route -start_incremental
 snap_to_rows
 detailed_placement
@@ -110,7 +116,7 @@ global_route -end_incremental \
   -congestion_report_file $::env(TOP_REPORTS)/grt_congestion_repair.rpt
 check_placement -verbose
 global_connect
-estimate_parasitics -global_routing
+estimate_routed
 report_stage grt
 
 write_db $::env(TOP_OUT)

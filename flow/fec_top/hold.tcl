@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/fec_top/load.tcl
+source flow/fec_top/trunk.tcl
 source flow/fec_top/rows.tcl
 source flow/fec_top/report.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
@@ -20,16 +21,17 @@ foreach mode {shift func capture} {
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
+  estimate_routed
   repair_timing -hold -hold_margin 15
 }
+estimate_unmodelled
 snap_to_rows
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(TOP_REPORTS)/hold_congestion.rpt
 check_placement -verbose
 global_connect
-estimate_parasitics -global_routing
+estimate_routed
 report_stage hold
 
 write_db $::env(TOP_OUT)

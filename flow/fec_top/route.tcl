@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/fec_top/load.tcl
+source flow/fec_top/trunk.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -14,6 +15,9 @@ foreach name {M4 M5} {
   $rule setWidth [$layer getWidth]
   $rule setSpacing [$layer getSpacing]
 }
+
+# The trunk's long nets follow guides of their own on M6 and M7.
+trunk_guides
 
 # detailed route
 detailed_route \

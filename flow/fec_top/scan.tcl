@@ -90,6 +90,48 @@ proc split_by {flops axis parts} {
   return $result
 }
 
+# A chain ends on a core register. In shift the AXI registers take clk
+# through the test input of the AXI clock mux, about 180 ps ahead of the
+# core registers' mean, against which the scan ports are timed (fourth top
+# run: chain 1 ended on u_axil.w_bits[2], and scan_out[1] missed output
+# hold by 69.6 ps at FF in shift). A chain whose snake ends on AXI
+# registers takes its last core register from before them to its end.
+proc clock_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+proc axil_clocked {flop} {
+  set mux [[ord::get_db_block] findInst u_clk_rst.u_axil_mux.mux]
+  set driver [clock_driver [[$flop findITerm CLK] getNet]]
+  if {$driver eq ""} {
+    return 0
+  }
+  if {$driver eq $mux} {
+    return 1
+  }
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    return [expr {[clock_driver [[$driver findITerm CLK] getNet]] eq $mux}]
+  }
+  return 0
+}
+
+proc core_last {order} {
+  for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+    if {![axil_clocked [lindex $order $i]]} {
+      break
+    }
+  }
+  if {$i < 0 || $i == [llength $order] - 1} {
+    return $order
+  }
+  return [concat [lreplace $order $i $i] [list [lindex $order $i]]]
+}
+
 set band 2160
 set report [open $::env(TOP_REPORTS)/scan_chains.tsv w]
 puts $report "chain\tposition\tinstance"
@@ -109,14 +151,17 @@ foreach stripe [split_by $flops 0 4] {
       # gives scan_out two drivers.
       $net rename "scan_link_$chain"
       set position 0
-      foreach flop [snake $share $band [port_y $port]] {
+      foreach flop [core_last [snake $share $band [port_y $port]]] {
         [$flop findITerm SI] connect $net
         set net [output_net $flop]
         puts $report "$chain\t$position\t[$flop getName]"
         incr position
       }
       $port connect $net
-      puts "scan chain $chain: $position top flops after partition u_part$partition"
+      if {$position > 0 && [axil_clocked [[$net getFirstOutput] getInst]]} {
+        error "scan chain $chain ends on an AXI register"
+      }
+      puts "scan chain $chain: $position top flops after partition u_part$partition, ending on [[[$net getFirstOutput] getInst] getName]"
       incr side
     }
   }

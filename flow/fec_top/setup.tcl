@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/fec_top/load.tcl
+source flow/fec_top/trunk.tcl
 source flow/fec_top/rows.tcl
 source flow/fec_top/report.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
@@ -16,15 +17,19 @@ global_route -congestion_iterations 100 -allow_congestion
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+estimate_routed
 repair_timing -setup -setup_margin 5 -repair_tns 100
+estimate_unmodelled
+# Setup repair moves and resizes drivers after the slew repair of the
+# global routing stage; slew and capacitance are repaired again at SS.
+repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 snap_to_rows
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
 global_connect
-estimate_parasitics -global_routing
+estimate_routed
 report_stage setup
 
 write_db $::env(TOP_OUT)

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/fec_top/load.tcl
+source flow/fec_top/trunk.tcl
 source flow/fec_top/report.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
@@ -66,7 +67,7 @@ proc subtree_arrivals {} {
 # subtree takes delay stages at its root until it meets the mean of all the
 # top's registers.
 for {set round 0} {$round < 8} {incr round} {
-  estimate_parasitics -global_routing
+  estimate_routed
   set groups [subtree_arrivals]
   set total 0.0
   set count 0
@@ -94,6 +95,7 @@ for {set round 0} {$round < 8} {incr round} {
   if {![llength $early]} {
     break
   }
+  estimate_unmodelled
   global_route -start_incremental
   foreach root $early {
     set driver [[$block findNet $root] getFirstOutput]
@@ -112,7 +114,7 @@ foreach name $trunk_nets {
 set added 0
 set last_sign 0
 while {1} {
-  estimate_parasitics -global_routing
+  estimate_routed
   set partition [expr {[partition_arrival $partitions] + $part_insertion}]
   set registers [register_arrival clk]
   set core_stages [lsort -dictionary [lmap inst [$block getInsts] {
@@ -129,6 +131,7 @@ while {1} {
   }
   set last_sign $sign
 
+  estimate_unmodelled
   global_route -start_incremental
   if {$sign < 0} {
     insert_delay_stage $top_root clk_delay_skew_$added
@@ -158,7 +161,7 @@ set stages [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[string match clk_axil_delay_* [$inst getName]] ? [$inst getName] : [continue]}
 }]]
 while {1} {
-  estimate_parasitics -global_routing
+  estimate_routed
   set core [dict get [lindex [::clock_arrival::measure clk] 2] ss]
   set axil [dict get [lindex [::clock_arrival::measure axil_clk] 2] ss]
   puts [format "AXI balance: core registers %.1f ps, AXI registers %.1f ps, %d delay stages" \
@@ -168,6 +171,7 @@ while {1} {
   }
 
   # the last stage's loads move to its input net
+  estimate_unmodelled
   global_route -start_incremental
   set last [$block findInst [lindex $stages end]]
   set stages [lrange $stages 0 end-1]
