@@ -76,3 +76,52 @@ configuration's 4.0 or 3.0 mW, since sign-off adds the configured power to
 the model's (``macro_power_mw`` 23.6 mW for the three SRAMs, against the
 11.0 mW that the requirements give). The drop is therefore an
 overestimate.
+
+Partition run 8: macro clocks on the registers' arrival
+=======================================================
+
+Flat through the hierarchy, top run 4 read a ``clk`` skew of 123 ps at SS,
+bounded below by the partition's register file and SRAM clocks at 503 ps,
+about 100 ps ahead of its registers: the tree builder hangs each macro clock
+pin on a leaf of its own, and a leaf under a shallower branch clocked one
+SRAM 60 ps ahead. The clock tree stage of commit d99d4f2 gives each macro
+clock buffer BUFx4 delay stages (SLVT) until its pin meets the registers'
+mean within 12 ps on the placement estimate. At the clock tree stage of
+run 8 the low data SRAM took four stages, from 185.8 to 249.6 ps against
+the registers' 246.0 ps; the high data SRAM and the register file's two
+clocks were already at 257 to 261 ps.
+
+Run 8 rebuilt the partition from the clock tree stage with ``make
+part-gds`` at eight threads (global route 248 s, detailed route 2,103 s,
+no violation), ``signoff run signoff/fec_part.toml`` read it, and ``make
+part-abstract PART_ABSTRACT_SOURCE=final
+PART_ABSTRACT_SPEF=build/signoff/fec_part/parasitics`` wrote the views for
+the top from sign-off's extraction. The slow view's clock tree paths are now
+164.9 ps (``min_clock_tree_path``) and 221.3 ps (``max_clock_tree_path``).
+On sign-off's extraction at SS, every clock pin of the partition, registers
+and macros, lies within 180.3 to 261.7 ps of the ``clk`` pin.
+
+``SIGNOFF PASS fec_part: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, with ``record`` passing against run 7's recorded
+figures, which were not renewed.
+
+==============================  ==============  ==============
+Figure                          run 7           run 8
+==============================  ==============  ==============
+setup slack, worst mode (SS)    +14.3 ps        +14.2 ps
+hold slack (FF)                 +6.8 ps         +3.8 ps
+clock latency (SS)              230.5 ps        229.4 ps
+clock skew                      47.4 ps         47.5 ps
+port skew                       17.6 ps         15.2 ps
+clock-pin slew (TT)             32.9 ps         31.6 ps
+power, virus load (TT)          44.23 mW        44.24 mW
+IR drop                         0.288%          0.292% (2.04 mV)
+cell area                       6,421.6 um2     6,425.7 um2
+placed cells                    46,225          46,284
+wire length                     266,387 um      266,680 um
+mutants (all, control)          87%, 75%        87%, 75%
+==============================  ==============  ==============
+
+The sign-off command's clock latency and skew cover the registers, so they
+barely move; the change shows at the macros and in the flat figures of the
+top built on this run (top run 5).

@@ -45,6 +45,7 @@ fec_top    fourth run, clock balance    global rt.  -57.9     -8,329      none  
 fec_top    fourth run, setup repair     global rt.  -29.9     -1,525      none       0         none   5,564        28,144        ``fec_top_fourth_route.rst``
 fec_top    fourth run, hold repair      global rt.  not kept  not kept    met        0         none   5,953        33,483        ``fec_top_fourth_route.rst``
 fec_top    fourth run                   sign-off    -29.9     -256        -69.6      0         0      5,953        33,483        ``fec_top_fourth_route.rst``
+fec_part   run 8, macro clock stages    sign-off    +14.2     0           +3.8       0         0      6,426        46,284        ``fec_part_frozen_outline.rst``
 =========  ===========================  ==========  ========  ==========  =========  ========  =====  ===========  ============  ==========================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2
