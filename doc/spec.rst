@@ -408,7 +408,7 @@ The core clock reaches the partitions through a trunk of five BUFx24 stages in S
 
 The stage length and buffer follow from the layers' RC at SS. At double width and spacing, M6 and M7 give about 6 ohm/um and 0.2 fF/um. A BUFx24 in SLVT has about 27 ps of intrinsic delay and 0.22 ps/fF of drive, and its input takes 2.35 fF. A stage of length L then takes 27 + 0.22 (0.2 L + 2.35) + 0.006 L (0.1 L + 2.35) ps, which is 50 ps for 150 um (332 ps/mm). The delay per mm is lowest between 200 and 250 um (316 ps/mm) and rises to 393 ps/mm at 100 um, so 150 um stays within 5% of the optimum while keeping the slew at each input short. The five stages (four of about 150 um and the last of 94 um to the pins) then take about 240 ps, and with the port driver the path to a partition pin is expected at 270 to 300 ps, inside the top's 300 ps share. The trunk nets along the west channel and the spine's middle carry a non-default rule of double width and spacing on M6 and M7. On M4 and M5 the double width met single-width vias and jogs, and M5 allows rectangles only, so those two layers keep the default width there. The two nets into the partition pins keep the default rule, since double spacing among the pins at the partition edge overflowed global routing. The trunk buffers and nets are marked so that no repair resizes or splits them. The five long nets, up the west channel, along the spine to the root, and the root nets of the partitions' branch and of the top's tree, are routed on M6 along the spine and on M7 up the channel by route guides of their own, which replace the global router's before detailed routing. The global router put them on M4 and M5 (fourth top run), and its clock layer range applies to the whole clock network, with which global routing did not end. Every stage before detailed routing times these five nets by a pi model and Elmore delays of that route at the double-width RC of M6 and M7, in place of the placement or global-route estimate. The model was compared with sign-off's extraction of the fourth run: with M4's RC it read the west-end spine net 8 ps slower than its extraction on M4.
 
-The top's own registers and clock gates take a second tree of the same shape from the trunk: a root at the middle of the spine, a buffer at each quarter point and a column buffer at each of the four partition columns. Each register or gate hangs on the column nearest to it, and the tree builder builds the rest below the column nets. Delay stages go between the trunk and whichever side is early, the top's tree or the partitions' branch, until the top's registers and the partitions' registers (pin arrival plus the insertion that the partition's timing view gives) meet within 12 ps at SS. The crossbar's head registers are the exception: they are clocked two BUFx4 stages, about 48 ps at SS, behind their clock gates. Their data come from the partitions' ``xo_`` outputs up to 430 um along the spine, and in the fourth top run sign-off read -29.9 ps at SS into them, after setup repair on the global routes had stopped at the same figure, while their own paths into the partitions' ``xi_`` inputs kept 372 ps. The late clock takes its time from there.
+The top's own registers and clock gates take a second tree of the same shape from the trunk: a root at the middle of the spine, a buffer at each quarter point and a column buffer at each of the four partition columns. Each register or gate hangs on the column nearest to it, and the tree builder builds the rest below the column nets. Delay stages go between the trunk and whichever side is early, the top's tree or the partitions' branch, until the top's registers and the partitions' registers (pin arrival plus the insertion that the partition's timing view gives) meet within 12 ps at SS. The crossbar's head registers are the exception: they are clocked one BUFx4 stage, about 24 ps at SS, behind their clock gates. Their data come from the partitions' ``xo_`` outputs up to 430 um along the spine, and in the fourth top run sign-off read -29.9 ps at SS into them, after setup repair on the global routes had stopped at the same figure, while their own paths into the partitions' ``xi_`` inputs kept 372 ps. The late clock takes its time from there. It is one stage and not two because the domain's skew limit leaves little room above the partitions' latest registers: the partition's own registers spread over 81 ps (180 to 262 ps from its pin, partition run 8), and with two stages the clock tree stage's estimate put the head registers 32 ps past the partitions' latest ones.
 
 The clock tree stage balances on placement estimates with the M5 wire RC, and the routed tree differs from them. On the global routes the balance is therefore set again at SS. The tree builder gives each column's ungated registers a subtree of their own, and a subtree more than 12 ps ahead of the mean of all the top's registers takes BUFx4 delay stages at its root (third top run, routed: columns 2 and 3 at 441 and 410 ps against 495 to 513 ps for the rest). The stages at the root of the top's tree are then added or removed until the top's registers meet the partitions' registers within 12 ps, and only then is the AXI tree balanced to the core. Setup is then repaired once more at SS on the balanced clocks, ahead of hold repair. The partition's timing views for the top are written from sign-off's extraction of the routed partition, since the flow's own extraction leaves out via resistance and made the partition's clock tree 36 ps short at SS.
 

@@ -313,14 +313,18 @@ set stop_net [clock_buffer clk_stop_line_leaf [[$leaf getMaster] getName] [expr 
 $stop_pin connect $stop_net
 puts [format "clock stop line on a leaf fed like %s, %.1f um away" [$leaf getName] [expr {$leaf_distance / double($dbu)}]]
 
-# The crossbar's head registers are clocked two BUFx4 stages (about 48 ps
+# The crossbar's head registers are clocked one BUFx4 stage (about 24 ps
 # at SS) behind their clock gates. Their data come from the partitions'
 # xo_ outputs up to 430 um along the spine, through the partition's own
 # clock tree and output register, and in the fourth top run sign-off read
 # -29.9 ps at SS into them, all on the far reach, where setup repair on the
 # global routes had already stopped at -29.9 ps. Their outputs into the
 # partitions' xi_ inputs kept 372 ps at SS, so the late clock takes its time
-# from there. Hold into them (scan inputs in shift) is repaired as usual.
+# from there. A second stage would bring them 32 ps past the partitions'
+# latest registers on this stage's estimate (heads 568 to 595 ps, partition
+# registers up to about 563 ps), and the domain's skew, which the
+# partition's own registers already spread over 81 ps, over 100 ps. Hold
+# into them (scan inputs in shift) is repaired as usual.
 set heads 0
 foreach gate [$block getInsts] {
   if {![regexp {^u_xbar\.g_dest\\?\[[0-9]+\\?\]\.u_head_gate\.gate$} [$gate getName]]} { continue }
@@ -334,12 +338,11 @@ foreach gate [$block getInsts] {
   set net [odb::dbNet_create $block ${name}_skew_in]
   $net setSigType CLOCK
   $gclk connect $net
-  set net [clock_buffer ${name}_skew_0 BUFx4_ASAP7_75t_L [expr {$x + 1.0}] $y $net]
-  set last [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_skew_1]
-  [$last findITerm A] connect $net
-  [$last findITerm Y] connect $out_net
-  $last setLocation [ord::microns_to_dbu [expr {$x + 2.0}]] [ord::microns_to_dbu $y]
-  $last setPlacementStatus PLACED
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_skew_0]
+  [$stage findITerm A] connect $net
+  [$stage findITerm Y] connect $out_net
+  $stage setLocation [ord::microns_to_dbu [expr {$x + 1.0}]] [ord::microns_to_dbu $y]
+  $stage setPlacementStatus PLACED
   incr heads
 }
 if {$heads != 8} {
