@@ -17,16 +17,21 @@ global_route -congestion_iterations 100 -allow_congestion
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-estimate_routed
-repair_timing -setup -setup_margin 5 -repair_tns 100
-estimate_unmodelled
-# Setup repair moves and resizes drivers after the slew repair of the
-# global routing stage; slew and capacitance are repaired again at SS.
-repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20
-global_route -start_incremental
-snap_to_rows
-detailed_placement
-global_route -end_incremental
+# Repair, then the changed nets' global routes and the legal placement,
+# twice: the second pass repairs what the rerouted nets give back (fifth
+# top: the global routing stage's repair ended at +5.1 ps, and its routes
+# read -59.4 ps on the same paths).
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_routed
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  estimate_unmodelled
+  global_route -start_incremental
+  snap_to_rows
+  detailed_placement
+  global_route -end_incremental
+  estimate_routed
+  puts [format "setup pass %d: worst slack %.1f ps" $pass [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
 check_placement -verbose
 global_connect
 estimate_routed
