@@ -9,44 +9,45 @@ extracted parasitics; the others are the flow's own estimates at that stage.
 DRC is the count of router violations, or at sign-off the deck's markers
 that the command judges.
 
-=========  ===========================  ==========  ========  ==========  =========  ========  =====  ===========  ============  ==========================================
-level      run                          stage       WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC    area (um2)   instances     record
-=========  ===========================  ==========  ========  ==========  =========  ========  =====  ===========  ============  ==========================================
-fec_part   first RTL, port buffers x2   placement   -19.6     -1,562      -1.8       none      none   6,241        43,400        ``fec_part_first_placement.rst``
-fec_part   output buffers x4, free SE   placement   0 (+11.1) 0           -0.5       none      none   6,179        43,356        ``fec_part_first_placement.rst``
-fec_top    port list only               synthesis   none      none        none       none      none   3,334        21,269        ``fec_top_synth.rst``
-fec_top    stand-in, 444 ps controls    placement   -108.5    -347,345    none       none      none   not kept     not kept      ``fec_top_place.rst``
-fec_top    stand-in, 0 ps controls      placement   -6.2      -158.3      none       none      none   not kept     22,835        ``fec_top_place.rst``
-fec_top    placed-partition view        placement   -42.3     -224.5      none       none      none   not kept     not kept      ``fec_top_place.rst``
-fec_top    stand-in, ports per column   placement   +0.3      0           none       none      none   not kept     not kept      ``fec_top_place.rst``
-fec_top    partition abstract           placement   -45.5     -1,003.9    none       none      none   not kept     25,968        ``fec_top_place.rst``
-fec_top    crossbar reset register      placement   -7.3      -7.3        none       none      none   not kept     26,008        ``fec_top_place.rst``
-fec_top    chains end towards port      placement   +2.1      0           none       none      none   not kept     25,967        ``fec_top_place.rst``
-fec_part   run 1, clock tree            clock tree  +1.7      0           +5.9       none      none   not kept     not kept      ``fec_part_first_route.rst``
-fec_part   run 1, routed                sign-off    +10.2     0           +1.4       0         22     6,428        46,235        ``fec_part_first_route.rst``
-fec_part   run 2, pins and hold margin  global rt.  -7.6      -27.2       +16.8      0         none   not kept     not kept      ``fec_part_first_route.rst``
-fec_part   run 2, routed                sign-off    -13.5     -92.1       +18.4      0         0      6,912        52,928        ``fec_part_first_route.rst``
-fec_top    stock clock tree             clock tree  -253      -7,586      none       none      none   5,325        27,172        ``fec_top_first_route.rst``
-fec_top    trunk and column trees       clock tree  -8.0      -23.5       none       none      none   5,271        26,918        ``fec_top_first_route.rst``
-fec_top    trunk and column trees       global rt.  -192      not kept    0          0         none   5,815        31,845        ``fec_top_first_route.rst``
-fec_top    first route                  sign-off    -1,621    not kept    -192       0         27     5,815        31,845        ``fec_top_first_route.rst``
-fec_part   run 4, regfile straps        sign-off    +9.6      0           +6.4       0         0      6,455        46,694        ``fec_part_first_route.rst``
-fec_part   run 5/6, slew margin         sign-off    +9.6      0           +7.5       0         0      6,456        46,700        ``fec_part_first_route.rst``
-fec_top    second run                   global rt.  -105.5    -1,168      none       0         none   5,472        27,837        ``fec_top_second_route.rst``
-fec_top    second run                   sign-off    -127      -2,442      -108       0         open   not kept     32,380        ``fec_top_second_route.rst``
-fec_part   run 7, frozen outline        sign-off    +14.3     0           +6.8       0         0      6,422        46,225        ``fec_part_frozen_outline.rst``
-fec_top    third run                    clock tree  -1.2      -1.2        none       none      none   not kept     27,096        ``fec_top_third_route.rst``
-fec_top    third run                    global rt.  -94.9     -2,368      none       0         none   5,540        28,001        ``fec_top_third_route.rst``
-fec_top    third run, AXI balance       global rt.  -40.0     -633        none       0         none   5,539        27,995        ``fec_top_third_route.rst``
-fec_top    third run, hold repair       global rt.  not kept  not kept    +6.0       0         none   not kept     31,419        ``fec_top_third_route.rst``
-fec_top    third run                    sign-off    -14.9     not kept    -76.0      0         0      not kept     not kept      ``fec_top_third_route.rst``
-fec_top    fourth run                   global rt.  -109.3    -2,385      none       0         none   5,563        28,138        ``fec_top_fourth_route.rst``
-fec_top    fourth run, clock balance    global rt.  -57.9     -8,329      none       0         none   5,563        28,137        ``fec_top_fourth_route.rst``
-fec_top    fourth run, setup repair     global rt.  -29.9     -1,525      none       0         none   5,564        28,144        ``fec_top_fourth_route.rst``
-fec_top    fourth run, hold repair      global rt.  not kept  not kept    met        0         none   5,953        33,483        ``fec_top_fourth_route.rst``
-fec_top    fourth run                   sign-off    -29.9     -256        -69.6      0         0      5,953        33,483        ``fec_top_fourth_route.rst``
-fec_part   run 8, macro clock stages    sign-off    +14.2     0           +3.8       0         0      6,426        46,284        ``fec_part_frozen_outline.rst``
-=========  ===========================  ==========  ========  ==========  =========  ========  =====  ===========  ============  ==========================================
+========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
+level     run                          stage       WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC   area (um2)  instances  record
+========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
+fec_part  first RTL, port buffers x2   placement   -19.6      -1,562    -1.8       none      none  6,241       43,400     ``fec_part_first_placement.rst``
+fec_part  output buffers x4, free SE   placement   0 (+11.1)  0         -0.5       none      none  6,179       43,356     ``fec_part_first_placement.rst``
+fec_top   port list only               synthesis   none       none      none       none      none  3,334       21,269     ``fec_top_synth.rst``
+fec_top   stand-in, 444 ps controls    placement   -108.5     -347,345  none       none      none  not kept    not kept   ``fec_top_place.rst``
+fec_top   stand-in, 0 ps controls      placement   -6.2       -158.3    none       none      none  not kept    22,835     ``fec_top_place.rst``
+fec_top   placed-partition view        placement   -42.3      -224.5    none       none      none  not kept    not kept   ``fec_top_place.rst``
+fec_top   stand-in, ports per column   placement   +0.3       0         none       none      none  not kept    not kept   ``fec_top_place.rst``
+fec_top   partition abstract           placement   -45.5      -1,003.9  none       none      none  not kept    25,968     ``fec_top_place.rst``
+fec_top   crossbar reset register      placement   -7.3       -7.3      none       none      none  not kept    26,008     ``fec_top_place.rst``
+fec_top   chains end towards port      placement   +2.1       0         none       none      none  not kept    25,967     ``fec_top_place.rst``
+fec_part  run 1, clock tree            clock tree  +1.7       0         +5.9       none      none  not kept    not kept   ``fec_part_first_route.rst``
+fec_part  run 1, routed                sign-off    +10.2      0         +1.4       0         22    6,428       46,235     ``fec_part_first_route.rst``
+fec_part  run 2, pins and hold margin  global rt.  -7.6       -27.2     +16.8      0         none  not kept    not kept   ``fec_part_first_route.rst``
+fec_part  run 2, routed                sign-off    -13.5      -92.1     +18.4      0         0     6,912       52,928     ``fec_part_first_route.rst``
+fec_top   stock clock tree             clock tree  -253       -7,586    none       none      none  5,325       27,172     ``fec_top_first_route.rst``
+fec_top   trunk and column trees       clock tree  -8.0       -23.5     none       none      none  5,271       26,918     ``fec_top_first_route.rst``
+fec_top   trunk and column trees       global rt.  -192       not kept  0          0         none  5,815       31,845     ``fec_top_first_route.rst``
+fec_top   first route                  sign-off    -1,621     not kept  -192       0         27    5,815       31,845     ``fec_top_first_route.rst``
+fec_part  run 4, regfile straps        sign-off    +9.6       0         +6.4       0         0     6,455       46,694     ``fec_part_first_route.rst``
+fec_part  run 5/6, slew margin         sign-off    +9.6       0         +7.5       0         0     6,456       46,700     ``fec_part_first_route.rst``
+fec_top   second run                   global rt.  -105.5     -1,168    none       0         none  5,472       27,837     ``fec_top_second_route.rst``
+fec_top   second run                   sign-off    -127       -2,442    -108       0         open  not kept    32,380     ``fec_top_second_route.rst``
+fec_part  run 7, frozen outline        sign-off    +14.3      0         +6.8       0         0     6,422       46,225     ``fec_part_frozen_outline.rst``
+fec_top   third run                    clock tree  -1.2       -1.2      none       none      none  not kept    27,096     ``fec_top_third_route.rst``
+fec_top   third run                    global rt.  -94.9      -2,368    none       0         none  5,540       28,001     ``fec_top_third_route.rst``
+fec_top   third run, AXI balance       global rt.  -40.0      -633      none       0         none  5,539       27,995     ``fec_top_third_route.rst``
+fec_top   third run, hold repair       global rt.  not kept   not kept  +6.0       0         none  not kept    31,419     ``fec_top_third_route.rst``
+fec_top   third run                    sign-off    -14.9      not kept  -76.0      0         0     not kept    not kept   ``fec_top_third_route.rst``
+fec_top   fourth run                   global rt.  -109.3     -2,385    none       0         none  5,563       28,138     ``fec_top_fourth_route.rst``
+fec_top   fourth run, clock balance    global rt.  -57.9      -8,329    none       0         none  5,563       28,137     ``fec_top_fourth_route.rst``
+fec_top   fourth run, setup repair     global rt.  -29.9      -1,525    none       0         none  5,564       28,144     ``fec_top_fourth_route.rst``
+fec_top   fourth run, hold repair      global rt.  not kept   not kept  met        0         none  5,953       33,483     ``fec_top_fourth_route.rst``
+fec_top   fourth run                   sign-off    -29.9      -256      -69.6      0         0     5,953       33,483     ``fec_top_fourth_route.rst``
+fec_part  run 8, macro clock stages    sign-off    +14.2      0         +3.8       0         0     6,426       46,284     ``fec_part_frozen_outline.rst``
+fec_top   fifth run, trunk guides      sign-off    -228.2     -122,000  -155.7     0         4     5,998       34,069     ``fec_top_fifth_route.rst``
+========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2
 per partition) and without tap cells. Instances count placed standard cells
