@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![Fifth routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run5_units.png)
 
-The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), now with its SRAM and register file clocks on its registers' arrival. The best top is still top run 4 (`runs/fec_top_fourth_route.rst`, stage scripts of commit 952ee8d, on partition run 7): it routes without a violation and passes 28 of the sign-off command's checks; its recorded `signoff run` is `SIGNOFF OPEN` on slack (setup -29.9 ps at the crossbar's far reach, output hold -69.6 ps at `scan_out[1]`) and electrical (24 pins over the slew limit at SS), and flat through the hierarchy setup misses by 48 ps, hold by 102 ps, the `clk` insertion is 626 ps against 600 ps and its skew 123 ps against 100 ps. The latest top, top run 5 (`runs/fec_top_fifth_route.rst`, stage scripts of commit a5781aa, which `make` now builds, on partition run 8), moved the trunk's long nets onto M6 and M7 by route guides of its own, ends every scan chain on a core register and leaves 6 pins over the slew limit instead of 24, but two trunk nets left the model in detailed routing and the east partitions' clock came 95 ps after the west ones: flat insertion 762 ps, skew 356 ps, setup -246 ps and hold -165 ps. Its cause and the next step are in the record. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), now with its SRAM and register file clocks on its registers' arrival. The best top is still top run 4 (`runs/fec_top_fourth_route.rst`, stage scripts of commit 952ee8d, on partition run 7): it routes without a violation and passes 28 of the sign-off command's checks; its recorded `signoff run` is `SIGNOFF OPEN` on slack (setup -29.9 ps at the crossbar's far reach, output hold -69.6 ps at `scan_out[1]`) and electrical (24 pins over the slew limit at SS), and flat through the hierarchy setup misses by 48 ps, hold by 102 ps, the `clk` insertion is 626 ps against 600 ps and its skew 123 ps against 100 ps. The latest top, top run 5 (`runs/fec_top_fifth_route.rst`, stage scripts of commit a5781aa, which `make` now builds, on partition run 8), guides the trunk's long nets onto M6 and M7 by route guides of its own (four of the five came out on M6), ends every scan chain on a core register and leaves 6 pins over the slew limit instead of 24, but two trunk nets left the model in detailed routing and the east partitions' clock came 95 ps after the west ones: its `signoff run` is `SIGNOFF FAIL` (27 checks pass; drc fails on 4 markers of the trunk rule's double width on M6), and flat the insertion is 762 ps, the skew 356 ps, setup -246 ps and hold -165 ps. Its causes and the next steps are in the record. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
