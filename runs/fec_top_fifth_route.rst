@@ -211,7 +211,7 @@ The own checks on the fifth run with partition run 8: scan shift through
 all 16 top and 4 partition chains, at-speed capture with the divider ending
 shift at 0 and at 1, and four-state simulation after reset pass; SLVT
 28.95% flat; flat IR at 1.25 times the virus load VDD 14.90 mV (2.13%),
-VSS 16.08 mV (2.30%), as in the fourth run. The partition's saturating run
+VSS 16.08 mV (2.30%), as in the fourth run; the maps and the five-worst-region table per rail are ``runs/ir/top_run5_*.png``, ``runs/ir/part_run8_*.png``, ``runs/ir/flat_top_run5_part_run8_*.png`` and ``runs/ir/top_run5_part_run8_regions.txt`` (``flow/check/ir_maps.py``). The top's worst regions are where the fourth run had them, since the grid and the placement of the spine's logic did not change: VDD 11.01 mV at (240, 160) um beside ingress repeaters, VSS 12.86 mV at (0, 140) um at the west end of the spine, where clk_trunk_1 sits. The partition's saturating run
 reads 42.07 mW against 44.24 mW under the virus load
 (``runs/power/part_run8_units.txt``). The hand-off views and the DR-16
 window stay those of the fourth run (``make handoff-top`` was not run on
