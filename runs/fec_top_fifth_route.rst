@@ -216,3 +216,28 @@ reads 42.07 mW against 44.24 mW under the virus load
 (``runs/power/part_run8_units.txt``). The hand-off views and the DR-16
 window stay those of the fourth run (``make handoff-top`` was not run on
 the fifth).
+
+Probe: the trunk alone in detailed routing
+------------------------------------------
+
+After the run, the hold stage's database was stripped of every signal net
+but the five long trunk nets and routed by detailed routing alone, once
+with the line guide split into one guide per branch (between neighbouring
+junctions) and the rule's width reset on M6 as well as M4 and M5. The west
+channel net then kept its M7 guide (148.3 um on M7), so its move to M3 in
+the run comes from the other nets beside it; and no trunk net has a piece
+in its layer's non-preferred direction, which is what ``M6.W.3`` judged.
+The partitions' root net, however, was again built as a chain: one M6
+wire from the driver 149 um west to the west quarter point, and from there
+one M6 wire over the whole 296 um to the east quarter point (445 um of M6
+in all). Split guides do not change the router's choice of where the east
+branch joins the net. The top's root net, whose driver and two loads sit on
+one row (``spine_y - 2``), was built as a star in the run and in both
+probes (driver to each quarter point, 148 um each), while the partitions'
+root buffer sits one row below its loads (``spine_y + 1`` against
+``spine_y + 2``). The next run places the partitions' root and quarter
+buffers on one row, as the top's, or gives the root a driver per side (two
+two-pin nets, which routed straight in every case here); the scripts of
+this run have neither. The same probe with the original single guide and
+the rule's width kept on M6, as in the run, ended without a violation (26
+after its first iteration).

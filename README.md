@@ -8,7 +8,7 @@ The tile is **not signed off**. The partition is signed off on the frozen outlin
 
 ## Targets and results
 
-Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean checkout of commit a5781aa passed `make test` in 15.8 minutes, beside a top hold stage.
+Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean checkout of commit b3a9fac passed `make test` in 18.0 minutes (commit a5781aa, the stage scripts of top run 5: 15.8 minutes, beside a top hold stage).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -56,7 +56,7 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 - the top's sign-off. Run 4, the best: setup -29.9 ps on 35 endpoints at the crossbar's far reach, where 348 ps of partition clock-to-output and about 660 ps of crossbar logic and wire share one cycle (the specification's remedy is another register stage in the top, an RTL change; run 5 clocks the head registers one stage late instead, which its trunk fault leaves unjudged); hold -13 ps (func FF) and -31 ps (shift FF, the AXI-to-core paths, which the stages before routing timed with the trunk at double width on M4); output hold -69.6 ps at `scan_out[1]`; 24 pins over the slew limit at SS. Run 5: setup -228 ps and hold -156 ps from the trunk fault below; 6 pins over the slew limit, two of them the trunk's, two the `scan_out` nets in the east channel;
-- the `clk` insertion limit, missed by four runs with different trunks (run 2: 777 ps, run 3: 607 ps, run 4: 626 ps, run 5: 762 ps); the best is 607 ps (run 3). Run 5 guided the trunk onto M6 and M7, but in detailed routing the west channel net left its guide for M3 and the partitions' root net, one guide band with its driver in the middle, was built as a chain through the west quarter point, so the east partitions' pins came 95 ps after the west ones; the next step is a guide per branch, split at the driver and each load;
+- the `clk` insertion limit, missed by four runs with different trunks (run 2: 777 ps, run 3: 607 ps, run 4: 626 ps, run 5: 762 ps); the best is 607 ps (run 3). Run 5 guided the trunk onto M6 and M7, but in detailed routing the west channel net left its guide for M3 and the partitions' root net, one guide band with its driver in the middle, was built as a chain through the west quarter point, so the east partitions' pins came 95 ps after the west ones; a probe of the trunk alone in detailed routing showed that split guides keep the chain but that the top's root net, with its driver and loads on one row, routes as a star, so the next step is the partitions' root and quarter buffers on one row (or a driver per side);
 - flat through the hierarchy (run 4, the best): setup -48 ps, hold -102 ps at `scan_out[1]`, `clk` insertion 626 ps and skew 123 ps (run 5: 762 ps and 356 ps);
 - the timing ECO on the routed top (`make top-eco`) repairs hold and slew on sign-off's extraction, but its incremental detailed route did not end within 100 minutes at three threads in its one trial;
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
