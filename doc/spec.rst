@@ -404,9 +404,9 @@ The frozen outlines follow from the synthesized partition of the frozen RTL at 5
 Clock tree
 ~~~~~~~~~~
 
-The core clock reaches the partitions through a trunk of five BUFx24 stages in SLVT. The first stage sits at the ``clk`` port at the southwest corner, the second at the west end of the spine, 150 um up the west channel, and the third at the spine's quarter point, 150 um east. The fourth, the root, sits at the middle of the spine and drives one buffer at each quarter point, which drives the clock pins of the two partition columns on its side directly. Each partition pin is thus 690 um of wire and five stages from the port, and all eight see the same path. The partitions' clock pins face each other across the spine, so one net serves the south and the north partition of two columns.
+The core clock reaches the partitions through a trunk of five BUFx24 stages in SLVT. The first stage sits at the ``clk`` port at the southwest corner, the second at the west end of the spine, 150 um up the west channel, and the third at the spine's quarter point, 150 um east. The fourth stage is a pair of roots at the middle of the spine, one per side, each driving a net of two pins to the buffer at its quarter point on the same row, which drives the clock pins of the two partition columns on its side directly. One root net to both quarter points (fifth top run) was built by detailed routing as a chain through the west quarter point, and the east partitions' pins arrived about 80 ps after the west ones; a net of two pins leaves the router no such choice. Each partition pin is thus about 690 um of wire and five stages from the port, and all eight see the same path. No trunk net spans more than 150 um from its driver, the longest net that the tree builder accepts unbuffered. The partitions' clock pins face each other across the spine, so one net serves the south and the north partition of two columns.
 
-The stage length and buffer follow from the layers' RC at SS. At double width and spacing, M6 and M7 give about 6 ohm/um and 0.2 fF/um. A BUFx24 in SLVT has about 27 ps of intrinsic delay and 0.22 ps/fF of drive, and its input takes 2.35 fF. A stage of length L then takes 27 + 0.22 (0.2 L + 2.35) + 0.006 L (0.1 L + 2.35) ps, which is 50 ps for 150 um (332 ps/mm). The delay per mm is lowest between 200 and 250 um (316 ps/mm) and rises to 393 ps/mm at 100 um, so 150 um stays within 5% of the optimum while keeping the slew at each input short. The five stages (four of about 150 um and the last of 94 um to the pins) then take about 240 ps, and with the port driver the path to a partition pin is expected at 270 to 300 ps, inside the top's 300 ps share. The trunk nets along the west channel and the spine's middle carry a non-default rule of double width and spacing on M6 and M7. On M4 and M5 the double width met single-width vias and jogs, and M5 allows rectangles only, so those two layers keep the default width there. The two nets into the partition pins keep the default rule, since double spacing among the pins at the partition edge overflowed global routing. The trunk buffers and nets are marked so that no repair resizes or splits them. The five long nets, up the west channel, along the spine to the root, and the root nets of the partitions' branch and of the top's tree, are routed on M6 along the spine and on M7 up the channel by route guides of their own, which replace the global router's before detailed routing. The global router put them on M4 and M5 (fourth top run), and its clock layer range applies to the whole clock network, with which global routing did not end. Every stage before detailed routing times these five nets by a pi model and Elmore delays of that route at the double-width RC of M6 and M7, in place of the placement or global-route estimate. The model was compared with sign-off's extraction of the fourth run: with M4's RC it read the west-end spine net 8 ps slower than its extraction on M4.
+The stage length and buffer follow from the layers' RC at SS. M6 and M7 allow wire widths of 0.032 um and 0.160 um only (their width tables), and sign-off's rule deck marks every short piece of an even multiple of the minimum width: the fifth top run's trunk at double width left four M6.W.3 markers on its stubs and jogs. The trunk therefore keeps the default width with double spacing on M6 and M7, which gives about 12 ohm/um and, conservatively, the platform's 0.18 and 0.15 fF/um. A BUFx24 in SLVT has about 27 ps of intrinsic delay and 0.22 ps/fF of drive, and its input takes 2.35 fF. A stage of length L then takes 27 + 0.22 (0.2 L + 2.35) + 0.012 L (0.1 L + 2.35) ps, which is 65 ps for 150 um (435 ps/mm). The delay per mm is lowest at sqrt(27.5 / 0.0012) = 151 um, and rises to 450 ps/mm at 200 um and 467 ps/mm at 100 um, so the stages are 150 um long. The five stages (four of about 150 um and the last of 94 um to the pins) then take about 300 ps, and with the port driver the path to a partition pin is expected at about 330 ps, 30 ps over the top's 300 ps share, which the partition's own insertion (229 ps against its 250 ps share, partition run 8) leaves room for within the 600 ps limit. The 0.160 um width would take the wire's resistance to a fifth but is untried with the router's vias. The trunk nets along the west channel and the spine's middle carry the non-default rule of double spacing on M6 and M7; M4 and M5 keep the default rule, since M5 allows rectangles only. The two nets into the partition pins keep the default rule, since double spacing among the pins at the partition edge overflowed global routing. The trunk buffers and nets are marked so that no repair resizes or splits them. The six long nets, up the west channel, along the spine to the roots, the two root nets of the partitions' branch and the root net of the top's tree, are routed on M6 along the spine and on M7 up the channel by route guides of their own, which replace the global router's before detailed routing. The global router put them on M4 and M5 (fourth top run), and its clock layer range applies to the whole clock network, with which global routing did not end. Every stage before detailed routing times these long nets by a pi model and Elmore delays of that route at the RC of M6 and M7, in place of the placement or global-route estimate. The model was compared with sign-off's extraction of the fourth run: with M4's RC it read the west-end spine net 8 ps slower than its extraction on M4.
 
 The top's own registers and clock gates take a second tree of the same shape from the trunk: a root at the middle of the spine, a buffer at each quarter point and a column buffer at each of the four partition columns. Each register or gate hangs on the column nearest to it, and the tree builder builds the rest below the column nets. Delay stages go between the trunk and whichever side is early, the top's tree or the partitions' branch, until the top's registers and the partitions' registers (pin arrival plus the insertion that the partition's timing view gives) meet within 12 ps at SS. The crossbar's head registers are the exception: they are clocked one BUFx4 stage, about 24 ps at SS, behind their clock gates. Their data come from the partitions' ``xo_`` outputs up to 430 um along the spine, and in the fourth top run sign-off read -29.9 ps at SS into them, after setup repair on the global routes had stopped at the same figure, while their own paths into the partitions' ``xi_`` inputs kept 372 ps. The late clock takes its time from there. It is one stage and not two because the domain's skew limit leaves little room above the partitions' latest registers: the partition's own registers spread over 81 ps (180 to 262 ps from its pin, partition run 8), and with two stages the clock tree stage's estimate put the head registers 32 ps past the partitions' latest ones.
 

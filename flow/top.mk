@@ -61,6 +61,7 @@ top-skew: $(TOP)/skew.odb
 top-setup: $(TOP)/setup.odb
 top-hold: $(TOP)/hold.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -165,20 +166,22 @@ $(TOP)/route.stamp: $(TOP)/hold.odb top-force
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call top_stage,route,$(TOP)/hold.odb,$(TOP_SLOW_ENV))
 
-# Timing ECO on the routed database with sign-off's extraction of it. It is
-# not part of top-gds: in its one trial its detailed route had not ended
-# after 100 minutes at three threads.
-TOP_ECO_SPEF ?= build/signoff/fec_top/parasitics/SS.spef
+# Timing ECO on the routed database: slew and capacitance at SS and hold at
+# FF on the extraction of the routed layout, then detailed routing again
+# (flow/fec_top/eco.tcl). Run 5's sign-off found 6 pins over the slew
+# limit and hold misses that repair on the global routes had passed.
+$(TOP)/eco.stamp: $(TOP)/route.odb top-force
+	$(call top_stamp,$@,$< $(TOP_FLOW)/eco.tcl $(TOP_LATE_COMMON),)
 
-top-eco: $(TOP)/route.odb
-	$(call top_stage,eco,$(TOP)/route.odb,TOP_SPEF=$(TOP_ECO_SPEF))
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call top_stage,eco,$(TOP)/route.odb,)
 
 # fill, final database, DEF and netlist
-$(TOP)/final.stamp: $(TOP)/route.odb top-force
+$(TOP)/final.stamp: $(TOP)/eco.odb top-force
 	$(call top_stamp,$@,$< $(TOP_FLOW)/final.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call top_stage,final,$(TOP)/route.odb,$(TOP_BOTH_ENV))
+	$(call top_stage,final,$(TOP)/eco.odb,$(TOP_BOTH_ENV))
 
 # GDS with the partition's layout merged in
 $(TOP)/final.gds: $(TOP)/final.odb build/fec_part/final.gds flow/common/gds.sh

@@ -41,7 +41,7 @@ lassign [[[$block findBTerm clk] getBBox] xMin] port_x
 set port_x [expr {$port_x / double($dbu)}]
 
 # Trunk: five stages of BUFx24 in SLVT, each about 150 um of wire on M6 or
-# M7 at double width and spacing, which the specification's clocking
+# M7 at double spacing, which the specification's clocking
 # section derives from the layers' RC at SS. Up the west channel, along the
 # spine to its middle, out to the quarter points, and from there straight
 # to the two columns' partition pins on each side, so that every partition
@@ -50,19 +50,33 @@ set trunk_cell BUFx24_ASAP7_75t_SL
 set sinks [$port_net getITerms]
 set west_x 4.0
 set trunk_names {}
-set net [clock_buffer clk_trunk_0 $trunk_cell $port_x 1.0 $port_net]
+# The first stage sits 6 um up the west channel, out of the corner where
+# the clk pin, the divider and the AXI clock mux meet. In the fifth top run
+# its net, with the driver at 1 um, left its M7 guide for 137 um of M3;
+# the cause was not found, and a probe of the trunk alone, without the
+# port net and the cells around it, routed the same net on M7.
+set net [clock_buffer clk_trunk_0 $trunk_cell $port_x 6.0 $port_net]
 set net [clock_buffer clk_trunk_1 $trunk_cell $west_x $spine_y $net]
 set net [clock_buffer clk_trunk_2 $trunk_cell $half_left [expr {$spine_y + 1.0}] $net]
 set trunk_net $net
-set part_net [clock_buffer part_clk_root $trunk_cell $middle [expr {$spine_y + 1.0}] $trunk_net]
-set left [clock_buffer part_clk_left $trunk_cell $half_left [expr {$spine_y + 2.0}] $part_net]
-set right [clock_buffer part_clk_right $trunk_cell $half_right [expr {$spine_y + 2.0}] $part_net]
+# The partitions' branch has a root driver per side, each with one net of
+# two pins to its quarter-point buffer on the same row. With one root net
+# to both quarter points (fifth top run), detailed routing built a chain
+# from the root through the west quarter point to the east one, even with
+# a guide per branch (probe of the trunk alone), and the east partitions'
+# pins arrived about 80 ps after the west ones. No trunk net spans more
+# than 150 um from its driver, the tree builder's limit for a net that it
+# may not buffer (RSZ-3006).
+set part_west [clock_buffer part_clk_root_w $trunk_cell [expr {$middle - 2.5}] [expr {$spine_y + 1.0}] $trunk_net]
+set part_east [clock_buffer part_clk_root_e $trunk_cell $middle [expr {$spine_y + 1.0}] $trunk_net]
+set left [clock_buffer part_clk_left $trunk_cell [expr {$half_left + 2.5}] [expr {$spine_y + 1.0}] $part_west]
+set right [clock_buffer part_clk_right $trunk_cell $half_right [expr {$spine_y + 1.0}] $part_east]
 foreach x $column_x parent [list $left $left $right $right] {
   foreach inst [dict get $columns [expr {int(round($x * $dbu))}]] {
     [$inst findITerm clk] connect $parent
   }
 }
-set trunk_nets [list clk_trunk_0_out clk_trunk_1_out clk_trunk_2_out part_clk_root_out part_clk_left_out part_clk_right_out]
+set trunk_nets [list clk_trunk_0_out clk_trunk_1_out clk_trunk_2_out part_clk_root_w_out part_clk_root_e_out part_clk_left_out part_clk_right_out]
 
 # The top's registers, clock gates and the AXI clock mux take a second
 # binary tree of the same shape, each on the column nearest to it, so that
@@ -239,21 +253,25 @@ while {[llength $pending]} {
 puts "clock nets for the tree builder: [llength $clock_nets]"
 
 # The trunk keeps its stages: no repair buffer or resize on it. Its nets
-# along the west channel and the spine's middle take double width and
-# spacing, and so does the root net of the top's register tree, so that
-# the two trees that the balance matches are routed alike. The nets into
-# the partitions' clock pins keep the default rule: among the pins at the
-# partition edge, double spacing overflowed global routing (third top's
-# first global route, every overflow at the four clock pins' gcells).
-create_ndr -name trunk_double -width {M4:M7 *2} -spacing {M4:M7 *2}
+# along the west channel and the spine's middle take double spacing at the
+# default width, and so does the root net of the top's register tree, so
+# that the two trees that the balance matches are routed alike. Double
+# width is not legal on M6 and M7: their width table allows 0.032 and
+# 0.160 um, and sign-off's deck marks M6 pieces of an even multiple of the
+# minimum width (fifth top run: 4 M6.W.3 markers on the trunk's short
+# stubs and jogs). The nets into the partitions' clock pins keep the
+# default rule: among the pins at the partition edge, double spacing
+# overflowed global routing (third top's first global route, every
+# overflow at the four clock pins' gcells).
+create_ndr -name trunk_spaced -width {M4:M7 *1} -spacing {M4:M7 *2}
 foreach name $trunk_nets {
   if {$name ni {part_clk_left_out part_clk_right_out}} {
-    assign_ndr -ndr trunk_double -net $name
+    assign_ndr -ndr trunk_spaced -net $name
   }
   [$block findNet $name] setDoNotTouch 1
   [[[$block findNet $name] getFirstOutput] getInst] setDoNotTouch 1
 }
-assign_ndr -ndr trunk_double -net clk_top_root_out
+assign_ndr -ndr trunk_spaced -net clk_top_root_out
 
 # The tree builder merges the partitions into one blockage that covers the
 # spine, and pushes every buffer that falls inside it out to the die edge,
@@ -360,7 +378,7 @@ set_propagated_clock [all_clocks]
 # Each delay stage goes between the trunk and the earlier side, the top's
 # tree or the partitions' branch, until the two meet within half a stage.
 set top_root [[$block findInst clk_top_root] findITerm A]
-set part_root [[$block findInst part_clk_root] findITerm A]
+set part_roots [list [[$block findInst part_clk_root_w] findITerm A] [[$block findInst part_clk_root_e] findITerm A]]
 set top_side $trunk_net
 set part_side $trunk_net
 set axil_side $axil_mux_net
@@ -392,7 +410,9 @@ while {1} {
   }
   if {$partition < $later - 12e-12} {
     set part_side [clock_buffer part_clk_delay_$stage BUFx4_ASAP7_75t_L [expr {$middle + 4.0 + $stage}] [expr {$spine_y + 4.0}] $part_side]
-    $part_root connect $part_side
+    foreach part_root $part_roots {
+      $part_root connect $part_side
+    }
   }
   if {$axil < $core - 12e-12} {
     set axil_side [clock_buffer clk_axil_delay_$stage BUFx4_ASAP7_75t_L [expr {$axil_x + 1.0 + $stage}] [expr {$axil_y + 2.0}] $axil_side]

@@ -1,12 +1,22 @@
+# Timing ECO on the routed top, between detailed routing and the final
+# stage. It repairs slew and capacitance at the slow corner and hold at the
+# fast corner on the extraction of the routed database, and routes again.
+#
 # Each corner is repaired in an openroad session of its own: with the slow
 # corner loaded beside the fast one, the fast corner takes slow latencies up
-# to the AXI divider. The first session therefore only runs the others.
+# to the AXI divider. The first session therefore only runs the others: an
+# extraction of the routed input (unless TOP_SPEF names one), then the
+# design repair at SS, then hold at FF with the detailed route.
 if {![info exists ::env(ECO_STEP)]} {
   set threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 3}]
-  set design_out [file rootname $::env(TOP_OUT)]_design.odb
-  foreach {step corner input output} [list \
-      design ss $::env(TOP_IN) $design_out \
-      hold ff $design_out $::env(TOP_OUT)] {
+  set root [file rootname $::env(TOP_OUT)]
+  set steps {}
+  if {![info exists ::env(TOP_SPEF)] || $::env(TOP_SPEF) eq ""} {
+    set ::env(TOP_SPEF) ${root}_input.spef
+    lappend steps extract ss $::env(TOP_IN) $::env(TOP_SPEF)
+  }
+  lappend steps design ss $::env(TOP_IN) ${root}_design.odb hold ff ${root}_design.odb $::env(TOP_OUT)
+  foreach {step corner input output} $steps {
     set ::env(ECO_STEP) $step
     set ::env(TOP_CORNERS) $corner
     set ::env(TOP_IN) $input
@@ -23,6 +33,19 @@ source flow/fec_top/report.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# The extraction of the routed input: the platform's rules, and its via
+# resistances per cut (its table for the estimates), which the technology
+# file leaves at zero.
+if {$::env(ECO_STEP) eq "extract"} {
+  foreach {layer ohm} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohm
+  }
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(TOP_OUT)
+  exit
+}
 
 proc placement {} {
   set cells {}

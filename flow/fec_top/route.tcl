@@ -4,11 +4,11 @@ source flow/fec_top/trunk.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The trunk's rule keeps double width and spacing on M6 and M7 only. On M4
-# and M5 it met the single-width vias and jogs, and M5 allows rectangles
-# only (third top: 30 RectOnly and 8 spacing markers left after six
-# iterations, without progress).
-set ndr [$block findNonDefaultRule trunk_double]
+# The trunk's rule keeps double spacing on M6 and M7 only. On M4 and M5 it
+# met the single-width vias and jogs, and M5 allows rectangles only (third
+# top: 30 RectOnly and 8 spacing markers left after six iterations,
+# without progress, with double width there).
+set ndr [$block findNonDefaultRule trunk_spaced]
 foreach name {M4 M5} {
   set layer [[ord::get_db_tech] findLayer $name]
   set rule [$ndr getLayerRule $layer]

@@ -106,7 +106,7 @@ for {set round 0} {$round < 8} {incr round} {
   global_route -end_incremental
 }
 
-set trunk_nets [list clk_trunk_0_out clk_trunk_1_out clk_trunk_2_out part_clk_root_out part_clk_left_out part_clk_right_out]
+set trunk_nets [list clk_trunk_0_out clk_trunk_1_out clk_trunk_2_out part_clk_root_w_out part_clk_root_e_out part_clk_left_out part_clk_right_out]
 foreach name $trunk_nets {
   [$block findNet $name] setDoNotTouch 0
   [[[$block findNet $name] getFirstOutput] getInst] setDoNotTouch 0

@@ -7,19 +7,20 @@
 # network, and with M6 to M7 for all of them global routing did not end.
 # So the trunk's long nets are routed by guides of their own, along the
 # spine on M6 and up the west channel on M7, at the trunk rule's double
-# width, and the stages in front of detailed routing time them with the
+# spacing, and the stages in front of detailed routing time them with the
 # wire RC of those layers instead of the global routes' M4 and M5.
 #
 # Each net is a line at its driver's y (along the spine) or x (up the west
 # channel), three gcells wide, with a via stack at each pin and, where a
 # pin lies off the line, a stub on the other layer.
 
-set trunk_long_nets {clk_trunk_0_out clk_trunk_1_out clk_trunk_2_out part_clk_root_out clk_top_root_out}
+set trunk_long_nets {clk_trunk_0_out clk_trunk_1_out clk_trunk_2_out part_clk_root_w_out part_clk_root_e_out clk_top_root_out}
 
-# Wire RC at double width: the platform's per-layer resistance halved and
-# its capacitance kept (twice the area, half the coupling at twice the
-# spacing), per um; via resistance per cut from the platform's table.
-set trunk_rc {M6 {5.931 0.176} M7 {6.266 0.147}}
+# Wire RC at the default width and double spacing: the platform's
+# per-layer resistance and capacitance, per um (the capacitance kept,
+# though double spacing halves the coupling part); via resistance per cut
+# from the platform's table.
+set trunk_rc {M6 {11.862 0.176} M7 {12.531 0.147}}
 set trunk_via_ohm {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2}
 
 proc trunk_pins {net} {
