@@ -139,6 +139,53 @@ if {$::env(ECO_STEP) eq "design"} {
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
   repair_design -slew_margin 10 -cap_margin 10
+
+  # A register clocked more than the domain's skew limit before the latest
+  # one takes BUFx4 stages in front of its clock pin. Sixth top run: the
+  # last register of scan chain 1, u_sched.tap_col[8], sits at the south
+  # edge by its scan_out port on a branch of its own and was clocked at
+  # 391 ps at SS against 467 to 564 ps for every other core register, so
+  # the domain's skew read 173 ps flat through the hierarchy.
+  set clock_pins {}
+  set axil_pins [lmap pin [all_registers -clock axil_clk -clock_pins] {get_full_name $pin}]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    # the divider is a node of the AXI tree, early by design
+    if {[get_full_name $pin] in $axil_pins || [string match {u_clk_rst.divider$*} [get_full_name $pin]]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend clock_pins $pin
+  }
+  set latest 0.0
+  foreach pin $clock_pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set stages 0
+  foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set name [get_full_name $pin]
+    while {$arrival < $latest - 95.0 && $stages < 40} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 0.27}]] \
+        -buffer_name eco_clock_delay_$stages -net_name eco_clock_delay_${stages}_net
+      set stage [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+      foreach iterm [list [$stage findITerm A] [$stage findITerm Y]] {
+        est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
+      }
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      puts [format "clock delay stage %d at %s: %.1f ps, latest %.1f ps" $stages $name $arrival $latest]
+      incr stages
+    }
+  }
+  puts "eco: $stages clock delay stages"
+
+  # setup at the slow corner, with the margin of the stages before routing
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
 } else {
   # hold at the fast corner, shift mode first with its own clocks
   foreach mode {shift func capture} {
