@@ -47,6 +47,7 @@ fec_top   fourth run, hold repair      global rt.  not kept   not kept  met     
 fec_top   fourth run                   sign-off    -29.9      -256      -69.6      0         0     5,953       33,483     ``fec_top_fourth_route.rst``
 fec_part  run 8, macro clock stages    sign-off    +14.2      0         +3.8       0         0     6,426       46,284     ``fec_part_frozen_outline.rst``
 fec_top   fifth run, trunk guides      sign-off    -228.2     -122,000  -155.7     0         4     5,998       34,069     ``fec_top_fifth_route.rst``
+fec_top   sixth run, root per side     sign-off    -13.6      -44.2     -38.5      0         0     6,009       34,177     ``fec_top_sixth_route.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2

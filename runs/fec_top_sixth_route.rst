@@ -1,0 +1,163 @@
+Top: sixth run
+==============
+
+The sixth top run is built on partition run 8 (``runs/fec_part_frozen_outline.rst``)
+and takes three causes from the fifth run's routing and sign-off
+(``runs/fec_top_fifth_route.rst``):
+
+- the partitions' root net, one net from the middle of the spine to both
+  quarter points, which detailed routing built as a chain through the west
+  quarter point (east partition pins 80 to 95 ps after the west ones);
+- the trunk rule's double width on M6, which left four M6.W.3 markers on
+  short stubs and jogs;
+- the west channel net, which left its M7 guide for 137 um of M3.
+
+It also adds the timing ECO on the routed layout as a stage of
+``make top-gds`` (slew at SS, hold at FF on the extraction of the routed
+layout, then detailed routing again). The stages ran with
+``make top-gds -o build/fec_part/final.gds TOP_THREADS=12`` from the clock
+tree stage on, with the stage scripts of commit 58a0df9; the make had
+started before the ECO joined ``top-gds``, so the run's first final
+database comes straight from detailed routing, and the ECO ran after it
+(``TOP_THREADS=10``) on the same routed database.
+
+Changes
+-------
+
+Partitions' root. The fourth stage is now a pair of BUFx24 roots at the
+middle of the spine, one per side, each driving one net of two pins to its
+quarter-point buffer on the same row (``part_clk_root_w_out``,
+``part_clk_root_e_out``). A net of two pins leaves the router no topology
+to choose. A first clock tree stage with the west quarter buffer 5 um
+further west stopped in the tree builder's clock net repair (RSZ-3006: the
+net from the spine's quarter point to the roots, which the trunk marks do
+not touch, then spanned 155 um); no trunk net now spans more than 150 um
+from its driver.
+
+Trunk rule. M6 and M7 allow the widths 0.032 and 0.160 um only (the
+technology's width tables), and the deck's M6.W.3 and M7.W.3 mark every
+short piece at an even multiple of the minimum width. The rule is now the
+default width with double spacing (``trunk_spaced``), and the model that
+times the long nets before detailed routing takes the platform's per-layer
+RC of M6 and M7 (11.9 and 12.5 ohm/um) in place of the halved resistance.
+The specification's clocking section derives the stage length again: at
+these layers 150 um is the optimum (435 ps/mm).
+
+West channel. The first trunk stage moves from 1 um to 6 um up the west
+channel, out of the corner where the ``clk`` pin, the divider and the AXI
+clock mux sit. The fifth run's cause was not found: a probe of the trunk
+alone had routed the same net on M7.
+
+Stages
+------
+
+==============================  ===========  ===========  ========  ==========
+Stage (flow's estimate)         setup (ps)   TNS (ps)     cells     cell area
+==============================  ===========  ===========  ========  ==========
+clock tree (placement)          0            0            27,125    5,298.5
+global route                    -40.9        -639.4       28,164    5,570.2
+skew (balance on the routes)    -52.0        -6,503.4     28,166    5,570.4
+setup repair, two passes        0            0            28,179    5,572.1
+hold repair (FF)                hold 0       0            34,177    6,009.4
+==============================  ===========  ===========  ========  ==========
+
+Global routing ended without overflow (1,246 s). On the global routes the
+balance took two of the three delay stages at the root of the top's tree
+out again: with the trunk timed at the default width on M6 and M7, the
+partitions' registers came to 482.1 ps and the top's to 487.6 ps at SS
+(fifth run, at double width: 447.5 and 440.5 ps), and the AXI registers to
+477.5 ps after five of eleven AXI delay stages came out. Hold repair at FF
+with the 15 ps margin took 1,722 buffers in shift and 4,272 in the
+functional mode (fifth run: 1,380 and 3,007).
+
+Detailed routing at twelve threads took 3,915 s and ended without a
+violation.
+
+The trunk's long nets as routed, from the final DEF (um):
+
+=====================  =================  ===========================
+net                    fifth run          sixth run
+=====================  =================  ===========================
+clk_trunk_0_out        M3 137.2, M5 11.6  M7 143.9
+clk_trunk_1_out        M6 148.4           M6 148.3
+clk_trunk_2_out        M6 145.2           M6 144.3, M7 6.0
+part_clk_root_out      M6 428.9, M4 10.6  (replaced)
+part_clk_root_w_out                       M6 143.3
+part_clk_root_e_out                       M6 146.3
+clk_top_root_out       M6 296.3           M6 295.9
+part_clk_left_out      M6 134.0, M5 81.0  M6 148.0, M5 80.6
+part_clk_right_out     M6 136.3, M5 80.8  M6 127.1, M5 78.3, M4 21.0
+=====================  =================  ===========================
+
+Every long net now runs on its guided layer, the west channel net on M7
+and the two root nets as straight M6 wires of their planned length.
+
+Sign-off of the routed run
+--------------------------
+
+``signoff run signoff/fec_top.toml -j 5 --record`` on the run's first final
+database (straight from detailed routing), in a checkout of commit 58a0df9
+with the run's files copied beside it: ``SIGNOFF FAIL fec_top (not signed
+off): 26 passed; failed: drc; open: slack, electrical``. ``drc`` failed on
+the pending row alone: the deck found no marker in the judged rules on its
+360 windows ("nothing fails under the pending row fec_top:drc: remove the
+row"), so the trunk's default width removed the fifth run's M6.W.3 markers
+and the row is gone. The run was outside the project's folder, so ``lock``
+had nothing to compare; its recorded figures were not kept.
+
+==============================  ==================  ==================  ==================
+Figure                          run 4               run 5               run 6
+==============================  ==================  ==================  ==================
+setup, worst mode (SS)          -29.9 ps            -228.2 ps           -13.6 ps
+hold (FF)                       -69.6 ps            -155.7 ps           -38.5 ps
+slew over 320 ps (SS)           24 pins, 391 ps     6 pins, 556 ps      9 pins, 451 ps
+drc                             pass                4 M6.W.3 markers    no marker
+IR drop at the bumps, VDD/VSS   1.57% / 1.84%       1.57% / 1.84%       1.60% / 1.80%
+power, virus load (TT)          380.4 mW            380.8 mW            380.7 mW
+cell area                       not kept            5,998.2 um2         6,009.4 um2
+hold buffers                    5,339               4,387               5,998
+==============================  ==================  ==================  ==================
+
+The slack misses are few and small: setup -5.2 ps at SS in the functional
+mode from the core reset synchroniser into the clock stop line's last stage
+(``u_clk_rst.u_core_sync.stable`` to ``u_clk_rst.stop_line[5]``), output
+setup -13.6 ps on 6 of 296 output ports (``u_egress.read_pointer`` to
+``out_data[246]``), setup -2.5 ps in capture on the far reach
+(``u_part4/xo_row[3]`` to ``u_xbar.g_dest[7].head[12]``), and hold -4.0 ps
+at FF in the functional mode and -38.5 ps in shift, both from
+``u_axil.w_bits[2]`` into the scan input of ``u_sched.tap_col[8]``. The
+nine slew pins are the inputs of three wire repeaters (wire873, wire4878
+and wire1247 at 450 ps) and their loads: each sits at the end of a
+two-pin net between the south channel and the spine that the global
+routing stage's repair placed 123 um apart straight across P0, which the
+router then took round the partition on M2 and M3 (252 um for net857).
+The clock check passes (clock-pin slew 49.4 ps at TT, port-register skew
+41.5 ps at SS against 44.5 ps).
+
+Clock through the hierarchy
+---------------------------
+
+``flow/check/flat_timing.sh`` on this database with partition run 8, on
+sign-off's extraction of both levels (``FLAT_OUT=build/flat_r6``):
+
+========  ======  ==========  ==========  =========  ===========  ========
+mode      corner  setup (ps)  hold (ps)   clk ins.   clk skew     axil ins.
+========  ======  ==========  ==========  =========  ===========  ========
+func      SS      -23.65      +20.53      563.93     172.74       482.76
+func      FF      +171.06     -11.94      411.87     123.69       269.87
+shift     SS      +2769.23    +13.96      563.93     172.74       399.04
+shift     FF      +3206.24    -38.49      411.87     123.69       228.85
+capture   SS      -23.65      +13.96      563.93     172.74       482.76
+capture   FF      +164.26     -19.29      411.87     123.69       269.87
+========  ======  ==========  ==========  =========  ===========  ========
+
+The ``clk`` insertion is 563.9 ps at SS, under the 600 ps limit for the
+first time (best before: 607.3 ps, third run). The eight partition pins
+arrive within 301.5 to 308.9 ps (fifth run: 421 to 517 ps; fourth run:
+366 ps), and each partition's own tree takes 191.6 to 243.8 ps. The skew,
+172.7 ps, comes from one register: ``u_sched.tap_col[8]``, the last
+register of scan chain 1, which the scan stage put at the south edge by its
+``scan_out`` port, on a branch of its own clocked at 391 ps, while every
+other core register lies within 467.4 to 563.9 ps (the latest are the
+egress entry registers at 540 to 564 ps). ``axil_clk`` passes (482.8 ps,
+skew 56.5 ps).

@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![Fifth routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run5_units.png)
 
-The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), now with its SRAM and register file clocks on its registers' arrival. The best top is still top run 4 (`runs/fec_top_fourth_route.rst`, stage scripts of commit 952ee8d, on partition run 7): it routes without a violation and passes 28 of the sign-off command's checks; its recorded `signoff run` is `SIGNOFF OPEN` on slack (setup -29.9 ps at the crossbar's far reach, output hold -69.6 ps at `scan_out[1]`) and electrical (24 pins over the slew limit at SS), and flat through the hierarchy setup misses by 48 ps, hold by 102 ps, the `clk` insertion is 626 ps against 600 ps and its skew 123 ps against 100 ps. The latest top, top run 5 (`runs/fec_top_fifth_route.rst`, stage scripts of commit a5781aa, which `make` now builds, on partition run 8), guides the trunk's long nets onto M6 and M7 by route guides of its own (four of the five came out on M6), ends every scan chain on a core register and leaves 6 pins over the slew limit instead of 24, but two trunk nets left the model in detailed routing and the east partitions' clock came 95 ps after the west ones: its `signoff run` is `SIGNOFF FAIL` (27 checks pass; drc fails on 4 markers of the trunk rule's double width on M6), and flat the insertion is 762 ps, the skew 356 ps, setup -246 ps and hold -165 ps. Its causes and the next steps are in the record. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), with its SRAM and register file clocks on its registers' arrival. The latest top, top run 6 (`runs/fec_top_sixth_route.rst`, stage scripts of commit 58a0df9, on partition run 8), drives the partitions' clock branch from a root per side and keeps the trunk at the default width with double spacing on M6 and M7, and every trunk net now follows its planned route: the eight partition pins arrive within 301.5 to 308.9 ps, and flat through the hierarchy the `clk` insertion is 563.9 ps, under the 600 ps limit for the first time. Its `signoff run` on the routed database is `SIGNOFF FAIL` only on a pending row that no longer has a miss under it (the deck found no DRC marker; the row is removed), with 26 checks passing and slack (setup -13.6 ps at SS, hold -38.5 ps at FF) and electrical (9 pins over the slew limit) open; flat, the `clk` skew is 172.7 ps from one register, the last of scan chain 1, and setup misses by 23.7 ps. The timing ECO on the routed layout, now a stage of `make top-gds`, delays that register's clock and repairs setup, slew and hold; its result is in the record. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
@@ -22,15 +22,15 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | partition DRC, LVS, routing, electrical | clean | clean (worst slew 301 ps against 320 ps at SS); the kit has no antenna rules | partition run 8 |
 | partition outline | 16,553 um2 | 139.968 x 118.260 um, 54.3% utilization at the start | partition runs 7 and 8 |
 | instances per partition (plan's estimate 24,000; limit 48,000) | | 46,284 placed cells and 1,942 taps | partition run 8 |
-| top sign-off | SIGNOFF PASS | run 4 (best): OPEN, 28 checks pass (clocks, crossings, drc, lvs, routing, grid, ir, macros, power, sdc, constrained, exceptions among them), open: slack and electrical; figures recorded with `--record` (run 3: FAIL, 22 checks pass). Run 5: FAIL, 27 checks pass, failed drc (4 M6.W.3 markers on the trunk rule's double width in M6's non-preferred direction) and record, open slack (setup -228 ps, hold -156 ps) and electrical (6 pins) | `runs/fec_top_fourth_route.rst`, commit 952ee8d; `runs/fec_top_fifth_route.rst`, commit a5781aa |
+| top sign-off | SIGNOFF PASS | run 4 (best): OPEN, 28 checks pass (clocks, crossings, drc, lvs, routing, grid, ir, macros, power, sdc, constrained, exceptions among them), open: slack and electrical; figures recorded with `--record` (run 3: FAIL, 22 checks pass). Run 5: FAIL, 27 checks pass, failed drc (4 M6.W.3 markers on the trunk rule's double width) and record. Run 6: FAIL on the removed drc row alone (no marker), 26 checks pass, open slack (setup -13.6 ps at SS, hold -38.5 ps at FF) and electrical (9 pins, 451 ps) | `runs/fec_top_fourth_route.rst`, commit 952ee8d; `runs/fec_top_fifth_route.rst`, commit a5781aa; `runs/fec_top_sixth_route.rst`, commit 58a0df9 |
 | top outline | 179,924 um2 | 599.872 x 299.936 um, channels 8.0 um and 10.708 um at the south and north edges | top run 4, `make top-check` |
-| core clock, flat timing at SS and FF, every mode | 889 ps, 0 ps slack | run 4 (best): setup -48.1 ps func and capture (sign-off on the partition views: -29.9 ps); hold -60.5 ps func FF, -101.7 ps shift FF, both at `scan_out[1]`, other endpoints within -31 ps (run 3: -106 ps, -132.8 ps); run 5: setup -246.2 ps, hold -164.6 ps FF, from the east-west split of the trunk | top run 4 with partition run 7 and top run 5 with partition run 8, `flow/check/flat_timing.sh` |
-| core clock insertion, flat (SS) | at most 600 ps | run 4: 626.4 ps at the clock stop line's last stage, 613.8 ps at the partitions' registers (run 3: 607.3 ps, the best); run 5: 762.4 ps at the east partitions; `axil_clk` 506.6 ps (run 5: 453.4 ps) against 715 ps | same |
-| clock skew, flat | 100 ps | `clk` 123.1 ps at SS, 88.3 ps at FF (run 3: 202 ps; run 5: 356.3 ps); `axil_clk` 58.9 ps (run 5: 56.5 ps) | same |
-| top IR drop at the bumps, virus load | 2.0% share | 12.87 mV, 1.84% in runs 4 and 5 (run 3: 13.73 mV), an overestimate (see Open) | top runs 4 and 5, `signoff run` |
+| core clock, flat timing at SS and FF, every mode | 889 ps, 0 ps slack | run 4 (best): setup -48.1 ps func and capture (sign-off on the partition views: -29.9 ps); hold -60.5 ps func FF, -101.7 ps shift FF, both at `scan_out[1]`, other endpoints within -31 ps (run 3: -106 ps, -132.8 ps); run 5: setup -246.2 ps, hold -164.6 ps FF, from the east-west split of the trunk; run 6: setup -23.7 ps (func and capture SS), hold -38.5 ps (shift FF) | top run 4 with partition run 7, top runs 5 and 6 with partition run 8, `flow/check/flat_timing.sh` |
+| core clock insertion, flat (SS) | at most 600 ps | run 6: **563.9 ps** (partition pins 301.5 to 308.9 ps, own trees up to 243.8 ps); run 4: 626.4 ps at the clock stop line's last stage, 613.8 ps at the partitions' registers (run 3: 607.3 ps, the best); run 5: 762.4 ps at the east partitions; `axil_clk` 506.6 ps (run 5: 453.4 ps) against 715 ps | same |
+| clock skew, flat | 100 ps | `clk` run 6: 172.7 ps at SS, 123.7 ps at FF, from one register (467.4 to 563.9 ps without it); run 4: 123.1 ps at SS, 88.3 ps at FF (run 3: 202 ps; run 5: 356.3 ps); `axil_clk` 58.9 ps (run 5: 56.5 ps) | same |
+| top IR drop at the bumps, virus load | 2.0% share | 12.87 mV, 1.84% in runs 4 and 5 (run 3: 13.73 mV); run 6: 1.60% VDD, 1.80% VSS; an overestimate (see Open) | top runs 4, 5 and 6, `signoff run` |
 | flat static IR at 1.25 times the virus load | 3% per rail | VDD 14.90 mV (2.13%), VSS 16.08 mV (2.30%), the same in run 5 with partition run 8 | top run 4 with partition run 7, `flow/check/ir_table.py` and `flow/check/ir_maps.py`, maps in `runs/ir` |
 | top power, virus load (TT) | | 380.4 mW (run 5: 380.8 mW), of which 353.8 mW in the partitions; saturating run 379.0 mW with the partitions at their virus power (partition alone: 44.20 and 42.10 mW); by unit in `runs/power` | top run 4 and partition run 7, `signoff run`, `flow/check/unit_power.py` |
-| hold buffers at the top | | run 5: 4,387 at a 15 ps margin; run 4: 5,339 (run 3: 3,424 at 6 ps) | top runs 4 and 5, hold stage |
+| hold buffers at the top | | run 6: 5,998 at a 15 ps margin; run 5: 4,387; run 4: 5,339 (run 3: 3,424 at 6 ps) | top runs 4 and 5, hold stage |
 | SLVT share of instances | at most 35% | 28.95% flat (partition 30.56%, top 11.50%); run 4: 29.11% | top run 5 with partition run 8, `flow/check/slvt.py` |
 | scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | top run 5 with partition run 8 (and run 4 with run 7), `tests/scan/run.sh` |
 | at-speed capture with the divider ending shift at 0 and 1 (DR-11) | same AXI clock edges | 3 patterns at 2 and 4 capture pulses pass either way | top run 5 with partition run 8 (and run 4 with run 7), `tests/scan/atspeed.sh` |
@@ -53,12 +53,12 @@ Closed:
 - the partition's timing views for the top written from sign-off's extraction of the routed partition;
 - at the top: clock-pin slew and port-register skew (`clocks` passes), crossings, drc, grid and IR (1.84% at the bumps, flat 2.30% at 1.25 times the virus load), scan shift, at-speed capture and four-state simulation on run 4's and run 5's netlists;
 - every top scan chain ends on a core register (run 5), so `scan_out[1]` is no longer fed from an AXI register.
+- the `clk` insertion limit: 563.9 ps flat at SS in top run 6 (partition pins at 301.5 to 308.9 ps), with a root per side for the partitions' branch and the trunk's nets on their planned M6 and M7 routes; the trunk at the default width with double spacing leaves no DRC marker.
 
 Open (each in `signoff/pending` with its figure):
-- the top's sign-off. Run 4, the best: setup -29.9 ps on 35 endpoints at the crossbar's far reach, where 348 ps of partition clock-to-output and about 660 ps of crossbar logic and wire share one cycle (the specification's remedy is another register stage in the top, an RTL change; run 5 clocks the head registers one stage late instead, which its trunk fault leaves unjudged); hold -13 ps (func FF) and -31 ps (shift FF, the AXI-to-core paths, which the stages before routing timed with the trunk at double width on M4); output hold -69.6 ps at `scan_out[1]`; 24 pins over the slew limit at SS. Run 5: setup -228 ps and hold -156 ps from the trunk fault below; 6 pins over the slew limit, two of them the trunk's, two the `scan_out` nets in the east channel;
-- the `clk` insertion limit, missed by four runs with different trunks (run 2: 777 ps, run 3: 607 ps, run 4: 626 ps, run 5: 762 ps); the best is 607 ps (run 3). Run 5 guided the trunk onto M6 and M7, but in detailed routing the west channel net left its guide for M3 and the partitions' root net, one guide band with its driver in the middle, was built as a chain through the west quarter point, so the east partitions' pins came 95 ps after the west ones; a probe of the trunk alone in detailed routing showed that split guides keep the chain but that the top's root net, with its driver and loads on one row, routes as a star, so the next step is the partitions' root and quarter buffers on one row (or a driver per side);
-- flat through the hierarchy (run 4, the best): setup -48 ps, hold -102 ps at `scan_out[1]`, `clk` insertion 626 ps and skew 123 ps (run 5: 762 ps and 356 ps);
-- the timing ECO on the routed top (`make top-eco`) repairs hold and slew on sign-off's extraction, but its incremental detailed route did not end within 100 minutes at three threads in its one trial;
+- the top's sign-off. Run 6 on its routed database: setup -5.2 ps (reset synchroniser into the clock stop line), -13.6 ps at six output ports (`u_egress.read_pointer` to `out_data[246]`) and -2.5 ps on the crossbar's far reach in capture; hold -4.0 ps (func FF) and -38.5 ps (shift FF) into the scan input of `u_sched.tap_col[8]`; 9 pins over the slew limit at three wire repeaters whose two-pin nets between the south channel and the spine were placed straight across P0 and routed 250 um round it on M2 and M3. The ECO stage that answers them is recorded with its sign-off in the run's record;
+- the `clk` skew flat through the hierarchy: 172.7 ps in run 6 from `u_sched.tap_col[8]` alone (every other core register within 467.4 to 563.9 ps, 96.5 ps);
+- flat through the hierarchy (run 6): setup -23.7 ps, hold -38.5 ps (shift FF);
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
 - the partition has 46,284 placed cells against the plan's estimate of 24,000 (specification, section Measured figures);
 - release 1.0: not made, since the tile is not signed off and no `make signoff` from a clean checkout was run on a release commit.
