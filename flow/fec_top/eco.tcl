@@ -220,11 +220,57 @@ if {$unguided > 0} {
   error "$unguided nets have no route guides"
 }
 
-# detailed route
-detailed_route \
-  -output_drc $::env(TOP_REPORTS)/eco_route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+# Detailed route. It can stop with DRT-1231 on a pin that has no access
+# point left among the wires already routed round it (sixth top run's ECO:
+# u_egress.g_entry[0].row[132]/SI, beside a new hold buffer, in the third
+# iteration). The wires of every net on that cell and on the cells within
+# 2 um of it are then removed and the route runs again, at most three times.
+# The router writes nothing to the database before it ends, so each attempt
+# starts from the same routes less the removed ones.
+for {set attempt 0} {1} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $::env(TOP_REPORTS)/eco_route_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]
+  set output [utl::redirectStringEnd]
+  puts $output
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error "detailed route: $message"
+  }
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL"} {
+    error "detailed route: no cell $inst_name for the pin without access point"
+  }
+  set box [$inst getBBox]
+  set margin [ord::microns_to_dbu 2.0]
+  set cleared {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+        || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin
+        || [[$other getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared [$net getName]
+      }
+    }
+  }
+  puts "eco: DRT-1231 at $pin_name, the wires of [llength [lsort -unique $cleared]] nets round [$inst getName] removed, route attempt [expr {$attempt + 2}]"
+}
 set violations [detailed_route_num_drvs]
 puts "eco_route_violations $violations"
 if {![design_is_routed]} {
