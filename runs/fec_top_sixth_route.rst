@@ -161,3 +161,48 @@ register of scan chain 1, which the scan stage put at the south edge by its
 other core register lies within 467.4 to 563.9 ps (the latest are the
 egress entry registers at 540 to 564 ps). ``axil_clk`` passes (482.8 ps,
 skew 56.5 ps).
+
+The project's other checks on this database, with partition run 8:
+``flow/check/slvt.py`` 28.96% SLVT flat (top 11.60%); ``tests/scan/run.sh``
+shifts all 16 top chains and the 4 partition chains as traced in the
+netlist; ``tests/xsim/run.sh`` finds no unknown control output after reset
+at either level. ``flow/check/ir_maps.py`` on the sign-off runs (maps and
+five-worst-region tables in ``runs/ir/top_run6_*`` and
+``runs/ir/flat_top_run6_part_run8_*``, against top run 4 with partition
+run 7): the top's own grid drops 11.19 mV (1.60%) on VDD and 12.61 mV
+(1.80%) on VSS at the virus load, worst at a column leaf buffer of the
+top's tree and at ``clk_trunk_1`` at the west end of the spine; flat at
+1.25 times the virus load 14.92 mV (2.13%) and 15.76 mV (2.25%) against
+3%. Every figure rests on the sign-off configuration's SRAM powers, so it
+is an estimate (see ``sram_power`` in ``signoff/pending``).
+
+Timing ECO
+----------
+
+The ECO stage (``flow/fec_top/eco.tcl``, commit 9e0d25d) runs on the
+routed database in sessions of one corner each: an extraction with the
+platform's rules and via resistances (it equals sign-off's on the nets
+compared), then at SS slew repair, BUFx4 stages in front of every core
+register clocked more than 95 ps before the latest one, and setup repair,
+then at FF hold repair in shift, func and capture, and detailed routing
+of the whole top again (the router has no incremental mode).
+
+On this run it found 5 slew violations (3 buffers; the three detoured
+repeater nets stay, since repair times a new net on its Steiner tree
+straight over P0), put four stages in front of ``u_sched.tap_col[8]``
+(391 to 493 ps on the ECO's own timing) and one in front of each of the
+13 crossbar queue registers of ``u_xbar.g_dest[2].g_queue[0]`` (467 to
+about 493 ps), took setup from -13.6 to -0.15 ps by resizing 23 cells,
+and added 34 hold buffers (7 in shift, 27 in the functional mode); 154 nets were left to route. Setup repair with
+buffer removal and gate cloning stopped in its first move with GRT-0703
+(no routing segment at a pin position), so those two moves are skipped.
+A buffer at the middle of each detoured route was tried and left out: the
+buffer insertion crashed without explicit names, and the setup repair
+after it stopped with the same GRT-0703.
+
+The first full ECO (ten threads) stopped in the third iteration of
+detailed routing with DRT-1231: ``u_egress.g_entry[0].row[132]/SI`` had no
+access point among the wires routed round it, beside a new hold buffer.
+The stage now removes the wires of every net on such a cell and on the
+cells within 2 um of it and routes again, at most three times (commit
+388ebc9).

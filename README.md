@@ -2,9 +2,9 @@
 
 skye-fec is the staircase FEC decoder tile of a low-power data-center optical DSP. Rows of 256 bits arrive at one per cycle of a 1.125 GHz clock and form 256-row blocks, and each block is decoded in a window of up to eight blocks with a triple-error-correcting BCH(512) component code over GF(2^10), so one 65,536-bit block enters and leaves every 256 cycles (288 Gb/s coded). The tile is built in ASAP7 as a top `fec_top` and eight hardened copies of the partition `fec_part`, each holding two 256x128 data SRAMs and one 128x64 syndrome register file (24 macros in all).
 
-![Fifth routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run5_units.png)
+![Sixth routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run6_units.png)
 
-The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), with its SRAM and register file clocks on its registers' arrival. The latest top, top run 6 (`runs/fec_top_sixth_route.rst`, stage scripts of commit 58a0df9, on partition run 8), drives the partitions' clock branch from a root per side and keeps the trunk at the default width with double spacing on M6 and M7, and every trunk net now follows its planned route: the eight partition pins arrive within 301.5 to 308.9 ps, and flat through the hierarchy the `clk` insertion is 563.9 ps, under the 600 ps limit for the first time. Its `signoff run` on the routed database is `SIGNOFF FAIL` only on a pending row that no longer has a miss under it (the deck found no DRC marker; the row is removed), with 26 checks passing and slack (setup -13.6 ps at SS, hold -38.5 ps at FF) and electrical (9 pins over the slew limit) open; flat, the `clk` skew is 172.7 ps from one register, the last of scan chain 1, and setup misses by 23.7 ps. The timing ECO on the routed layout, now a stage of `make top-gds`, delays that register's clock and repairs setup, slew and hold; its result is in the record. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), with its SRAM and register file clocks on its registers' arrival. The latest top, top run 6 (`runs/fec_top_sixth_route.rst`, stage scripts of commit 58a0df9, on partition run 8), drives the partitions' clock branch from a root per side and keeps the trunk at the default width with double spacing on M6 and M7, and every trunk net now follows its planned route: the eight partition pins arrive within 301.5 to 308.9 ps, and flat through the hierarchy the `clk` insertion is 563.9 ps, under the 600 ps limit for the first time. Its `signoff run` on the routed database is `SIGNOFF FAIL` only on a pending row that no longer has a miss under it (the deck found no DRC marker; the row is removed), with 26 checks passing and slack (setup -13.6 ps at SS, hold -38.5 ps at FF) and electrical (9 pins over the slew limit) open; flat, the `clk` skew is 172.7 ps from one register, the last of scan chain 1, and setup misses by 23.7 ps. The timing ECO on the routed layout, now a stage of `make top-gds`, delays that register's clock and repairs setup, slew and hold; its first full run stopped in detailed routing on a pin without access point (DRT-1231), and the stage now clears the wires round such a pin and routes again (record of top run 6). The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
@@ -28,13 +28,13 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | core clock insertion, flat (SS) | at most 600 ps | run 6: **563.9 ps** (partition pins 301.5 to 308.9 ps, own trees up to 243.8 ps); run 4: 626.4 ps at the clock stop line's last stage, 613.8 ps at the partitions' registers (run 3: 607.3 ps, the best); run 5: 762.4 ps at the east partitions; `axil_clk` 506.6 ps (run 5: 453.4 ps) against 715 ps | same |
 | clock skew, flat | 100 ps | `clk` run 6: 172.7 ps at SS, 123.7 ps at FF, from one register (467.4 to 563.9 ps without it); run 4: 123.1 ps at SS, 88.3 ps at FF (run 3: 202 ps; run 5: 356.3 ps); `axil_clk` 58.9 ps (run 5: 56.5 ps) | same |
 | top IR drop at the bumps, virus load | 2.0% share | 12.87 mV, 1.84% in runs 4 and 5 (run 3: 13.73 mV); run 6: 1.60% VDD, 1.80% VSS; an overestimate (see Open) | top runs 4, 5 and 6, `signoff run` |
-| flat static IR at 1.25 times the virus load | 3% per rail | VDD 14.90 mV (2.13%), VSS 16.08 mV (2.30%), the same in run 5 with partition run 8 | top run 4 with partition run 7, `flow/check/ir_table.py` and `flow/check/ir_maps.py`, maps in `runs/ir` |
+| flat static IR at 1.25 times the virus load | 3% per rail | VDD 14.90 mV (2.13%), VSS 16.08 mV (2.30%), the same in run 5 with partition run 8; run 6: 14.92 mV (2.13%), 15.76 mV (2.25%) | top run 4 with partition run 7, `flow/check/ir_table.py` and `flow/check/ir_maps.py`, maps in `runs/ir` |
 | top power, virus load (TT) | | 380.4 mW (run 5: 380.8 mW), of which 353.8 mW in the partitions; saturating run 379.0 mW with the partitions at their virus power (partition alone: 44.20 and 42.10 mW); by unit in `runs/power` | top run 4 and partition run 7, `signoff run`, `flow/check/unit_power.py` |
 | hold buffers at the top | | run 6: 5,998 at a 15 ps margin; run 5: 4,387; run 4: 5,339 (run 3: 3,424 at 6 ps) | top runs 4 and 5, hold stage |
-| SLVT share of instances | at most 35% | 28.95% flat (partition 30.56%, top 11.50%); run 4: 29.11% | top run 5 with partition run 8, `flow/check/slvt.py` |
-| scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | top run 5 with partition run 8 (and run 4 with run 7), `tests/scan/run.sh` |
+| SLVT share of instances | at most 35% | run 6: 28.96% flat (top 11.60%); run 5: 28.95% (partition 30.56%, top 11.50%); run 4: 29.11% | top run 5 with partition run 8, `flow/check/slvt.py` |
+| scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | top runs 5 and 6 with partition run 8 (and run 4 with run 7), `tests/scan/run.sh` |
 | at-speed capture with the divider ending shift at 0 and 1 (DR-11) | same AXI clock edges | 3 patterns at 2 and 4 capture pulses pass either way | top run 5 with partition run 8 (and run 4 with run 7), `tests/scan/atspeed.sh` |
-| four-state simulation after reset | no unknown control output | passes at both levels | top run 5 with partition run 8 (and run 4 with run 7), `tests/xsim/run.sh` |
+| four-state simulation after reset | no unknown control output | passes at both levels | top runs 5 and 6 with partition run 8 (and run 4 with run 7), `tests/xsim/run.sh` |
 | memory BIST on the final netlist | passes | passes | partition run 7 (`gatesim`) |
 | hand-off views of both levels | every view | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and the clock window, each with its MANIFEST; every view check passes and `make handoff-negative` fails each on its bad copy | `make handoff-top HANDOFF_TOP_RUN='top run 4'` on top run 4 and partition run 7, commit f80f7c3 |
 | mutants caught (all, control) | 85%, 70% | top 28 of 30, 19 of 20 (the three survivors are argued equivalent in `runs/fec_top_third_route.rst`); partition 87%, 75% | top run 4 `signoff run`; partition run 7 |
