@@ -166,7 +166,8 @@ The project's other checks on this database, with partition run 8:
 ``flow/check/slvt.py`` 28.96% SLVT flat (top 11.60%); ``tests/scan/run.sh``
 shifts all 16 top chains and the 4 partition chains as traced in the
 netlist; ``tests/xsim/run.sh`` finds no unknown control output after reset
-at either level. ``flow/check/ir_maps.py`` on the sign-off runs (maps and
+at either level. ``tests/scan/atspeed.sh`` captures the same state in its 3 patterns
+at 2 and 4 capture pulses whether the divider ends shift at 0 or 1 (DR-11). ``flow/check/ir_maps.py`` on the sign-off runs (maps and
 five-worst-region tables in ``runs/ir/top_run6_*`` and
 ``runs/ir/flat_top_run6_part_run8_*``, against top run 4 with partition
 run 7): the top's own grid drops 11.19 mV (1.60%) on VDD and 12.61 mV

@@ -33,7 +33,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | hold buffers at the top | | run 6: 5,998 at a 15 ps margin; run 5: 4,387; run 4: 5,339 (run 3: 3,424 at 6 ps) | top runs 4 and 5, hold stage |
 | SLVT share of instances | at most 35% | run 6: 28.96% flat (top 11.60%); run 5: 28.95% (partition 30.56%, top 11.50%); run 4: 29.11% | top run 5 with partition run 8, `flow/check/slvt.py` |
 | scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | top runs 5 and 6 with partition run 8 (and run 4 with run 7), `tests/scan/run.sh` |
-| at-speed capture with the divider ending shift at 0 and 1 (DR-11) | same AXI clock edges | 3 patterns at 2 and 4 capture pulses pass either way | top run 5 with partition run 8 (and run 4 with run 7), `tests/scan/atspeed.sh` |
+| at-speed capture with the divider ending shift at 0 and 1 (DR-11) | same AXI clock edges | 3 patterns at 2 and 4 capture pulses pass either way | top runs 5 and 6 with partition run 8 (and run 4 with run 7), `tests/scan/atspeed.sh` |
 | four-state simulation after reset | no unknown control output | passes at both levels | top runs 5 and 6 with partition run 8 (and run 4 with run 7), `tests/xsim/run.sh` |
 | memory BIST on the final netlist | passes | passes | partition run 7 (`gatesim`) |
 | hand-off views of both levels | every view | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and the clock window, each with its MANIFEST; every view check passes and `make handoff-negative` fails each on its bad copy | `make handoff-top HANDOFF_TOP_RUN='top run 4'` on top run 4 and partition run 7, commit f80f7c3 |
