@@ -207,3 +207,15 @@ access point among the wires routed round it, beside a new hold buffer.
 The stage now removes the wires of every net on such a cell and on the
 cells within 2 um of it and routes again, at most three times (commit
 388ebc9).
+
+The second full ECO (twelve threads) hit the same DRT-1231 at the same pin
+after 30 minutes, removed the wires of 148 nets round it and routed again;
+that attempt ran all 64 iterations (38.8 minutes) and ended with 1,060
+violations, stuck from the fifth iteration on: metal spacing on M1 and M2
+(304 and 741) between the VDD and VSS rails and clock nets that the ECO had
+not touched (``clknet_0_clk_top_column_3_out_regs``, gated ``sent_clk`` and
+``beat_clk`` nets of the crossbar and egress) in the spine's east half,
+where the first full route had left none. The cause is not found; the
+stage's database was not written. ``make top-gds`` therefore builds the
+final database from detailed routing again, as for this run's sign-off,
+and the ECO stays a target of its own (``make top-eco``).

@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![Sixth routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run6_units.png)
 
-The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), with its SRAM and register file clocks on its registers' arrival. The latest top, top run 6 (`runs/fec_top_sixth_route.rst`, stage scripts of commit 58a0df9, on partition run 8), drives the partitions' clock branch from a root per side and keeps the trunk at the default width with double spacing on M6 and M7, and every trunk net now follows its planned route: the eight partition pins arrive within 301.5 to 308.9 ps, and flat through the hierarchy the `clk` insertion is 563.9 ps, under the 600 ps limit for the first time. Its `signoff run` on the routed database is `SIGNOFF FAIL` only on a pending row that no longer has a miss under it (the deck found no DRC marker; the row is removed), with 26 checks passing and slack (setup -13.6 ps at SS, hold -38.5 ps at FF) and electrical (9 pins over the slew limit) open; flat, the `clk` skew is 172.7 ps from one register, the last of scan chain 1, and setup misses by 23.7 ps. The timing ECO on the routed layout, now a stage of `make top-gds`, delays that register's clock and repairs setup, slew and hold; its first full run stopped in detailed routing on a pin without access point (DRT-1231), and the stage now clears the wires round such a pin and routes again (record of top run 6). The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), with its SRAM and register file clocks on its registers' arrival. The latest top, top run 6 (`runs/fec_top_sixth_route.rst`, stage scripts of commit 58a0df9, on partition run 8), drives the partitions' clock branch from a root per side and keeps the trunk at the default width with double spacing on M6 and M7, and every trunk net now follows its planned route: the eight partition pins arrive within 301.5 to 308.9 ps, and flat through the hierarchy the `clk` insertion is 563.9 ps, under the 600 ps limit for the first time. Its `signoff run` on the routed database is `SIGNOFF FAIL` only on a pending row that no longer has a miss under it (the deck found no DRC marker; the row is removed), with 26 checks passing and slack (setup -13.6 ps at SS, hold -38.5 ps at FF) and electrical (9 pins over the slew limit) open; flat, the `clk` skew is 172.7 ps from one register, the last of scan chain 1, and setup misses by 23.7 ps. The timing ECO on the routed layout, now a stage of `make top-gds`, delays that register's clock and repairs setup, slew and hold; its first full run stopped in detailed routing on a pin without access point (DRT-1231), and its second, with the wires round that pin cleared, ended with 1,060 spacing violations of untouched clock nets to the rails, so the ECO stays outside `make top-gds` and run 6's figures are those of its routed database (record of top run 6). The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ Closed:
 - the `clk` insertion limit: 563.9 ps flat at SS in top run 6 (partition pins at 301.5 to 308.9 ps), with a root per side for the partitions' branch and the trunk's nets on their planned M6 and M7 routes; the trunk at the default width with double spacing leaves no DRC marker.
 
 Open (each in `signoff/pending` with its figure):
-- the top's sign-off. Run 6 on its routed database: setup -5.2 ps (reset synchroniser into the clock stop line), -13.6 ps at six output ports (`u_egress.read_pointer` to `out_data[246]`) and -2.5 ps on the crossbar's far reach in capture; hold -4.0 ps (func FF) and -38.5 ps (shift FF) into the scan input of `u_sched.tap_col[8]`; 9 pins over the slew limit at three wire repeaters whose two-pin nets between the south channel and the spine were placed straight across P0 and routed 250 um round it on M2 and M3. The ECO stage that answers them is recorded with its sign-off in the run's record;
+- the top's sign-off. Run 6 on its routed database: setup -5.2 ps (reset synchroniser into the clock stop line), -13.6 ps at six output ports (`u_egress.read_pointer` to `out_data[246]`) and -2.5 ps on the crossbar's far reach in capture; hold -4.0 ps (func FF) and -38.5 ps (shift FF) into the scan input of `u_sched.tap_col[8]`; 9 pins over the slew limit at three wire repeaters whose two-pin nets between the south channel and the spine were placed straight across P0 and routed 250 um round it on M2 and M3. The ECO stage that answers them did not route clean (record of top run 6);
 - the `clk` skew flat through the hierarchy: 172.7 ps in run 6 from `u_sched.tap_col[8]` alone (every other core register within 467.4 to 563.9 ps, 96.5 ps);
 - flat through the hierarchy (run 6): setup -23.7 ps, hold -38.5 ps (shift FF);
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
@@ -71,7 +71,7 @@ The test command, run by CI on every landing:
 
 It runs the model's self-check and case check, `signoff run signoff/fec_top.toml --only lock,design,bench,mutants`, the partition flow through placement with its floorplan check and early sign-off, the top through placement on the partition's abstract with its floorplan check and early sign-off, and the two floorplan checks on bad copies, which must fail.
 
-Other targets: `make bench`, `make cases`, `make part-gds`, `make top-gds`, `make top-eco` (the timing ECO on the routed top: slew at SS and hold at FF on the extraction of the routed layout, then detailed routing again; part of `top-gds` since top run 6), and `make signoff`, which builds both levels from a clean checkout to GDS, runs `signoff run` on each and then the project's own checks (flat timing, clock insertion and skew through the hierarchy, SLVT share, flat IR table and maps, power of the second sustained run, scan shift and four-state simulations, and a negative run of each).
+Other targets: `make bench`, `make cases`, `make part-gds`, `make top-gds`, `make top-eco` (the timing ECO on the routed top: slew, clock delay stages for early registers and setup at SS, hold at FF, on the extraction of the routed layout, then detailed routing again; outside `top-gds`, since on top run 6 its route ended with 1,060 violations), and `make signoff`, which builds both levels from a clean checkout to GDS, runs `signoff run` on each and then the project's own checks (flat timing, clock insertion and skew through the hierarchy, SLVT share, flat IR table and maps, power of the second sustained run, scan shift and four-state simulations, and a negative run of each).
 
 `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode) with a MANIFEST into `build/handoff`, from the layouts in `build/fec_part` and `build/fec_top` (Integration notes, section Hand-off views).
 
