@@ -12,9 +12,10 @@ and takes three causes from the fifth run's routing and sign-off
   short stubs and jogs;
 - the west channel net, which left its M7 guide for 137 um of M3.
 
-It also adds the timing ECO on the routed layout as a stage of
-``make top-gds`` (slew at SS, hold at FF on the extraction of the routed
-layout, then detailed routing again). The stages ran with
+It also tried the timing ECO on the routed layout as a stage of
+``make top-gds`` (slew, clock delay stages and setup at SS, hold at FF on
+the extraction of the routed layout, then detailed routing again); it did
+not route clean and is a target of its own again (Timing ECO, below). The stages ran with
 ``make top-gds -o build/fec_part/final.gds TOP_THREADS=12`` from the clock
 tree stage on, with the stage scripts of commit 58a0df9; the make had
 started before the ECO joined ``top-gds``, so the run's first final
