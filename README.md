@@ -8,7 +8,7 @@ The tile is **not signed off**. The partition is signed off on the frozen outlin
 
 ## Targets and results
 
-Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean checkout of commit fa93933 passed `make test` in 25.3 minutes at the lowest CPU priority beside a twelve-thread detailed route of the top (commit b3a9fac alone on the machine but for a top stage: 18.0 minutes).
+Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean checkout of commit 68d1e2b passed `make test` in 14.8 minutes alone on the machine (commit fa93933: 25.3 minutes at the lowest CPU priority beside a twelve-thread detailed route of the top).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
