@@ -133,7 +133,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 
 # global route and repair on its parasitics
 $(TOP)/grt.stamp: $(TOP)/cts.odb top-force
-	$(call top_stamp,$@,$< $(TOP_FLOW)/grt.tcl $(TOP_LATE_COMMON),)
+	$(call top_stamp,$@,$< $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/crossing.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/grt.odb: $(TOP)/grt.stamp
 	$(call top_stage,grt,$(TOP)/cts.odb,$(TOP_SLOW_ENV))
@@ -147,7 +147,7 @@ $(TOP)/skew.odb: $(TOP)/skew.stamp
 
 # setup repair on the balanced clocks, slow corner
 $(TOP)/setup.stamp: $(TOP)/skew.odb top-force
-	$(call top_stamp,$@,$< $(TOP_FLOW)/setup.tcl $(TOP_LATE_COMMON),)
+	$(call top_stamp,$@,$< $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/crossing.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/setup.odb: $(TOP)/setup.stamp
 	$(call top_stage,setup,$(TOP)/skew.odb,$(TOP_SLOW_ENV))

@@ -220,6 +220,21 @@ if {$unguided > 0} {
   error "$unguided nets have no route guides"
 }
 
+# Every signal and clock wire is removed and the whole top routed again
+# from its guides, as in the routing stage. Routed from the wires that the
+# ECO had left (sixth top run), the router ended after 64 iterations with
+# 1,060 violations, spacing of untouched clock root nets and gated clocks
+# to the rails on M1 and M2 in the spine's east half, stuck from the fifth
+# iteration on, while the same nets from their guides had routed clean.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets removed"
+
 # Detailed route. It can stop with DRT-1231 on a pin that has no access
 # point left among the wires already routed round it (sixth top run's ECO:
 # u_egress.g_entry[0].row[132]/SI, beside a new hold buffer, in the third

@@ -9,76 +9,8 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Repeater pairs that join the south or north channel to the spine across
-# a partition move into the nearest channel between partitions. Global
-# routing finds no vertical capacity over a partition, and routing the
-# pairs that placement left straight across P0 (the AXI read word into the
-# spine) overflowed on every iteration.
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fec_part"} {
-    lappend rows [$inst getBBox]
-  }
-}
-set gaps [lsort -real [lmap box $rows {ord::dbu_to_microns [$box xMin]}]]
-set ends [lsort -real [lmap box $rows {ord::dbu_to_microns [$box xMax]}]]
-set channel_x [list [expr {[lindex $gaps 0] / 2}]]
-foreach start [lrange [lsort -unique -real $gaps] 1 end] end [lrange [lsort -unique -real $ends] 0 end-1] {
-  lappend channel_x [expr {($start + $end) / 2}]
-}
-lappend channel_x [expr {([ord::dbu_to_microns [[$block getDieArea] xMax]] + [lindex $ends end]) / 2}]
-set spine_bottom [tcl::mathfunc::min {*}[lmap box $rows {expr {[$box yMax] < [[$block getDieArea] yMax] / 2 ? [$box yMax] : 1e12}}]]
-set spine_top [tcl::mathfunc::max {*}[lmap box $rows {expr {[$box yMin] > [[$block getDieArea] yMax] / 2 ? [$box yMin] : -1}}]]
-proc region {y spine_bottom spine_top} {
-  expr {$y < $spine_bottom ? "south" : ($y > $spine_top ? "north" : "spine")}
-}
-proc is_repeater {inst} {
-  set master [$inst getMaster]
-  expr {[string match BUF* [$master getName]] && ![$inst isDoNotTouch]}
-}
-set moved 0
-set left {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
-    continue
-  }
-  lassign [$net getITerms] first second
-  lassign [$first getAvgXY] - x1 y1
-  lassign [$second getAvgXY] - x2 y2
-  if {[region $y1 $spine_bottom $spine_top] eq [region $y2 $spine_bottom $spine_top]} {
-    continue
-  }
-  set over 0
-  foreach box $rows {
-    set low [expr {min($y1, $y2)}]
-    set high [expr {max($y1, $y2)}]
-    if {[$box yMin] >= $low && [$box yMax] <= $high && [$box xMin] < min($x1, $x2) && [$box xMax] > max($x1, $x2)} {
-      set over 1
-    }
-  }
-  if {!$over} {
-    continue
-  }
-  set a [$first getInst]
-  set b [$second getInst]
-  if {![is_repeater $a] || ![is_repeater $b]} {
-    lappend left [$net getName]
-    continue
-  }
-  set middle [ord::dbu_to_microns [expr {($x1 + $x2) / 2}]]
-  set nearest [lindex $channel_x 0]
-  foreach x $channel_x {
-    if {abs($x - $middle) < abs($nearest - $middle)} {
-      set nearest $x
-    }
-  }
-  foreach inst [list $a $b] {
-    lassign [$inst getLocation] - y
-    $inst setLocation [ord::microns_to_dbu [expr {$nearest - 0.5}]] $y
-  }
-  incr moved
-}
-puts "repeater pairs moved off the partitions: $moved; crossing nets without a repeater pair: [llength $left] $left"
+source flow/fec_top/crossing.tcl
+move_crossing_pairs
 snap_to_rows
 detailed_placement
 
@@ -95,13 +27,20 @@ report_stage grt_pre_repair
 # a 20% margin still up to 28% above on the scan enable's leaves (fourth
 # top: 24 pins over 320 ps at SS, 21 of them scan enable pins at 321 to
 # 329 ps).
-estimate_unmodelled
-repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20
-global_route -start_incremental
-snap_to_rows
-detailed_placement
-global_route -end_incremental
-estimate_routed
+# A second pass repairs the nets that the moved pairs lengthened.
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_unmodelled
+  repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20
+  global_route -start_incremental
+  set moved [move_crossing_pairs]
+  snap_to_rows
+  detailed_placement
+  global_route -end_incremental
+  estimate_routed
+  if {!$moved} {
+    break
+  }
+}
 # setup in the functional mode, as at the clock tree
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
@@ -110,6 +49,7 @@ estimate_routed
 repair_timing -setup -setup_margin 5 -repair_tns 100
 estimate_unmodelled
 global_route -start_incremental
+move_crossing_pairs
 snap_to_rows
 detailed_placement
 global_route -end_incremental \

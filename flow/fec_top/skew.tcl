@@ -187,6 +187,66 @@ while {1} {
   global_route -end_incremental
 }
 
+# Registers that the tree builder left well ahead of the rest take delay
+# stages in front of their clock net's driver, one a round, while every
+# register on that net is clocked more than 80 ps before the 99th
+# percentile of the top's registers. The percentile stands in for the
+# latest register, since the clock stop line's last stage, on a leaf of
+# its own, reads about 30 ps later on the global routes than routed. Sixth
+# top run: the tree builder hung u_sched.tap_col[8], the last register of
+# scan chain 1 at the south edge, on a clone of the column-0 driver,
+# clocked at 391 ps at SS against 467 to 564 ps for every other core
+# register, so the domain's skew read 173 ps flat and its scan_out port
+# missed output hold.
+set axil_pins [lmap pin [all_registers -clock axil_clk -clock_pins] {get_full_name $pin}]
+for {set round 0} {$round < 6} {incr round} {
+  estimate_routed
+  set arrivals {}
+  set net_latest {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set name [get_full_name $pin]
+    # the divider is a node of the AXI tree, early by design
+    if {$name in $axil_pins || [string match {u_clk_rst.divider$*} $name]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $net_latest $net] || [dict get $net_latest $net] < $arrival} {
+      dict set net_latest $net $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set reference [lindex $arrivals [expr {int([llength $arrivals] * 0.99)}]]
+  set early {}
+  dict for {net arrival} $net_latest {
+    if {$arrival < $reference - 80.0} {
+      lappend early $net
+      puts [format "early clock net %s: %.1f ps, 99th percentile %.1f ps" [$net getName] $arrival $reference]
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  estimate_unmodelled
+  global_route -start_incremental
+  foreach net $early {
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    insert_delay_stage $input clk_delay_early_${round}_[lsearch $early $net]
+  }
+  snap_to_rows
+  detailed_placement
+  global_route -end_incremental
+}
+
 report_stage skew
 
 write_db $::env(TOP_OUT)
