@@ -385,6 +385,8 @@ The die is 4 x 119 + 5 x 10 = 526 um wide and 2 x 101 + 40 + 2 x 10 = 262 um tal
 
 The frozen outlines follow from the synthesized partition of the frozen RTL at 54% utilization with the planned aspect ratio of 119 to 101. The width is rounded to the common grid of the 0.054 um site and the 0.144 um M5 pitch (0.432 um) and the height to whole row pairs (0.54 um), which gives 139.968 x 118.260 um (16,553 um2, 324 grid steps by 219 rows). The floorplan script reports the utilization that the outline starts at, and the floorplan check holds it to 54% +- 1% (54.3% with the synthesis of the frozen RTL). The die then has channels of 8 um between partitions and at the west and east edges (8 x 48.6 x 0.6 = 233 tracks each, above the 150 wires of the busiest channel), so it is 4 x 139.968 + 5 x 8 = 599.872 um wide. It is exactly 2:1, 299.936 um tall (179,924 um2), which leaves the south and north channels (299.936 - 2 x 118.260 - 40) / 2 = 10.708 um, within the 12 um limit.
 
+The partitions block M1 to M6, and global routing finds no vertical capacity over them, so a signal between the south or north channel and the spine runs up a channel between partitions. A pair of repeaters that placement or repair puts on either side of a partition is therefore moved into the nearest such channel, after placement and again after every repair before detailed routing. In the sixth top run three pairs that the global routing stage's repair had placed 123 um apart across P0 were routed about 250 um round it on M2 and M3 and reached 451 ps of slew at SS.
+
 .. list-table::
    :header-rows: 1
 
@@ -414,7 +416,7 @@ The clock tree stage balances on placement estimates with the M5 wire RC, and th
 
 The AXI clock starts at the divider, which is clocked from its own branch at the ``clk`` port together with the test input of the AXI clock mux. Both cells are placed beside the port and held there through placement, so the divider, the mux and the AXI tree below it begin at the corner rather than behind a whole core tree. The divider and the mux's ``clk`` input are therefore nodes of the tree, not sinks, and are early by design. The data paths into them stay timed. The last stage of the clock stop line, a core register that feeds the divider, is held beside it so that this path from a late register into an early one stays short. It takes a leaf buffer of its own beside it, fed like the nearest column-0 leaf through a repeater halfway up the west channel, since a column leaf's wire down the channel gave it 273 ps of clock slew at TT (third top run). The divider's complement copy (``axil_low``) feeds only core registers and sits on the core tree. The AXI registers lie in the south channel under P0 and, for the read data, in the spine. Each region takes a branch of its own from the mux, the spine's up the west channel, so that no AXI clock net crosses a partition, and AXI clock gates with registers in both regions are cloned per region. Delay stages between the mux and the branches bring the AXI registers to the core registers' arrival, with which they share synchronous paths, and the earlier branch takes stages until the two meet within 8 ps.
 
-Skew is measured over each domain's registers without the tree's nodes (the divider), and the port budgets count from the registers' mean arrival. In the fourth top run the balance on the global routes left the top's registers at 490.8 ps against 481.5 ps at the partitions' registers, and the AXI registers at 498.7 ps, at SS (runs, fourth top run). Flat at SS on the routed layout, with sign-off's extraction of both levels, the ``clk`` insertion is 626 ps at the clock stop line's last stage and 614 ps at the partitions' latest registers (371.5 ps of trunk to the partition pin and 242 ps of the partition's own tree), and the skew is 123 ps, bounded below by the partition's register file and SRAM clocks at 503 ps. ``axil_clk`` reaches its registers in 507 ps with 59 ps of skew. The trunk takes about 70 ps more than the estimate above, since the router did not keep it on M6 and M7. In the fourth run's routing the west channel net runs 148 um on M5, the three spine nets from the west end to the root and out to the quarter points 149, 146 and 296 um on M4, at the default width there, and only the two nets into the partition pins on M6. The slew at the root and the quarter-point buffers reaches 120 to 150 ps (third top run). In the fifth top run the guides and the model above held three of the five long nets on M6, and on the global routes the balance brought the partitions' and the top's registers to 447.5 and 440.5 ps at SS. Detailed routing left the other two: the west channel net ran 137 um on M3, and the partitions' root net, guided as one M6 band with its driver in the middle, was built as a chain through the west quarter point, so that the east partitions' pins arrived at 512 to 517 ps and the west ones at 421 to 435 ps. The flat ``clk`` insertion was 762 ps and the skew 356 ps (runs, fifth top run). The top's root net, whose driver and loads sit on one row, was built as a star, and a probe of the trunk alone in detailed routing kept the partitions' root net's chain even with a guide per branch, so the partitions' root got a driver per side. In the sixth top run every long trunk net followed its guide (the west channel net 143.9 um on M7, the two root nets 143.3 and 146.3 um on M6), and on the global routes the balance brought the partitions' and the top's registers to 482.1 and 487.6 ps at SS. Flat at SS on sign-off's extraction the eight partition pins arrive within 301.5 to 308.9 ps, each partition's own tree takes up to 243.8 ps, and the ``clk`` insertion is 563.9 ps, inside the 600 ps limit; the skew, 172.7 ps, comes from a single register, the last of scan chain 1 at the south edge on a branch of its own at 391 ps, with every other core register within 467.4 to 563.9 ps (runs, sixth top run). The timing ECO on the routed layout delays any core register clocked more than 95 ps before the latest one by BUFx4 stages in front of its clock pin.
+Skew is measured over each domain's registers without the tree's nodes (the divider), and the port budgets count from the registers' mean arrival. In the fourth top run the balance on the global routes left the top's registers at 490.8 ps against 481.5 ps at the partitions' registers, and the AXI registers at 498.7 ps, at SS (runs, fourth top run). Flat at SS on the routed layout, with sign-off's extraction of both levels, the ``clk`` insertion is 626 ps at the clock stop line's last stage and 614 ps at the partitions' latest registers (371.5 ps of trunk to the partition pin and 242 ps of the partition's own tree), and the skew is 123 ps, bounded below by the partition's register file and SRAM clocks at 503 ps. ``axil_clk`` reaches its registers in 507 ps with 59 ps of skew. The trunk takes about 70 ps more than the estimate above, since the router did not keep it on M6 and M7. In the fourth run's routing the west channel net runs 148 um on M5, the three spine nets from the west end to the root and out to the quarter points 149, 146 and 296 um on M4, at the default width there, and only the two nets into the partition pins on M6. The slew at the root and the quarter-point buffers reaches 120 to 150 ps (third top run). In the fifth top run the guides and the model above held three of the five long nets on M6, and on the global routes the balance brought the partitions' and the top's registers to 447.5 and 440.5 ps at SS. Detailed routing left the other two: the west channel net ran 137 um on M3, and the partitions' root net, guided as one M6 band with its driver in the middle, was built as a chain through the west quarter point, so that the east partitions' pins arrived at 512 to 517 ps and the west ones at 421 to 435 ps. The flat ``clk`` insertion was 762 ps and the skew 356 ps (runs, fifth top run). The top's root net, whose driver and loads sit on one row, was built as a star, and a probe of the trunk alone in detailed routing kept the partitions' root net's chain even with a guide per branch, so the partitions' root got a driver per side. In the sixth top run every long trunk net followed its guide (the west channel net 143.9 um on M7, the two root nets 143.3 and 146.3 um on M6), and on the global routes the balance brought the partitions' and the top's registers to 482.1 and 487.6 ps at SS. Flat at SS on sign-off's extraction the eight partition pins arrive within 301.5 to 308.9 ps, each partition's own tree takes up to 243.8 ps, and the ``clk`` insertion is 563.9 ps, inside the 600 ps limit; the skew, 172.7 ps, comes from a single register, the last of scan chain 1 at the south edge on a branch of its own at 391 ps, with every other core register within 467.4 to 563.9 ps (runs, sixth top run). The tree builder had hung that register on a copy of the column-0 driver of its own. The balance on the global routes therefore ends with a pass over the top's register clock nets: a net whose registers all lie more than 80 ps before the 99th percentile of the top's registers takes a BUFx4 stage in front of its driver, one per round. The percentile stands in for the latest register, since the clock stop line's last stage reads about 30 ps later on the global routes than routed. In the seventh top run that register took three stages on the global routes (420, 458 and 484 ps before each), and the leaves of one crossbar queue and one sent count, at 481 to 484 ps, took one stage each.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 HANDOFF          ?= build/handoff
 HANDOFF_PART     ?= build/fec_part
 HANDOFF_TOP      ?= build/fec_top
-HANDOFF_PART_RUN ?= partition run 7
+HANDOFF_PART_RUN ?= partition run 8
 HANDOFF_TOP_RUN  ?=
 HANDOFF_THREADS  ?= 2
 HANDOFF_CORNERS  := ss tt ff

@@ -184,9 +184,19 @@ if {$::env(ECO_STEP) eq "design"} {
   }
   puts "eco: $stages clock delay stages"
 
-  # setup at the slow corner, with the margin of the stages before routing
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+  # Setup at the slow corner. The margin covers what flat timing adds on
+  # the crossbar's far reach from the partitions' xo_ outputs, which the
+  # partition's timing view reads about 19 ps early (seventh top run:
+  # -28.5 ps at sign-off, -47.2 ps flat).
+  repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_buffering
 } else {
+  # Slew at the fast corner too: the scan enable's leaves read 321 ps there
+  # against 320 ps, and passed at SS (seventh top run).
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  repair_design -slew_margin 10 -cap_margin 10
+
   # hold at the fast corner, shift mode first with its own clocks
   foreach mode {shift func capture} {
     set ::env(SIGNOFF_MODE) $mode

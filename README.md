@@ -2,9 +2,9 @@
 
 skye-fec is the staircase FEC decoder tile of a low-power data-center optical DSP. Rows of 256 bits arrive at one per cycle of a 1.125 GHz clock and form 256-row blocks, and each block is decoded in a window of up to eight blocks with a triple-error-correcting BCH(512) component code over GF(2^10), so one 65,536-bit block enters and leaves every 256 cycles (288 Gb/s coded). The tile is built in ASAP7 as a top `fec_top` and eight hardened copies of the partition `fec_part`, each holding two 256x128 data SRAMs and one 128x64 syndrome register file (24 macros in all).
 
-![Sixth routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run6_units.png)
+![Seventh routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run7_units.png)
 
-The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), with its SRAM and register file clocks on its registers' arrival. The latest top, top run 6 (`runs/fec_top_sixth_route.rst`, stage scripts of commit 58a0df9, on partition run 8), drives the partitions' clock branch from a root per side and keeps the trunk at the default width with double spacing on M6 and M7, and every trunk net now follows its planned route: the eight partition pins arrive within 301.5 to 308.9 ps, and flat through the hierarchy the `clk` insertion is 563.9 ps, under the 600 ps limit for the first time. Its `signoff run` on the routed database is `SIGNOFF FAIL` only on a pending row that no longer has a miss under it (the deck found no DRC marker; the row is removed), with 26 checks passing and slack (setup -13.6 ps at SS, hold -38.5 ps at FF) and electrical (9 pins over the slew limit) open; flat, the `clk` skew is 172.7 ps from one register, the last of scan chain 1, and setup misses by 23.7 ps. The timing ECO on the routed layout, now a stage of `make top-gds`, delays that register's clock and repairs setup, slew and hold; its first full run stopped in detailed routing on a pin without access point (DRT-1231), and its second, with the wires round that pin cleared, ended with 1,060 spacing violations of untouched clock nets to the rails, so the ECO stays outside `make top-gds` and run 6's figures are those of its routed database (record of top run 6). The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), with its SRAM and register file clocks on its registers' arrival. The latest top, top run 7 (`runs/fec_top_seventh_route.rst`, stage scripts of commit 0e5b803, on partition run 8), delays before routing every register clock net that lies more than 80 ps ahead of the rest, moves repeater pairs that cross a partition into a channel after every repair, and repairs setup with a 20 ps margin. Flat through the hierarchy the `clk` insertion is 563.4 ps and its skew 85.7 ps, both inside their limits (run 6: 172.7 ps of skew from one register), no pin misses the slew limit at SS and the output ports keep +11.0 ps. Its `signoff run` is `SIGNOFF OPEN` with 28 checks passing (drc, lvs, routing, clocks, ir and macros among them) and two open: slack (setup -28.5 ps at SS on the crossbar's far reach from the west partitions, whose clock net ran on M4 this time; hold -5.9 ps func and -40.3 ps shift at FF into the scan input of `u_sched.tap_col[8]`) and electrical (4 scan enable pins at 321.3 ps against 320 ps at FF). Flat setup misses by 47.2 ps on the same far reach. The timing ECO on the routed layout (`make top-eco`) stays outside `make top-gds`. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
@@ -22,23 +22,23 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | partition DRC, LVS, routing, electrical | clean | clean (worst slew 301 ps against 320 ps at SS); the kit has no antenna rules | partition run 8 |
 | partition outline | 16,553 um2 | 139.968 x 118.260 um, 54.3% utilization at the start | partition runs 7 and 8 |
 | instances per partition (plan's estimate 24,000; limit 48,000) | | 46,284 placed cells and 1,942 taps | partition run 8 |
-| top sign-off | SIGNOFF PASS | run 4 (best): OPEN, 28 checks pass (clocks, crossings, drc, lvs, routing, grid, ir, macros, power, sdc, constrained, exceptions among them), open: slack and electrical; figures recorded with `--record` (run 3: FAIL, 22 checks pass). Run 5: FAIL, 27 checks pass, failed drc (4 M6.W.3 markers on the trunk rule's double width) and record. Run 6: FAIL on the removed drc row alone (no marker), 26 checks pass, open slack (setup -13.6 ps at SS, hold -38.5 ps at FF) and electrical (9 pins, 451 ps) | `runs/fec_top_fourth_route.rst`, commit 952ee8d; `runs/fec_top_fifth_route.rst`, commit a5781aa; `runs/fec_top_sixth_route.rst`, commit 58a0df9 |
+| top sign-off | SIGNOFF PASS | run 4 (best): OPEN, 28 checks pass (clocks, crossings, drc, lvs, routing, grid, ir, macros, power, sdc, constrained, exceptions among them), open: slack and electrical; figures recorded with `--record` (run 3: FAIL, 22 checks pass). Run 5: FAIL, 27 checks pass, failed drc (4 M6.W.3 markers on the trunk rule's double width) and record. Run 6: FAIL on the removed drc row alone (no marker), 26 checks pass, open slack (setup -13.6 ps at SS, hold -38.5 ps at FF) and electrical (9 pins, 451 ps). Run 7: OPEN, 28 checks pass, open slack (setup -28.5 ps at SS, hold -40.3 ps at FF) and electrical (4 pins at FF, 321.3 ps), figures recorded with `--record` | `runs/fec_top_fourth_route.rst`, commit 952ee8d; `runs/fec_top_fifth_route.rst`, commit a5781aa; `runs/fec_top_sixth_route.rst`, commit 58a0df9; `runs/fec_top_seventh_route.rst`, commit 0e5b803 |
 | top outline | 179,924 um2 | 599.872 x 299.936 um, channels 8.0 um and 10.708 um at the south and north edges | top run 4, `make top-check` |
-| core clock, flat timing at SS and FF, every mode | 889 ps, 0 ps slack | run 4 (best): setup -48.1 ps func and capture (sign-off on the partition views: -29.9 ps); hold -60.5 ps func FF, -101.7 ps shift FF, both at `scan_out[1]`, other endpoints within -31 ps (run 3: -106 ps, -132.8 ps); run 5: setup -246.2 ps, hold -164.6 ps FF, from the east-west split of the trunk; run 6: setup -23.7 ps (func and capture SS), hold -38.5 ps (shift FF) | top run 4 with partition run 7, top runs 5 and 6 with partition run 8, `flow/check/flat_timing.sh` |
-| core clock insertion, flat (SS) | at most 600 ps | run 6: **563.9 ps** (partition pins 301.5 to 308.9 ps, own trees up to 243.8 ps); run 4: 626.4 ps at the clock stop line's last stage, 613.8 ps at the partitions' registers (run 3: 607.3 ps, the best); run 5: 762.4 ps at the east partitions; `axil_clk` 506.6 ps (run 5: 453.4 ps) against 715 ps | same |
-| clock skew, flat | 100 ps | `clk` run 6: 172.7 ps at SS, 123.7 ps at FF, from one register (467.4 to 563.9 ps without it); run 4: 123.1 ps at SS, 88.3 ps at FF (run 3: 202 ps; run 5: 356.3 ps); `axil_clk` 58.9 ps (run 5: 56.5 ps) | same |
-| top IR drop at the bumps, virus load | 2.0% share | 12.87 mV, 1.84% in runs 4 and 5 (run 3: 13.73 mV); run 6: 1.60% VDD, 1.80% VSS; an overestimate (see Open) | top runs 4, 5 and 6, `signoff run` |
-| flat static IR at 1.25 times the virus load | 3% per rail | VDD 14.90 mV (2.13%), VSS 16.08 mV (2.30%), the same in run 5 with partition run 8; run 6: 14.92 mV (2.13%), 15.76 mV (2.25%) | top run 4 with partition run 7, `flow/check/ir_table.py` and `flow/check/ir_maps.py`, maps in `runs/ir` |
-| top power, virus load (TT) | | 380.4 mW (run 5: 380.8 mW), of which 353.8 mW in the partitions; saturating run 379.0 mW with the partitions at their virus power (partition alone: 44.20 and 42.10 mW); by unit in `runs/power` | top run 4 and partition run 7, `signoff run`, `flow/check/unit_power.py` |
-| hold buffers at the top | | run 6: 5,998 at a 15 ps margin; run 5: 4,387; run 4: 5,339 (run 3: 3,424 at 6 ps) | top runs 4 and 5, hold stage |
-| SLVT share of instances | at most 35% | run 6: 28.96% flat (top 11.60%); run 5: 28.95% (partition 30.56%, top 11.50%); run 4: 29.11% | top run 5 with partition run 8, `flow/check/slvt.py` |
-| scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | top runs 5 and 6 with partition run 8 (and run 4 with run 7), `tests/scan/run.sh` |
-| at-speed capture with the divider ending shift at 0 and 1 (DR-11) | same AXI clock edges | 3 patterns at 2 and 4 capture pulses pass either way | top runs 5 and 6 with partition run 8 (and run 4 with run 7), `tests/scan/atspeed.sh` |
-| four-state simulation after reset | no unknown control output | passes at both levels | top runs 5 and 6 with partition run 8 (and run 4 with run 7), `tests/xsim/run.sh` |
-| memory BIST on the final netlist | passes | passes | partition run 7 (`gatesim`) |
-| hand-off views of both levels | every view | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and the clock window, each with its MANIFEST; every view check passes and `make handoff-negative` fails each on its bad copy | `make handoff-top HANDOFF_TOP_RUN='top run 4'` on top run 4 and partition run 7, commit f80f7c3 |
-| mutants caught (all, control) | 85%, 70% | top 28 of 30, 19 of 20 (the three survivors are argued equivalent in `runs/fec_top_third_route.rst`); partition 87%, 75% | top run 4 `signoff run`; partition run 7 |
-| coverage (lines, branches) | 90%, 90% | top 99.9%, 99.4%; partition 100%, 99.5% | top run 4 `signoff run`; partition run 7 |
+| core clock, flat timing at SS and FF, every mode | 889 ps, 0 ps slack | run 4 (best): setup -48.1 ps func and capture (sign-off on the partition views: -29.9 ps); hold -60.5 ps func FF, -101.7 ps shift FF, both at `scan_out[1]`, other endpoints within -31 ps (run 3: -106 ps, -132.8 ps); run 5: setup -246.2 ps, hold -164.6 ps FF, from the east-west split of the trunk; run 6: setup -23.7 ps (func and capture SS), hold -38.5 ps (shift FF); run 7: setup -47.2 ps (func and capture SS, the crossbar's far reach), hold -5.9 ps func FF, -40.3 ps shift FF (both into `u_sched.tap_col[8]`), -6.6 ps capture FF | top run 4 with partition run 7, top runs 5 to 7 with partition run 8, `flow/check/flat_timing.sh` |
+| core clock insertion, flat (SS) | at most 600 ps | run 7: **563.4 ps** (partition pins 304.4 to 318.6 ps, own trees up to 244.8 ps); run 6: 563.9 ps (partition pins 301.5 to 308.9 ps, own trees up to 243.8 ps); run 4: 626.4 ps at the clock stop line's last stage, 613.8 ps at the partitions' registers (run 3: 607.3 ps, the best); run 5: 762.4 ps at the east partitions; `axil_clk` 506.6 ps (run 5: 453.4 ps) against 715 ps | same |
+| clock skew, flat | 100 ps | `clk` run 7: **85.7 ps** at SS, 85.0 ps at FF; run 6: 172.7 ps at SS, 123.7 ps at FF, from one register (467.4 to 563.9 ps without it); run 4: 123.1 ps at SS, 88.3 ps at FF (run 3: 202 ps; run 5: 356.3 ps); `axil_clk` 58.9 ps (run 5: 56.5 ps) | same |
+| top IR drop at the bumps, virus load | 2.0% share | 12.87 mV, 1.84% in runs 4 and 5 (run 3: 13.73 mV); run 6: 1.60% VDD, 1.80% VSS; run 7: 1.60% VDD, 1.89% VSS (13.25 mV at the second trunk buffer); an overestimate (see Open) | top runs 4 to 7, `signoff run` |
+| flat static IR at 1.25 times the virus load | 3% per rail | VDD 14.90 mV (2.13%), VSS 16.08 mV (2.30%), the same in run 5 with partition run 8; run 6: 14.92 mV (2.13%), 15.76 mV (2.25%); run 7: 14.92 mV (2.13%), 16.56 mV (2.37%) | top runs 4 and 7 with partitions run 7 and 8, `flow/check/ir_table.py` and `flow/check/ir_maps.py`, maps in `runs/ir` |
+| top power, virus load (TT) | | run 7: 380.8 mW; 380.4 mW (run 5: 380.8 mW), of which 353.8 mW in the partitions; saturating run 379.0 mW with the partitions at their virus power (partition alone: 44.20 and 42.10 mW); by unit in `runs/power` | top run 4 and partition run 7, `signoff run`, `flow/check/unit_power.py` |
+| hold buffers at the top | | run 7: 5,732 at a 15 ps margin; run 6: 5,998; run 5: 4,387; run 4: 5,339 (run 3: 3,424 at 6 ps) | top runs 4 to 7, hold stage |
+| SLVT share of instances | at most 35% | run 7: 29.02% flat (top 12.26%); run 6: 28.96% flat (top 11.60%); run 5: 28.95% (partition 30.56%, top 11.50%); run 4: 29.11% | top run 5 with partition run 8, `flow/check/slvt.py` |
+| scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | top runs 5 to 7 with partition run 8 (and run 4 with run 7), `tests/scan/run.sh` |
+| at-speed capture with the divider ending shift at 0 and 1 (DR-11) | same AXI clock edges | 3 patterns at 2 and 4 capture pulses pass either way | top runs 5 to 7 with partition run 8 (and run 4 with run 7), `tests/scan/atspeed.sh` |
+| four-state simulation after reset | no unknown control output | passes at both levels | top runs 5 to 7 with partition run 8 (and run 4 with run 7), `tests/xsim/run.sh` |
+| memory BIST on the final netlist | passes | passes | partition runs 7 and 8 and top run 7 (`gatesim`) |
+| hand-off views of both levels | every view | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and the clock window, each with its MANIFEST; every view check passes and `make handoff-negative` fails each on its bad copy | `make handoff-top HANDOFF_TOP_RUN='top run 7'` on top run 7 and partition run 8, stage scripts of commit 0e5b803 (run 4 with partition run 7, commit f80f7c3) |
+| mutants caught (all, control) | 85%, 70% | top 28 of 30, 19 of 20 (the three survivors are argued equivalent in `runs/fec_top_third_route.rst`); partition 87%, 75% | top runs 4 and 7 `signoff run`; partition run 7 |
+| coverage (lines, branches) | 90%, 90% | top 99.9%, 99.4%; partition 100%, 99.5% | top runs 4 and 7 `signoff run`; partition run 7 |
 
 ## Closed and open
 
@@ -51,14 +51,14 @@ Closed:
 - the partition's sign-off on the frozen outline, with its clock insertion inside its 250 ps share, and (run 8) its SRAM and register file clocks on its registers' arrival;
 - hand-off views of the partition (`make handoff-part`), with their checks and a negative run;
 - the partition's timing views for the top written from sign-off's extraction of the routed partition;
-- at the top: clock-pin slew and port-register skew (`clocks` passes), crossings, drc, grid and IR (1.84% at the bumps, flat 2.30% at 1.25 times the virus load), scan shift, at-speed capture and four-state simulation on run 4's and run 5's netlists;
-- every top scan chain ends on a core register (run 5), so `scan_out[1]` is no longer fed from an AXI register.
-- the `clk` insertion limit: 563.9 ps flat at SS in top run 6 (partition pins at 301.5 to 308.9 ps), with a root per side for the partitions' branch and the trunk's nets on their planned M6 and M7 routes; the trunk at the default width with double spacing leaves no DRC marker.
+- at the top: clock-pin slew and port-register skew (`clocks` passes), crossings, drc, grid and IR (1.89% at the bumps, flat 2.37% at 1.25 times the virus load in run 7), scan shift, at-speed capture and four-state simulation on the netlists of runs 4 to 7;
+- every top scan chain ends on a core register (run 5), so `scan_out[1]` is no longer fed from an AXI register;
+- the `clk` insertion limit: 563.9 ps flat at SS in top run 6 (partition pins at 301.5 to 308.9 ps), with a root per side for the partitions' branch and the trunk's nets on their planned M6 and M7 routes; the trunk at the default width with double spacing leaves no DRC marker;
+- the `clk` skew limit: 85.7 ps flat at SS in top run 7 (85.0 ps at FF), after the register that the tree builder had hung on a branch of its own took delay stages before routing; the slew limit at SS (no pin over in run 7) and the output ports' setup (+11.0 ps).
 
 Open (each in `signoff/pending` with its figure):
-- the top's sign-off. Run 6 on its routed database: setup -5.2 ps (reset synchroniser into the clock stop line), -13.6 ps at six output ports (`u_egress.read_pointer` to `out_data[246]`) and -2.5 ps on the crossbar's far reach in capture; hold -4.0 ps (func FF) and -38.5 ps (shift FF) into the scan input of `u_sched.tap_col[8]`; 9 pins over the slew limit at three wire repeaters whose two-pin nets between the south channel and the spine were placed straight across P0 and routed 250 um round it on M2 and M3. The ECO stage that answers them did not route clean (record of top run 6);
-- the `clk` skew flat through the hierarchy: 172.7 ps in run 6 from `u_sched.tap_col[8]` alone (every other core register within 467.4 to 563.9 ps, 96.5 ps);
-- flat through the hierarchy (run 6): setup -23.7 ps, hold -38.5 ps (shift FF);
+- the top's sign-off. Run 7 on its routed database: setup -28.5 ps at SS on 98 endpoints of the crossbar's far reach from the west partitions (`u_part4/xo_row[3]` to `u_xbar.g_dest[7].head[12]`), whose clock net into the partition pins ran on M4 and made their pins about 12 ps later than in run 6; hold -5.9 ps (func FF), -40.3 ps (shift FF) into the scan input of `u_sched.tap_col[8]` from `u_axil.w_bits[2]` and -0.3 ps (shift TT, `u_axil.clear_pulse` to `u_axil.cfg_clear`); 4 scan enable pins of `u_sched` at 321.3 ps against 320 ps at FF (307.0 ps at SS). The ECO stage that answers them has not yet given a clean route (record of top run 6);
+- flat through the hierarchy (run 7): setup -47.2 ps (func and capture SS, the same far reach, 18.6 ps worse than on the partition's timing view), hold -40.3 ps (shift FF), -5.9 ps (func FF), -6.6 ps (capture FF, `s_axil_araddr[7]` into `u_axil.read_word[5]`);
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
 - the partition has 46,284 placed cells against the plan's estimate of 24,000 (specification, section Measured figures);
 - release 1.0: not made, since the tile is not signed off and no `make signoff` from a clean checkout was run on a release commit.
