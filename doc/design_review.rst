@@ -91,12 +91,12 @@ The plan was reviewed before design work by working concrete cases through it an
      - medium
      - Port delays had no defined clock reference. Counted from the ``clk`` port, the egress output delay leaves 418 ps for insertion, clock-to-output delay and route, so it fails with 450 ps or more of insertion to the egress registers.
      - Port budgets count from the mean clock arrival at the port registers (``at_mean_arrival``). The neighbours' clocks must then arrive with the tile's insertion, and the integration notes give the required arrival window relative to the ``clk`` port per corner.
-     - the constraint checks in CI, and the window measured by ``make handoff-top`` on top run 4 (Integration notes, section Clock arrival window). Open until the top is signed off: at FF the ingress ports keep -8.9 ps, so the inner decoder's window lies after the reference.
+     - the constraint checks in CI, and the window measured by ``make handoff-top`` on top run 7 (Integration notes, section Clock arrival window). Every window now contains its reference register's arrival (the narrowest side 3.0 ps, the ingress ports at FF; top run 4 had -8.9 ps there). Open until the top is signed off.
    * - DR-17
      - high
      - The top's 2.0% IR share is contradicted by the plan's supporting figure, which gives about 2.6% at the tile's bump density and 1.6 W/mm2.
      - Closed by the solved grid. M7 pairs at 10.8 um (doubled over the partitions' middle thirds) and M8 and M9 pairs 2 um wide at 7.1 and 14.3 um hold the top's drop at its 2.0% share at the real bump sites.
-     - top run 3: 13.73 mV (1.96%) at virus power (second run: 15.7 and 16.3 mV with M8 at 14.3 um). Passes.
+     - top run 3: 13.73 mV (1.96%) at virus power (second run: 15.7 and 16.3 mV with M8 at 14.3 um); top run 7: 13.25 mV (1.89%) on VSS, flat 2.37% at 1.25 times the load. Passes.
    * - DR-18
      - low
      - When all three roots of a decode flip bits in one data SRAM of one partition, each flip takes a read and a write of the SRAM. On an idle tile the data flip of the third message then lands at cycle 9 after the search ends, beyond the 7 cycles of hazard rule 3.

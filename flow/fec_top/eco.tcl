@@ -187,7 +187,9 @@ if {$::env(ECO_STEP) eq "design"} {
   # Setup at the slow corner. The margin covers what flat timing adds on
   # the crossbar's far reach from the partitions' xo_ outputs, which the
   # partition's timing view reads about 19 ps early (seventh top run:
-  # -28.5 ps at sign-off, -47.2 ps flat).
+  # -28.5 ps at sign-off, -47.2 ps flat). At that margin buffering stopped
+  # with RSZ-0074 on a split load's net, whose global route has no tree,
+  # so the repair only sizes and swaps.
   repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_buffering
 } else {
   # Slew at the fast corner too: the scan enable's leaves read 321 ps there
