@@ -2,6 +2,11 @@
 # project's own checks. Every step runs, and each one's exit status is kept,
 # so that one miss does not hide the rest. The summary fails if any step did.
 SIGNOFF_JOBS ?= 8
+# Each level's flow at its own pinned thread count, since a run repeats
+# exactly only at a fixed count: the partition's signed-off runs used
+# eight, the top's seventh routed run eleven.
+SIGNOFF_PART_THREADS ?= 8
+SIGNOFF_TOP_THREADS ?= 11
 SIGNOFF_STATUS := build/signoff/status
 
 define signoff_step
@@ -19,13 +24,13 @@ signoff: signoff-part signoff-top signoff-own signoff-summary
 
 signoff-part:
 	@rm -rf $(SIGNOFF_STATUS)
-	$(call signoff_step,part_layout,$(MAKE) part-gds PART_THREADS=$(THREADS))
+	$(call signoff_step,part_layout,$(MAKE) part-gds PART_THREADS=$(SIGNOFF_PART_THREADS))
 	$(call signoff_step,part_run,$(SIGNOFF) run signoff/fec_part.toml -j $(SIGNOFF_JOBS))
 	$(call signoff_step,part_abstract,$(MAKE) part-abstract PART_ABSTRACT_SOURCE=final \
-	  PART_ABSTRACT_SPEF=build/signoff/fec_part/parasitics PART_THREADS=$(THREADS))
+	  PART_ABSTRACT_SPEF=build/signoff/fec_part/parasitics PART_THREADS=$(SIGNOFF_PART_THREADS))
 
 signoff-top:
-	$(call signoff_step,top_layout,$(MAKE) top-gds TOP_THREADS=$(THREADS))
+	$(call signoff_step,top_layout,$(MAKE) top-gds TOP_THREADS=$(SIGNOFF_TOP_THREADS))
 	$(call signoff_step,top_run,$(SIGNOFF) run signoff/fec_top.toml -j $(SIGNOFF_JOBS))
 
 signoff-own:

@@ -17,6 +17,15 @@ global_route -congestion_iterations 100 -allow_congestion
 # clock trees add at FF (third top: the flow ended at +6 ps and sign-off
 # read -28 ps in func and -52 ps in shift).
 global_route -start_incremental
+# Slew and capacitance at the fast corner first: the scan enable's leaves
+# in u_sched read 321.3 ps at FF against the 320 ps limit at sign-off of
+# the seventh top run, and 307.0 ps at SS, the corner of the global
+# routing stage's repair.
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_routed
+repair_design -slew_margin 10 -cap_margin 10
 foreach mode {shift func capture} {
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(TOP_SDC)

@@ -14,7 +14,11 @@
 # channel), three gcells wide, with a via stack at each pin and, where a
 # pin lies off the line, a stub on the other layer.
 
-set trunk_long_nets {clk_trunk_0_out clk_trunk_1_out clk_trunk_2_out part_clk_root_w_out part_clk_root_e_out clk_top_root_out}
+# The two nets into the partitions' clock pins keep the default rule (see
+# the clock tree stage) but take guides too: left to the global router, the
+# west one ran 148 um on M4 in the seventh top run (M6 in the sixth), and
+# its four partition pins arrived about 12 ps later than the east side's.
+set trunk_long_nets {clk_trunk_0_out clk_trunk_1_out clk_trunk_2_out part_clk_root_w_out part_clk_root_e_out clk_top_root_out part_clk_left_out part_clk_right_out}
 
 # Wire RC at the default width and double spacing: the platform's
 # per-layer resistance and capacitance, per um (the capacitance kept,
@@ -233,6 +237,13 @@ proc trunk_guides {} {
       set a [trunk_snap [lindex $pin $along] $step]
       set c [trunk_snap [lindex $pin $across] $step]
       set cell [trunk_box $horizontal $a [expr {$a + $step}] $c [expr {$c + $step}]]
+      # A partition's clock pin lies on its edge, and the gcell of the
+      # pin's centre may lie wholly under the partition's obstructions:
+      # its stack takes the gcells around it too, so that the router can
+      # reach the pin from the channel side.
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set cell [trunk_box $horizontal [expr {$a - $step}] [expr {$a + 2 * $step}] [expr {$c - $step}] [expr {$c + 2 * $step}]]
+      }
       # the via stack from the pin up to the line's layer and the stub's
       foreach layer [lrange $layers 0 5] next [lrange $layers 1 6] {
         set guide [odb::dbGuide_create $net $layer $next $cell 0]
