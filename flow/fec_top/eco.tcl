@@ -247,6 +247,12 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $destroyed nets removed"
 
+# The trunk's long nets and the partitions' clock nets follow their own
+# guides, as in the routing stage, in place of the incremental global
+# route's.
+source flow/fec_top/trunk.tcl
+trunk_guides
+
 # Detailed route. It can stop with DRT-1231 on a pin that has no access
 # point left among the wires already routed round it (sixth top run's ECO:
 # u_egress.g_entry[0].row[132]/SI, beside a new hold buffer, in the third
