@@ -20,18 +20,21 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# The same holds for the top's registers against the partitions: the tree
-# stage set the delay stages at the root of the top's register tree on the
-# M5 estimate. They are set again here, one BUFx4 stage at a time, until the
-# top's registers meet the partitions' registers within half a stage or the
-# difference changes sign.
+# The same holds for the top's registers against the partitions. The tree
+# stage's balance on placement estimates can leave delay stages on both
+# sides (eighth top run: a 53 ps stage in front of the partitions' roots
+# and a 43 ps one in front of the top's register tree, so the partition
+# pins arrived at 346 to 362 ps at SS instead of about 300 ps). Every such
+# stage comes out here, and the balance on the global routes adds BUFx4
+# stages again on the earlier side, one at a time, while each brings the
+# two sides closer.
 source flow/fec_top/rows.tcl
 set partitions [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "fec_part" ? $inst : [continue]}
 }]
 set part_insertion [view_insertion $::env(TOP_PART_LIB)]
 set top_root [[$block findInst clk_top_root] findITerm A]
-proc insert_delay_stage {iterm name} {
+proc insert_delay_stage {iterm name {others {}}} {
   set block [ord::get_db_block]
   lassign [[$iterm getInst] getLocation] x y
   set in_net [$iterm getNet]
@@ -40,9 +43,24 @@ proc insert_delay_stage {iterm name} {
   $out_net setSigType CLOCK
   [$stage findITerm A] connect $in_net
   [$stage findITerm Y] connect $out_net
-  $iterm connect $out_net
+  foreach load [concat [list $iterm] $others] {
+    $load connect $out_net
+  }
   $stage setLocation [expr {$x - [ord::microns_to_dbu 2.0]}] $y
   $stage setPlacementStatus PLACED
+}
+
+# the stage's loads move to its input net
+proc remove_delay_stage {stage} {
+  set in_net [[$stage findITerm A] getNet]
+  set out_net [[$stage findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $stage} {
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $out_net
 }
 
 # The top's register clock pins by the root net of their subtree, from the
@@ -111,43 +129,55 @@ foreach name $trunk_nets {
   [$block findNet $name] setDoNotTouch 0
   [[[$block findNet $name] getFirstOutput] getInst] setDoNotTouch 0
 }
-set added 0
-set last_sign 0
+set part_roots [list [[$block findInst part_clk_root_w] findITerm A] [[$block findInst part_clk_root_e] findITerm A]]
+set tree_stages [lmap inst [$block getInsts] {
+  expr {[regexp {^(part_)?clk_delay_[0-9]+$} [$inst getName]] ? $inst : [continue]}
+}]
+if {[llength $tree_stages]} {
+  estimate_unmodelled
+  global_route -start_incremental
+  foreach stage $tree_stages {
+    remove_delay_stage $stage
+  }
+  global_route -end_incremental
+}
+set added {}
+set last_gap {}
 while {1} {
   estimate_routed
   set partition [expr {[partition_arrival $partitions] + $part_insertion}]
   set registers [register_arrival clk]
-  set core_stages [lsort -dictionary [lmap inst [$block getInsts] {
-    expr {[regexp {^clk_delay_(skew_)?[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]}
-  }]]
-  puts [format "core balance: partition registers %.1f ps, top registers %.1f ps, %d delay stages" \
-    [expr {$partition * 1e12}] [expr {$registers * 1e12}] [llength $core_stages]]
-  set sign [expr {$registers < $partition ? -1 : 1}]
-  if {abs($registers - $partition) < 12e-12 || ($last_sign != 0 && $sign != $last_sign) || $added >= 12} {
+  set gap [expr {$registers - $partition}]
+  puts [format "core balance: partition registers %.1f ps, top registers %.1f ps, stages %s" \
+    [expr {$partition * 1e12}] [expr {$registers * 1e12}] [expr {[llength $added] ? [join $added {, }] : "none"}]]
+
+  # a stage that overshot comes out again
+  if {$last_gap ne "" && abs($gap) >= abs($last_gap)} {
+    estimate_unmodelled
+    global_route -start_incremental
+    remove_delay_stage [$block findInst [lindex $added end]]
+    puts "core balance: [lindex $added end] taken out again"
+    set added [lrange $added 0 end-1]
+    snap_to_rows
+    detailed_placement
+    global_route -end_incremental
     break
   }
-  if {$sign > 0 && ![llength $core_stages]} {
+  if {abs($gap) < 12e-12 || [llength $added] >= 12} {
     break
   }
-  set last_sign $sign
+  set last_gap $gap
 
   estimate_unmodelled
   global_route -start_incremental
-  if {$sign < 0} {
-    insert_delay_stage $top_root clk_delay_skew_$added
-    incr added
+  if {$gap < 0} {
+    set name clk_delay_skew_[llength $added]
+    insert_delay_stage $top_root $name
   } else {
-    set last [$block findInst [lindex $core_stages end]]
-    set in_net [[$last findITerm A] getNet]
-    set out_net [[$last findITerm Y] getNet]
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm getInst] ne $last} {
-        $iterm connect $in_net
-      }
-    }
-    odb::dbInst_destroy $last
-    odb::dbNet_destroy $out_net
+    set name part_clk_delay_skew_[llength $added]
+    insert_delay_stage [lindex $part_roots 0] $name [lrange $part_roots 1 end]
   }
+  lappend added $name
   snap_to_rows
   detailed_placement
   global_route -end_incremental
@@ -173,17 +203,8 @@ while {1} {
   # the last stage's loads move to its input net
   estimate_unmodelled
   global_route -start_incremental
-  set last [$block findInst [lindex $stages end]]
+  remove_delay_stage [$block findInst [lindex $stages end]]
   set stages [lrange $stages 0 end-1]
-  set in_net [[$last findITerm A] getNet]
-  set out_net [[$last findITerm Y] getNet]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm getInst] ne $last} {
-      $iterm connect $in_net
-    }
-  }
-  odb::dbInst_destroy $last
-  odb::dbNet_destroy $out_net
   global_route -end_incremental
 }
 
