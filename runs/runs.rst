@@ -49,6 +49,9 @@ fec_part  run 8, macro clock stages    sign-off    +14.2      0         +3.8    
 fec_top   fifth run, trunk guides      sign-off    -228.2     -122,000  -155.7     0         4     5,998       34,069     ``fec_top_fifth_route.rst``
 fec_top   sixth run, root per side     sign-off    -13.6      -44.2     -38.5      0         0     6,009       34,177     ``fec_top_sixth_route.rst``
 fec_top   seventh run, early clocks    sign-off    -28.5      -701      -40.3      0         0     5,992       33,927     ``fec_top_seventh_route.rst``
+fec_part  run 8 by make signoff        sign-off    +14.2      0         +3.8       0         0     6,426       46,284     ``fec_top_eighth_route.rst``
+fec_top   eighth run, clk pin guides   sign-off    -51.9      -3,121    -59.6      0         0     6,016       34,254     ``fec_top_eighth_route.rst``
+fec_top   eighth run, skew from none   skew        -46.3      -8,145    none       0         none  5,573       28,184     ``fec_top_eighth_route.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2

@@ -1,0 +1,179 @@
+Top: eighth run
+===============
+
+The eighth top run is the first build of both levels by ``make signoff``
+in a clean checkout with an empty build folder (commit 0ed6cbf), the
+partition at eight threads and the top at eleven. The partition came out
+identical to partition run 8 in every sign-off figure (setup +14.2 ps at
+SS, hold +3.8 ps at FF, 46,284 placed cells, 44.24 mW), and its
+``signoff run`` gave ``SIGNOFF PASS fec_part: 29 passed``. The top takes
+two changes from the seventh run's sign-off (``runs/fec_top_seventh_route.rst``).
+
+Changes
+-------
+
+Partition clock nets. ``part_clk_left_out`` and ``part_clk_right_out``,
+the two nets from the quarter-point buffers into the four partition clock
+pins of each side, keep the default rule but now take route guides of
+their own, as the trunk's long nets do: a line on M6 at the driver's row,
+stubs on M7 and a via stack at each pin, over the three by three gcells
+round a partition pin, since the gcell of the pin's centre can lie under
+the partition's obstructions. From the clock tree stage on they are timed
+with the trunk's M6 and M7 wire model. The seventh run had left them to the
+global router, which put the west one on M4.
+
+Slew at FF. The hold stage repairs slew and capacitance at the fast
+corner, with a 10 ps margin, before it repairs hold (seventh run: four
+scan enable pins at 321.3 ps at FF). It found 2 pins and added 2 buffers.
+
+The stages ran with ``make signoff`` (``SIGNOFF_PART_THREADS=8``,
+``SIGNOFF_TOP_THREADS=11``). Global routing took 2,852 s, the skew stage
+349 s, setup 269 s, hold 3,075 s and detailed routing 4,424 s, which ended
+without a violation.
+
+==============================  ===========  ===========  ========  ==========
+Stage (flow's estimate)         setup (ps)   TNS (ps)     cells     cell area
+==============================  ===========  ===========  ========  ==========
+global route                    -67.9        -1,750.8     28,178    5,572.6
+skew (balance on the routes)    -46.3        -8,917.3     28,187    5,573.5
+setup repair, two passes        0            0            28,195    5,573.4
+hold repair at FF               met          not kept     34,254    6,015.6
+==============================  ===========  ===========  ========  ==========
+
+The setup stage ended its second pass at +20.2 ps on the global routes.
+Hold repair took 6,057 buffers (seventh run: 5,732); in the functional
+mode it stopped at -12.2 ps into the scan input of ``u_sched.tap_col[8]``
+(RSZ-0064).
+
+The two nets as routed, from the final DEF (um):
+
+=====================  ===========================  ===========================
+net                    seventh run                  eighth run
+=====================  ===========================  ===========================
+part_clk_left_out      M4 148.0, M5 80.1            M6 147.7, M5 44.3, M7 39.2
+part_clk_right_out     M6 140.5, M5 80.4, M4 7.4    M6 144.7, M7 78.5, M4 3.9
+=====================  ===========================  ===========================
+
+Sign-off of the routed run
+--------------------------
+
+``make signoff`` ran ``signoff run signoff/fec_top.toml -j 8`` on the
+run's final database: ``SIGNOFF FAIL fec_top (not signed off): 28 passed;
+failed: record; open: slack, electrical``. ``drc``, ``lvs``, ``routing``,
+``clocks``, ``ir``, ``grid``, ``macros``, ``gatesim`` and ``mutants`` pass.
+``record`` failed on the two slack figures, which moved by more than 2% of
+the period from the seventh run's; ``signoff run --only slack --record``
+on the same database then renewed them in ``runs/signoff.csv``.
+
+==============================  ==================  ==================
+Figure                          run 7               run 8
+==============================  ==================  ==================
+setup, worst mode (SS)          -28.5 ps            -51.9 ps
+output setup (SS)               +11.0 ps            +17.2 ps
+hold (FF)                       -40.3 ps            -59.6 ps
+slew over 320 ps                4 pins at FF        33 at SS, 55 at FF
+clock-pin slew (TT)             47.8 ps             46.4 ps
+port-register skew, clk (SS)    36.1 ps             39.4 ps
+IR drop at the bumps, VDD/VSS   1.60% / 1.89%       1.57% / 1.84%
+power, virus load (TT)          380.8 mW            380.7 mW
+cell area                       5,991.8 um2         6,015.6 um2
+hold buffers                    5,732               6,057
+==============================  ==================  ==================
+
+Setup misses on 283 endpoints, worst ``u_part0/egr_valid`` to the clock
+gate enable of ``u_egress.g_lane[0].g_beat[3]`` (-51.9 ps), with the
+crossbar's far reach behind it. Hold misses into the scan input of
+``u_sched.tap_col[8]`` from ``u_axil.w_bits[2]`` at -25.1 ps (func and
+capture FF), -24.4 ps (shift TT) and -59.6 ps (shift FF), on 66 to 68
+endpoints at FF in all. The slew misses are scan enable pins of the
+egress lanes' held registers (``u_egress.g_lane[0].g_beat[2].held[29]/SE``
+at 342.9 ps at SS, 362.5 ps at FF). The partition pins arrive at 346.2
+to 361.6 ps at SS (seventh run, flat: 304.4 to 318.6 ps), while the top's
+port registers stayed where they were (mean 475.4 ps at SS against the
+seventh run's reference register at 473.1 ps), so the paths out of the
+partitions lost about 40 ps (next section).
+
+Clock balance
+-------------
+
+The partition pins arrive later than in any run since the fourth. An
+``openroad`` session on the final database with sign-off's SS extraction
+and the partitions' SS view (func mode) reads the ``clk`` path as follows:
+
+====================================  ==============  ==============
+pin                                   slew (ps)       arrival (ps)
+====================================  ==============  ==============
+``clk_trunk_2/Y``                     19.5            141.1
+``part_clk_delay_1/Y``                30.9            222.4
+``part_clk_root_w/Y``                 17.0            252.1
+``part_clk_left/Y``                   51.3            315.5
+``u_part0/clk`` to ``u_part7/clk``    114.1 to 145.6  346.2 to 361.6
+====================================  ==============  ==============
+
+The clock tree stage's balance, on placement estimates, went back and forth
+between the two core sides: the top's registers first took a stage
+(``clk_delay_0``, 420.9 to 457.7 ps), the partitions then one
+(``part_clk_delay_1``, 445.4 to 490.0 ps), and the top's registers a second.
+The skew stage, which moved only the top's side, took one of the top's
+stages out again (partition registers 491.9 ps, top registers 489.4 ps), so
+both sides kept a BUFx4 stage of 43 to 53 ps that balances nothing. The
+seventh run, which estimated the west net on its M4 global route, ended
+the same balance with one stage on the top's side alone.
+
+The skew stage now takes every delay stage of the clock tree stage out on
+both sides and adds stages on the earlier side only while each brings the
+two closer (commit 1875e8f). Run on this run's global routing database
+(``grt.odb``) at two threads, it left no stage on either side: partition
+registers 446.0 ps, top registers 449.6 ps, the AXI registers at 453.1 ps
+after five AXI stages, and setup -46.3 ps (TNS -8,144.6 ps) on the output
+ports as in this run's own skew stage. The routed run with it is still to
+come.
+
+The slew at the partition pins, 114 to 146 ps at SS and 108 to 142 ps at
+FF, comes from the nets' wire resistance: each BUFx24 drives 75 fF over a
+148 um M6 line at the default width with its four stubs.
+
+Partition timing view
+---------------------
+
+The partition's view reads its outputs early against flat timing (seventh
+run: 18.6 ps on the crossbar's far reach). A probe on the routed partition
+with sign-off's SS extraction traced the cause. The view's
+clock-to-output arcs are indexed by output load only, and
+``flow/fec_part/abstract.tcl`` writes them with no transition on ``clk``, so
+they hold the partition's own insertion at a 0 ps clock slew. Flat, the
+partition's first clock buffer sees the top's slew: the arrival at
+``xo_row[3]`` (4 fF, derated) is 335.2 ps at 0 ps of clock slew, 344.2 ps at
+45 ps, 348.3 ps at 80 ps and 353.6 ps at 150 ps, while the view gives
+335.0 ps at every slew. The derates are not the cause: the view is the same
+written with or without them, and the top's 5% on the whole arc agrees
+with flat timing within 0.4 ps. At this run's 114 to 146 ps at the pins
+the view is early by about 15 to 18 ps, which accounts for most of the
+seventh run's gap. A view written with the top's clock slew on ``clk``
+agrees with the partition alone within 0.2 ps (45 ps case); that change is
+not yet made.
+
+Clock through the hierarchy
+---------------------------
+
+``flow/check/flat_timing.sh`` in ``make signoff``, on sign-off's
+extraction of both levels:
+
+========  ======  ==========  ==========  =========  ===========  ========
+mode      corner  setup (ps)  hold (ps)   clk ins.   clk skew     axil ins.
+========  ======  ==========  ==========  =========  ===========  ========
+func      SS      -68.01      +19.47      611.80     137.99       482.84
+func      FF      +138.72     -25.09      448.72     119.05       269.91
+shift     SS      +2798.76    +13.78      611.80     137.99       399.12
+shift     FF      +3254.60    -59.55      448.72     119.05       228.89
+capture   SS      -68.01      +13.78      611.80     137.99       482.84
+capture   FF      +130.53     -25.09      448.72     119.05       269.91
+========  ======  ==========  ==========  =========  ===========  ========
+
+Both ``clk`` limits, which the seventh run met (563.4 ps and 85.7 ps), are
+missed: the insertion by 11.8 ps and the skew by 38.0 ps, from the
+partitions' stage and their pins' slew, which the partitions' own trees
+carry on to their registers. ``flow/check/slvt.py`` reads 28.97% SLVT flat.
+The make target's later own checks (IR table and maps, second sustained
+run, scan, at-speed, four-state and throughput runs) were still running
+when this record was written and are not reported here.
