@@ -140,11 +140,15 @@ PART_ABSTRACT_SOURCE ?= place
 PART_ABSTRACT_SPEF ?=
 PART_ABSTRACT_SPEF_FILES = $(if $(PART_ABSTRACT_SPEF),$(addprefix $(PART_ABSTRACT_SPEF)/,SS.spef TT.spef FF.spef))
 
+# Clock slew at the partition pins by corner, the mean of the eight pins in
+# top run 8 on sign-off's extraction (108 to 146 ps), for the routed views.
+PART_CLOCK_SLEWS ?= ss:128.3 tt:123.4 ff:123.3
+
 $(PART)/abstract.stamp: $(PART)/$(PART_ABSTRACT_SOURCE).odb part-force
 	@if [ -n "$(PART_ABSTRACT_SPEF)" ]; then \
 	  $(PYTHON) flow/handoff/manifest.py extraction fec_part $(PART) $(dir $(PART_ABSTRACT_SPEF:/=)) || exit 1; \
 	fi
-	$(call part_stamp,$@,$< $(PART_FLOW)/abstract.tcl $(PART_COMMON) $(PART_ABSTRACT_SPEF_FILES),$(PART_ABSTRACT_SOURCE))
+	$(call part_stamp,$@,$< $(PART_FLOW)/abstract.tcl $(PART_COMMON) $(PART_ABSTRACT_SPEF_FILES),$(PART_ABSTRACT_SOURCE) $(PART_CLOCK_SLEWS))
 
 $(PART)/fec_part.lef: $(PART)/abstract.stamp
 	@mkdir -p $(PART)/views
@@ -153,6 +157,7 @@ $(PART)/fec_part.lef: $(PART)/abstract.stamp
 	  env PART_IN=$(PART)/$(PART_ABSTRACT_SOURCE).odb PART_SDC=flow/sdc/fec_part.sdc PART_VIEWS=1 \
 	      PART_CORNERS=$$corner PART_VIEW_DIR=$(PART)/views PART_REPORTS=$(PART)/reports \
 	      PART_SPEF=$(if $(PART_ABSTRACT_SPEF),$(PART_ABSTRACT_SPEF)/$$(echo $$corner | tr a-z A-Z).spef) \
+	      PART_CLOCK_SLEW=$$(echo "$(PART_CLOCK_SLEWS)" | tr ' ' '\n' | sed -n "s/^$$corner://p") \
 	      PART_DONT_USE="$(PART_DONT_USE)" \
 	    $(PART_OPENROAD) $(PART_FLOW)/abstract.tcl > $(PART)/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -n 30 $(PART)/logs/abstract_$$corner.log; exit 1; }; \

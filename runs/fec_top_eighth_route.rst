@@ -150,8 +150,13 @@ written with or without them, and the top's 5% on the whole arc agrees
 with flat timing within 0.4 ps. At this run's 114 to 146 ps at the pins
 the view is early by about 15 to 18 ps, which accounts for most of the
 seventh run's gap. A view written with the top's clock slew on ``clk``
-agrees with the partition alone within 0.2 ps (45 ps case); that change is
-not yet made.
+agrees with the partition alone within 0.2 ps (45 ps case).
+``flow/fec_part/abstract.tcl`` now sets the mean slew of this run's eight
+partition pins on ``clk`` for the routed views (SS 128.3 ps, TT 123.4 ps,
+FF 123.3 ps, from ``PART_CLOCK_SLEWS`` in ``flow/part.mk``). Written so
+from partition run 8 with sign-off's SS extraction, the SS view's rising
+arc to ``xo_row[3]`` at 2.88 fF reads 333.2 ps against 317.2 ps before.
+No top has been built on such views yet.
 
 Clock through the hierarchy
 ---------------------------

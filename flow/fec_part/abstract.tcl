@@ -37,6 +37,13 @@ if {$placed} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 }
+# The view's clock-to-output arcs take the partition's own insertion at a
+# single clock slew, so clk gets the slew that the top gives the partition
+# pins. At 0 ps the view read the outputs 9 ps early at 45 ps of slew and
+# 18 ps early at 150 ps against the routed partition.
+if {!$placed && [info exists ::env(PART_CLOCK_SLEW)] && $::env(PART_CLOCK_SLEW) ne ""} {
+  set_input_transition $::env(PART_CLOCK_SLEW) [get_ports clk]
+}
 write_timing_model -library_name fec_part_$corner -cell_name fec_part $::env(PART_VIEW_DIR)/fec_part_$corner.lib
 
 if {$corner eq "ss"} {

@@ -59,7 +59,7 @@ Closed:
 Open (each in `signoff/pending` with its figure):
 - the top's sign-off. Run 7 on its routed database: setup -28.5 ps at SS on 98 endpoints of the crossbar's far reach from the west partitions (`u_part4/xo_row[3]` to `u_xbar.g_dest[7].head[12]`), whose clock net into the partition pins ran on M4 and made their pins about 12 ps later than in run 6; hold -5.9 ps (func FF), -40.3 ps (shift FF) into the scan input of `u_sched.tap_col[8]` from `u_axil.w_bits[2]` and -0.3 ps (shift TT, `u_axil.clear_pulse` to `u_axil.cfg_clear`); 4 scan enable pins of `u_sched` at 321.3 ps against 320 ps at FF (307.0 ps at SS). The ECO stage that answers them has not yet given a clean route (record of top run 6). Run 8 (`make signoff`, commit 0ed6cbf): setup -51.9 ps at SS on 283 endpoints (`u_part0/egr_valid` to an egress clock gate enable), hold -59.6 ps (shift FF) into the same scan input, 33 scan enable pins of the egress lanes at up to 342.9 ps at SS, after the clock tree stage's balance left a delay stage on both core sides and the partition pins arrived about 40 ps late (fixed in the skew stage, commit 1875e8f, not yet routed);
 - flat through the hierarchy: run 8 misses the `clk` insertion (611.8 ps) and skew (138.0 ps at SS) limits, with setup -68.0 ps and hold -59.6 ps, from the same balance stage; run 7: setup -47.2 ps (func and capture SS, the same far reach, 18.6 ps worse than on the partition's timing view), hold -40.3 ps (shift FF), -5.9 ps (func FF), -6.6 ps (capture FF, `s_axil_araddr[7]` into `u_axil.read_word[5]`);
-- the partition's timing views hold its clock-to-output arcs at a 0 ps clock slew, since nothing sets a transition on `clk` when they are written, so at the top they read the partition outputs about 15 to 18 ps early at the 114 to 146 ps of slew that the partition pins see (run 8); the views are not yet written with the top's slew (record of top run 8);
+- the partition's timing views hold its clock-to-output arcs at a 0 ps clock slew, since nothing sets a transition on `clk` when they are written, so at the top they read the partition outputs about 15 to 18 ps early at the 114 to 146 ps of slew that the partition pins see (run 8); the routed views are now written with the mean slew of top run 8's partition pins per corner (the SS arc of `xo_row[3]` moves 15.9 ps later), but no routed top is built on them yet (record of top run 8);
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
 - the partition has 46,284 placed cells against the plan's estimate of 24,000 (specification, section Measured figures);
 - release 1.0: not made. `make signoff` ran from a clean checkout of commit 0ed6cbf (top run 8), but its top is worse than top run 7 on setup, hold and slew, from a cause that is fixed in the scripts but not yet routed, so no release is cut from it.
