@@ -9,6 +9,9 @@ SIGNOFF_PART_THREADS ?= 8
 SIGNOFF_TOP_THREADS ?= 11
 SIGNOFF_STATUS := build/signoff/status
 
+# a comma inside a $(call) argument would split it
+comma := ,
+
 define signoff_step
 @mkdir -p $(SIGNOFF_STATUS)
 @echo "signoff step: $(1)"
@@ -39,8 +42,8 @@ signoff-own:
 	$(call signoff_step,flat_negative,flow/check/negative.sh)
 	$(call signoff_step,ir_flat,$(PYTHON) flow/check/ir_table.py build/signoff/fec_part build/signoff/fec_top build/fec_top/final.def build/fec_part/fec_part.lef build/ir)
 	$(call signoff_step,ir_negative,flow/check/ir_negative.sh build/signoff/fec_part build/signoff/fec_top build/fec_top/final.def build/fec_part/fec_part.lef)
-	$(call signoff_step,power_saturate_part,$(SIGNOFF) run signoff/fec_part.toml -j $(SIGNOFF_JOBS) -D power_run=+test=saturate --only power,ir --out build/signoff/fec_part_saturate)
-	$(call signoff_step,power_saturate_top,$(SIGNOFF) run signoff/fec_top.toml -j $(SIGNOFF_JOBS) -D power_run=+test=saturate --only power,ir --out build/signoff/fec_top_saturate)
+	$(call signoff_step,power_saturate_part,$(SIGNOFF) run signoff/fec_part.toml -j $(SIGNOFF_JOBS) -D power_run=+test=saturate --only power$(comma)ir --out build/signoff/fec_part_saturate)
+	$(call signoff_step,power_saturate_top,$(SIGNOFF) run signoff/fec_top.toml -j $(SIGNOFF_JOBS) -D power_run=+test=saturate --only power$(comma)ir --out build/signoff/fec_top_saturate)
 	$(call signoff_step,ir_maps,$(PYTHON) flow/check/ir_maps.py build/signoff/fec_top top build/signoff/fec_part part build/ir)
 	$(call signoff_step,unit_power_top,$(PYTHON) flow/check/unit_power.py fec_top virus build/signoff/fec_top saturate build/signoff/fec_top_saturate > build/ir/unit_power_top.txt)
 	$(call signoff_step,unit_power_part,$(PYTHON) flow/check/unit_power.py fec_part virus build/signoff/fec_part saturate build/signoff/fec_part_saturate > build/ir/unit_power_part.txt)

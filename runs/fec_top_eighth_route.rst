@@ -179,6 +179,17 @@ Both ``clk`` limits, which the seventh run met (563.4 ps and 85.7 ps), are
 missed: the insertion by 11.8 ps and the skew by 38.0 ps, from the
 partitions' stage and their pins' slew, which the partitions' own trees
 carry on to their registers. ``flow/check/slvt.py`` reads 28.97% SLVT flat.
-The make target's later own checks (IR table and maps, second sustained
-run, scan, at-speed, four-state and throughput runs) were still running
-when this record was written and are not reported here.
+``flow/check/ir_table.py`` at 1.25 times the virus load reads VDD
+14.92 mV (2.13%) and VSS 16.11 mV (2.30%) against 3% (seventh run: 2.37%
+on VSS).
+
+The two runs of the second sustained workload then ran without their
+``--out``: the comma in ``--only power,ir`` split the argument of make's
+``$(call)``, so each ran ``--only power`` into the level's own sign-off
+folder and emptied it. The sign-off reports of both levels for this run
+are therefore gone, apart from the logs of the ``make signoff`` steps, and
+the IR maps and the power by unit that ``make signoff`` derives from them
+after that step are void for this run. ``flow/signoff.mk`` now passes the
+comma through a variable. The later own checks (scan, at-speed, four-state
+and throughput runs) were still running when this record was written and
+are not reported here.
