@@ -190,6 +190,52 @@ folder and emptied it. The sign-off reports of both levels for this run
 are therefore gone, apart from the logs of the ``make signoff`` steps, and
 the IR maps and the power by unit that ``make signoff`` derives from them
 after that step are void for this run. ``flow/signoff.mk`` now passes the
-comma through a variable. The later own checks (scan, at-speed, four-state
-and throughput runs) were still running when this record was written and
-are not reported here.
+comma through a variable. ``ir_maps`` and both ``unit_power`` steps failed
+on the missing reports (``IR FAIL: missing
+build/signoff/fec_part/ir/VDD.log``), and ``make signoff`` ended with
+those three, ``flat_timing`` and ``top_run`` at exit 1. On this run's
+final netlists ``tests/scan/run.sh`` shifts all 16 top chains and the 4
+partition chains as traced, ``tests/scan/atspeed.sh`` captures the same
+state in its 3 patterns at 2 and 4 pulses whichever way the divider ends
+shift (DR-11), ``tests/xsim/run.sh`` finds no unknown control output after
+reset at either level, and ``tests/throughput/run.sh`` reads 256.00 cycles
+per block in its 16 runs on seeds 1 to 8; each negative run fails on its
+bad input as it must.
+
+Timing ECO on the routed database
+---------------------------------
+
+``flow/fec_top/eco.tcl`` (commit 773fd1a, the stage that ``make top-eco``
+runs) ran on this run's ``route.odb`` at six threads, with its own
+extraction, beside the sign-off run. The design step at SS read setup
+-51.9 ps, as sign-off had, repaired 4 slew pins with 3 buffers and setup
+with 194 resizes and 34 pin swaps to +24.0 ps against its 25 ps margin,
+and put in no clock delay stage. The hold step at FF added 182 buffers in
+shift and 90 in the functional mode. It then removed the wires of 35,229
+nets, gave the trunk and the partitions' clock nets their own guides, and
+routed the whole top again from its guides, which ended with 0 violations
+in about two hours. This is the first ECO route that ended
+clean (top run 6: 1,060 violations). ``final.tcl`` made its final
+database, and ``signoff run signoff/fec_top.toml --only
+parasitics,corners,slack,electrical,clocks --out
+build/signoff/fec_top_eco8`` read it:
+
+==============================  ==================  ==================
+Figure                          run 8, routed       run 8 after the ECO
+==============================  ==================  ==================
+setup, worst mode (SS)          -51.9 ps, 283 ends  -4.6 ps, 3 ends
+hold (FF, shift)                -59.6 ps            -31.0 ps, 2 ends
+hold (FF, func and capture)     -25.1 ps            met
+slew over 320 ps                33 at SS, 55 at FF  none
+clocks check                    pass                pass
+cells                           34,254              34,529
+==============================  ==================  ==================
+
+The three setup ends are ``u_part4/xo_dest[0]`` to
+``u_xbar.g_dest[0].head[14]`` and its neighbours (-4.6 ps); the two hold
+ends are the scan input of ``u_sched.tap_col[8]`` from
+``u_axil.w_bits[2]`` and one more in shift at FF (-31.0 ps). The
+electrical check passed every item and failed only because the pending
+row under it had nothing to cover; the row stays, since it covers the
+routed database that ``make signoff`` signs. GDS, DRC, LVS, IR and flat
+timing were not run on the ECO's database in this session.

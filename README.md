@@ -4,11 +4,11 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![Seventh routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run7_units.png)
 
-The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), with its SRAM and register file clocks on its registers' arrival. Top run 8 (`runs/fec_top_eighth_route.rst`) is the first build of both levels by `make signoff` in a clean checkout (commit 0ed6cbf): the partition came out identical to partition run 8 and passed again, and the top's `signoff run` is `SIGNOFF FAIL` with 28 checks passing, `record` failed on its moved slack figures (renewed since with `--record`), and slack (setup -51.9 ps at SS, hold -59.6 ps at FF) and electrical (33 scan enable pins over 320 ps at SS) open. The clock tree stage's balance had left a BUFx4 stage on both core sides, so the partition pins arrived about 40 ps later than in top run 7; the skew stage now takes those stages out and balances again on the global routes (commit 1875e8f, tried on run 8's global routes: both sides at 446 to 450 ps with no stage). Top run 7 (`runs/fec_top_seventh_route.rst`, stage scripts of commit 0e5b803) stays the best routed top: `SIGNOFF OPEN` with 28 checks passing, setup -28.5 ps at SS, hold -40.3 ps at FF, 4 scan enable pins at 321.3 ps at FF, flat `clk` insertion 563.4 ps and skew 85.7 ps, both inside their limits. The timing ECO on the routed layout (`make top-eco`) stays outside `make top-gds`. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), with its SRAM and register file clocks on its registers' arrival. Top run 8 (`runs/fec_top_eighth_route.rst`) is the first build of both levels by `make signoff` in a clean checkout (commit 0ed6cbf): the partition came out identical to partition run 8 and passed again, and the top's `signoff run` is `SIGNOFF FAIL` with 28 checks passing, `record` failed on its moved slack figures (renewed since with `--record`), and slack (setup -51.9 ps at SS, hold -59.6 ps at FF) and electrical (33 scan enable pins over 320 ps at SS) open. The clock tree stage's balance had left a BUFx4 stage on both core sides, so the partition pins arrived about 40 ps later than in top run 7; the skew stage now takes those stages out and balances again on the global routes (commit 1875e8f, tried on run 8's global routes: both sides at 446 to 450 ps with no stage). Top run 7 (`runs/fec_top_seventh_route.rst`, stage scripts of commit 0e5b803) stays the best routed top: `SIGNOFF OPEN` with 28 checks passing, setup -28.5 ps at SS, hold -40.3 ps at FF, 4 scan enable pins at 321.3 ps at FF, flat `clk` insertion 563.4 ps and skew 85.7 ps, both inside their limits. The timing ECO on the routed layout (`make top-eco`) stays outside `make top-gds`; on run 8 it routed clean for the first time and brought setup to -4.6 ps on 3 endpoints, shift hold at FF to -31.0 ps on 2, and slew to no pin over (sign-off's slack, electrical and clocks checks only, on its final database). The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
-Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean checkout of commit 68d1e2b passed `make test` in 14.8 minutes alone on the machine; on commit 1875e8f it passed in 28.4 minutes at the lowest CPU priority beside a top sign-off run and a six-thread detailed route (commit 773fd1a: 26.1 minutes beside an eight-thread partition route).
+Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean checkout of commit 68d1e2b passed `make test` in 14.8 minutes alone on the machine; on commit 9941f78 it passed in 20.3 minutes at reduced CPU priority beside a top sign-off run, and on commit 1875e8f in 28.4 minutes at the lowest CPU priority beside a top sign-off run and a six-thread detailed route (commit 773fd1a: 26.1 minutes beside an eight-thread partition route).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -62,6 +62,7 @@ Open (each in `signoff/pending` with its figure):
 - the partition's timing views hold its clock-to-output arcs at a 0 ps clock slew, since nothing sets a transition on `clk` when they are written, so at the top they read the partition outputs about 15 to 18 ps early at the 114 to 146 ps of slew that the partition pins see (run 8); the routed views are now written with the mean slew of top run 8's partition pins per corner (the SS arc of `xo_row[3]` moves 15.9 ps later), but no routed top is built on them yet (record of top run 8);
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
 - the partition has 46,284 placed cells against the plan's estimate of 24,000 (specification, section Measured figures);
+- the second sustained run's steps in `make signoff` emptied both levels' sign-off folders in run 8 (a comma split make's call argument, fixed in commit 9941f78), so run 8's IR maps and power by unit were not produced;
 - release 1.0: not made. `make signoff` ran from a clean checkout of commit 0ed6cbf (top run 8), but its top is worse than top run 7 on setup, hold and slew, from a cause that is fixed in the scripts but not yet routed, so no release is cut from it.
 
 ## Use
