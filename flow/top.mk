@@ -168,11 +168,9 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 
 # Timing ECO on the routed database: slew and capacitance at SS, clock
 # delay stages for early registers and setup at SS, hold at FF, on the
-# extraction of the routed layout, then detailed routing again
-# (flow/fec_top/eco.tcl). It is not part of top-gds: on top run 6 its
-# detailed route ended with 1,060 violations (spacing of untouched clock
-# nets to the rails on M1 and M2) after its first attempt had stopped on
-# DRT-1231.
+# extraction of the routed layout, then detailed routing again from the
+# guides (flow/fec_top/eco.tcl). The final stage takes its result: on top
+# run 8 it took setup from -51.9 to -4.6 ps and routed with no violation.
 $(TOP)/eco.stamp: $(TOP)/route.odb top-force
 	$(call top_stamp,$@,$< $(TOP_FLOW)/eco.tcl $(TOP_LATE_COMMON),)
 
@@ -180,11 +178,11 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call top_stage,eco,$(TOP)/route.odb,)
 
 # fill, final database, DEF and netlist
-$(TOP)/final.stamp: $(TOP)/route.odb top-force
+$(TOP)/final.stamp: $(TOP)/eco.odb top-force
 	$(call top_stamp,$@,$< $(TOP_FLOW)/final.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call top_stage,final,$(TOP)/route.odb,$(TOP_BOTH_ENV))
+	$(call top_stage,final,$(TOP)/eco.odb,$(TOP_BOTH_ENV))
 
 # GDS with the partition's layout merged in
 $(TOP)/final.gds: $(TOP)/final.odb build/fec_part/final.gds flow/common/gds.sh

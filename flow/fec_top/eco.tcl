@@ -184,13 +184,13 @@ if {$::env(ECO_STEP) eq "design"} {
   }
   puts "eco: $stages clock delay stages"
 
-  # Setup at the slow corner. The margin covers what flat timing adds on
-  # the crossbar's far reach from the partitions' xo_ outputs, which the
-  # partition's timing view reads about 19 ps early (seventh top run:
-  # -28.5 ps at sign-off, -47.2 ps flat). At that margin buffering stopped
-  # with RSZ-0074 on a split load's net, whose global route has no tree,
-  # so the repair only sizes and swaps.
-  repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_buffering
+  # Setup at the slow corner. The margin covers what the route after the
+  # ECO moves: top run 8's ECO ended its sizing at +24.0 ps and sign-off
+  # read -4.6 ps after the route (u_part4/xo_dest[0] to
+  # u_xbar.g_dest[0].head[14]). Buffering stopped with RSZ-0074 on a split
+  # load's net, whose global route has no tree, so the repair only sizes
+  # and swaps.
+  repair_timing -setup -setup_margin 35 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_buffering
 } else {
   # Slew at the fast corner too: the scan enable's leaves read 321 ps there
   # against 320 ps, and passed at SS (seventh top run).
@@ -200,9 +200,16 @@ if {$::env(ECO_STEP) eq "design"} {
   repair_design -slew_margin 10 -cap_margin 10
 
   # hold at the fast corner, shift mode first with its own clocks
+  # The AXI-to-core steps of the scan chains take 50 ps of hold
+  # uncertainty on top of the constraints' 8 ps, as in the hold stage: top
+  # run 8's ECO left u_axil.w_bits[2] to u_sched.tap_col[8]/SI at +10 ps,
+  # and sign-off read -31.0 ps at FF in shift after the route that follows.
   foreach mode {shift func capture} {
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $::env(TOP_SDC)
+    if {$mode eq "shift"} {
+      set_clock_uncertainty -hold 58 -from [get_clocks axil_clk] -to [get_clocks clk]
+    }
     set_propagated_clock [all_clocks]
     repair_timing -hold -hold_margin 10
   }

@@ -26,9 +26,20 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_routed
 repair_design -slew_margin 10 -cap_margin 10
+# In shift the AXI registers take clk through the test input of the AXI
+# clock mux, so a chain's step from an AXI register to a core register has
+# no clock path in common but the clk port, and no pessimism comes back on
+# it. Routing moves the two trees apart there: top run 8's hold stage left
+# u_axil.w_bits[2] to u_sched.tap_col[8]/SI at +15.0 ps, and sign-off read
+# -59.6 ps at FF. Those steps are repaired here with 70 ps of hold
+# uncertainty on top of the constraints' 8 ps; shift runs at 125 MHz, so
+# the delay costs no setup. The constraints themselves are not changed.
 foreach mode {shift func capture} {
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(TOP_SDC)
+  if {$mode eq "shift"} {
+    set_clock_uncertainty -hold 78 -from [get_clocks axil_clk] -to [get_clocks clk]
+  }
   set_propagated_clock [all_clocks]
   estimate_routed
   repair_timing -hold -hold_margin 15
