@@ -337,7 +337,7 @@ The divider is held at 0 while ``scan_en`` is 1 and for most of a core reset, an
 
 Both resets are synchronised in assertion and release by two-flop synchronisers in the ``clk`` domain (wrapper ``fec_sync``). No flop has an asynchronous clear, because no ASAP7 scan flop has one, and all logic uses synchronous reset or none. The core reset reaches the partitions through two pipeline registers. A core reset also resets the AXI domain and stops the AXI clock. In test mode the reset ports bypass the synchronisers. The behaviour at the ports, the timing and the minimum lengths are given in Ports and registers, section Resets.
 
-Both levels have full scan and clock gating. Clock gates are open while ``scan_en`` is 1. Each partition has four chains, 32 in all, and each of the 16 top chains passes through two partition chains and a share of the top's flops. A top chain follows its flops' placement towards its ``scan_out`` port and ends on a core register: in shift the AXI registers take ``clk`` through the test input of the AXI clock mux, about 180 ps ahead of the core registers' mean from which the scan ports are timed, and a chain that ended on one missed output hold at ``scan_out[1]`` by 69.6 ps at FF (fourth top run). Memory BIST runs March C- on all 24 SRAMs. It is written as RTL and run in simulation on the final netlist.
+Both levels have full scan and clock gating. Clock gates are open while ``scan_en`` is 1. Each partition has four chains, 32 in all, and each of the 16 top chains passes through two partition chains and a share of the top's flops. A top chain follows its flops' placement towards its ``scan_out`` port and ends on a core register: in shift the AXI registers take ``clk`` through the test input of the AXI clock mux, about 180 ps ahead of the core registers' mean from which the scan ports are timed, and a chain that ended on one missed output hold at ``scan_out[1]`` by 69.6 ps at FF (fourth top run). A chain that holds AXI registers therefore steps once from an AXI register into a core register, a hold path whose two clock paths share only the ``clk`` port, so that no reconvergence pessimism comes back on it and routing moves its two ends apart: in the eighth top run the hold stage left ``u_axil.w_bits[2]`` to the scan input of ``u_sched.tap_col[8]`` at +15.0 ps and sign-off read -59.6 ps at FF in shift, and the timing ECO's +10 ps became -31.0 ps after its route. The hold stage repairs these steps in shift with 70 ps of hold uncertainty between ``axil_clk`` and ``clk`` on top of the constraints' 8 ps, and the ECO with 50 ps; shift runs at 125 MHz, so the added delay costs no setup there, and the functional mode times the same paths at 1.125 GHz, which the setup repair that follows sees. The sign-off constraints are not changed by it. Memory BIST runs March C- on all 24 SRAMs. It is written as RTL and run in simulation on the final netlist.
 
 Each mode is timed on its own. In func and capture ``scan_en`` is held at 0, so every scan flop and every partition takes its functional input and the chains carry no data at speed. The scan paths (from ``scan_in``, into the scan inputs of the flops and partitions, and to ``scan_out``) are therefore timed for setup in shift alone, at 125 MHz, and for hold in every mode. The flat timing check confirms in func and capture that the scan enable of every scan flop is the constant 0 that the mode gives.
 
