@@ -21,7 +21,7 @@ status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1); \
 echo "$(1): exit $$status, $$(($$(date +%s) - start)) s"; tail -n 2 build/signoff/$(1).log
 endef
 
-.PHONY: signoff signoff-part signoff-top signoff-own signoff-summary
+.PHONY: signoff signoff-part signoff-top signoff-own signoff-own-layout signoff-own-netlist signoff-summary
 
 signoff: signoff-part signoff-top signoff-own signoff-summary
 
@@ -36,7 +36,12 @@ signoff-top:
 	$(call signoff_step,top_layout,$(MAKE) top-gds TOP_THREADS=$(SIGNOFF_TOP_THREADS))
 	$(call signoff_step,top_run,$(SIGNOFF) run signoff/fec_top.toml -j $(SIGNOFF_JOBS))
 
-signoff-own:
+# The project's own checks: those on sign-off's results of the top, and
+# those on the final netlists alone, which may run beside the top's
+# sign-off run (make signoff-top & make signoff-own-netlist).
+signoff-own: signoff-own-layout signoff-own-netlist
+
+signoff-own-layout:
 	$(call signoff_step,flat_timing,flow/check/flat_timing.sh)
 	$(call signoff_step,slvt,flow/check/slvt.py)
 	$(call signoff_step,flat_negative,flow/check/negative.sh)
@@ -47,6 +52,8 @@ signoff-own:
 	$(call signoff_step,ir_maps,$(PYTHON) flow/check/ir_maps.py build/signoff/fec_top top build/signoff/fec_part part build/ir)
 	$(call signoff_step,unit_power_top,$(PYTHON) flow/check/unit_power.py fec_top virus build/signoff/fec_top saturate build/signoff/fec_top_saturate > build/ir/unit_power_top.txt)
 	$(call signoff_step,unit_power_part,$(PYTHON) flow/check/unit_power.py fec_part virus build/signoff/fec_part saturate build/signoff/fec_part_saturate > build/ir/unit_power_part.txt)
+
+signoff-own-netlist:
 	$(call signoff_step,scan_shift,tests/scan/run.sh build/fec_part/final.v build/fec_top/final.v)
 	$(call signoff_step,scan_negative,tests/scan/run.sh --negative build/fec_part/final.v)
 	$(call signoff_step,atspeed_capture,tests/scan/atspeed.sh build/fec_part/final.v build/fec_top/final.v)
