@@ -138,7 +138,7 @@ if {$::env(ECO_STEP) eq "design"} {
   set ::env(SIGNOFF_MODE) func
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 10
 
   # A register clocked more than the domain's skew limit before the latest
   # one takes BUFx4 stages in front of its clock pin. Sixth top run: the
@@ -193,11 +193,14 @@ if {$::env(ECO_STEP) eq "design"} {
   repair_timing -setup -setup_margin 35 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_buffering
 } else {
   # Slew at the fast corner too: the scan enable's leaves read 321 ps there
-  # against 320 ps, and passed at SS (seventh top run).
+  # against 320 ps, and passed at SS (seventh top run). The margin is 20%,
+  # since the route after the ECO moves them: a second ECO round on top
+  # run 8, repaired to a 10% margin, left 12 pins at FF at up to 322.3 ps
+  # (wire4642/A, u_sched.tap_row[49]/SE) after its route.
   set ::env(SIGNOFF_MODE) func
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 10
 
   # hold at the fast corner, shift mode first with its own clocks
   # The AXI-to-core steps of the scan chains take 50 ps of hold
