@@ -239,3 +239,44 @@ electrical check passed every item and failed only because the pending
 row under it had nothing to cover; the row stays, since it covers the
 routed database that ``make signoff`` signs. GDS, DRC, LVS, IR and flat
 timing were not run on the ECO's database in this session.
+
+Second ECO round
+----------------
+
+``flow/fec_top/eco.tcl`` of commit 983507a ran once more, at four threads,
+on the first round's result (its ``eco.odb``, copied to a name without the
+first round's list of changed nets, so that every net was timed on the new
+extraction). That commit repairs shift hold on the scan chains' steps
+from an AXI register into a core register with 50 ps of hold uncertainty
+between ``axil_clk`` and ``clk`` on top of the constraints' 8 ps, since the
+first round's +10 ps on ``u_axil.w_bits[2]`` to ``u_sched.tap_col[8]/SI``
+had become -31.0 ps after its route, and it repairs setup to a 35 ps
+margin, since the first round's +24.0 ps had become -4.6 ps. The design
+step resized 142 cells and swapped pins on 65 (+34.7 ps on its
+extraction), put in no clock delay stage, and the hold step added 8
+buffers in shift and 14 in the functional mode. The full route from the
+guides took 3 h 25 min at four threads and ended with 0 violations;
+34,560 cells, 6,042.5 um2. ``final.tcl`` and ``signoff run
+signoff/fec_top.toml --only parasitics,corners,slack,electrical,clocks
+--out build/signoff/fec_top_eco8b`` then read:
+
+==============================  ==================  ==================
+Figure                          first ECO round     second ECO round
+==============================  ==================  ==================
+setup, worst mode (SS)          -4.6 ps, 3 ends     +3.4 ps
+hold, worst (FF)                -31.0 ps, 2 ends    +10.2 ps
+hold, shift (TT)                met                 +18.3 ps
+slew over 320 ps                none                12 pins at FF
+clocks check                    pass                pass
+cells                           34,529              34,560
+==============================  ==================  ==================
+
+The slack check passed every item and failed only on the pending row
+that now covers nothing. The 12 slew misses are on the scan enable
+network at FF, ``wire4642/A`` at 322.3 ps and ``u_sched.tap_row[49]/SE``
+at 321.7 ps, repaired to the ECO's 10% margin and moved past the limit by
+its route; the ECO now repairs slew to a 20% margin at both corners
+(commit d4639d6). This database was built on the partition's views of
+partition run 8 written at 0 ps of clock slew, and GDS, DRC, LVS, IR and
+flat timing were not run on it: it is a test of the ECO stage, not a
+sign-off candidate.
