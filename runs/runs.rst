@@ -53,6 +53,7 @@ fec_part  run 8 by make signoff        sign-off    +14.2      0         +3.8    
 fec_top   eighth run, clk pin guides   sign-off    -51.9      -3,121    -59.6      0         0     6,016       34,254     ``fec_top_eighth_route.rst``
 fec_top   eighth run, skew from none   skew        -46.3      -8,145    none       0         none  5,573       28,184     ``fec_top_eighth_route.rst``
 fec_top   eighth run, timing ECO       sign-off    -4.6       -5.7      -31.0      0         0     6,038       34,529     ``fec_top_eighth_route.rst``
+fec_top   eighth run, second ECO       sign-off    +3.4       0         +10.2      0         0     6,043       34,560     ``fec_top_eighth_route.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2
