@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![Seventh routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run7_units.png)
 
-The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), with its SRAM and register file clocks on its registers' arrival. Top run 8 (`runs/fec_top_eighth_route.rst`) is the first build of both levels by `make signoff` in a clean checkout (commit 0ed6cbf): the partition came out identical to partition run 8 and passed again, and the top's `signoff run` is `SIGNOFF FAIL` with 28 checks passing, `record` failed on its moved slack figures (renewed since with `--record`), and slack (setup -51.9 ps at SS, hold -59.6 ps at FF) and electrical (33 scan enable pins over 320 ps at SS) open. The clock tree stage's balance had left a BUFx4 stage on both core sides, so the partition pins arrived about 40 ps later than in top run 7; the skew stage now takes those stages out and balances again on the global routes (commit 1875e8f, tried on run 8's global routes: both sides at 446 to 450 ps with no stage). Top run 7 (`runs/fec_top_seventh_route.rst`, stage scripts of commit 0e5b803) stays the best routed top: `SIGNOFF OPEN` with 28 checks passing, setup -28.5 ps at SS, hold -40.3 ps at FF, 4 scan enable pins at 321.3 ps at FF, flat `clk` insertion 563.4 ps and skew 85.7 ps, both inside their limits. The timing ECO on the routed layout (`make top-eco`) stays outside `make top-gds`; on run 8 it routed clean for the first time and brought setup to -4.6 ps on 3 endpoints, shift hold at FF to -31.0 ps on 2, and slew to no pin over (sign-off's slack, electrical and clocks checks only, on its final database). The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), and passed again unchanged in top runs 8 and 9. Top run 8 (`runs/fec_top_eighth_route.rst`) is the first build of both levels by `make signoff` in a clean checkout (commit 0ed6cbf); its routed top is `SIGNOFF FAIL` with 28 checks passing, open on slack (setup -51.9 ps at SS, hold -59.6 ps at FF) and electrical (33 scan enable pins over 320 ps at SS), and it misses the flat `clk` insertion (611.8 ps) and skew (138.0 ps) limits from a delay stage that the clock tree stage's balance left on both core sides. Two rounds of the timing ECO on that routed database, both routed clean, brought sign-off's slack check to setup +3.4 ps at SS and hold +10.2 ps at FF in every mode, with 12 scan enable pins at FF still over the slew limit (322.3 ps); that database was not taken through GDS, DRC, LVS, IR or flat timing. The ECO is now a stage of `make top-gds` (commit 983507a). Top run 9, the first top on the partition views written at the top's clock slew and with the skew stage's balance from no stage, is in progress: routed with 0 violations, setup -57.0 ps on the ECO's extraction before its first round. Top run 7 (`runs/fec_top_seventh_route.rst`, commit 0e5b803) stays the best route-stage top with a full sign-off and flat run: `SIGNOFF OPEN`, 28 checks passing, setup -28.5 ps, hold -40.3 ps, flat `clk` insertion 563.4 ps and skew 85.7 ps. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
@@ -73,7 +73,7 @@ The test command, run by CI on every landing:
 
 It runs the model's self-check and case check, `signoff run signoff/fec_top.toml --only lock,design,bench,mutants`, the partition flow through placement with its floorplan check and early sign-off, the top through placement on the partition's abstract with its floorplan check and early sign-off, and the two floorplan checks on bad copies, which must fail.
 
-Other targets: `make bench`, `make cases`, `make part-gds`, `make top-gds`, `make top-eco` (the timing ECO on the routed top: slew, clock delay stages for early registers and setup at SS, hold at FF, on the extraction of the routed layout, then detailed routing again; part of `top-gds` since commit after 3dac9c6, as its route came out clean on top run 8), and `make signoff`, which builds both levels from a clean checkout to GDS, runs `signoff run` on each and then the project's own checks (flat timing, clock insertion and skew through the hierarchy, SLVT share, flat IR table and maps, power of the second sustained run, scan shift and four-state simulations, and a negative run of each).
+Other targets: `make bench`, `make cases`, `make part-gds`, `make top-gds`, `make top-eco` (the timing ECO on the routed top: slew, clock delay stages for early registers and setup at SS, hold at FF, on the extraction of the routed layout, then detailed routing again; part of `top-gds` since commit 983507a, as its route came out clean on top run 8), and `make signoff`, which builds both levels from a clean checkout to GDS, runs `signoff run` on each and then the project's own checks (flat timing, clock insertion and skew through the hierarchy, SLVT share, flat IR table and maps, power of the second sustained run, scan shift and four-state simulations, and a negative run of each).
 
 `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode) with a MANIFEST into `build/handoff`, from the layouts in `build/fec_part` and `build/fec_top` (Integration notes, section Hand-off views).
 
