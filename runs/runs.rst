@@ -54,6 +54,9 @@ fec_top   eighth run, clk pin guides   sign-off    -51.9      -3,121    -59.6   
 fec_top   eighth run, skew from none   skew        -46.3      -8,145    none       0         none  5,573       28,184     ``fec_top_eighth_route.rst``
 fec_top   eighth run, timing ECO       sign-off    -4.6       -5.7      -31.0      0         0     6,038       34,529     ``fec_top_eighth_route.rst``
 fec_top   eighth run, second ECO       sign-off    +3.4       0         +10.2      0         0     6,043       34,560     ``fec_top_eighth_route.rst``
+fec_top   ninth run, slewed views      global rt.  -89.8      -2,101    none       0         none  5,572       28,179     ``fec_top_ninth_route.rst``
+fec_top   ninth run, skew from none    skew        -82.8      -16,060   none       0         none  5,573       28,189     ``fec_top_ninth_route.rst``
+fec_top   ninth run, ECO in top-gds    sign-off    -10.3      -10.3     +8.2       0         0     6,042       34,506     ``fec_top_ninth_route.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2
