@@ -2,7 +2,7 @@
 
 skye-fec is the staircase FEC decoder tile of a low-power data-center optical DSP. Rows of 256 bits arrive at one per cycle of a 1.125 GHz clock and form 256-row blocks, and each block is decoded in a window of up to eight blocks with a triple-error-correcting BCH(512) component code over GF(2^10), so one 65,536-bit block enters and leaves every 256 cycles (288 Gb/s coded). The tile is built in ASAP7 as a top `fec_top` and eight hardened copies of the partition `fec_part`, each holding two 256x128 data SRAMs and one 128x64 syndrome register file (24 macros in all).
 
-![Seventh routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run7_units.png)
+![Ninth routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run9_units.png)
 
 The tile is **not signed off**. The partition is signed off on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`), and passed again unchanged in top runs 8 and 9. Top run 9 (`runs/fec_top_ninth_route.rst`, commits 983507a to d4639d6, the timing ECO now a stage of `make top-gds`) is the best top: its `signoff run` is `SIGNOFF FAIL` with 28 checks passing, failed only on `electrical` (every item passed; its pending row, which covered nothing, is removed since) and `record` (the slack figures moved; renewed with `--record`), and open on slack with **one endpoint at -10.3 ps** of setup at SS (`u_part3/xo_valid` to a crossbar queue's clock gate); hold is met (+8.2 ps at FF), no pin is over the slew limit, and drc, lvs, routing, clocks, ir (1.58% / 1.80%), power, gatesim and mutants pass. Flat through the hierarchy it meets the `clk` insertion limit (571.4 ps) but misses skew (129.3 ps at SS against 100 ps) and reads setup -25.4 ps and hold -23.3 ps at ports and AXI registers. A probe with sign-off's extraction shows the one setup miss closing to +7.0 ps by a threshold-voltage swap of its clock gate, with hold unchanged; that is not yet a flow stage. Top run 8 (`runs/fec_top_eighth_route.rst`) was the first build of both levels by `make signoff` in a clean checkout (commit 0ed6cbf). The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
