@@ -181,9 +181,15 @@ patterns at 2 and 4 pulses whichever way the divider ends shift (DR-11),
 ``tests/throughput/run.sh`` reads 256.00 cycles per block in its 16 runs on
 seeds 1 to 8; each negative run fails on its bad input as it must.
 
-The second group of the project's own checks (flat IR table and maps, the
-saturating run's power and drop at both levels, power by unit) was still
-running when this record was written; its results are not in it.
+``flow/check/ir_table.py`` at 1.25 times the virus load reads VDD
+14.92 mV (2.13%; the top's grid up to 13.82 mV, a partition's own up to
+2.53 mV) and VSS 15.76 mV (2.25%; 15.76 and 2.56 mV) against 3% per rail,
+the worst VSS region at the west edge (0, 140 um) and the worst VDD
+regions at the south and north partition rows (180, 40 and 180, 240 um);
+its negative run fails on the bad copy, and the negative runs of the flat
+timing and SLVT checks fail on theirs. The saturating runs' power and drop
+at both levels, the IR maps and the power by unit were still running when
+this record was written; their results are not in it.
 
 Next
 ----
