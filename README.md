@@ -28,7 +28,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | core clock insertion, flat (SS) | at most 600 ps | run 9: **571.4 ps** (partition pins 308.9 to 325.7 ps, own trees up to 245.7 ps), `axil_clk` 457.5 ps; run 8: 611.8 ps (partition pins 346.2 to 361.6 ps behind a balance stage, see Open); run 7: **563.4 ps** (partition pins 304.4 to 318.6 ps, own trees up to 244.8 ps); run 6: 563.9 ps (partition pins 301.5 to 308.9 ps, own trees up to 243.8 ps); run 4: 626.4 ps at the clock stop line's last stage, 613.8 ps at the partitions' registers (run 3: 607.3 ps, the best); run 5: 762.4 ps at the east partitions; `axil_clk` 506.6 ps (run 5: 453.4 ps) against 715 ps | same |
 | clock skew, flat | 100 ps | `clk` run 9: 129.3 ps at SS, 112.3 ps at FF (top registers from 442.1 ps, partition registers to 571.4 ps; the partition pins routed about 45 ps later than the skew stage estimated); run 8: 138.0 ps at SS, 119.1 ps at FF; run 7: **85.7 ps** at SS, 85.0 ps at FF; run 6: 172.7 ps at SS, 123.7 ps at FF, from one register (467.4 to 563.9 ps without it); run 4: 123.1 ps at SS, 88.3 ps at FF (run 3: 202 ps; run 5: 356.3 ps); `axil_clk` 58.9 ps (run 5: 56.5 ps) | same |
 | top IR drop at the bumps, virus load | 2.0% share | 12.87 mV, 1.84% in runs 4 and 5 (run 3: 13.73 mV); run 6: 1.60% VDD, 1.80% VSS; run 7: 1.60% VDD, 1.89% VSS (13.25 mV at the second trunk buffer); run 8: 1.57% VDD, 1.84% VSS (12.9 mV at the second trunk buffer); run 9: 1.58% VDD, 1.80% VSS (12.6 mV at the second trunk buffer); an overestimate (see Open) | top runs 4 to 9, `signoff run` |
-| flat static IR at 1.25 times the virus load | 3% per rail | run 9: VDD 14.92 mV (2.13%), VSS 15.76 mV (2.25%); VDD 14.90 mV (2.13%), VSS 16.08 mV (2.30%), the same in run 5 with partition run 8; run 6: 14.92 mV (2.13%), 15.76 mV (2.25%); run 7: 14.92 mV (2.13%), 16.56 mV (2.37%) | top runs 4 and 7 with partitions run 7 and 8, `flow/check/ir_table.py` and `flow/check/ir_maps.py`, maps in `runs/ir` |
+| flat static IR at 1.25 times the virus load | 3% per rail | run 9: VDD 14.92 mV (2.13%), VSS 15.76 mV (2.25%); VDD 14.90 mV (2.13%), VSS 16.08 mV (2.30%), the same in run 5 with partition run 8; run 6: 14.92 mV (2.13%), 15.76 mV (2.25%); run 7: 14.92 mV (2.13%), 16.56 mV (2.37%) | top runs 4, 7 and 9 with partitions run 7 and 8, `flow/check/ir_table.py` and `flow/check/ir_maps.py`, maps in `runs/ir` |
 | top power, virus load (TT) | | run 9: 380.8 mW; run 7: 380.8 mW; 380.4 mW (run 5: 380.8 mW), of which 353.8 mW in the partitions; saturating run 379.0 mW with the partitions at their virus power (partition alone: 44.20 and 42.10 mW); by unit in `runs/power` | top run 4 and partition run 7, `signoff run`, `flow/check/unit_power.py` |
 | hold buffers at the top | | run 9: 6,051 at the hold stage (3,561 insertions) and 250 in the ECO; run 8: 6,057; run 7: 5,732 at a 15 ps margin; run 6: 5,998; run 5: 4,387; run 4: 5,339 (run 3: 3,424 at 6 ps) | top runs 4 to 9, hold stage |
 | SLVT share of instances | at most 35% | run 9: 29.00% flat (top 12.22%); run 8: 28.97% flat; run 7: 29.02% flat (top 12.26%); run 6: 28.96% flat (top 11.60%); run 5: 28.95% (partition 30.56%, top 11.50%); run 4: 29.11% | top run 5 with partition run 8, `flow/check/slvt.py` |
