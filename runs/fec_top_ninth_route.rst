@@ -187,9 +187,15 @@ seeds 1 to 8; each negative run fails on its bad input as it must.
 the worst VSS region at the west edge (0, 140 um) and the worst VDD
 regions at the south and north partition rows (180, 40 and 180, 240 um);
 its negative run fails on the bad copy, and the negative runs of the flat
-timing and SLVT checks fail on theirs. The saturating runs' power and drop
-at both levels, the IR maps and the power by unit were still running when
-this record was written; their results are not in it.
+timing and SLVT checks fail on theirs. Its table and maps are in
+``runs/ir/flat_top_run9_part_run8_table.txt`` and
+``runs/ir/flat_top_run9_part_run8_VDD.png`` and ``_VSS.png``. The
+saturating run reads 379.6 mW at the top and 42.07 mW at the partition
+(virus load: 380.8 and 44.24 mW), and its ``power`` and ``ir`` checks pass
+at both levels, so the virus load stays the sign-off case; the power by
+unit of both runs is in ``runs/power/top_run9_units.txt`` (544.3 mA per
+rail, 15.1 mA per bump at an even share). ``make signoff-summary`` ended
+with ``flat_timing`` and ``top_run`` at exit 1 and every other step at 0.
 
 Next
 ----

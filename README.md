@@ -63,7 +63,6 @@ Open (each in `signoff/pending` with its figure):
 - the partition views' clock slew is a fixed figure per corner taken from top run 8's pins, not from the run that uses the views;
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
 - the partition has 46,284 placed cells against the plan's estimate of 24,000 (specification, section Measured figures);
-- run 9's saturating runs' power and drop, IR maps and power by unit had not ended when its record was written;
 - release 1.0: not made. A `make signoff` from an empty build takes about eight hours (partition flow 74 min, its sign-off 20 min, the top flow with its ECO about 4 h 40 min at eleven threads, the top's sign-off 60 min, own checks), longer than a working session, and the top does not yet pass.
 
 ## Use
