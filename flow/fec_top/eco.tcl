@@ -130,6 +130,20 @@ if {[file exists $earlier]} {
   }
 }
 
+# The trunk's long nets take its wire model, in place of the extraction
+# where the ECO gives one a new driver.
+source flow/fec_top/trunk.tcl
+proc trunk_model {names} {
+  set saved $::trunk_long_nets
+  set ::trunk_long_nets $names
+  trunk_parasitics
+  set ::trunk_long_nets $saved
+}
+set trunk_changed [lmap name $changed {expr {$name in $trunk_long_nets ? $name : [continue]}}]
+if {[llength $trunk_changed]} {
+  trunk_model $trunk_changed
+}
+
 global_route -start_incremental
 set before [placement]
 
@@ -140,12 +154,7 @@ if {$::env(ECO_STEP) eq "design"} {
   set_propagated_clock [all_clocks]
   repair_design -slew_margin 20 -cap_margin 10
 
-  # A register clocked more than the domain's skew limit before the latest
-  # one takes BUFx4 stages in front of its clock pin. Sixth top run: the
-  # last register of scan chain 1, u_sched.tap_col[8], sits at the south
-  # edge by its scan_out port on a branch of its own and was clocked at
-  # 391 ps at SS against 467 to 564 ps for every other core register, so
-  # the domain's skew read 173 ps flat through the hierarchy.
+  # the top's core register clock pins
   set clock_pins {}
   set axil_pins [lmap pin [all_registers -clock axil_clk -clock_pins] {get_full_name $pin}]
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -159,15 +168,98 @@ if {$::env(ECO_STEP) eq "design"} {
     }
     lappend clock_pins $pin
   }
-  set latest 0.0
-  foreach pin $clock_pins {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+
+  # The domain's late arrivals over both levels: the top's registers, and
+  # each partition's clock pin plus the shortest and longest clock path of
+  # its slow view.
+  set view [exec cat $::env(TOP_PART_LIB)]
+  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> view_min
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> view_max
+  set partitions [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "fec_part" ? [get_pins [$inst getName]/clk] : [continue]}
+  }]
+  proc core_span {clock_pins partitions view_min view_max} {
+    set top [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
+    set part [lmap pin $partitions {get_property $pin arrival_max_rise}]
+    set early [expr {min([tcl::mathfunc::min {*}$top], [tcl::mathfunc::min {*}$part] + $view_min)}]
+    set late [expr {max([tcl::mathfunc::max {*}$top], [tcl::mathfunc::max {*}$part] + $view_max)}]
+    return [list $early $late [tcl::mathfunc::max {*}$top]]
   }
+
+  # Core balance on the extraction. The skew stage balances the top's
+  # registers against the partitions' on global-route estimates, which
+  # put the partitions' clock pins early (top run 9: 267.1 ps estimated,
+  # 308.9 to 325.7 ps routed at SS), so the top's registers were clocked
+  # ahead of the partitions' and the domain's skew read 129.3 ps flat.
+  # Stages go between the top's register tree root and its trunk net, one
+  # at a time, while each narrows the span of late arrivals over both
+  # levels; one that widens it comes out again. The trunk net keeps its
+  # name and guides, and its wire model, for its new driver. A BUFx4
+  # stage on that net added 84 ps in a trial on top run 9, so the stages
+  # are the root's own cell.
+  set root_net [$block findNet clk_top_root_out]
+  trunk_model clk_top_root_out
+  set balance_stages {}
+  lassign [core_span $clock_pins $partitions $view_min $view_max] early late
+  set span [expr {$late - $early}]
+  while {[llength $balance_stages] < 4} {
+    puts [format "core balance: late arrivals %.1f to %.1f ps, %d stages" $early $late [llength $balance_stages]]
+    set driver [$root_net getFirstOutput]
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] x y
+    set name eco_clock_balance_[llength $balance_stages]
+    $root_net setDoNotTouch 0
+    $driver_inst setDoNotTouch 0
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
+    set stage_net [odb::dbNet_create $block ${name}_in]
+    $stage_net setSigType CLOCK
+    $driver disconnect
+    $driver connect $stage_net
+    [$stage findITerm A] connect $stage_net
+    [$stage findITerm Y] connect $root_net
+    $stage setLocation [expr {$x - [ord::microns_to_dbu 2.0]}] $y
+    $stage setPlacementStatus PLACED
+    est::estimate_parasitic_net [sta::find_net ${name}_in]
+    trunk_model clk_top_root_out
+
+    lassign [core_span $clock_pins $partitions $view_min $view_max] next_early next_late
+    if {$next_late - $next_early >= $span} {
+      puts [format "core balance: late arrivals %.1f to %.1f ps with %s, taken out again" $next_early $next_late $name]
+      $driver disconnect
+      [$stage findITerm A] disconnect
+      [$stage findITerm Y] disconnect
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $stage_net
+      $driver connect $root_net
+      trunk_model clk_top_root_out
+      $root_net setDoNotTouch 1
+      $driver_inst setDoNotTouch 1
+      break
+    }
+    $root_net setDoNotTouch 1
+    $driver_inst setDoNotTouch 1
+    $stage setDoNotTouch 1
+    lappend balance_stages $name
+    set early $next_early
+    set late $next_late
+    set span [expr {$late - $early}]
+  }
+  puts "eco: [llength $balance_stages] core balance stages"
+
+  # A register clocked more than 85 ps before the domain's latest one, on
+  # either level, takes BUFx4 stages in front of its clock pin. Sixth top
+  # run: the last register of scan chain 1, u_sched.tap_col[8], sits at
+  # the south edge by its scan_out port on a branch of its own and was
+  # clocked at 391 ps at SS against 467 to 564 ps for every other core
+  # register, so the domain's skew read 173 ps flat through the hierarchy.
+  # The limit is 100 ps, and the partitions read up to 13 ps later flat
+  # than their views (top run 9: 571.4 ps against 557.9 ps at SS).
+  set latest [lindex [core_span $clock_pins $partitions $view_min $view_max] 1]
   set stages 0
   foreach pin $clock_pins {
     set arrival [get_property $pin arrival_max_rise]
     set name [get_full_name $pin]
-    while {$arrival < $latest - 95.0 && $stages < 40} {
+    while {$arrival < $latest - 85.0 && $stages < 40} {
       set inst [sta::sta_to_db_inst [$pin instance]]
       lassign [$inst getLocation] x y
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] \
@@ -260,7 +352,6 @@ puts "eco: wires of $destroyed nets removed"
 # The trunk's long nets and the partitions' clock nets follow their own
 # guides, as in the routing stage, in place of the incremental global
 # route's.
-source flow/fec_top/trunk.tcl
 trunk_guides
 
 # Detailed route. It can stop with DRT-1231 on a pin that has no access
