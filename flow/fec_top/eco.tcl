@@ -246,8 +246,10 @@ if {$::env(ECO_STEP) eq "design"} {
   }
   puts "eco: [llength $balance_stages] core balance stages"
 
-  # A register clocked more than 85 ps before the domain's latest one, on
-  # either level, takes BUFx4 stages in front of its clock pin. Sixth top
+  # A leaf clock net whose registers are all clocked more than 90 ps
+  # before the domain's latest register, on either level, takes BUFx4
+  # stages in front of its driver, and a register clocked that early on a
+  # net of later ones takes them in front of its own clock pin. Sixth top
   # run: the last register of scan chain 1, u_sched.tap_col[8], sits at
   # the south edge by its scan_out port on a branch of its own and was
   # clocked at 391 ps at SS against 467 to 564 ps for every other core
@@ -255,22 +257,42 @@ if {$::env(ECO_STEP) eq "design"} {
   # The limit is 100 ps, and the partitions read up to 13 ps later flat
   # than their views (top run 9: 571.4 ps against 557.9 ps at SS).
   set latest [lindex [core_span $clock_pins $partitions $view_min $view_max] 1]
+  proc arrival {name} {
+    get_property [get_pins $name] arrival_max_rise
+  }
+  set net_latest {}
+  foreach pin $clock_pins {
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+    set name [get_full_name $pin]
+    if {![dict exists $net_latest $net] || [arrival [dict get $net_latest $net]] < [arrival $name]} {
+      dict set net_latest $net $name
+    }
+  }
   set stages 0
   foreach pin $clock_pins {
-    set arrival [get_property $pin arrival_max_rise]
     set name [get_full_name $pin]
-    while {$arrival < $latest - 85.0 && $stages < 40} {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] \
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    while {[arrival $name] < $latest - 90.0 && $stages < 40} {
+      set net [[$inst findITerm CLK] getNet]
+      set driver [[$net getFirstOutput] getInst]
+      set load [get_pins $name]
+      set where $inst
+      if {[dict exists $net_latest $net] && [arrival [dict get $net_latest $net]] < $latest - 90.0
+          && [$driver findITerm A] ne "NULL"} {
+        set driver_pin [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+        set load [get_pins -of_objects [get_cells -of_objects $driver_pin] -filter "direction == input"]
+        set where $driver
+      }
+      lassign [$where getLocation] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $load] \
         -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 0.27}]] \
         -buffer_name eco_clock_delay_$stages -net_name eco_clock_delay_${stages}_net
-      set stage [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+      set stage [[[[$where findITerm [expr {$where eq $inst ? "CLK" : "A"}]] getNet] getFirstOutput] getInst]
       foreach iterm [list [$stage findITerm A] [$stage findITerm Y]] {
         est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
       }
-      set arrival [get_property [get_pins $name] arrival_max_rise]
-      puts [format "clock delay stage %d at %s: %.1f ps, latest %.1f ps" $stages $name $arrival $latest]
+      puts [format "clock delay stage %d in front of %s: %s at %.1f ps, latest %.1f ps" $stages [$where getName] \
+        $name [arrival $name] $latest]
       incr stages
     }
   }
@@ -294,16 +316,36 @@ if {$::env(ECO_STEP) eq "design"} {
   set_propagated_clock [all_clocks]
   repair_design -slew_margin 20 -cap_margin 10
 
-  # hold at the fast corner, shift mode first with its own clocks
+  # hold at the fast corner in each mode
   # The AXI-to-core steps of the scan chains take 50 ps of hold
   # uncertainty on top of the constraints' 8 ps, as in the hold stage: top
   # run 8's ECO left u_axil.w_bits[2] to u_sched.tap_col[8]/SI at +10 ps,
   # and sign-off read -31.0 ps at FF in shift after the route that follows.
-  foreach mode {shift func capture} {
+  #
+  # The timer passes no rising edge through a clock gate whose enable or
+  # test enable is held at 1, as scan_en holds every gate in shift, so the
+  # registers behind it were left unclocked here and their hold was not
+  # repaired (top run 9: the AXI address registers behind u_axil.u_aw_gate
+  # read -7.0 ps at FF in shift through the hierarchy). The constant is
+  # stopped at such pins, as in the flat timing check. Shift comes last,
+  # since the stopped constants stay for the rest of the session.
+  foreach mode {func capture shift} {
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $::env(TOP_SDC)
     if {$mode eq "shift"} {
       set_clock_uncertainty -hold 58 -from [get_clocks axil_clk] -to [get_clocks clk]
+      set held_open {}
+      foreach gate [get_cells -filter "ref_name =~ ICGx*" *] {
+        foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+          if {[get_property $pin lib_pin_name] ne "CLK" && [sta::pin_sim_logic_value $pin] eq "1"} {
+            lappend held_open $pin
+          }
+        }
+      }
+      puts "eco: [llength $held_open] clock gate pins held open in shift"
+      if {[llength $held_open]} {
+        set_logic_dc $held_open
+      }
     }
     set_propagated_clock [all_clocks]
     repair_timing -hold -hold_margin 10
