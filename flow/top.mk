@@ -47,7 +47,7 @@ echo "$(1) $$(($$(date +%s) - start)) s" | tee $(TOP)/logs/$(1).time
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-early
-.PHONY: top-cts top-grt top-skew top-setup top-hold top-route top-final top-gds top-eco
+.PHONY: top-cts top-grt top-skew top-setup top-hold top-route top-final top-gds top-eco top-vt
 .PHONY: top-clean top-force
 
 top-synth: $(TOP)/synth.odb
@@ -62,6 +62,7 @@ top-setup: $(TOP)/setup.odb
 top-hold: $(TOP)/hold.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-vt: $(TOP)/vt.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -166,23 +167,35 @@ $(TOP)/route.stamp: $(TOP)/hold.odb top-force
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call top_stage,route,$(TOP)/hold.odb,$(TOP_SLOW_ENV))
 
-# Timing ECO on the routed database: slew and capacitance at SS, clock
-# delay stages for early registers and setup at SS, hold at FF, on the
-# extraction of the routed layout, then detailed routing again from the
-# guides (flow/fec_top/eco.tcl). The final stage takes its result: on top
-# run 8 it took setup from -51.9 to -4.6 ps and routed with no violation.
+# Timing ECO on the routed database: slew and capacitance at SS, the core
+# balance and clock delay stages for early registers, setup at SS, hold at
+# FF, on the extraction of the routed layout, then detailed routing again
+# from the guides (flow/fec_top/eco.tcl). On top run 8 it took setup from
+# -51.9 to -4.6 ps and routed with no violation.
 $(TOP)/eco.stamp: $(TOP)/route.odb top-force
 	$(call top_stamp,$@,$< $(TOP_FLOW)/eco.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call top_stage,eco,$(TOP)/route.odb,)
 
+# Threshold-voltage swaps on the ECO's database, no wire moved: data cells
+# of the setup paths still under 5 ps at SS, the launching register and its
+# own skew stages where those are all SLVT, and the clock gates of port
+# registers near the port skew limit, then a hold check at FF in every
+# mode (flow/fec_top/vt.tcl). Top run 10 left -15.2 ps at SS and one port
+# register 1.9 ps over its limit after the ECO.
+$(TOP)/vt.stamp: $(TOP)/eco.odb top-force
+	$(call top_stamp,$@,$< $(TOP_FLOW)/vt.tcl $(TOP_LATE_COMMON),)
+
+$(TOP)/vt.odb: $(TOP)/vt.stamp
+	$(call top_stage,vt,$(TOP)/eco.odb,)
+
 # fill, final database, DEF and netlist
-$(TOP)/final.stamp: $(TOP)/eco.odb top-force
+$(TOP)/final.stamp: $(TOP)/vt.odb top-force
 	$(call top_stamp,$@,$< $(TOP_FLOW)/final.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call top_stage,final,$(TOP)/eco.odb,$(TOP_BOTH_ENV))
+	$(call top_stage,final,$(TOP)/vt.odb,$(TOP_BOTH_ENV))
 
 # GDS with the partition's layout merged in
 $(TOP)/final.gds: $(TOP)/final.odb build/fec_part/final.gds flow/common/gds.sh

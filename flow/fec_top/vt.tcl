@@ -1,0 +1,220 @@
+# Threshold-voltage swaps on the routed top, between the timing ECO and the
+# final stage. A cell and its SLVT flavour share footprint and pins, so no
+# wire moves and the router is not run again, where another ECO round
+# routes the whole top (about 90 minutes). Top run 10 left three kinds of
+# miss after its ECO, each closed by a swap in a probe on sign-off's
+# extraction: data paths from a partition into the crossbar heads
+# (-4.8 ps), egress output ports launched behind four skew stages
+# (-15.2 ps), and one egress entry leaf 1.9 ps over the port-register skew
+# limit.
+#
+# The first session only runs the others: an extraction of the ECO's
+# database, the swaps at SS, and a hold check at FF in every mode.
+if {![info exists ::env(VT_STEP)]} {
+  set threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 3}]
+  set root [file rootname $::env(TOP_OUT)]
+  set ::env(TOP_SPEF) ${root}_input.spef
+  foreach {step corner input output} [list extract ss $::env(TOP_IN) $::env(TOP_SPEF) \
+      swap ss $::env(TOP_IN) $::env(TOP_OUT) check ff $::env(TOP_OUT) ${root}_check.txt] {
+    set ::env(VT_STEP) $step
+    set ::env(TOP_CORNERS) $corner
+    set ::env(TOP_IN) $input
+    set ::env(TOP_OUT) $output
+    exec openroad -exit -no_init -no_splash -threads $threads [info script] >@ stdout 2>@ stderr
+  }
+  exit
+}
+
+set ::clock_tree_built 1
+source flow/fec_top/load.tcl
+source flow/fec_top/report.tcl
+
+# the ECO's extraction, with the platform's via resistances per cut
+if {$::env(VT_STEP) eq "extract"} {
+  foreach {layer ohm} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohm
+  }
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(TOP_OUT)
+  exit
+}
+read_spef $::env(TOP_SPEF)
+
+proc read_mode {mode} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# the same check as the ECO's hold step, with shift's held-open gates
+if {$::env(VT_STEP) eq "check"} {
+  set out [open $::env(TOP_OUT) w]
+  set worst {}
+  foreach mode {func capture shift} {
+    read_mode $mode
+    if {$mode eq "shift"} {
+      set held_open {}
+      foreach gate [get_cells -filter "ref_name =~ ICGx*" *] {
+        foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+          if {[get_property $pin lib_pin_name] ne "CLK" && [sta::pin_sim_logic_value $pin] eq "1"} {
+            lappend held_open $pin
+          }
+        }
+      }
+      if {[llength $held_open]} {
+        set_logic_dc $held_open
+      }
+    }
+    set slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+    puts $out [format "hold %s ff %.1f ps" $mode $slack]
+    lappend worst $slack
+  }
+  close $out
+  puts [exec cat $::env(TOP_OUT)]
+  if {[tcl::mathfunc::min {*}$worst] < 0} {
+    error "hold fails at FF after the swaps"
+  }
+  exit
+}
+
+set db [ord::get_db]
+set swapped {}
+proc faster {inst} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} {
+    return 0
+  }
+  set target [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$target eq "NULL"} {
+    return 0
+  }
+  puts "vt: [$inst getName] [[$inst getMaster] getName] to [$target getName]"
+  replace_cell [get_cells [$inst getName]] [$target getName]
+  lappend ::swapped [$inst getName]
+  return 1
+}
+
+# the cells of the clock network from a clock pin up to the port
+proc clock_cells {pin} {
+  set cells {}
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    lappend cells $inst
+    set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input && lib_pin_name =~ *A*"]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "lib_pin_name == CLK"]
+    }
+    if {[llength $pin] != 1} {
+      break
+    }
+  }
+  return $cells
+}
+
+proc clock_pin {pin} {
+  get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"
+}
+
+# Port registers clocked later than the limit of the clocks check (5% of
+# the period from the domain's mean arrival, 44.45 ps) less a 4 ps
+# margin: the first clock gate or clock buffer above them that is not
+# SLVT yet.
+read_mode func
+set registers {}
+foreach {side ports count} [list from [get_ports -filter "direction == input" {in_* out_ready}] 1 \
+    to [get_ports -filter "direction == output" {in_ready out_*}] 100] {
+  foreach path_end [find_timing_paths -$side $ports -path_delay max -group_path_count 100000 \
+      -endpoint_path_count $count -unique_paths_to_endpoint] {
+    set pin [get_property $path_end [expr {$side eq "from" ? "endpoint" : "startpoint"}]]
+    if {[string first / [get_full_name $pin]] < 0} continue
+    set clock [clock_pin $pin]
+    if {[llength $clock] == 1} {
+      dict set registers [get_full_name $clock] 1
+    }
+  }
+}
+puts "vt: [dict size $registers] port registers"
+for {set round 0} {$round < 4} {incr round} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {name -} $registers {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+    if {[dict exists $times clk ss]} {
+      lappend arrivals [list $name [dict get $times clk ss]]
+    }
+  }
+  set mean [expr {[mean_clock_arrival clk] * 1e-12}]
+  set changed 0
+  foreach entry $arrivals {
+    lassign $entry name arrival
+    if {$arrival - $mean < 40.45e-12} continue
+    foreach inst [clock_cells [get_pins $name]] {
+      if {[faster $inst]} {
+        incr changed
+        break
+      }
+    }
+  }
+  set latest [lindex [lsort -real -index 1 $arrivals] end]
+  puts [format "vt: port registers' mean %.1f ps, latest %s %.1f ps, round %d, %d clock cells" \
+    [expr {$mean * 1e12}] [lindex $latest 0] [expr {[lindex $latest 1] * 1e12}] $round $changed]
+  if {!$changed} break
+}
+
+# Setup at SS in func and capture: the data cells of each path under the
+# margin, then, where all are SLVT, its launching register and the skew
+# stages that lie on its launch clock path and not on its capture one.
+set margin 5.0
+foreach mode {func capture} {
+  read_mode $mode
+  for {set round 0} {$round < 6} {incr round} {
+    set changed 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+      set data 0
+      set points [get_property $path_end points]
+      set start_pin [get_property [lindex $points 0] pin]
+      foreach point [lrange $points 1 end] {
+        set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[regexp {^(hold|clk)} [$inst getName]] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+        incr data [faster $inst]
+      }
+      set launch NULL
+      if {[string first / [get_full_name $start_pin]] >= 0} {
+        set launch [sta::sta_to_db_inst [$start_pin instance]]
+      }
+      if {$data || $launch eq "NULL" || ![regexp {^(SDF|DFF)} [[$launch getMaster] getName]]} {
+        incr changed $data
+        continue
+      }
+      set capture_pin [get_property $path_end endpoint]
+      if {[string first / [get_full_name $capture_pin]] < 0} {
+        set capture {}
+        foreach {key pin} [array get ::clock_arrival::chosen clk,*] {
+          set capture [concat $capture [clock_cells $pin]]
+        }
+      } else {
+        set capture [clock_cells [clock_pin $capture_pin]]
+      }
+      incr changed [faster $launch]
+      foreach inst [clock_cells [clock_pin $start_pin]] {
+        if {[string match clk_delay_* [$inst getName]] && $inst ni $capture} {
+          incr changed [faster $inst]
+        }
+      }
+    }
+    puts [format "vt: %s round %d, %d cells, worst setup %.1f ps" $mode $round $changed [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    if {!$changed} break
+  }
+}
+
+puts "vt: [llength $swapped] cells to SLVT"
+write_db $::env(TOP_OUT)
