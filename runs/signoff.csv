@@ -28,11 +28,11 @@ fec_top,core_area_um2,178799
 fec_top,die_area_um2,179923
 fec_top,excepted_endpoints,12884
 fec_top,exceptions,13
-fec_top,hold_slack_ns,0.008204
+fec_top,hold_slack_ns,0.009139
 fec_top,max_delays_ns,0.889
 fec_top,period_ns,0.889
 fec_top,power_mw,380.801
-fec_top,setup_slack_ns,-0.010339
+fec_top,setup_slack_ns,0.010086
 fec_top,synth_cells,21298
 fec_top,timed_endpoints,34581
 fec_top,wire_length_um,635367
