@@ -57,6 +57,8 @@ fec_top   eighth run, second ECO       sign-off    +3.4       0         +10.2   
 fec_top   ninth run, slewed views      global rt.  -89.8      -2,101    none       0         none  5,572       28,179     ``fec_top_ninth_route.rst``
 fec_top   ninth run, skew from none    skew        -82.8      -16,060   none       0         none  5,573       28,189     ``fec_top_ninth_route.rst``
 fec_top   ninth run, ECO in top-gds    sign-off    -10.3      -10.3     +8.2       0         0     6,042       34,506     ``fec_top_ninth_route.rst``
+fec_top   tenth run, ECO core balance  sign-off    -15.2      -59.4     +9.1       0         0     6,026       34,346     ``fec_top_tenth_route.rst``
+fec_top   tenth run, SLVT stage        sign-off    +10.1      0         +9.1       0         0     6,026       34,346     ``fec_top_tenth_route.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2
