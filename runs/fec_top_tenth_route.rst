@@ -195,10 +195,10 @@ the top alone and does not see that difference. ``flow/check/slvt.py`` reads 28.
 inside partitions 1, 2, 5 and 6 are as after the ECO (-1.17 ps).
 
 A whole ``signoff run signoff/fec_top.toml -j 8`` on the same database and
-the renewed record (commit 2d767f8, in a folder of its own) had passed
-every check but ``drc``, ``levels``, ``goals`` and ``record`` when this
-record was written, ``slack`` with 45 of 45 items and ``clocks`` with 24
-of 24.
+the renewed record (commit 2d767f8, in a folder of its own) then gave the
+top's first pass: ``SIGNOFF PASS fec_top: 31 passed; not applicable:
+frozen, antenna, faults`` (``slack`` 45 of 45 items, ``clocks`` 24 of 24,
+``drc`` 3 of 3 in 4,163 s, ``record`` 21 of 21).
 
 Next
 ----
