@@ -57,7 +57,7 @@ Closed:
 - every top scan chain ends on a core register (run 5), so `scan_out[1]` is no longer fed from an AXI register;
 - the `clk` insertion limit, met in top runs 6, 7 and 9 (571.4 ps flat at SS in run 9) and missed in run 8 (611.8 ps): 563.9 ps flat at SS in top run 6 (partition pins at 301.5 to 308.9 ps), with a root per side for the partitions' branch and the trunk's nets on their planned M6 and M7 routes; the trunk at the default width with double spacing leaves no DRC marker;
 - the top's slew, capacitance and hold at sign-off: no pin over any limit and hold +8.2 ps at FF in every mode in top run 9, including the scan chains' AXI-to-core steps (run 8: -59.6 ps);
-- the `clk` skew limit, met in top run 7 and missed in runs 8 and 9 (138.0 and 129.3 ps, see Open): 85.7 ps flat at SS in top run 7 (85.0 ps at FF), after the register that the tree builder had hung on a branch of its own took delay stages before routing; the slew limit at SS (no pin over in run 7) and the output ports' setup (+11.0 ps).
+- the `clk` skew limit, met in top run 7 and missed in runs 8 and 9 (138.0 and 129.3 ps) and met again in run 10 (92.4 ps): 85.7 ps flat at SS in top run 7 (85.0 ps at FF), after the register that the tree builder had hung on a branch of its own took delay stages before routing; the slew limit at SS (no pin over in run 7) and the output ports' setup (+11.0 ps).
 
 Open (each in `signoff/pending` with its figure):
 - flat timing through the hierarchy, top run 10 with its threshold-voltage stage: setup -3.5 ps (func) and -6.2 ps (capture) at SS from the input port `out_ready` to `u_egress.egr_ready[1]`, which sign-off on the views passes, because flat timing counts the input budgets from the mean clock arrival over both levels (its reference register in a partition at 544.3 ps) and sign-off from the top's own registers (474.4 ps); hold -1.2 ps at FF in every mode on eight endpoints inside partitions 1, 2, 5 and 6, whose launch and capture clocks part at the partition pin, reached with 155 ps of slew at FF over a 148 um M6 line that drives four partition pins, while the partition alone meets them at its own clock slew;
