@@ -184,11 +184,20 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 # registers near the port skew limit, then a hold check at FF in every
 # mode (flow/fec_top/vt.tcl). Top run 10 left -15.2 ps at SS and one port
 # register 1.9 ps over its limit after the ECO.
+# Input port paths keep the difference between the mean clock arrival over
+# both levels and the top's own, for which the stage reads the routed
+# partition and sign-off's extraction of it.
+TOP_VT_PART_DB := build/fec_part/final.odb
+TOP_VT_PART_SPEF := build/signoff/fec_part/parasitics/SS.spef
+TOP_VT_PART_SLEW = $(patsubst ss:%,%,$(filter ss:%,$(PART_CLOCK_SLEWS)))
+TOP_VT_ENV = TOP_VT_PART_DB=$(TOP_VT_PART_DB) TOP_VT_PART_SPEF=$(TOP_VT_PART_SPEF) \
+  TOP_VT_PART_SLEW=$(TOP_VT_PART_SLEW) PART_DONT_USE='$(PART_DONT_USE)'
+
 $(TOP)/vt.stamp: $(TOP)/eco.odb top-force
-	$(call top_stamp,$@,$< $(TOP_FLOW)/vt.tcl $(TOP_LATE_COMMON),)
+	$(call top_stamp,$@,$< $(TOP_FLOW)/vt.tcl $(TOP_LATE_COMMON) $(TOP_VT_PART_DB) $(TOP_VT_PART_SPEF) flow/sdc/fec_part.sdc flow/common/load.tcl,$(TOP_VT_PART_SLEW))
 
 $(TOP)/vt.odb: $(TOP)/vt.stamp
-	$(call top_stage,vt,$(TOP)/eco.odb,)
+	$(call top_stage,vt,$(TOP)/eco.odb,$(TOP_VT_ENV))
 
 # fill, final database, DEF and netlist
 $(TOP)/final.stamp: $(TOP)/vt.odb top-force

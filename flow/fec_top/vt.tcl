@@ -14,7 +14,8 @@ if {![info exists ::env(VT_STEP)]} {
   set threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 3}]
   set root [file rootname $::env(TOP_OUT)]
   set ::env(TOP_SPEF) ${root}_input.spef
-  foreach {step corner input output} [list extract ss $::env(TOP_IN) $::env(TOP_SPEF) \
+  foreach {step corner input output} [list partition ss $::env(TOP_VT_PART_DB) ${root}_partition.txt \
+      extract ss $::env(TOP_IN) $::env(TOP_SPEF) \
       swap ss $::env(TOP_IN) $::env(TOP_OUT) check ff $::env(TOP_OUT) ${root}_check.txt] {
     set ::env(VT_STEP) $step
     set ::env(TOP_CORNERS) $corner
@@ -26,6 +27,38 @@ if {![info exists ::env(VT_STEP)]} {
 }
 
 set ::clock_tree_built 1
+
+proc late_arrival {pin} {
+  dict get [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] [list clk ss rise]
+}
+
+# The partition's registers and their mean late clock arrival from its pin, on
+# the routed partition with the slew that its views take at the pin.
+if {$::env(VT_STEP) eq "partition"} {
+  set ::env(PART_IN) $::env(TOP_IN)
+  set ::env(PART_SDC) flow/sdc/fec_part.sdc
+  set ::env(PART_VIEWS) 1
+  set ::env(PART_CORNERS) ss
+  set ::env(PART_REPORTS) [file dirname $::env(TOP_OUT)]
+  set ::env(SIGNOFF_MODE) func
+  source flow/common/load.tcl
+  read_spef $::env(TOP_VT_PART_SPEF)
+  set_input_transition $::env(TOP_VT_PART_SLEW) [get_ports clk]
+  set_propagated_clock [all_clocks]
+  lassign [::clock_arrival::measure clk] - pins means
+  set late 0.0
+  dict for {pin -} $pins {
+    set late [expr {$late + [late_arrival $pin]}]
+  }
+  set late [expr {$late / [dict size $pins]}]
+  set out [open $::env(TOP_OUT) w]
+  puts $out "[dict size $pins] $late"
+  close $out
+  puts [format "partition: %d registers, mean clock arrival %.1f ps, late %.1f ps" \
+    [dict size $pins] [expr {[dict get $means ss] * 1e12}] [expr {$late * 1e12}]]
+  exit
+}
+
 source flow/fec_top/load.tcl
 source flow/fec_top/report.tcl
 
@@ -169,45 +202,74 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$changed} break
 }
 
+# Flat timing counts the input budgets from the register nearest the mean
+# clock arrival over both levels, which lies later than the top's own,
+# since the partitions hold most of the registers (top run 10: its late
+# arrival 544.3 ps against 507.2 ps, and out_ready missed by 3.5 ps flat
+# while sign-off passed it). Input port paths keep that difference, taken
+# as the mean late arrival over both levels, on top of the margin.
+lassign [exec cat [file rootname $::env(TOP_OUT)]_partition.txt] part_count part_late
+lassign [::clock_arrival::measure clk] - top_pins -
+set flat_sum 0.0
+dict for {pin -} $top_pins {
+  set flat_sum [expr {$flat_sum + [late_arrival $pin]}]
+}
+set flat_count [dict size $top_pins]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fec_part" *] -filter "lib_pin_name == clk"] {
+  set flat_sum [expr {$flat_sum + $part_count * ([late_arrival $pin] + $part_late)}]
+  incr flat_count $part_count
+}
+set flat_late [expr {$flat_sum / $flat_count}]
+set reference [lindex [at_mean_arrival clk] end]
+set top_late [late_arrival $reference]
+set margin 5.0
+set input_margin [expr {$margin + max(0.0, ($flat_late - $top_late) * 1e12)}]
+puts [format "vt: late clock arrival %.1f ps at the reference register, %.1f ps over both levels, input margin %.1f ps" \
+  [expr {$top_late * 1e12}] [expr {$flat_late * 1e12}] $input_margin]
+set inputs [get_ports -filter "direction == input" {in_* out_ready}]
+
 # Setup at SS in func and capture: the data cells of each path under the
 # margin, then, where all are SLVT, its launching register and the skew
 # stages that lie on its launch clock path and not on its capture one.
-set margin 5.0
 foreach mode {func capture} {
   read_mode $mode
   for {set round 0} {$round < 6} {incr round} {
     set changed 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
-      set data 0
-      set points [get_property $path_end points]
-      set start_pin [get_property [lindex $points 0] pin]
-      foreach point [lrange $points 1 end] {
-        set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-        if {[regexp {^(hold|clk)} [$inst getName]] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
-        incr data [faster $inst]
-      }
-      set launch NULL
-      if {[string first / [get_full_name $start_pin]] >= 0} {
-        set launch [sta::sta_to_db_inst [$start_pin instance]]
-      }
-      if {$data || $launch eq "NULL" || ![regexp {^(SDF|DFF)} [[$launch getMaster] getName]]} {
-        incr changed $data
-        continue
-      }
-      set capture_pin [get_property $path_end endpoint]
-      if {[string first / [get_full_name $capture_pin]] < 0} {
-        set capture {}
-        foreach {key pin} [array get ::clock_arrival::chosen clk,*] {
-          set capture [concat $capture [clock_cells $pin]]
+    # each search frees the paths of the one before
+    foreach search [list "-slack_max $margin -group_path_count 100" \
+        "-from {$inputs} -slack_max $input_margin -group_path_count 2000"] {
+      foreach path_end [find_timing_paths -path_delay max -endpoint_path_count 1 {*}$search] {
+        set data 0
+        set points [get_property $path_end points]
+        set start_pin [get_property [lindex $points 0] pin]
+        foreach point [lrange $points 1 end] {
+          set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+          if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+          if {[regexp {^(hold|clk)} [$inst getName]] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+          incr data [faster $inst]
         }
-      } else {
-        set capture [clock_cells [clock_pin $capture_pin]]
-      }
-      incr changed [faster $launch]
-      foreach inst [clock_cells [clock_pin $start_pin]] {
-        if {[string match clk_delay_* [$inst getName]] && $inst ni $capture} {
-          incr changed [faster $inst]
+        set launch NULL
+        if {[string first / [get_full_name $start_pin]] >= 0} {
+          set launch [sta::sta_to_db_inst [$start_pin instance]]
+        }
+        if {$data || $launch eq "NULL" || ![regexp {^(SDF|DFF)} [[$launch getMaster] getName]]} {
+          incr changed $data
+          continue
+        }
+        set capture_pin [get_property $path_end endpoint]
+        if {[string first / [get_full_name $capture_pin]] < 0} {
+          set capture {}
+          foreach {key pin} [array get ::clock_arrival::chosen clk,*] {
+            set capture [concat $capture [clock_cells $pin]]
+          }
+        } else {
+          set capture [clock_cells [clock_pin $capture_pin]]
+        }
+        incr changed [faster $launch]
+        foreach inst [clock_cells [clock_pin $start_pin]] {
+          if {[string match clk_delay_* [$inst getName]] && $inst ni $capture} {
+            incr changed [faster $inst]
+          }
         }
       }
     }
