@@ -169,6 +169,29 @@ for {set round 0} {$round < 8} {incr round} {
 }
 global_connect
 
+# One entry buffer under the clock pin takes every load of the port net.
+# Otherwise the tree's branches part at the pin, and flat timing derates the
+# top's 148 um line to the pin apart on the launch and capture paths, where
+# no reconvergence credit reaches (top run 10: hold -1.2 ps flat on paths
+# that meet +3.8 ps here).
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set port_loads [$port_net getITerms]
+set entry [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clk_entry]
+set entry_net [odb::dbNet_create $block clk_entry_out]
+$entry_net setSigType CLOCK
+foreach iterm $port_loads {
+  $iterm connect $entry_net
+}
+[$entry findITerm A] connect $port_net
+[$entry findITerm Y] connect $entry_net
+set pin_box [$clock_port getBBox]
+$entry setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - 2000}] [expr {[$pin_box yMin] - 4000}]
+$entry setPlacementStatus PLACED
+puts "clock entry buffer takes [llength $port_loads] loads of the port net"
+detailed_placement
+global_connect
+
 estimate_parasitics -placement
 report_stage cts_pre_repair
 
