@@ -140,9 +140,11 @@ PART_ABSTRACT_SOURCE ?= place
 PART_ABSTRACT_SPEF ?=
 PART_ABSTRACT_SPEF_FILES = $(if $(PART_ABSTRACT_SPEF),$(addprefix $(PART_ABSTRACT_SPEF)/,SS.spef TT.spef FF.spef))
 
-# Clock slew at the partition pins by corner, the mean of the eight pins in
-# top run 8 on sign-off's extraction (108 to 146 ps), for the routed views.
-PART_CLOCK_SLEWS ?= ss:128.3 tt:123.4 ff:123.3
+# Clock slew at the partition pins by corner, for the routed views: the
+# mean of the eight pins on top run 10's routed trunk and sign-off's
+# extraction, with the 3.09 fF pin of the clock entry buffer (63 to 88 ps
+# at SS). The 10.74 fF pin before it gave 111 to 154 ps.
+PART_CLOCK_SLEWS ?= ss:77.9 tt:71.8 ff:69.2
 
 $(PART)/abstract.stamp: $(PART)/$(PART_ABSTRACT_SOURCE).odb part-force
 	@if [ -n "$(PART_ABSTRACT_SPEF)" ]; then \
