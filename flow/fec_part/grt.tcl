@@ -13,10 +13,11 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 report_stage grt_pre_repair
 
-# repair on the routed parasitics. Extraction read up to 18% more slew
-# than this estimate on a 99-load net in u_col_syn (run 4: 379 ps against
-# the 320 ps limit on 76 pins), so slew is repaired with a 20% margin.
-repair_design -slew_margin 20
+# repair on the routed parasitics. Sign-off's extraction read up to 36%
+# more slew than this estimate on a 69-load net in u_xi_in (run 9: 348 ps
+# against the 320 ps limit on 27 pins, 256 ps here; run 4: 18% on a
+# 99-load net in u_col_syn), so slew is repaired with a 35% margin.
+repair_design -slew_margin 35
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
