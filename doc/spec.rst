@@ -418,6 +418,8 @@ The AXI clock starts at the divider, which is clocked from its own branch at the
 
 Skew is measured over each domain's registers without the tree's nodes (the divider), and the port budgets count from the registers' mean arrival. In the fourth top run the balance on the global routes left the top's registers at 490.8 ps against 481.5 ps at the partitions' registers, and the AXI registers at 498.7 ps, at SS (runs, fourth top run). Flat at SS on the routed layout, with sign-off's extraction of both levels, the ``clk`` insertion is 626 ps at the clock stop line's last stage and 614 ps at the partitions' latest registers (371.5 ps of trunk to the partition pin and 242 ps of the partition's own tree), and the skew is 123 ps, bounded below by the partition's register file and SRAM clocks at 503 ps. ``axil_clk`` reaches its registers in 507 ps with 59 ps of skew. The trunk takes about 70 ps more than the estimate above, since the router did not keep it on M6 and M7. In the fourth run's routing the west channel net runs 148 um on M5, the three spine nets from the west end to the root and out to the quarter points 149, 146 and 296 um on M4, at the default width there, and only the two nets into the partition pins on M6. The slew at the root and the quarter-point buffers reaches 120 to 150 ps (third top run). In the fifth top run the guides and the model above held three of the five long nets on M6, and on the global routes the balance brought the partitions' and the top's registers to 447.5 and 440.5 ps at SS. Detailed routing left the other two: the west channel net ran 137 um on M3, and the partitions' root net, guided as one M6 band with its driver in the middle, was built as a chain through the west quarter point, so that the east partitions' pins arrived at 512 to 517 ps and the west ones at 421 to 435 ps. The flat ``clk`` insertion was 762 ps and the skew 356 ps (runs, fifth top run). The top's root net, whose driver and loads sit on one row, was built as a star, and a probe of the trunk alone in detailed routing kept the partitions' root net's chain even with a guide per branch, so the partitions' root got a driver per side. In the sixth top run every long trunk net followed its guide (the west channel net 143.9 um on M7, the two root nets 143.3 and 146.3 um on M6), and on the global routes the balance brought the partitions' and the top's registers to 482.1 and 487.6 ps at SS. Flat at SS on sign-off's extraction the eight partition pins arrive within 301.5 to 308.9 ps, each partition's own tree takes up to 243.8 ps, and the ``clk`` insertion is 563.9 ps, inside the 600 ps limit; the skew, 172.7 ps, comes from a single register, the last of scan chain 1 at the south edge on a branch of its own at 391 ps, with every other core register within 467.4 to 563.9 ps (runs, sixth top run). The tree builder had hung that register on a copy of the column-0 driver of its own. The balance on the global routes therefore ends with a pass over the top's register clock nets: a net whose registers all lie more than 80 ps before the 99th percentile of the top's registers takes a BUFx4 stage in front of its driver, one per round. The percentile stands in for the latest register, since the clock stop line's last stage reads about 30 ps later on the global routes than routed. In the seventh top run that register took three stages on the global routes (420, 458 and 484 ps before each), and the leaves of one crossbar queue and one sent count, at 481 to 484 ps, took one stage each.
 
+The partition's own tree is built by the tree builder in SLVT, with a BUFx16f root and BUFx4 to BUFx12f below it. The SRAM and register file clock pins are taken off the clock net for the build and then hung on a buffer beside each pin, fed like the nearest leaf buffer of the register tree, which takes BUFx4 stages until the pin meets the registers' mean. Last, one BUFx16f entry buffer under the ``clk`` pin takes every load of the port net. Without it the tree's branches part at the pin, and flat timing, which gives reconvergence credit only up to the last common pin, derates the top's 148 um line to the pin apart on the launch and the capture path. In the tenth top run eight hold paths inside partitions 1, 2, 5 and 6, which meet +3.8 ps at the partition's sign-off, read -1.2 ps flat at FF for that reason. With the entry buffer the line up to its input is common to both paths. It adds no insertion at the partition's sign-off, where the port's driver then sees one input instead of the wire to two (minimum latency 191.4 ps against 193.8 ps at clock tree synthesis).
+
 .. list-table::
    :header-rows: 1
 
@@ -467,6 +469,8 @@ Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, early and late, on cells
      - 773
 
 The minimum input and output delays are 0 ps. Port budgets count from the mean clock arrival at the port registers (``at_mean_arrival`` in the SDC), not from the ``clk`` port. Counted from the port, the egress budget would leave 418 ps for insertion, clock-to-output delay and route, so an egress register with 450 ps of insertion, which the balanced tree gives at the east end, could not meet it. Counting from the mean arrival requires the neighbours' registers to be clocked with the tile's insertion. Integration notes give this as a requirement on DSP integration.
+
+The mean is taken over every register of the domain. Sign-off on the partition views sees only the top's registers, while flat timing also sees the partitions' registers, which are nine in ten of all and are clocked later. The input budgets then count from a later register flat: in the tenth top run the reference register's late arrival was 544.3 ps flat against 507.2 ps on the views, and ``out_ready`` missed setup by 3.5 ps flat where sign-off passed it. The threshold-voltage stage after the timing ECO therefore keeps that difference as extra setup margin on the input port paths. It estimates the flat figure as the mean late arrival over both levels, from the top's registers, the partition pins and the routed partition's own mean late arrival from its pin (234.4 ps over 6,351 registers at SS), which gave 543.1 ps, and adds the usual 5 ps.
 
 The partition's port budgets follow from the top's timing and are kept in the partition's configuration. Each partition port except ``xo_ready`` and ``egr_ready`` is registered at the boundary, so the partition needs little of the cycle, and the top takes the larger share of each path through a partition pin. The partition's input and output delays are 560 ps, counted from the partition's mean arrival, which leaves the partition 889 - 560 - 27 = 302 ps for each boundary path. The two ready inputs drive only the output registers and the skid register behind each (Ports and registers), and that logic must fit in the same 302 ps. On the output side the crossbar outputs (``xo_``) are the exception. Their path runs from the source's boundary register to the arbiter at the destination tap, up to about 430 um along the spine from P0 to P3, so their output delay is 710 ps and the partition keeps 152 ps for a clock-to-output delay and an output buffer. After top placement these delays are checked against the top's arrival and required times at each partition pin. A top path that does not fit gets another register stage in the top rather than time from the partition.
 

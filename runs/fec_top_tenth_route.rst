@@ -200,16 +200,67 @@ top's first pass: ``SIGNOFF PASS fec_top: 31 passed; not applicable:
 frozen, antenna, faults`` (``slack`` 45 of 45 items, ``clocks`` 24 of 24,
 ``drc`` 3 of 3 in 4,163 s, ``record`` 21 of 21).
 
+Input margin in the threshold-voltage stage
+-------------------------------------------
+
+The stage now keeps an extra setup margin on the input port paths (commit
+390fc67). Flat timing takes the reference register nearest the mean over
+every register of the domain, and the partitions hold 50,808 of the 57,133
+``clk`` registers, so its reference, ``u_part2/u_col_syn/bank[719]``, had a
+late arrival of 544.3 ps against 507.2 ps at sign-off's reference among the
+top's registers. A first session of the stage reads the routed partition
+with sign-off's extraction and the views' clock slew on ``clk`` (6,351
+registers, mean late arrival 234.4 ps from the pin at SS); the stage adds
+each partition pin's late arrival to it, weighs in the top's registers, and
+keeps the difference to the top's reference on top of the 5 ps margin for
+paths from ``in_*`` and ``out_ready``. On this database:
+
+::
+
+  partition: 6351 registers, mean clock arrival 218.2 ps, late 234.4 ps
+  vt: late clock arrival 507.2 ps at the reference register, 543.1 ps over both levels, input margin 40.9 ps
+  vt: func round 0, 50 cells, worst setup 10.2 ps
+  vt: 52 cells to SLVT
+
+The estimate, 543.1 ps, came within 1.2 ps of flat timing's reference; a
+probe of the flat session read the mean over both levels at 506.7 ps. Two
+more cells than before went to SLVT, ``_28252_`` (OA211x2) and ``_28253_``
+(NOR2x1) on ``out_ready`` to ``u_egress.egr_ready[1]``. The hold check at FF
+read +9.1 ps in func and shift and +9.7 ps in capture. ``make top-gds`` in
+the clean checkout redid only this stage (264 s at eleven threads), the
+final stage and the GDS, and ``make signoff-top`` on commit 390fc67 gave ``SIGNOFF PASS
+fec_top: 31 passed`` with the same figures as the whole run above (setup
++10.1 ps, hold +9.1 ps, port skew 42.9 ps, 380.76 mW, IR 1.80%).
+
+Flat on sign-off's extraction of both levels:
+
+========  ======  ==========  ==========  =========  ===========
+mode      corner  setup (ps)  hold (ps)   clk ins.   clk skew
+========  ======  ==========  ==========  =========  ===========
+func      SS      +4.33       +19.19      571.83     92.42
+func      FF      +151.44     -1.17       430.00     86.99
+shift     SS      +2803.20    +19.19      571.83     92.42
+shift     FF      +3233.57    -1.17       430.00     86.99
+capture   SS      +1.63       +19.19      571.83     92.42
+capture   FF      +156.06     -1.17       430.00     86.99
+========  ======  ==========  ==========  =========  ===========
+
+Setup now passes flat in every mode. The worst endpoints are
+``u_egress.egr_ready[6]`` (+4.3 ps func, +1.6 ps capture), whose path read
+41.4 ps at sign-off and so stayed just outside the margin, and the
+partitions' ingress rows (+8.2 ps). What remains flat is the hold of the
+eight partition-internal paths at FF (-1.17 ps), which the top cannot
+reach; ``flow/check/slvt.py`` reads 28.97% SLVT.
+
 Next
 ----
 
-- The threshold-voltage stage can time the input port paths against the
-  flat mean, which it can estimate from the partition pins and their
-  views, to close ``out_ready`` to ``u_egress.egr_ready[1]`` flat.
-- The eight partition-internal hold paths flat (-1.2 ps at FF): each
-  partition pin wants a driver of its own near it, or a wider line, to
-  bring its 130 to 155 ps of slew down, and the partition's views then
-  taken at that slew.
+- The eight partition-internal hold paths flat (-1.2 ps at FF): their
+  launch and capture clocks part at the partition pin, and flat timing
+  gives no reconvergence credit for the top's line to it. The partition
+  takes an entry buffer under its clock pin, which moves the common point
+  below the pin (partition runs 9 and 10), and its views take the slew of
+  the lighter pin; the top must be built again on them.
 - The egress output buffer tree's placement: buffers tens of um from
   their loads, which the ECO, sizing only, cannot move.
 - The estimate of the two partition clock nets at the clock tree and skew

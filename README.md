@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![Ninth routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run9_units.png)
 
-The tile is **not signed off**. Both levels now pass the sign-off command on their own views: the partition on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`, passed again unchanged in top runs 8 to 10) and the top in run 10 (`runs/fec_top_tenth_route.rst`), `SIGNOFF PASS fec_top: 31 passed` on commit 2d767f8, the top's first pass. Top run 10 keeps run 9's route and adds the timing ECO's core balance on the routed extraction and a threshold-voltage stage that changes 50 cells to their SLVT flavour without moving a wire; sign-off reads setup +10.1 ps at SS and hold +9.1 ps at FF, the port-register skew 42.9 ps against 44.45 ps, IR 1.80% at the bumps and 380.76 mW. The project's own flat timing through the hierarchy still fails, so the tile is not released: the `clk` insertion (571.8 ps) and skew (92.4 ps at SS, 87.0 ps at FF) now meet their limits, but one input path, `out_ready` to `u_egress.egr_ready[1]`, misses setup by 3.5 ps (6.2 ps in capture), since flat timing counts the port budgets from the mean over both levels, about 35 ps later than the top's own mean, and eight register and register-file inputs inside partitions 1, 2, 5 and 6 miss hold at FF by up to 1.2 ps behind partition clock pins with 155 ps of slew. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**. Both levels now pass the sign-off command on their own views: the partition on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`, passed again unchanged in top runs 8 to 10) and the top in run 10 (`runs/fec_top_tenth_route.rst`), `SIGNOFF PASS fec_top: 31 passed` on commit 2d767f8, the top's first pass. Top run 10 keeps run 9's route and adds the timing ECO's core balance on the routed extraction and a threshold-voltage stage that changes 50 cells to their SLVT flavour without moving a wire; sign-off reads setup +10.1 ps at SS and hold +9.1 ps at FF, the port-register skew 42.9 ps against 44.45 ps, IR 1.80% at the bumps and 380.76 mW. The project's own flat timing through the hierarchy still fails, so the tile is not released: the `clk` insertion (571.8 ps) and skew (92.4 ps at SS, 87.0 ps at FF) meet their limits, and setup passes in every mode since the threshold-voltage stage keeps the flat reference register's later clock arrival as margin on the input paths (commit 390fc67: +4.3 ps func, +1.6 ps capture, where it read -3.5 and -6.2 ps), but eight register and register-file inputs inside partitions 1, 2, 5 and 6 miss hold at FF by up to 1.2 ps, because their launch and capture clocks part at the partition pin and flat timing gives no reconvergence credit for the top's line to it. The partition now takes a clock entry buffer under its pin for that (commit 1e94b7f); the top has not yet been built on such a partition. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | instances per partition (plan's estimate 24,000; limit 48,000) | | 46,284 placed cells and 1,942 taps | partition run 8 |
 | top sign-off | SIGNOFF PASS | run 10 with its SLVT stage: **SIGNOFF PASS**, 31 checks pass (commit 2d767f8); its first run: FAIL, 29 checks pass, failed only slack (its pending row covered nothing; removed) and record (setup moved to +10.1 ps; renewed with `--record`), every timing item met (setup +10.1 ps at SS, hold +9.1 ps at FF), clocks, drc, lvs, electrical and ir passing; then a whole run on the renewed record (commit 2d767f8): **SIGNOFF PASS**, 31 checks pass. Run 10 after its ECO alone: FAIL, 29 pass, failed clocks (port-register skew 46.3 ps against 44.45 ps), open slack (-15.2 ps at output ports). Run 9: FAIL, 28 checks pass, failed electrical (no item failed; the pending row covered nothing) and record (slack figures moved, renewed with `--record`), open slack (setup -10.3 ps at SS on 1 endpoint, hold +8.2 ps at FF). Run 4: OPEN, 28 checks pass (clocks, crossings, drc, lvs, routing, grid, ir, macros, power, sdc, constrained, exceptions among them), open: slack and electrical; figures recorded with `--record` (run 3: FAIL, 22 checks pass). Run 5: FAIL, 27 checks pass, failed drc (4 M6.W.3 markers on the trunk rule's double width) and record. Run 6: FAIL on the removed drc row alone (no marker), 26 checks pass, open slack (setup -13.6 ps at SS, hold -38.5 ps at FF) and electrical (9 pins, 451 ps). Run 7: OPEN, 28 checks pass, open slack (setup -28.5 ps at SS, hold -40.3 ps at FF) and electrical (4 pins at FF, 321.3 ps). Run 8 (`make signoff` in a clean checkout): FAIL, 28 checks pass, failed record (slack figures moved, renewed with `--record`), open slack (setup -51.9 ps at SS, hold -59.6 ps at FF) and electrical (33 pins at SS, 342.9 ps) | `runs/fec_top_fourth_route.rst`, commit 952ee8d; `runs/fec_top_fifth_route.rst`, commit a5781aa; `runs/fec_top_sixth_route.rst`, commit 58a0df9; `runs/fec_top_seventh_route.rst`, commit 0e5b803; `runs/fec_top_eighth_route.rst`, commit 0ed6cbf; `runs/fec_top_ninth_route.rst`, commits 983507a to d4639d6; `runs/fec_top_tenth_route.rst`, commits 6f7982e to bff0ff0 |
 | top outline | 179,924 um2 | 599.872 x 299.936 um, channels 8.0 um and 10.708 um at the south and north edges | top run 4, `make top-check` |
-| core clock, flat timing at SS and FF, every mode | 889 ps, 0 ps slack | run 10 with its SLVT stage: setup -3.5 ps func, -6.2 ps capture at SS on one endpoint (`out_ready` to `u_egress.egr_ready[1]`), hold -1.2 ps at FF in every mode on eight endpoints inside partitions 1, 2, 5 and 6; after the ECO alone: setup -5.1 ps (crossbar heads), hold -1.2 ps; run 9: setup -20.5 ps func, -25.4 ps capture at SS (`out_ready` to `u_egress.block_sent`, the egress `egr_ready` registers, the crossbar clock gate at -11.3 ps), hold -14.8 ps func, -23.3 ps shift and capture at FF at the port `scan_out[1]`, AXI registers to -7.0 ps (shift), partition scan inputs to -1.2 ps; run 4: setup -48.1 ps func and capture (sign-off on the partition views: -29.9 ps); hold -60.5 ps func FF, -101.7 ps shift FF, both at `scan_out[1]`, other endpoints within -31 ps (run 3: -106 ps, -132.8 ps); run 5: setup -246.2 ps, hold -164.6 ps FF, from the east-west split of the trunk; run 6: setup -23.7 ps (func and capture SS), hold -38.5 ps (shift FF); run 7: setup -47.2 ps (func and capture SS, the crossbar's far reach), hold -5.9 ps func FF, -40.3 ps shift FF (both into `u_sched.tap_col[8]`), -6.6 ps capture FF; run 8: setup -68.0 ps (func and capture SS), hold -25.1 ps (func and capture FF), -59.6 ps (shift FF) | top run 4 with partition run 7, top runs 5 to 9 with partition run 8, `flow/check/flat_timing.sh` |
+| core clock, flat timing at SS and FF, every mode | 889 ps, 0 ps slack | run 10 with the input margin in its SLVT stage (commit 390fc67): setup +4.3 ps func, +1.6 ps capture at SS, hold -1.2 ps at FF in every mode on eight endpoints inside partitions 1, 2, 5 and 6; with its first SLVT stage: setup -3.5 ps func, -6.2 ps capture (`out_ready` to `u_egress.egr_ready[1]`); after the ECO alone: setup -5.1 ps (crossbar heads), hold -1.2 ps; run 9: setup -20.5 ps func, -25.4 ps capture at SS (`out_ready` to `u_egress.block_sent`, the egress `egr_ready` registers, the crossbar clock gate at -11.3 ps), hold -14.8 ps func, -23.3 ps shift and capture at FF at the port `scan_out[1]`, AXI registers to -7.0 ps (shift), partition scan inputs to -1.2 ps; run 4: setup -48.1 ps func and capture (sign-off on the partition views: -29.9 ps); hold -60.5 ps func FF, -101.7 ps shift FF, both at `scan_out[1]`, other endpoints within -31 ps (run 3: -106 ps, -132.8 ps); run 5: setup -246.2 ps, hold -164.6 ps FF, from the east-west split of the trunk; run 6: setup -23.7 ps (func and capture SS), hold -38.5 ps (shift FF); run 7: setup -47.2 ps (func and capture SS, the crossbar's far reach), hold -5.9 ps func FF, -40.3 ps shift FF (both into `u_sched.tap_col[8]`), -6.6 ps capture FF; run 8: setup -68.0 ps (func and capture SS), hold -25.1 ps (func and capture FF), -59.6 ps (shift FF) | top run 4 with partition run 7, top runs 5 to 9 with partition run 8, `flow/check/flat_timing.sh` |
 | core clock insertion, flat (SS) | at most 600 ps | run 10: **571.8 ps** (top registers 479.4 to 568.4 ps after the ECO's two balance stages), `axil_clk` 457.5 ps; run 9: 571.4 ps (partition pins 308.9 to 325.7 ps, own trees up to 245.7 ps), `axil_clk` 457.5 ps; run 8: 611.8 ps (partition pins 346.2 to 361.6 ps behind a balance stage, see Open); run 7: **563.4 ps** (partition pins 304.4 to 318.6 ps, own trees up to 244.8 ps); run 6: 563.9 ps (partition pins 301.5 to 308.9 ps, own trees up to 243.8 ps); run 4: 626.4 ps at the clock stop line's last stage, 613.8 ps at the partitions' registers (run 3: 607.3 ps, the best); run 5: 762.4 ps at the east partitions; `axil_clk` 506.6 ps (run 5: 453.4 ps) against 715 ps | same |
 | clock skew, flat | 100 ps | `clk` run 10: **92.4 ps** at SS, **87.0 ps** at FF (the ECO's balance on the routed extraction); run 9: 129.3 ps at SS, 112.3 ps at FF (top registers from 442.1 ps, partition registers to 571.4 ps; the partition pins routed about 45 ps later than the skew stage estimated); run 8: 138.0 ps at SS, 119.1 ps at FF; run 7: **85.7 ps** at SS, 85.0 ps at FF; run 6: 172.7 ps at SS, 123.7 ps at FF, from one register (467.4 to 563.9 ps without it); run 4: 123.1 ps at SS, 88.3 ps at FF (run 3: 202 ps; run 5: 356.3 ps); `axil_clk` 58.9 ps (run 5: 56.5 ps) | same |
 | top IR drop at the bumps, virus load | 2.0% share | 12.87 mV, 1.84% in runs 4 and 5 (run 3: 13.73 mV); run 6: 1.60% VDD, 1.80% VSS; run 7: 1.60% VDD, 1.89% VSS (13.25 mV at the second trunk buffer); run 8: 1.57% VDD, 1.84% VSS (12.9 mV at the second trunk buffer); run 9: 1.58% VDD, 1.80% VSS (12.6 mV at the second trunk buffer); run 10: 1.80% worst (12.59 mV); an overestimate (see Open) | top runs 4 to 9, `signoff run` |
@@ -60,11 +60,11 @@ Closed:
 - the `clk` skew limit, met in top run 7 and missed in runs 8 and 9 (138.0 and 129.3 ps) and met again in run 10 (92.4 ps): 85.7 ps flat at SS in top run 7 (85.0 ps at FF), after the register that the tree builder had hung on a branch of its own took delay stages before routing; the slew limit at SS (no pin over in run 7) and the output ports' setup (+11.0 ps).
 
 Open (each in `signoff/pending` with its figure):
-- flat timing through the hierarchy, top run 10 with its threshold-voltage stage: setup -3.5 ps (func) and -6.2 ps (capture) at SS from the input port `out_ready` to `u_egress.egr_ready[1]`, which sign-off on the views passes, because flat timing counts the input budgets from the mean clock arrival over both levels (its reference register in a partition at 544.3 ps) and sign-off from the top's own registers (474.4 ps); hold -1.2 ps at FF in every mode on eight endpoints inside partitions 1, 2, 5 and 6, whose launch and capture clocks part at the partition pin, reached with 155 ps of slew at FF over a 148 um M6 line that drives four partition pins, while the partition alone meets them at its own clock slew;
-- the partition views' clock slew is a fixed figure per corner taken from top run 8's pins, not from the run that uses the views;
+- flat timing through the hierarchy, top run 10 with the input margin in its threshold-voltage stage: setup passes in every mode (+4.3 ps func, +1.6 ps capture), but hold misses by 1.2 ps at FF in every mode on eight endpoints inside partitions 1, 2, 5 and 6, whose launch and capture clocks part at the partition pin, so that flat timing derates the top's 148 um line to the pin apart on each path, while the partition alone meets them; the partition's clock entry buffer (commit 1e94b7f) moves the common point below the pin, and the top is still to be built on such a partition;
+- the partition views' clock slew is a fixed figure per corner (77.9 ps at SS with the entry buffer's pin, measured on top run 10's trunk), not taken from the run that uses the views;
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
 - the partition has 46,284 placed cells against the plan's estimate of 24,000 (specification, section Measured figures);
-- release 1.0: not made. A `make signoff` from an empty build takes about eight hours (partition flow 74 min, its sign-off 20 min, the top flow with its ECO about 4 h 40 min at eleven threads, the top's sign-off 60 min, own checks), longer than a working session, and the flat timing check does not yet pass.
+- release 1.0: not made. A `make signoff` from an empty build takes about eight hours (partition flow 74 min, its sign-off 20 min, the top flow with its ECO about 5 h 35 min at eleven threads, of which global routing takes 40 min, hold repair 85, detailed routing 89 and the ECO 94 in top run 9, the top's sign-off 60 min, own checks), longer than a working session, and the flat timing check does not yet pass.
 
 ## Use
 
