@@ -59,6 +59,7 @@ fec_top   ninth run, skew from none    skew        -82.8      -16,060   none    
 fec_top   ninth run, ECO in top-gds    sign-off    -10.3      -10.3     +8.2       0         0     6,042       34,506     ``fec_top_ninth_route.rst``
 fec_top   tenth run, ECO core balance  sign-off    -15.2      -59.4     +9.1       0         0     6,026       34,346     ``fec_top_tenth_route.rst``
 fec_top   tenth run, SLVT stage        sign-off    +10.1      0         +9.1       0         0     6,026       34,346     ``fec_top_tenth_route.rst``
+fec_top   tenth run, input margin      sign-off    +10.1      0         +9.1       0         0     6,026       34,346     ``fec_top_tenth_route.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2
