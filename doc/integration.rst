@@ -3,7 +3,7 @@ Integration notes
 
 The DSP carries four staircase decoder tiles for its 800G line. Each tile is the hardened block ``fec_top``, a 599.872 x 299.936 um rectangle in ASAP7 that contains eight copies of the hardened partition ``fec_part`` (``u_part0`` to ``u_part7``, 139.968 x 118.260 um each) in two rows on either side of a 40 um spine. Ingress enters at the west end of the spine and egress leaves at its east end. The clock, reset, AXI4-Lite and test ports are on the south edge, with ``clk`` at the southwest corner. The tile takes its supply only from the bump array over it. The behaviour at the ports and the registers is given in Ports and registers, and the floorplan, clocking and budgets in the specification.
 
-The tile is not signed off. The partition passed sign-off in its run 8. The latest top layout, top run 7, is open in sign-off on slack and slew and fails the flat timing check (section Sign-off status). Every figure below names the run that produced it, and the figures of top run 7 will be replaced by those of the signed-off top run.
+The tile is not signed off. The partition passed sign-off in its runs 8 and 10, and top run 10, built on partition run 8, passes sign-off, but the project's flat timing check through both levels misses hold by 1.2 ps inside four partitions (section Sign-off status). Every figure below names the run that produced it.
 
 Ports and budgets
 -----------------
@@ -71,7 +71,7 @@ Input and output delays count from the clock arrival at a reference register of 
 
 The clock ``clk`` has a period of 889 ps in the functional and capture modes and 8,000 ps in the shift mode, and ``axil_clk`` has twice the period of ``clk``. Of each cycle the tile keeps 506 ps for ingress, 418 ps for egress and 773 ps for AXI4-Lite after uncertainty, as derived in the specification, section Timing budgets. In the functional mode both resets enter two-flop synchronisers. They may be asserted and released at any time and are constrained only to reach the synchronisers within 889 ps of the port, without a hold check. In the capture and shift modes the resets bypass the synchronisers and are timed like data. ``test_mode`` and ``scan_en`` are static within a mode, where case analysis holds them. They are timed with the whole period across their fan-out, so the tester must settle them at least one period before the first clock edge that uses them.
 
-The pins lie as follows, unchanged from top run 2 to top run 7, since the floorplan places them from fixed numbers. The coordinates are those of the tile in R0, with the origin at its southwest corner.
+The pins lie as follows, unchanged from top run 2 to top run 10, since the floorplan places them from fixed numbers. The coordinates are those of the tile in R0, with the origin at its southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ Clock arrival window
 
 Because the budgets count from the tile's reference register, each neighbour must clock its registers at about the same time as that register, as set by Design review, DR-16. A neighbour whose registers are clocked d later than the reference register loses d of setup slack on the paths that it launches into the tile and gains d of hold slack. On the paths that the tile launches to it, the reverse holds. The window for a neighbour therefore runs from the reference arrival minus the smaller of its input hold slack and output setup slack, to the reference arrival plus the smaller of its input setup slack and output hold slack, with the slacks of the tile's port paths in the functional mode at that corner. The times are given after the clock edge at the ``clk`` port. A neighbour that uses less than its budget can widen the window on that side by the amount left unused.
 
-``make handoff`` measures the window of the layout at hand in the same way as sign-off (one corner per session, the functional mode, the extracted parasitics), and writes it to ``fec_top_clock_window.txt``. The figures below are from top run 7 on partition run 8 (``make handoff-top HANDOFF_TOP_RUN='top run 7'``), which is not signed off (section Sign-off status), and they will be replaced by those of the signed-off top run.
+``make handoff`` measures the window of the layout at hand in the same way as sign-off (one corner per session, the functional mode, the extracted parasitics), and writes it to ``fec_top_clock_window.txt``. The figures below are from top run 10 on partition run 8 (``make handoff-top HANDOFF_TOP_RUN='top run 10'`` on commit 390fc67), which passes sign-off (section Sign-off status). A top built on another partition run moves them.
 
 .. list-table::
    :header-rows: 1
@@ -130,46 +130,46 @@ Because the budgets count from the tile's reference register, each neighbour mus
    * - inner decoder
      - ``clk``
      - SS
-     - 473.1
-     - 425.0
-     - 582.9
+     - 472.8
+     - 441.5
+     - 600.8
    * - framer
      - ``clk``
      - SS
-     - 473.1
-     - 462.1
-     - 517.8
+     - 472.8
+     - 462.7
+     - 514.3
    * - AXI master
      - ``axil_clk_o``
      - SS
-     - 443.7
-     - 388.5
-     - 507.9
+     - 419.7
+     - 338.9
+     - 483.9
    * - inner decoder
      - ``clk``
      - FF
-     - 338.4
-     - 335.4
-     - 519.6
+     - 344.5
+     - 334.1
+     - 526.0
    * - framer
      - ``clk``
      - FF
-     - 338.4
-     - 316.6
-     - 409.8
+     - 344.5
+     - 319.0
+     - 416.9
    * - AXI master
      - ``axil_clk_o``
      - FF
-     - 243.3
-     - 230.1
-     - 273.7
+     - 229.3
+     - 200.2
+     - 259.7
 
-The narrowest sides are the framer's at SS (11.0 ps before the reference, from the egress ports' smaller of input hold and output setup slack) and the inner decoder's at FF (3.0 ps before it, from the ingress ports). The reference registers are ``u_xbar.g_dest[0].g_queue[2].held[3]`` (SS) and ``u_egress.g_lane[1].g_beat[6].held[31]`` (FF) for ``clk``, and ``u_axil.w_bits[2]`` (SS) and ``u_axil.s_axil_rdata[15]`` (FF) for ``axil_clk``. Each is the register nearest the mean insertion of the tile's own registers of its clock. The partitions' registers are not counted, and they are clocked later (up to 563.4 ps flat at SS in top run 7).
+The narrowest sides are the framer's at SS (10.1 ps before the reference, from the egress ports' smaller of input hold and output setup slack) and the inner decoder's at FF (10.4 ps before it, from the ingress ports). The reference registers are ``u_xbar.g_dest[1].g_queue[2].held[12]`` (SS) and ``u_ingress.ing_data[43]`` (FF) for ``clk``, and ``u_axil.w_bits[2]`` (SS) and ``u_axil.s_axil_rdata[12]`` (FF) for ``axil_clk``. Each is the register nearest the mean insertion of the tile's own registers of its clock. The partitions' registers are not counted, and they are clocked later (up to 571.8 ps flat at SS in top run 10).
 
 Forwarded AXI clock
 -------------------
 
-The AXI4-Lite slave runs on ``axil_clk``, which is ``clk`` divided by two in a register at the southwest corner and passed through the test clock mux. It is synchronous to ``clk``. The tile forwards it on ``axil_clk_o``, and the AXI master must run on that clock. At the port its rising edge follows the ``clk`` edge by 165.2 ps at SS and 83.5 ps at FF (top run 7). To fall within the AXI window above, the master's registers must therefore be clocked 223.3 to 342.7 ps after the ``axil_clk_o`` pin at SS and 146.6 to 190.2 ps after it at FF.
+The AXI4-Lite slave runs on ``axil_clk``, which is ``clk`` divided by two in a register at the southwest corner and passed through the test clock mux. It is synchronous to ``clk``. The tile forwards it on ``axil_clk_o``, and the AXI master must run on that clock. At the port its rising edge follows the ``clk`` edge by 165.2 ps at SS and 83.6 ps at FF (top run 10). To fall within the AXI window above, the master's registers must therefore be clocked 173.7 to 318.7 ps after the ``axil_clk_o`` pin at SS and 116.6 to 176.1 ps after it at FF.
 
 ``axil_clk_o`` is held low for most of a core reset, as given in Ports and registers, section Resets. In the shift mode it carries ``clk`` at 125 MHz, so the AXI master must be in test or held in reset while the tile is scanned.
 
@@ -204,15 +204,15 @@ A finite stream needs seven further blocks after its last one, as given in Ports
 Power and bumps
 ---------------
 
-The tile expects a bump array at 50 um pitch over its whole area. Top runs 2 to 7 have 12 columns and 6 rows of bump sites, centred on the tile, from (24.936, 24.968) to (574.936, 274.968) um. The columns alternate VDD and VSS from the west, with VDD in the first, so each rail has 36 bumps, one per 5,000 um2, and each rail's bumps are 100 um apart along a row. Under each site the M9 strap of its net widens into a 10 um pad of 2 um bars, which is a pin of ``VDD`` or ``VSS`` in the LEF. The tile has no other supply connection. Its rails stop 0.54 um inside the outline.
+The tile expects a bump array at 50 um pitch over its whole area. Top runs 2 to 10 have 12 columns and 6 rows of bump sites, centred on the tile, from (24.936, 24.968) to (574.936, 274.968) um. The columns alternate VDD and VSS from the west, with VDD in the first, so each rail has 36 bumps, one per 5,000 um2, and each rail's bumps are 100 um apart along a row. Under each site the M9 strap of its net widens into a 10 um pad of 2 um bars, which is a pin of ``VDD`` or ``VSS`` in the LEF. The tile has no other supply connection. Its rails stop 0.54 um inside the outline.
 
-The currents below follow from the sign-off power of top run 7 under the power-virus load (380.8 mW at TT, 0.70 V, in the functional mode), of which the eight partitions take 353.9 mW (44.24 mW each, partition run 8). The saturating run draws less (top run 4: 379.0 mW with the partitions counted at their virus power; partition run 8 alone: 42.07 mW). The power of both runs by unit is in ``runs/power``. The static IR limit is set at 1.25 times this load. The average per bump assumes that the bumps share the current evenly. The current of the busiest bump was not extracted.
+The currents below follow from the sign-off power of top run 10 under the power-virus load (380.8 mW at TT, 0.70 V, in the functional mode), of which the eight partitions take 353.9 mW (44.24 mW each, partition run 8). The saturating run draws less (top run 10: 379.6 mW with the partitions counted at their virus power; partition run 8 alone: 42.07 mW). The power of both runs by unit is in ``runs/power``. The static IR limit is set at 1.25 times this load. The average per bump assumes that the bumps share the current evenly. The current of the busiest bump was not extracted.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Top run 7
+   * - Top run 10
      - Virus load
      - 1.25 times the virus load
    * - power
@@ -225,7 +225,7 @@ The currents below follow from the sign-off power of top run 7 under the power-v
      - 15.1 mA
      - 18.9 mA
 
-Sign-off feeds the grid at the bump pads as ideal sources, so the tile's IR limit covers the drop from the pads to the cells. That limit is 3% of the supply per rail at 1.25 times the virus load (21 mV at 0.70 V), shared as 2.0% for the top grid and 0.4% for a partition at the virus load itself (the specification, section Power grid). The drop ahead of the pads, in the package and the bumps, is outside the tile's share and must fit in what the DSP's own supply budget leaves above those 3%. Partition run 8 holds 0.292% (2.04 mV) and top run 7 1.89% (13.25 mV on VSS, at the second trunk buffer at the west end of the spine). Flat at 1.25 times the load the same pair reads 14.92 mV (2.13%) on VDD and 16.56 mV (2.37%) on VSS. The maps of each rail and the five worst regions per rail are in ``runs/ir`` (``top_run7_*.png``, ``part_run8_*.png``, ``flat_top_run7_part_run8_*.png`` and ``top_run7_part_run8_regions.txt``). These IR figures are estimates on the high side, since the SRAM power in the solves is 7.21 mW per 256x128 and 9.20 mW per 128x64 (section Hand-off views). A change of the package's bump sites needs the top IR analysis to be run again.
+Sign-off feeds the grid at the bump pads as ideal sources, so the tile's IR limit covers the drop from the pads to the cells. That limit is 3% of the supply per rail at 1.25 times the virus load (21 mV at 0.70 V), shared as 2.0% for the top grid and 0.4% for a partition at the virus load itself (the specification, section Power grid). The drop ahead of the pads, in the package and the bumps, is outside the tile's share and must fit in what the DSP's own supply budget leaves above those 3%. Partition run 8 holds 0.292% (2.04 mV) and top run 10 1.80% (12.59 mV on VSS, in the 20 um region at the west end of the spine that holds the second trunk buffer). Flat at 1.25 times the load the same pair reads 14.92 mV (2.13%) on VDD and 15.73 mV (2.25%) on VSS. The maps of each rail and the five worst regions per rail are in ``runs/ir`` (``top_run10_*.png``, ``part_run8_*.png``, ``flat_top_run10_part_run8_*.png``, ``flat_top_run10_part_run8_table.txt`` and ``top_run10_part_run8_regions.txt``). These IR figures are estimates on the high side, since the SRAM power in the solves is 7.21 mW per 256x128 and 9.20 mW per 128x64 (section Hand-off views). A change of the package's bump sites needs the top IR analysis to be run again.
 
 Test
 ----
@@ -256,7 +256,7 @@ Both levels have full scan. The SRAMs are on no chain and are covered by the mem
      - 1.125 GHz
      - divider
 
-The tile has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Each passes through two of the 32 partition chains and a share of the top's flops. In top run 7 with partition run 8 the chains hold 3,572 to 3,574 flops, and the even chains from 2 to 14 invert, so their data leaves complemented. A full load therefore takes 3,574 shift cycles (28.6 us at 125 MHz). The chain order of each layout is written by the flow to ``scan_chains.tsv`` of each level.
+The tile has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Each passes through two of the 32 partition chains and a share of the top's flops. In top runs 7 to 10 with partition run 8 the chains hold 3,572 to 3,574 flops, and the even chains from 2 to 14 invert, so their data leaves complemented. A full load therefore takes 3,574 shift cycles (28.6 us at 125 MHz). The chain order of each layout is written by the flow to ``scan_chains.tsv`` of each level.
 
 A pattern is applied as follows:
 
@@ -287,7 +287,7 @@ Routing layers and placement
      - M1, M2, M5, M6
      - M7 and above
 
-The tile's LEF blocks M1 to M9 over its outline, so the DSP routes nothing across it. The blockage written from top run 7 ends 1.355 um short of the north edge, and that strip must be treated as blocked too.
+The tile's LEF blocks M1 to M9 over its outline, so the DSP routes nothing across it. The blockage written from top runs 7 and 10 ends 1.355 um short of the north edge, and that strip must be treated as blocked too.
 
 The four tiles are placed by the following rules:
 
@@ -344,7 +344,7 @@ Each view is checked as it is written, and the target stops on the first failure
 
 ``make handoff-negative`` shows each check failing on a bad copy of the partition's views: a layout folder without its files, a LEF without supply pins, a fast view with the slow delays, a shift SDC without case analysis, and a SPEF with the parasitics of one net. It needs the views of ``make handoff-part`` and writes only to ``build/handoff/negative``.
 
-The tile's Liberty view has no arcs for the AXI4-Lite ports, because the timing model covers only clocks that are defined at ports, and ``axil_clk`` is generated inside the tile. The AXI4-Lite interface must therefore be timed from the SDC budgets and the clock window. Its clock tree arcs are not usable either, since at SS they give 0.3 ps (the divider at the port) as the shortest and 516.1 ps as the longest insertion of ``clk``, while flat timing reads up to 563.4 ps at the registers in top run 7. The clock-to-output and check arcs of the ``clk`` ports include the insertion of their registers.
+The tile's Liberty view has no arcs for the AXI4-Lite ports, because the timing model covers only clocks that are defined at ports, and ``axil_clk`` is generated inside the tile. The AXI4-Lite interface must therefore be timed from the SDC budgets and the clock window. Its clock tree arcs are not usable either, since at SS they give 0.3 ps (the divider at the port) as the shortest and 289.3 ps as the longest insertion of ``clk`` (top run 10), while flat timing reads up to 571.8 ps at the registers. The clock-to-output and check arcs of the ``clk`` ports include the insertion of their registers.
 
 These views are estimates:
 
@@ -362,11 +362,13 @@ Sign-off status
      - Result
    * - partition run 8, ``signoff run``
      - SIGNOFF PASS, 29 checks. Setup +14.2 ps at SS, hold +3.8 ps at FF, clock insertion 229.4 ps, IR 0.292%, DRC and LVS clean, 44.24 mW.
-   * - top run 7, ``signoff run`` (on partition run 8)
-     - SIGNOFF OPEN, 28 checks pass, among them clocks, crossings, drc, lvs, routing, grid, ir and macros. Open: setup -28.5 ps at SS on 98 endpoints at the crossbar's far reach from ``u_part4``, hold -5.9 ps (func) and -40.3 ps (shift) at FF into the scan input of ``u_sched.tap_col[8]``, -0.3 ps (shift, TT), and 4 scan enable pins at 321.3 ps against the 320 ps slew limit at FF.
-   * - top run 7, own checks
-     - Flat timing fails: setup -47.2 ps at SS (func and capture, the same far reach), hold -5.9 ps (func), -40.3 ps (shift) and -6.6 ps (capture) at FF. The flat ``clk`` insertion is 563.4 ps against 600 ps and its skew 85.7 ps at SS against 100 ps (85.0 ps at FF). Flat IR at 1.25 times the virus load, the SLVT share (29.02%), the scan shift through all 16 chains, the at-speed capture of DR-11 and the four-state simulation pass.
+   * - top run 10, ``signoff run`` (on partition run 8)
+     - SIGNOFF PASS, 31 checks. Setup +10.1 ps at SS, hold +9.1 ps at FF, port-register skew 42.9 ps against 44.45 ps, clock-pin slew 43.9 ps at TT, IR 1.80% at the bumps, DRC and LVS clean, 380.76 mW.
+   * - top run 10, own checks
+     - Flat timing fails on hold alone: -1.2 ps at FF in every mode on eight endpoints inside partitions 1, 2, 5 and 6, whose launch and capture clocks part at the partition pin. Setup passes in every mode (+4.3 ps func, +1.6 ps capture at SS), the flat ``clk`` insertion is 571.8 ps against 600 ps and its skew 92.4 ps at SS against 100 ps (87.0 ps at FF). Flat IR at 1.25 times the virus load, the SLVT share (28.97%), the scan shift through all 16 chains, the at-speed capture of DR-11, the four-state simulation and the throughput runs pass.
+   * - partition run 10, ``signoff run``
+     - SIGNOFF PASS, 29 checks, with a clock entry buffer under the ``clk`` pin for the flat hold above. Setup +10.1 ps at SS, hold +2.6 ps at FF, clock insertion 232.2 ps, IR 0.292%, 44.26 mW. No top has been built on it yet.
 
-Memory BIST was run in simulation on the partition's final netlist by sign-off's ``gatesim`` check (partition run 8), and the same check passed at the top in run 7. The top's sign-off of run 7 read the partition's timing views written from sign-off's extraction of partition run 8, the same extraction that the hand-off views and the flat timing check use.
+Memory BIST was run in simulation on the partition's final netlist by sign-off's ``gatesim`` check (partition run 8), and the same check passed at the top in runs 7 and 10. The top's sign-off of run 10 read the partition's timing views written from sign-off's extraction of partition run 8, the same extraction that the hand-off views and the flat timing check use.
 
 No run has yet compared the Liberty views with the flat timing, checked the LEF abstracts against the GDS, read the written mode SDCs in a sign-off run, checked tiles placed side by side for DRC, or made ``signoff run --release``.

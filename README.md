@@ -36,7 +36,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | at-speed capture with the divider ending shift at 0 and 1 (DR-11) | same AXI clock edges | 3 patterns at 2 and 4 capture pulses pass either way | top runs 5 to 9 with partition run 8 (and run 4 with run 7), `tests/scan/atspeed.sh` |
 | four-state simulation after reset | no unknown control output | passes at both levels | top runs 5 to 9 with partition run 8 (and run 4 with run 7), `tests/xsim/run.sh` |
 | memory BIST on the final netlist | passes | passes | partition runs 7 and 8 and top run 7 (`gatesim`) |
-| hand-off views of both levels | every view | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and the clock window, each with its MANIFEST; every view check passes and `make handoff-negative` fails each on its bad copy | `make handoff-top HANDOFF_TOP_RUN='top run 7'` on top run 7 and partition run 8, stage scripts of commit 0e5b803 (run 4 with partition run 7, commit f80f7c3) |
+| hand-off views of both levels | every view | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and the clock window, each with its MANIFEST; every view check passes and `make handoff-negative` fails each on its bad copy | `make handoff-top HANDOFF_TOP_RUN='top run 10'` on top run 10 and partition run 8, commit 390fc67, where the MANIFEST names sign-off's pass of that database (top run 7, stage scripts of commit 0e5b803; run 4 with partition run 7, commit f80f7c3) |
 | mutants caught (all, control) | 85%, 70% | top 28 of 30, 19 of 20 (the three survivors are argued equivalent in `runs/fec_top_third_route.rst`); partition 87%, 75% | top runs 4 and 7 `signoff run`; partition run 7 |
 | coverage (lines, branches) | 90%, 90% | top 99.9%, 99.4%; partition 100%, 99.5% | top runs 4 and 7 `signoff run`; partition run 7 |
 
