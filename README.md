@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![Ninth routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run9_units.png)
 
-The tile is **not signed off**. Both levels now pass the sign-off command on their own views: the partition on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`, passed again unchanged in top runs 8 to 10) and the top in run 10 (`runs/fec_top_tenth_route.rst`), `SIGNOFF PASS fec_top: 31 passed` on commit 2d767f8, the top's first pass. Top run 10 keeps run 9's route and adds the timing ECO's core balance on the routed extraction and a threshold-voltage stage that changes 50 cells to their SLVT flavour without moving a wire; sign-off reads setup +10.1 ps at SS and hold +9.1 ps at FF, the port-register skew 42.9 ps against 44.45 ps, IR 1.80% at the bumps and 380.76 mW. The project's own flat timing through the hierarchy still fails, so the tile is not released: the `clk` insertion (571.8 ps) and skew (92.4 ps at SS, 87.0 ps at FF) meet their limits, and setup passes in every mode since the threshold-voltage stage keeps the flat reference register's later clock arrival as margin on the input paths (commit 390fc67: +4.3 ps func, +1.6 ps capture, where it read -3.5 and -6.2 ps), but eight register and register-file inputs inside partitions 1, 2, 5 and 6 miss hold at FF by up to 1.2 ps, because their launch and capture clocks part at the partition pin and flat timing gives no reconvergence credit for the top's line to it. The partition now takes a clock entry buffer under its pin for that (commit 1e94b7f); the top has not yet been built on such a partition. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**. Both levels now pass the sign-off command on their own views: the partition on the frozen outline (partition run 8, `SIGNOFF PASS` with 29 checks, `runs/fec_part_frozen_outline.rst`, passed again unchanged in top runs 8 to 10) and the top in run 10 (`runs/fec_top_tenth_route.rst`), `SIGNOFF PASS fec_top: 31 passed` on commit 2d767f8, the top's first pass. Top run 10 keeps run 9's route and adds the timing ECO's core balance on the routed extraction and a threshold-voltage stage that changes 52 cells to their SLVT flavour without moving a wire (commit 390fc67; 50 on commit 2d767f8); sign-off reads setup +10.1 ps at SS and hold +9.1 ps at FF, the port-register skew 42.9 ps against 44.45 ps, IR 1.80% at the bumps and 380.76 mW. The project's own flat timing through the hierarchy still fails, so the tile is not released: the `clk` insertion (571.8 ps) and skew (92.4 ps at SS, 87.0 ps at FF) meet their limits, and setup passes in every mode since the threshold-voltage stage keeps the flat reference register's later clock arrival as margin on the input paths (commit 390fc67: +4.3 ps func, +1.6 ps capture, where it read -3.5 and -6.2 ps), but eight register and register-file inputs inside partitions 1, 2, 5 and 6 miss hold at FF by up to 1.2 ps, because their launch and capture clocks part at the partition pin and flat timing gives no reconvergence credit for the top's line to it. The partition now takes a clock entry buffer under its pin for that (commit 1e94b7f), and partition run 10 signs off with it (`SIGNOFF PASS` with 29 checks, `runs/fec_part_clock_entry.rst`); the top has not yet been built on such a partition. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
