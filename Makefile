@@ -49,7 +49,14 @@ check-negative: build/fec_part/place.odb build/fec_top/place.odb
 	grep -q "FAIL channel u_part0 to u_part1: 13.000 um" build/fec_top/logs/check_wide_channel.log
 	@echo "floorplan checks fail on both bad copies"
 
-test-flow: part-place part-check part-early part-abstract top-place top-check top-early check-negative
+# Two make runs, so that the second one finds the partition's timing view
+# (TOP_PART_LIB is read when make starts) and the top is timed through the
+# partitions as in the full flow. Within each, the steps that share no
+# output run side by side: the partition's early sign-off beside the whole
+# top chain.
+test-flow:
+	$(MAKE) --no-print-directory -j2 part-check part-abstract
+	$(MAKE) --no-print-directory -j4 part-early top-check top-early check-negative
 
 # The README's test command, which CI runs on every landing. The function
 # checks and the flow run side by side, each with its own log.

@@ -154,16 +154,16 @@ $(PART)/abstract.stamp: $(PART)/$(PART_ABSTRACT_SOURCE).odb part-force
 
 $(PART)/fec_part.lef: $(PART)/abstract.stamp
 	@mkdir -p $(PART)/views
-	@for corner in ss tt ff; do \
+	@pids=""; for corner in ss tt ff; do \
 	  echo "fec_part: abstract $$corner"; \
-	  env PART_IN=$(PART)/$(PART_ABSTRACT_SOURCE).odb PART_SDC=flow/sdc/fec_part.sdc PART_VIEWS=1 \
+	  { env PART_IN=$(PART)/$(PART_ABSTRACT_SOURCE).odb PART_SDC=flow/sdc/fec_part.sdc PART_VIEWS=1 \
 	      PART_CORNERS=$$corner PART_VIEW_DIR=$(PART)/views PART_REPORTS=$(PART)/reports \
 	      PART_SPEF=$(if $(PART_ABSTRACT_SPEF),$(PART_ABSTRACT_SPEF)/$$(echo $$corner | tr a-z A-Z).spef) \
 	      PART_CLOCK_SLEW=$$(echo "$(PART_CLOCK_SLEWS)" | tr ' ' '\n' | sed -n "s/^$$corner://p") \
 	      PART_DONT_USE="$(PART_DONT_USE)" \
 	    $(PART_OPENROAD) $(PART_FLOW)/abstract.tcl > $(PART)/logs/abstract_$$corner.log 2>&1 \
-	    || { tail -n 30 $(PART)/logs/abstract_$$corner.log; exit 1; }; \
-	done
+	    || { tail -n 30 $(PART)/logs/abstract_$$corner.log; exit 1; }; } & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	cp $(PART)/views/fec_part.lef $@
 
 part-check: $(PART)/place.odb
