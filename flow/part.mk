@@ -7,7 +7,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 # command line. DFFHQx4 has no scan twin, which leaves DFFHQN for the swap.
 PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# one job: ORFS run in parallel writes its synthesis files twice at once
+# (mem_dump.py read an empty mem.json under make -j2)
+PART_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(PART_FLOW)/config.mk \
   WORK_HOME=$(CURDIR)/$(PART)/orfs \
   NUM_CORES=$(PART_THREADS) \

@@ -13,7 +13,7 @@ TOP_PART_LIB := $(wildcard build/fec_part/views/fec_part_ss.lib)
 # command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP)/orfs \
   NUM_CORES=$(TOP_THREADS) \
