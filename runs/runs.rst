@@ -62,6 +62,7 @@ fec_top   tenth run, SLVT stage        sign-off    +10.1      0         +9.1    
 fec_top   tenth run, input margin      sign-off    +10.1      0         +9.1       0         0     6,026       34,346     ``fec_top_tenth_route.rst``
 fec_part  run 9, clock entry buffer    sign-off    +12.8      0         +2.5       0         0     6,424       46,259     ``fec_part_clock_entry.rst``
 fec_part  run 10, 35% slew margin      sign-off    +10.1      0         +2.6       0         0     6,438       46,323     ``fec_part_clock_entry.rst``
+fec_top   eleventh run, entry buffer   sign-off    +12.1      0         +9.5       0         open  6,022       34,330     ``fec_top_eleventh_route.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2

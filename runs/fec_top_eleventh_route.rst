@@ -1,0 +1,145 @@
+Top: eleventh run
+=================
+
+The eleventh top run is the first built on a partition with the clock
+entry buffer (partition run 10, ``runs/fec_part_clock_entry.rst``). It is
+``make signoff`` in a clean checkout of commit 1731f8f, with the build
+folder empty at the start: the partition flow, its sign-off and its views
+from sign-off's extraction, then the top flow at eleven threads to GDS,
+the top's sign-off and the project's own checks. The session that started
+it ended during the top's setup stage; ``make signoff-top signoff-own
+signoff-summary`` in the same checkout then went on from make's content
+stamps, which kept the partition and every top stage up to the skew
+stage.
+
+Its purpose was flat hold: top run 10 missed it by 1.2 ps at FF on eight
+paths inside partitions, whose launch and capture clocks parted at the
+partition pin.
+
+Stages
+------
+
+No stage script changed since top run 10; the stages differ only in the
+partition views they read (entry buffer, ``clk`` pin 3.06 fF, clock tree
+paths 195.8 to 253.4 ps at SS, clock slew 77.9, 71.8 and 69.2 ps at SS, TT
+and FF).
+
+==============  ========  ===========================================================
+stage           time (s)  result
+==============  ========  ===========================================================
+clock tree      196       setup 0 ps (estimate)
+global route    3,700     no overflow; setup -51.6 ps on the estimate (run 10: -89.8)
+skew            409       one core balance stage (clk_delay_skew_0); AXI balance 6 stages
+setup           288       setup 0 ps (estimate), 28,192 cells
+hold            6,051     4,565 hold buffers (1,665 in func, 2,898 in shift, 2 in capture)
+detailed route  5,559     0 violations
+ECO             5,684     no core balance stage, 1 clock delay stage; 4 buffers in 9
+                          nets for slew; 65 hold buffers in func, 28 in shift; route
+                          from the guides
+SLVT stage      225       4 cells to SLVT, worst setup +12.1 ps func, +17.7 ps
+                          capture (its estimate); input margin 36.8 ps
+final           87        34,330 cells, 6,022.4 um2
+==============  ========  ===========================================================
+
+The SLVT stage read the routed partition at 6,351 registers, mean late
+clock arrival 252.2 ps from the pin, and put the flat reference 31.8 ps
+after the top's (534.7 against 502.9 ps).
+
+Flat timing
+-----------
+
+``flow/check/flat_timing.sh`` on sign-off's extraction of both levels,
+run by hand into a folder of its own (``FLAT_OUT=build/flat_early``) as
+soon as the top's sign-off run had written its parasitics:
+
+========  ======  ==========  ==========  =========  ===========  ========
+mode      corner  setup (ps)  hold (ps)   clk ins.   clk skew     axil ins.
+========  ======  ==========  ==========  =========  ===========  ========
+func      SS      -7.47       +21.27      555.00     83.98        483.82
+func      FF      +165.77     +2.61       409.05     71.80        270.28
+shift     SS      +2835.17    +21.27      555.00     83.98        400.11
+shift     FF      +3267.85    +2.61       409.05     71.80        229.26
+capture   SS      -7.47       +21.27      555.00     83.98        483.82
+capture   FF      +159.56     +2.61       409.05     71.80        270.28
+========  ======  ==========  ==========  =========  ===========  ========
+
+Flat hold now passes in every mode. The worst hold endpoints are the
+register file's ``wdata_in[53]`` in every partition at +2.6 ps, the same
+figure as the partition alone (+2.6 ps at FF in partition run 10), so the
+entry buffer has given the top's line to the pin back as a common path.
+The eight endpoints of run 10 (-1.17 ps) no longer appear among the misses.
+A probe on the detailed route before the ECO, with the ECO's own
+extraction, had read the partition-internal paths at +2.6 ps too.
+
+Setup misses at SS in func and capture on two endpoints, both the
+ingress broadcast into the east partitions::
+
+  u_part7/u_ingress/row_data[59]$_DFF_P_/D   -7.5 ps
+  u_part3/u_ingress/row_data[59]$_DFF_P_/D   -6.4 ps
+
+The path starts at ``u_ingress.ing_data[59]`` (clock 495.8 ps), crosses the
+spine to the east end through eleven BUFx16f repeaters and enters the
+partition through its input hold buffer (``u_part7/hold3453``). The top's
+sign-off on the views passes it. The views take a clock slew of 77.9 ps at
+the partition pins at SS; on this run's routed trunk, with sign-off's
+extraction, the pins read 61.4 to 76.4 ps (mean 69.1 ps), and partitions 3
+and 7 64.8 and 64.6 ps. A partition whose pin has less slew than its view
+clocks its registers earlier than the view says, which takes setup from
+the paths into it. The same probe gave means of 64.5 ps at TT and 63.9 ps
+at FF (views: 71.8 and 69.2 ps).
+
+``clk`` insertion 555.0 ps and skew 84.0 ps at SS (71.8 ps at FF), and
+``axil_clk`` 483.8 ps, meet their limits.
+
+Sign-off
+--------
+
+``signoff run signoff/fec_top.toml -j 8`` (the ``top_run`` step of ``make
+signoff``): ``electrical`` fails, with 10 of 19 items passing::
+
+  fail slew/func/SS: 28 pins over; worst u_egress.g_lane[2].g_beat[1].held[15]$_DFF_P_/SE 0.3616 ns (at most 0.32)
+  fail slew/func/TT: 33 pins over; worst ... 0.3656 ns (at most 0.32)
+  fail slew/func/FF: 68 pins over; worst ... 0.385 ns (at most 0.32)
+
+(the same pins in shift and capture). ``slack`` passes all 45 items, with
+setup +12.1 ps at SS and hold +9.5 ps at FF as the worst slacks of its
+reports (run 10: +10.1 and +9.1 ps); ``clocks`` (24
+of 24), ``ir``, ``lvs``, ``routing``, ``power``, ``macros``, ``gatesim``,
+``mutants`` and the function checks pass.
+
+Every pin over is a scan enable input of the egress lane registers
+``u_egress.g_lane[*].g_beat[*].held[*]``. The worst sit on ``net4583``, which
+``wire4600`` (BUFx24) drives to 84 loads in a box of 22 x 7 um, at the end
+of the scan enable's repeater chain of about 40 buffers. Its slew at the
+far pin, at SS on each extraction:
+
+=======================================  ==========
+extraction                               slew (ps)
+=======================================  ==========
+detailed route, the ECO's input          275.4
+after the ECO's route (SLVT stage's)     354.7
+sign-off                                 354.7
+=======================================  ==========
+
+The ECO's slew repair targets 256 ps (a 20% margin) and did not split the
+net: its design step reads the SDC in ``func`` mode, where ``scan_en`` is a
+constant under case analysis, and a constant net has no slew to repair. A
+probe of the same step with ``scan_en`` left free found 14 slew violations
+in place of 9 and read this pin at 275.4 ps, but left the net as it was
+(``repair_design`` inserted 5 buffers in 14 nets, none on ``net4583``). The
+route from the guides after the ECO then lengthened the net's wire by
+about 30% in delay. The extraction of the SLVT stage equals sign-off's on
+these pins, but that stage checks only setup and hold.
+
+Next
+----
+
+- Scan enable slew: the ECO's design repair must see the scan enable
+  tree (``scan_en`` free), and split nets like ``net4583`` whose far pins
+  exceed the target on the routed extraction, which ``repair_design`` did
+  not do here; the SLVT stage, whose extraction equals sign-off's, should
+  check slew at every corner and fail on a pin over.
+- Partition view slew: the views' 77.9 ps at SS is 8.8 ps above the mean
+  of this run's pins (69.1 ps), and the spread over the eight pins is 15 ps.
+  The views should take this run's means, and the paths into the
+  partitions at the far ends of the spine need a margin for the spread.
