@@ -65,7 +65,7 @@ Open (each in `signoff/pending` with its figure):
 - the partition views' clock slew is a fixed figure per corner (77.9 ps at SS with the entry buffer's pin, measured on top run 10's trunk); top run 11, which uses the views, reads a mean of 69.1 ps at SS over its eight pins (61.4 to 76.4 ps);
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
 - the partition has 46,284 placed cells against the plan's estimate of 24,000 (specification, section Measured figures);
-- release 1.0: not made. Top run 11 was the release candidate, `make signoff` in a clean checkout of commit 1731f8f over two working sessions (the top flow took 4 h 59 min at eleven threads: global routing 62 min, hold repair 101, detailed routing 93, the ECO 95); its top sign-off fails `electrical` and flat setup misses by 7.5 ps, so `signoff run --release` was run on the partition alone (`SIGNOFF PASS`). A run of the top on a fix takes the top flow and its sign-off again, about six hours.
+- release 1.0: not made. Top run 11 was the release candidate, `make signoff` in a clean checkout of commit 1731f8f over two working sessions (the top flow's stages took 6 h 20 min at eleven threads: global routing 62 min, hold repair 101, detailed routing 93, the ECO 95); its top sign-off fails `electrical` and flat setup misses by 7.5 ps, so `signoff run --release` was run on the partition alone (`SIGNOFF PASS`). A run of the top on a fix takes the top flow and its sign-off again, about seven and a half hours, longer than what was left of this session.
 
 ## Use
 
