@@ -78,15 +78,33 @@ ingress broadcast into the east partitions::
   u_part3/u_ingress/row_data[59]$_DFF_P_/D   -6.4 ps
 
 The path starts at ``u_ingress.ing_data[59]`` (clock 495.8 ps), crosses the
-spine to the east end through eleven BUFx16f repeaters and enters the
-partition through its input hold buffer (``u_part7/hold3453``). The top's
-sign-off on the views passes it. The views take a clock slew of 77.9 ps at
-the partition pins at SS; on this run's routed trunk, with sign-off's
-extraction, the pins read 61.4 to 76.4 ps (mean 69.1 ps), and partitions 3
-and 7 64.8 and 64.6 ps. A partition whose pin has less slew than its view
-clocks its registers earlier than the view says, which takes setup from
-the paths into it. The same probe gave means of 64.5 ps at TT and 63.9 ps
-at FF (views: 71.8 and 69.2 ps).
+spine to the east end through eleven BUFx16f repeaters and reaches the pin
+``u_part7/ing_data[59]`` at 1,218.1 ps in both analyses. The top's timing
+on the views passes it at +39.1 ps (a probe with sign-off's extraction and
+the slow view); flat timing reads -7.5 ps. The whole difference lies inside
+the partition:
+
+==========================================  ============  ============
+at SS, from the partition pin               slow view     flat
+==========================================  ============  ============
+setup arc (data may arrive after the clock)  126.8 ps      81.0 ps
+capture clock, pin to register                              203.1 ps
+data, pin to register (two hold buffers)                    105.2 ps
+register setup                                              16.9 ps
+==========================================  ============  ============
+
+so the view's setup arc for this input is 45.8 ps more generous than the
+partition's own paths under the same derates. The view's hold arc for the
+same pins (+158 to +164 ps) and flat hold at the boundary (+8.4 ps at FF,
+against +9.5 ps at the top on the views) do not show such a gap. Part of
+the setup gap is the clock slew: the views take 77.9 ps at the pin at SS,
+while this run's routed trunk gives 61.4 to 76.4 ps (mean 69.1 ps; 64.6
+and 64.8 ps at partitions 7 and 3), and a faster pin clocks the
+partition's registers earlier. The probe at TT and FF gave means of 64.5
+and 63.9 ps (views: 71.8 and 69.2 ps). The rest of the gap was not
+traced in this session. Top run 10 read the same ingress rows at +8.2 ps
+flat, so the views' setup arcs at the ingress inputs were generous there
+too, and the top's path was then 15 ps shorter.
 
 ``clk`` insertion 555.0 ps and skew 84.0 ps at SS (71.8 ps at FF), and
 ``axil_clk`` 483.8 ps, meet their limits.
@@ -139,7 +157,10 @@ Next
   exceed the target on the routed extraction, which ``repair_design`` did
   not do here; the SLVT stage, whose extraction equals sign-off's, should
   check slew at every corner and fail on a pin over.
-- Partition view slew: the views' 77.9 ps at SS is 8.8 ps above the mean
-  of this run's pins (69.1 ps), and the spread over the eight pins is 15 ps.
-  The views should take this run's means, and the paths into the
-  partitions at the far ends of the spine need a margin for the spread.
+- Paths into the partitions: the views' setup arcs at the ingress inputs
+  are 45.8 ps more generous than the routed partition flat. Find the cause
+  in the view writer (the capture clock and derates it uses), or have the
+  top's SLVT stage, which already reads the routed partition, time the
+  paths into the partitions against the partition's own registers. The
+  views' clock slew (77.9 ps at SS) is 8.8 ps above the mean of this run's
+  pins, with 15 ps of spread.

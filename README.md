@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![Eleventh routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run11_units.png)
 
-The tile is **not signed off**, and release 1.0 is not made. Top run 11 (`runs/fec_top_eleventh_route.rst`) is `make signoff` in a clean checkout of commit 1731f8f: the partition signs off in it (partition run 10 with its clock entry buffer, `SIGNOFF PASS` with 29 checks, and again with `signoff run --release`), and the entry buffer closes flat hold, which top run 10 had missed by 1.2 ps on eight paths inside partitions: flat timing now reads hold +2.6 ps at FF in every mode, the partition's own figure. Two misses remain. The top's sign-off fails `electrical` on 28 scan enable pins of the egress lane registers at SS (worst 361.6 ps against 320 ps; 68 pins at FF, 385.0 ps), on nets that the ECO's slew repair did not split, since it runs with `scan_en` held constant by the functional mode; every other check passes, setup +12.1 ps at SS and hold +9.5 ps at FF among them. Flat setup misses by 7.5 ps at SS on two ingress broadcast endpoints in the east partitions 3 and 7, whose pins carry 64.6 and 64.8 ps of clock slew against the partition views' 77.9 ps. The best signed-off top is still run 10 (`runs/fec_top_tenth_route.rst`, `SIGNOFF PASS fec_top: 31 passed` on commit 2d767f8, built on partition run 8), whose flat hold misses by 1.2 ps. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**, and release 1.0 is not made. Top run 11 (`runs/fec_top_eleventh_route.rst`) is `make signoff` in a clean checkout of commit 1731f8f: the partition signs off in it (partition run 10 with its clock entry buffer, `SIGNOFF PASS` with 29 checks, and again with `signoff run --release`), and the entry buffer closes flat hold, which top run 10 had missed by 1.2 ps on eight paths inside partitions: flat timing now reads hold +2.6 ps at FF in every mode, the partition's own figure. Two misses remain. The top's sign-off fails `electrical` on 28 scan enable pins of the egress lane registers at SS (worst 361.6 ps against 320 ps; 68 pins at FF, 385.0 ps), on nets that the ECO's slew repair did not split, since it runs with `scan_en` held constant by the functional mode; every other check passes, setup +12.1 ps at SS and hold +9.5 ps at FF among them. Flat setup misses by 7.5 ps at SS on two ingress broadcast endpoints in the east partitions 3 and 7, which the top passes on the partition views at +39.1 ps: the slow view's setup arc at those inputs is 45.8 ps more generous than the routed partition flat, partly from the pins' clock slew (64.6 ps against the views' 77.9 ps). The best signed-off top is still run 10 (`runs/fec_top_tenth_route.rst`, `SIGNOFF PASS fec_top: 31 passed` on commit 2d767f8, built on partition run 8), whose flat hold misses by 1.2 ps. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
@@ -61,7 +61,7 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 - the top's `electrical` check in top run 11: 28 scan enable pins of the egress lane registers over the slew limit at SS (68 at FF), on nets such as `net4583` (one BUFx24 to 84 loads) that the ECO's slew repair left whole, since it runs with `scan_en` held constant by the functional mode, and that its route from the guides then made slower (275.4 to 354.7 ps);
-- flat timing through the hierarchy, top run 11: hold passes (+2.6 ps at FF), setup misses by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, whose pins carry less clock slew than the views (64.6 against 77.9 ps);
+- flat timing through the hierarchy, top run 11: hold passes (+2.6 ps at FF), setup misses by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, where the slow view's setup arc is 45.8 ps more generous than the routed partition flat (126.8 against 81.0 ps), partly from the pins' lower clock slew (64.6 against 77.9 ps);
 - the partition views' clock slew is a fixed figure per corner (77.9 ps at SS with the entry buffer's pin, measured on top run 10's trunk); top run 11, which uses the views, reads a mean of 69.1 ps at SS over its eight pins (61.4 to 76.4 ps);
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
 - the partition has 46,284 placed cells against the plan's estimate of 24,000 (specification, section Measured figures);
