@@ -102,9 +102,9 @@ while this run's routed trunk gives 61.4 to 76.4 ps (mean 69.1 ps; 64.6
 and 64.8 ps at partitions 7 and 3), and a faster pin clocks the
 partition's registers earlier. The probe at TT and FF gave means of 64.5
 and 63.9 ps (views: 71.8 and 69.2 ps). The rest of the gap was not
-traced in this session. Top run 10 read the same ingress rows at +8.2 ps
-flat, so the views' setup arcs at the ingress inputs were generous there
-too, and the top's path was then 15 ps shorter.
+traced in this session. Top run 10 read the partitions' ingress rows at
++8.2 ps flat; whether its views (partition run 8) had the same gap was not
+measured.
 
 ``clk`` insertion 555.0 ps and skew 84.0 ps at SS (71.8 ps at FF), and
 ``axil_clk`` 483.8 ps, meet their limits.
