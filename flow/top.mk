@@ -42,7 +42,7 @@ env TOP_IN=$(2) TOP_OUT=$(TOP)/$(1).odb TOP_SDC=flow/sdc/fec_top.sdc $(3) \
     TOP_REPORTS=$(TOP)/reports TOP_THREADS=$(TOP_THREADS) \
     TOP_PART_LIB='$(TOP_PART_LIB)' \
   $(TOP_OPENROAD) $(TOP_FLOW)/$(1).tcl > $(TOP)/logs/$(1).log 2>&1 \
-  || { tail -n 30 $(TOP)/logs/$(1).log; exit 1; }; \
+  || { tail -n 30 $(TOP)/logs/$(1).log; rm -f $(TOP)/$(1).odb; exit 1; }; \
 echo "$(1) $$(($$(date +%s) - start)) s" | tee $(TOP)/logs/$(1).time
 endef
 

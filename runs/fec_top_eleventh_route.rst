@@ -149,6 +149,24 @@ route from the guides after the ECO then lengthened the net's wire by
 about 30% in delay. The extraction of the SLVT stage equals sign-off's on
 these pins, but that stage checks only setup and hold.
 
+Slew check in the SLVT stage
+----------------------------
+
+The SLVT stage now checks slew on its own extraction with ``scan_en`` and
+``test_mode`` free, at SS in its swap session and at FF in its check
+session, and fails on a pin over its limit (commit after 1731f8f;
+``flow/fec_top/vt.tcl``); a stage that fails now removes its database, so
+that make does not take it up on the next run (``flow/top.mk``). Run by
+hand on this run's ECO database it fails as sign-off did, with the same
+pins::
+
+  vt: slew at ss, worst slack -41.6 ps against a limit of 320.0 ps    28 pins
+  vt: slew at ff, worst slack -65.0 ps against a limit of 320.0 ps    68 pins
+
+and on top run 10's ECO database, which passed sign-off's ``electrical``,
+it passes at SS (+29.6 ps, the same 52 swaps as in that run). The check
+does not repair: the fix belongs in the ECO, which routes.
+
 Next
 ----
 

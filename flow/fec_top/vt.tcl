@@ -80,6 +80,26 @@ proc read_mode {mode} {
   set_propagated_clock [all_clocks]
 }
 
+# Slew on this stage's extraction, which equals sign-off's, with scan_en
+# and test_mode free as in the flow's own mode: each of sign-off's modes
+# holds scan_en constant, so its tree has no slew there, but sign-off
+# judges its pins all the same. Top run 11 passed this stage with 28 scan
+# enable pins over the limit at SS and 68 at FF (up to 385.0 ps), which
+# only sign-off then found.
+proc slew_check {corner} {
+  unset -nocomplain ::env(SIGNOFF_MODE)
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  # both in the library's time unit, ps
+  set slack [sta::max_slew_check_slack]
+  set limit [sta::max_slew_check_limit]
+  puts [format "vt: slew at %s, worst slack %.1f ps against a limit of %.1f ps" $corner $slack $limit]
+  if {$slack < 0} {
+    report_check_types -max_slew -violators
+    error "slew over its limit at $corner"
+  }
+}
+
 # the same check as the ECO's hold step, with shift's held-open gates
 if {$::env(VT_STEP) eq "check"} {
   set out [open $::env(TOP_OUT) w]
@@ -108,6 +128,7 @@ if {$::env(VT_STEP) eq "check"} {
   if {[tcl::mathfunc::min {*}$worst] < 0} {
     error "hold fails at FF after the swaps"
   }
+  slew_check ff
   exit
 }
 
@@ -279,4 +300,5 @@ foreach mode {func capture} {
 }
 
 puts "vt: [llength $swapped] cells to SLVT"
+slew_check ss
 write_db $::env(TOP_OUT)

@@ -75,7 +75,7 @@ The test command, run by CI on every landing:
 
 It runs the model's self-check and case check, `signoff run signoff/fec_top.toml --only lock,design,bench,mutants`, the partition flow through placement with its floorplan check and early sign-off, the top through placement on the partition's abstract with its floorplan check and early sign-off, and the two floorplan checks on bad copies, which must fail.
 
-Other targets: `make bench`, `make cases`, `make part-gds`, `make top-gds`, `make top-eco` (the timing ECO on the routed top: slew, clock delay stages for early registers and setup at SS, hold at FF, on the extraction of the routed layout, then detailed routing again; part of `top-gds` since commit 983507a, as its route came out clean on top run 8), `make top-vt` (the threshold-voltage stage after the ECO: SLVT flavours for the cells of setup paths under 5 ps, the launching register and its own skew stages where those are SLVT already, and the clock gates of port registers near the port skew limit, then a hold check at FF; part of `top-gds` since commit bff0ff0), and `make signoff`, which builds both levels from a clean checkout to GDS, runs `signoff run` on each and then the project's own checks (flat timing, clock insertion and skew through the hierarchy, SLVT share, flat IR table and maps, power of the second sustained run, scan shift and four-state simulations, and a negative run of each).
+Other targets: `make bench`, `make cases`, `make part-gds`, `make top-gds`, `make top-eco` (the timing ECO on the routed top: slew, clock delay stages for early registers and setup at SS, hold at FF, on the extraction of the routed layout, then detailed routing again; part of `top-gds` since commit 983507a, as its route came out clean on top run 8), `make top-vt` (the threshold-voltage stage after the ECO: SLVT flavours for the cells of setup paths under 5 ps, the launching register and its own skew stages where those are SLVT already, and the clock gates of port registers near the port skew limit, then a hold check at FF and a slew check at SS and FF with `scan_en` free, on an extraction that equals sign-off's; part of `top-gds` since commit bff0ff0), and `make signoff`, which builds both levels from a clean checkout to GDS, runs `signoff run` on each and then the project's own checks (flat timing, clock insertion and skew through the hierarchy, SLVT share, flat IR table and maps, power of the second sustained run, scan shift and four-state simulations, and a negative run of each).
 
 `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode) with a MANIFEST into `build/handoff`, from the layouts in `build/fec_part` and `build/fec_top` (Integration notes, section Hand-off views).
 
