@@ -154,7 +154,7 @@ Slew check in the SLVT stage
 
 The SLVT stage now checks slew on its own extraction with ``scan_en`` and
 ``test_mode`` free, at SS in its swap session and at FF in its check
-session, and fails on a pin over its limit (commit after 1731f8f;
+session, and fails on a pin over its limit (commit b54ce8b,
 ``flow/fec_top/vt.tcl``); a stage that fails now removes its database, so
 that make does not take it up on the next run (``flow/top.mk``). Run by
 hand on this run's ECO database it fails as sign-off did, with the same
@@ -167,14 +167,34 @@ and on top run 10's ECO database, which passed sign-off's ``electrical``,
 it passes at SS (+29.6 ps, the same 52 swaps as in that run). The check
 does not repair: the fix belongs in the ECO, which routes.
 
+Split of slow nets in the ECO
+-----------------------------
+
+The ECO's design repair at SS and its repair at FF now run
+``repair_design`` a second time with ``scan_en`` free, and then split each
+net of 16 or more loads whose worst load reads over 256 ps on the
+extraction: its loads, in the order of their x position, go in groups of
+at most 20 behind new BUFx12f buffers at the groups' centres, which the
+ECO's legalisation places and its incremental global route gives guides.
+The design step alone, run by hand on this run's detailed route with the
+ECO's extraction, split four scan enable nets and went on as before (the
+same 597 setup endpoints and 273 resized cells, 688 nets to route in
+place of 666)::
+
+  eco: split net4579 (73 loads, 310.8 ps at its worst load) into 4 groups
+  eco: split net4583 (84 loads, 282.5 ps at its worst load) into 5 groups
+  eco: split net4605 (77 loads, 264.1 ps at its worst load) into 4 groups
+  eco: split net4608 (89 loads, 267.1 ps at its worst load) into 5 groups
+
+No route and no sign-off has run on it yet.
+
 Next
 ----
 
-- Scan enable slew: the ECO's design repair must see the scan enable
-  tree (``scan_en`` free), and split nets like ``net4583`` whose far pins
-  exceed the target on the routed extraction, which ``repair_design`` did
-  not do here; the SLVT stage, whose extraction equals sign-off's, should
-  check slew at every corner and fail on a pin over.
+- Scan enable slew: run the ECO with the split of slow nets through its
+  route, the SLVT stage with its slew check, and sign-off (make's stamps
+  start at the ECO, about three and a half hours with sign-off and the
+  own checks).
 - Paths into the partitions: the views' setup arcs at the ingress inputs
   are 45.8 ps more generous than the routed partition flat. Find the cause
   in the view writer (the capture clock and derates it uses), or have the

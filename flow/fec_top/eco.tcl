@@ -101,6 +101,82 @@ proc legalise {before} {
   return [dict keys $nets]
 }
 
+# Nets whose far loads are over the slew target on the extraction, which
+# repair_design leaves whole: top run 11's scan enable net net4583 (one
+# BUFx24 to 84 loads in a box of 22 x 7 um) read 275.4 ps against the
+# 256 ps target before the ECO, repair_design with scan_en free left it as
+# it was, and sign-off read 354.7 ps after the route that follows. The
+# loads of such a net are split, in the order of their x position, into
+# groups of at most 20, each behind a new BUFx12f placed at the group's
+# centre and driven from the net, so that legalisation places the new
+# buffers and the incremental global route gives the new nets their guides.
+# Only nets with at least 16 loads are searched.
+proc split_slow_nets {target_ps corner} {
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set split 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set loads {}
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] < 16 || $driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $loads {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set worst 0.0
+        break
+      }
+      set pin [sta::find_pin [$iterm getName]]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $target_ps} {
+      continue
+    }
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] 1]}]]
+    set groups [expr {([llength $sorted] + 19) / 20}]
+    set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+    set name [$net getName]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x 0
+      set y 0
+      foreach member $members {
+        lassign [[lindex $member 0] getAvgXY] ok px py
+        incr x $px
+        incr y $py
+      }
+      set buffer [odb::dbInst_create $::block $master eco_split_${corner}_${split}_$group]
+      set out [odb::dbNet_create $::block eco_split_${corner}_${split}_${group}_out]
+      $out setSigType SIGNAL
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      est::estimate_parasitic_net [sta::find_net [$out getName]]
+    }
+    est::estimate_parasitic_net [sta::find_net $name]
+    puts [format "eco: split %s (%d loads, %.1f ps at its worst load) into %d groups" $name [llength $loads] $worst $groups]
+    incr split
+  }
+  puts "eco: $split nets split at $corner"
+}
+
 # fill goes back in at the end if the input had it
 set fillers 0
 foreach inst [$block getInsts] {
@@ -153,6 +229,15 @@ if {$::env(ECO_STEP) eq "design"} {
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
   repair_design -slew_margin 20 -cap_margin 10
+  # the scan enable tree, which func holds constant, with scan_en free
+  unset ::env(SIGNOFF_MODE)
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  repair_design -slew_margin 20 -cap_margin 10
+  split_slow_nets 256.0 ss
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
 
   # the top's core register clock pins
   set clock_pins {}
@@ -315,6 +400,11 @@ if {$::env(ECO_STEP) eq "design"} {
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
   repair_design -slew_margin 20 -cap_margin 10
+  unset ::env(SIGNOFF_MODE)
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  repair_design -slew_margin 20 -cap_margin 10
+  split_slow_nets 256.0 ff
 
   # hold at the fast corner in each mode
   # The AXI-to-core steps of the scan chains take 50 ps of hold
