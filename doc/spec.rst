@@ -472,6 +472,10 @@ The minimum input and output delays are 0 ps. Port budgets count from the mean c
 
 The mean is taken over every register of the domain. Sign-off on the partition views sees only the top's registers, while flat timing also sees the partitions' registers, which are nine in ten of all and are clocked later. The input budgets then count from a later register flat: in the tenth top run the reference register's late arrival was 544.3 ps flat against 507.2 ps on the views, and ``out_ready`` missed setup by 3.5 ps flat where sign-off passed it. The threshold-voltage stage after the timing ECO therefore keeps that difference as extra setup margin on the input port paths. It estimates the flat figure as the mean late arrival over both levels, from the top's registers, the partition pins and the routed partition's own mean late arrival from its pin (234.4 ps over 6,351 registers at SS), which gave 543.1 ps, and adds the usual 5 ps.
 
+The partition views are generous on the setup of their data inputs. In the eleventh top run, the first on partition run 10's views, the path from ``u_ingress.ing_data[59]`` to ``u_part7/ing_data[59]`` passed at +39.1 ps on the slow view and missed by 7.5 ps flat at SS: the view's setup arc there is 126.8 ps, while the routed partition gives 81.0 ps under the same derates (capture clock 203.1 ps from the pin, data 105.2 ps through two hold buffers, register setup 16.9 ps). Part of the 45.8 ps is the view's clock slew, 77.9 ps against the 64.6 ps that this pin carries; the rest is not yet traced (runs, eleventh top run). Until it is, the top's figures on paths into the partitions are estimates that only flat timing confirms.
+
+Sign-off holds ``scan_en`` constant in each of its modes, so the timer gives the scan enable tree no slew there, while sign-off judges its pins all the same. The timing ECO therefore repairs slew a second time with ``scan_en`` free, and splits each net of 16 or more loads whose worst load is over 256 ps on the routed extraction into groups of at most 20 behind new buffers, since ``repair_design`` left such a net whole in the eleventh top run (84 loads, 275.4 ps, 354.7 ps after the ECO's route). The threshold-voltage stage checks slew with ``scan_en`` free at SS and FF on its extraction, which equals sign-off's, and fails on a pin over.
+
 The partition's port budgets follow from the top's timing and are kept in the partition's configuration. Each partition port except ``xo_ready`` and ``egr_ready`` is registered at the boundary, so the partition needs little of the cycle, and the top takes the larger share of each path through a partition pin. The partition's input and output delays are 560 ps, counted from the partition's mean arrival, which leaves the partition 889 - 560 - 27 = 302 ps for each boundary path. The two ready inputs drive only the output registers and the skid register behind each (Ports and registers), and that logic must fit in the same 302 ps. On the output side the crossbar outputs (``xo_``) are the exception. Their path runs from the source's boundary register to the arbiter at the destination tap, up to about 430 um along the spine from P0 to P3, so their output delay is 710 ps and the partition keeps 152 ps for a clock-to-output delay and an output buffer. After top placement these delays are checked against the top's arrival and required times at each partition pin. A top path that does not fit gets another register stage in the top rather than time from the partition.
 
 Measured figures
