@@ -367,8 +367,12 @@ Sign-off status
    * - top run 10, own checks
      - Flat timing fails on hold alone: -1.2 ps at FF in every mode on eight endpoints inside partitions 1, 2, 5 and 6, whose launch and capture clocks part at the partition pin. Setup passes in every mode (+4.3 ps func, +1.6 ps capture at SS), the flat ``clk`` insertion is 571.8 ps against 600 ps and its skew 92.4 ps at SS against 100 ps (87.0 ps at FF). Flat IR at 1.25 times the virus load, the SLVT share (28.97%), the scan shift through all 16 chains, the at-speed capture of DR-11, the four-state simulation and the throughput runs pass.
    * - partition run 10, ``signoff run``
-     - SIGNOFF PASS, 29 checks, with a clock entry buffer under the ``clk`` pin for the flat hold above. Setup +10.1 ps at SS, hold +2.6 ps at FF, clock insertion 232.2 ps, IR 0.292%, 44.26 mW. No top has been built on it yet.
+     - SIGNOFF PASS, 29 checks, with a clock entry buffer under the ``clk`` pin for the flat hold above. Setup +10.1 ps at SS, hold +2.6 ps at FF, clock insertion 232.2 ps, IR 0.292%, 44.26 mW. ``signoff run --release`` on the same layout: SIGNOFF PASS.
+   * - top run 11, ``signoff run`` (on partition run 10)
+     - SIGNOFF FAIL on ``electrical``: 28 scan enable pins of the egress lane registers over the 320 ps slew limit at SS (worst 361.6 ps; 68 pins at FF, 385.0 ps). Setup +12.1 ps at SS, hold +9.5 ps at FF; ``clocks``, ``ir``, ``lvs``, ``routing`` and ``power`` pass. Not handed off.
+   * - top run 11, flat timing
+     - Hold passes in every mode (+2.6 ps at FF); setup misses by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, which the views pass at +39.1 ps. ``clk`` insertion 555.0 ps, skew 84.0 ps at SS.
 
 Memory BIST was run in simulation on the partition's final netlist by sign-off's ``gatesim`` check (partition run 8), and the same check passed at the top in runs 7 and 10. The top's sign-off of run 10 read the partition's timing views written from sign-off's extraction of partition run 8, the same extraction that the hand-off views and the flat timing check use.
 
-No run has yet compared the Liberty views with the flat timing, checked the LEF abstracts against the GDS, read the written mode SDCs in a sign-off run, checked tiles placed side by side for DRC, or made ``signoff run --release``.
+No run has yet compared the Liberty views with the flat timing, checked the LEF abstracts against the GDS, read the written mode SDCs in a sign-off run, checked tiles placed side by side for DRC, or made ``signoff run --release`` at the top. Top run 11 showed that the views' setup arcs at the partitions' data inputs can be more generous than the routed partition (45.8 ps on one ingress input), so the tile's own Liberty view, written from the top on those views, is an estimate on its input paths.
