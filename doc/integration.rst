@@ -375,4 +375,4 @@ Sign-off status
 
 Memory BIST was run in simulation on the partition's final netlist by sign-off's ``gatesim`` check (partition run 8), and the same check passed at the top in runs 7 and 10. The top's sign-off of run 10 read the partition's timing views written from sign-off's extraction of partition run 8, the same extraction that the hand-off views and the flat timing check use.
 
-No run has yet compared the Liberty views with the flat timing, checked the LEF abstracts against the GDS, read the written mode SDCs in a sign-off run, checked tiles placed side by side for DRC, or made ``signoff run --release`` at the top. Top run 11 showed that the views' setup arcs at the partitions' data inputs can be more generous than the routed partition (45.8 ps on one ingress input), so the tile's own Liberty view, written from the top on those views, is an estimate on its input paths.
+No run has yet compared the Liberty views with the flat timing, checked the LEF abstracts against the GDS, read the written mode SDCs in a sign-off run, checked tiles placed side by side for DRC, or made ``signoff run --release`` at the top. Top run 11 showed that the views' setup arcs at the partitions' data inputs can be more generous than the routed partition (45.8 ps on one ingress input), which is why the tile's timing is judged flat as well as on the views.
