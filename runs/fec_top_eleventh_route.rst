@@ -113,17 +113,33 @@ Sign-off
 --------
 
 ``signoff run signoff/fec_top.toml -j 8`` (the ``top_run`` step of ``make
-signoff``): ``electrical`` fails, with 10 of 19 items passing::
+signoff``): ``SIGNOFF FAIL fec_top (not signed off): 30 passed; failed:
+electrical; not applicable: frozen, antenna, faults``. ``electrical`` has
+10 of its 19 items passing::
 
   fail slew/func/SS: 28 pins over; worst u_egress.g_lane[2].g_beat[1].held[15]$_DFF_P_/SE 0.3616 ns (at most 0.32)
   fail slew/func/TT: 33 pins over; worst ... 0.3656 ns (at most 0.32)
   fail slew/func/FF: 68 pins over; worst ... 0.385 ns (at most 0.32)
 
-(the same pins in shift and capture). ``slack`` passes all 45 items, with
-setup +12.1 ps at SS and hold +9.5 ps at FF as the worst slacks of its
-reports (run 10: +10.1 and +9.1 ps); ``clocks`` (24
-of 24), ``ir``, ``lvs``, ``routing``, ``power``, ``macros``, ``gatesim``,
-``mutants`` and the function checks pass.
+(the same pins in shift and capture). Everything else passes, ``drc``
+(3,910 s) and ``record`` (21 of 21) among them:
+
+==============================  ==================  ==================
+Figure                          run 10              run 11
+==============================  ==================  ==================
+setup, worst mode (SS)          +10.1 ps            +12.1 ps (u_part4/xo_dest[1]
+                                                    to a crossbar head)
+output setup (SS)                                   +20.6 ps
+hold (FF)                       +9.1 ps             +9.5 ps
+port-register skew, clk (SS)    42.9 ps             40.3 ps (44.45)
+clock-pin slew (TT)             43.9 ps             55.7 ps (60)
+IR drop at the bumps            1.80%, 12.59 mV     1.62% VDD, 1.80% VSS
+                                                    (12.6 mV at clk_trunk_1)
+power, virus load (TT)          380.76 mW           380.92 mW
+cells / cell area               34,346 / 6,025.8    34,330 / 6,022.4
+wire length                     635,367 um          635,411 um
+==============================  ==================  ==================
+
 
 Every pin over is a scan enable input of the egress lane registers
 ``u_egress.g_lane[*].g_beat[*].held[*]``. The worst sit on ``net4583``, which

@@ -22,7 +22,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | partition DRC, LVS, routing, electrical | clean | clean (worst slew 272.2 ps against 320 ps at SS, run 8: 301 ps); the kit has no antenna rules | partition runs 10 and 8 |
 | partition outline | 16,553 um2 | 139.968 x 118.260 um, 54.3% utilization at the start | partition runs 7 and 8 |
 | instances per partition (plan's estimate 24,000; limit 48,000) | | 46,323 placed cells and 1,942 taps (run 8: 46,284) | partition runs 10 and 8 |
-| top sign-off | SIGNOFF PASS | run 11 (`make signoff`, clean checkout of 1731f8f, on partition run 10): FAIL on `electrical` (28 scan enable pins over at SS, worst 361.6 ps; 68 at FF, 385.0 ps), setup +12.1 ps at SS, hold +9.5 ps at FF, `clocks`, `ir`, `lvs`, `routing`, `power`, `gatesim` and the function checks passing; run 10 with its SLVT stage: **SIGNOFF PASS**, 31 checks pass (commit 2d767f8); its first run: FAIL, 29 checks pass, failed only slack (its pending row covered nothing; removed) and record (setup moved to +10.1 ps; renewed with `--record`), every timing item met (setup +10.1 ps at SS, hold +9.1 ps at FF), clocks, drc, lvs, electrical and ir passing; then a whole run on the renewed record (commit 2d767f8): **SIGNOFF PASS**, 31 checks pass. Run 10 after its ECO alone: FAIL, 29 pass, failed clocks (port-register skew 46.3 ps against 44.45 ps), open slack (-15.2 ps at output ports). Run 9: FAIL, 28 checks pass, failed electrical (no item failed; the pending row covered nothing) and record (slack figures moved, renewed with `--record`), open slack (setup -10.3 ps at SS on 1 endpoint, hold +8.2 ps at FF). Run 4: OPEN, 28 checks pass (clocks, crossings, drc, lvs, routing, grid, ir, macros, power, sdc, constrained, exceptions among them), open: slack and electrical; figures recorded with `--record` (run 3: FAIL, 22 checks pass). Run 5: FAIL, 27 checks pass, failed drc (4 M6.W.3 markers on the trunk rule's double width) and record. Run 6: FAIL on the removed drc row alone (no marker), 26 checks pass, open slack (setup -13.6 ps at SS, hold -38.5 ps at FF) and electrical (9 pins, 451 ps). Run 7: OPEN, 28 checks pass, open slack (setup -28.5 ps at SS, hold -40.3 ps at FF) and electrical (4 pins at FF, 321.3 ps). Run 8 (`make signoff` in a clean checkout): FAIL, 28 checks pass, failed record (slack figures moved, renewed with `--record`), open slack (setup -51.9 ps at SS, hold -59.6 ps at FF) and electrical (33 pins at SS, 342.9 ps) | `runs/fec_top_eleventh_route.rst`, commit 1731f8f; `runs/fec_top_fourth_route.rst`, commit 952ee8d; `runs/fec_top_fifth_route.rst`, commit a5781aa; `runs/fec_top_sixth_route.rst`, commit 58a0df9; `runs/fec_top_seventh_route.rst`, commit 0e5b803; `runs/fec_top_eighth_route.rst`, commit 0ed6cbf; `runs/fec_top_ninth_route.rst`, commits 983507a to d4639d6; `runs/fec_top_tenth_route.rst`, commits 6f7982e to bff0ff0 |
+| top sign-off | SIGNOFF PASS | run 11 (`make signoff`, clean checkout of 1731f8f, on partition run 10): FAIL, 30 checks pass, failed `electrical` alone (28 scan enable pins over at SS, worst 361.6 ps; 68 at FF, 385.0 ps), setup +12.1 ps at SS, hold +9.5 ps at FF, port-register skew 40.3 ps, clock-pin slew 55.7 ps at TT, IR 1.80%, 380.92 mW, `drc`, `lvs` and `record` passing; run 10 with its SLVT stage: **SIGNOFF PASS**, 31 checks pass (commit 2d767f8); its first run: FAIL, 29 checks pass, failed only slack (its pending row covered nothing; removed) and record (setup moved to +10.1 ps; renewed with `--record`), every timing item met (setup +10.1 ps at SS, hold +9.1 ps at FF), clocks, drc, lvs, electrical and ir passing; then a whole run on the renewed record (commit 2d767f8): **SIGNOFF PASS**, 31 checks pass. Run 10 after its ECO alone: FAIL, 29 pass, failed clocks (port-register skew 46.3 ps against 44.45 ps), open slack (-15.2 ps at output ports). Run 9: FAIL, 28 checks pass, failed electrical (no item failed; the pending row covered nothing) and record (slack figures moved, renewed with `--record`), open slack (setup -10.3 ps at SS on 1 endpoint, hold +8.2 ps at FF). Run 4: OPEN, 28 checks pass (clocks, crossings, drc, lvs, routing, grid, ir, macros, power, sdc, constrained, exceptions among them), open: slack and electrical; figures recorded with `--record` (run 3: FAIL, 22 checks pass). Run 5: FAIL, 27 checks pass, failed drc (4 M6.W.3 markers on the trunk rule's double width) and record. Run 6: FAIL on the removed drc row alone (no marker), 26 checks pass, open slack (setup -13.6 ps at SS, hold -38.5 ps at FF) and electrical (9 pins, 451 ps). Run 7: OPEN, 28 checks pass, open slack (setup -28.5 ps at SS, hold -40.3 ps at FF) and electrical (4 pins at FF, 321.3 ps). Run 8 (`make signoff` in a clean checkout): FAIL, 28 checks pass, failed record (slack figures moved, renewed with `--record`), open slack (setup -51.9 ps at SS, hold -59.6 ps at FF) and electrical (33 pins at SS, 342.9 ps) | `runs/fec_top_eleventh_route.rst`, commit 1731f8f; `runs/fec_top_fourth_route.rst`, commit 952ee8d; `runs/fec_top_fifth_route.rst`, commit a5781aa; `runs/fec_top_sixth_route.rst`, commit 58a0df9; `runs/fec_top_seventh_route.rst`, commit 0e5b803; `runs/fec_top_eighth_route.rst`, commit 0ed6cbf; `runs/fec_top_ninth_route.rst`, commits 983507a to d4639d6; `runs/fec_top_tenth_route.rst`, commits 6f7982e to bff0ff0 |
 | top outline | 179,924 um2 | 599.872 x 299.936 um, channels 8.0 um and 10.708 um at the south and north edges | top run 4, `make top-check` |
 | core clock, flat timing at SS and FF, every mode | 889 ps, 0 ps slack | run 11 on partition run 10: hold **+2.6 ps** at FF in every mode (the partition's own figure), setup -7.5 ps at SS in func and capture on `u_part7` and `u_part3` `u_ingress/row_data[59]`, the ingress broadcast at the spine's east end; run 10 with the input margin in its SLVT stage (commit 390fc67): setup +4.3 ps func, +1.6 ps capture at SS, hold -1.2 ps at FF in every mode on eight endpoints inside partitions 1, 2, 5 and 6; with its first SLVT stage: setup -3.5 ps func, -6.2 ps capture (`out_ready` to `u_egress.egr_ready[1]`); after the ECO alone: setup -5.1 ps (crossbar heads), hold -1.2 ps; run 9: setup -20.5 ps func, -25.4 ps capture at SS (`out_ready` to `u_egress.block_sent`, the egress `egr_ready` registers, the crossbar clock gate at -11.3 ps), hold -14.8 ps func, -23.3 ps shift and capture at FF at the port `scan_out[1]`, AXI registers to -7.0 ps (shift), partition scan inputs to -1.2 ps; run 4: setup -48.1 ps func and capture (sign-off on the partition views: -29.9 ps); hold -60.5 ps func FF, -101.7 ps shift FF, both at `scan_out[1]`, other endpoints within -31 ps (run 3: -106 ps, -132.8 ps); run 5: setup -246.2 ps, hold -164.6 ps FF, from the east-west split of the trunk; run 6: setup -23.7 ps (func and capture SS), hold -38.5 ps (shift FF); run 7: setup -47.2 ps (func and capture SS, the crossbar's far reach), hold -5.9 ps func FF, -40.3 ps shift FF (both into `u_sched.tap_col[8]`), -6.6 ps capture FF; run 8: setup -68.0 ps (func and capture SS), hold -25.1 ps (func and capture FF), -59.6 ps (shift FF) | top run 4 with partition run 7, top runs 5 to 9 with partition run 8, `flow/check/flat_timing.sh` |
 | core clock insertion, flat (SS) | at most 600 ps | run 11: **555.0 ps**, `axil_clk` 483.8 ps; run 10: **571.8 ps** (top registers 479.4 to 568.4 ps after the ECO's two balance stages), `axil_clk` 457.5 ps; run 9: 571.4 ps (partition pins 308.9 to 325.7 ps, own trees up to 245.7 ps), `axil_clk` 457.5 ps; run 8: 611.8 ps (partition pins 346.2 to 361.6 ps behind a balance stage, see Open); run 7: **563.4 ps** (partition pins 304.4 to 318.6 ps, own trees up to 244.8 ps); run 6: 563.9 ps (partition pins 301.5 to 308.9 ps, own trees up to 243.8 ps); run 4: 626.4 ps at the clock stop line's last stage, 613.8 ps at the partitions' registers (run 3: 607.3 ps, the best); run 5: 762.4 ps at the east partitions; `axil_clk` 506.6 ps (run 5: 453.4 ps) against 715 ps | same |
