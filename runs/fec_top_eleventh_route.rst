@@ -165,6 +165,37 @@ route from the guides after the ECO then lengthened the net's wire by
 about 30% in delay. The extraction of the SLVT stage equals sign-off's on
 these pins, but that stage checks only setup and hold.
 
+Own checks
+----------
+
+``make signoff-own`` after the sign-off run, on this layout and partition
+run 10:
+
+==============================  ===================================================
+check                           result
+==============================  ===================================================
+flat timing                     FAIL, setup -7.47 ps at SS (func, capture); hold,
+                                insertion and skew pass (above)
+SLVT share                      28.98% flat, PASS
+flat timing on a bad copy       fails, as it must
+flat IR, 1.25 times the virus   VDD 14.92 mV (2.13%), VSS 15.75 mV (2.25%), PASS
+IR on a bad copy                fails, as it must
+saturating run                  379.77 mW at the top, 42.09 mW in the partition
+                                (virus: 380.92 and 44.26 mW), so the virus load
+                                stays the sign-off case
+scan shift, 4 + 16 chains       PASS, and fails on a bad copy
+at-speed capture (DR-11)        PASS, 3 patterns at 2 and 4 pulses, and fails on
+                                a bad copy
+four-state after reset          PASS, and fails on a bad copy
+throughput, sustained runs      PASS, and fails on its negative run
+==============================  ===================================================
+
+``make signoff-summary`` then fails on the two steps ``top_run`` and
+``flat_timing``; every other step, the partition's three among them,
+exits 0. The flat IR table is ``runs/ir/flat_top_run11_part_run10_table.txt`` and the
+power by unit ``runs/power/top_run11_units.txt``, both written by ``make
+signoff``.
+
 Slew check in the SLVT stage
 ----------------------------
 
