@@ -27,14 +27,14 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | core clock, flat timing at SS and FF, every mode | 889 ps, 0 ps slack | run 11 on partition run 10: hold **+2.6 ps** at FF in every mode (the partition's own figure), setup -7.5 ps at SS in func and capture on `u_part7` and `u_part3` `u_ingress/row_data[59]`, the ingress broadcast at the spine's east end; run 10 with the input margin in its SLVT stage (commit 390fc67): setup +4.3 ps func, +1.6 ps capture at SS, hold -1.2 ps at FF in every mode on eight endpoints inside partitions 1, 2, 5 and 6; with its first SLVT stage: setup -3.5 ps func, -6.2 ps capture (`out_ready` to `u_egress.egr_ready[1]`); after the ECO alone: setup -5.1 ps (crossbar heads), hold -1.2 ps; run 9: setup -20.5 ps func, -25.4 ps capture at SS (`out_ready` to `u_egress.block_sent`, the egress `egr_ready` registers, the crossbar clock gate at -11.3 ps), hold -14.8 ps func, -23.3 ps shift and capture at FF at the port `scan_out[1]`, AXI registers to -7.0 ps (shift), partition scan inputs to -1.2 ps; run 4: setup -48.1 ps func and capture (sign-off on the partition views: -29.9 ps); hold -60.5 ps func FF, -101.7 ps shift FF, both at `scan_out[1]`, other endpoints within -31 ps (run 3: -106 ps, -132.8 ps); run 5: setup -246.2 ps, hold -164.6 ps FF, from the east-west split of the trunk; run 6: setup -23.7 ps (func and capture SS), hold -38.5 ps (shift FF); run 7: setup -47.2 ps (func and capture SS, the crossbar's far reach), hold -5.9 ps func FF, -40.3 ps shift FF (both into `u_sched.tap_col[8]`), -6.6 ps capture FF; run 8: setup -68.0 ps (func and capture SS), hold -25.1 ps (func and capture FF), -59.6 ps (shift FF) | top run 4 with partition run 7, top runs 5 to 9 with partition run 8, `flow/check/flat_timing.sh` |
 | core clock insertion, flat (SS) | at most 600 ps | run 11: **555.0 ps**, `axil_clk` 483.8 ps; run 10: **571.8 ps** (top registers 479.4 to 568.4 ps after the ECO's two balance stages), `axil_clk` 457.5 ps; run 9: 571.4 ps (partition pins 308.9 to 325.7 ps, own trees up to 245.7 ps), `axil_clk` 457.5 ps; run 8: 611.8 ps (partition pins 346.2 to 361.6 ps behind a balance stage, see Open); run 7: **563.4 ps** (partition pins 304.4 to 318.6 ps, own trees up to 244.8 ps); run 6: 563.9 ps (partition pins 301.5 to 308.9 ps, own trees up to 243.8 ps); run 4: 626.4 ps at the clock stop line's last stage, 613.8 ps at the partitions' registers (run 3: 607.3 ps, the best); run 5: 762.4 ps at the east partitions; `axil_clk` 506.6 ps (run 5: 453.4 ps) against 715 ps | same |
 | clock skew, flat | 100 ps | `clk` run 11: **84.0 ps** at SS, **71.8 ps** at FF, `axil_clk` 56.5 ps; `clk` run 10: **92.4 ps** at SS, **87.0 ps** at FF (the ECO's balance on the routed extraction); run 9: 129.3 ps at SS, 112.3 ps at FF (top registers from 442.1 ps, partition registers to 571.4 ps; the partition pins routed about 45 ps later than the skew stage estimated); run 8: 138.0 ps at SS, 119.1 ps at FF; run 7: **85.7 ps** at SS, 85.0 ps at FF; run 6: 172.7 ps at SS, 123.7 ps at FF, from one register (467.4 to 563.9 ps without it); run 4: 123.1 ps at SS, 88.3 ps at FF (run 3: 202 ps; run 5: 356.3 ps); `axil_clk` 58.9 ps (run 5: 56.5 ps) | same |
-| top IR drop at the bumps, virus load | 2.0% share | 12.87 mV, 1.84% in runs 4 and 5 (run 3: 13.73 mV); run 6: 1.60% VDD, 1.80% VSS; run 7: 1.60% VDD, 1.89% VSS (13.25 mV at the second trunk buffer); run 8: 1.57% VDD, 1.84% VSS (12.9 mV at the second trunk buffer); run 9: 1.58% VDD, 1.80% VSS (12.6 mV at the second trunk buffer); run 10: 1.80% worst (12.59 mV); an overestimate (see Open) | top runs 4 to 9, `signoff run` |
-| flat static IR at 1.25 times the virus load | 3% per rail | run 9: VDD 14.92 mV (2.13%), VSS 15.76 mV (2.25%); VDD 14.90 mV (2.13%), VSS 16.08 mV (2.30%), the same in run 5 with partition run 8; run 6: 14.92 mV (2.13%), 15.76 mV (2.25%); run 7: 14.92 mV (2.13%), 16.56 mV (2.37%) | top runs 4, 7 and 9 with partitions run 7 and 8, `flow/check/ir_table.py` and `flow/check/ir_maps.py`, maps in `runs/ir` |
-| top power, virus load (TT) | | run 10: 380.76 mW, saturating run 379.6 mW; run 9: 380.8 mW; run 7: 380.8 mW; 380.4 mW (run 5: 380.8 mW), of which 353.8 mW in the partitions; saturating run 379.0 mW with the partitions at their virus power (partition alone: 44.20 and 42.10 mW); by unit in `runs/power` | top run 4 and partition run 7, `signoff run`, `flow/check/unit_power.py` |
+| top IR drop at the bumps, virus load | 2.0% share | run 11: 1.62% VDD, 1.80% VSS (12.6 mV at the second trunk buffer); 12.87 mV, 1.84% in runs 4 and 5 (run 3: 13.73 mV); run 6: 1.60% VDD, 1.80% VSS; run 7: 1.60% VDD, 1.89% VSS (13.25 mV at the second trunk buffer); run 8: 1.57% VDD, 1.84% VSS (12.9 mV at the second trunk buffer); run 9: 1.58% VDD, 1.80% VSS (12.6 mV at the second trunk buffer); run 10: 1.80% worst (12.59 mV); an overestimate (see Open) | top runs 4 to 9, `signoff run` |
+| flat static IR at 1.25 times the virus load | 3% per rail | run 11 with partition run 10: VDD 14.92 mV (2.13%), VSS 15.75 mV (2.25%); run 9: VDD 14.92 mV (2.13%), VSS 15.76 mV (2.25%); VDD 14.90 mV (2.13%), VSS 16.08 mV (2.30%), the same in run 5 with partition run 8; run 6: 14.92 mV (2.13%), 15.76 mV (2.25%); run 7: 14.92 mV (2.13%), 16.56 mV (2.37%) | top runs 4, 7 and 9 with partitions run 7 and 8, `flow/check/ir_table.py` and `flow/check/ir_maps.py`, maps in `runs/ir` |
+| top power, virus load (TT) | | run 11: 380.92 mW, saturating run 379.77 mW (partition 44.26 and 42.09 mW); run 10: 380.76 mW, saturating run 379.6 mW; run 9: 380.8 mW; run 7: 380.8 mW; 380.4 mW (run 5: 380.8 mW), of which 353.8 mW in the partitions; saturating run 379.0 mW with the partitions at their virus power (partition alone: 44.20 and 42.10 mW); by unit in `runs/power` | top run 4 and partition run 7, `signoff run`, `flow/check/unit_power.py` |
 | hold buffers at the top | | run 11: 4,565 at the hold stage and 93 in its ECO (65 in func, 28 in shift), 34,330 cells in all; run 10: 59 more in its ECO (24 in func, 35 in shift), 34,346 cells in all; run 9: 6,051 at the hold stage (3,561 insertions) and 250 in the ECO; run 8: 6,057; run 7: 5,732 at a 15 ps margin; run 6: 5,998; run 5: 4,387; run 4: 5,339 (run 3: 3,424 at 6 ps) | top runs 4 to 9, hold stage |
-| SLVT share of instances | at most 35% | run 10 with its SLVT stage: 28.97% flat (after the ECO alone 28.95%); run 9: 29.00% flat (top 12.22%); run 8: 28.97% flat; run 7: 29.02% flat (top 12.26%); run 6: 28.96% flat (top 11.60%); run 5: 28.95% (partition 30.56%, top 11.50%); run 4: 29.11% | top run 5 with partition run 8, `flow/check/slvt.py` |
-| scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | top runs 5 to 9 with partition run 8 (and run 4 with run 7), `tests/scan/run.sh` |
-| at-speed capture with the divider ending shift at 0 and 1 (DR-11) | same AXI clock edges | 3 patterns at 2 and 4 capture pulses pass either way | top runs 5 to 9 with partition run 8 (and run 4 with run 7), `tests/scan/atspeed.sh` |
-| four-state simulation after reset | no unknown control output | passes at both levels | top runs 5 to 9 with partition run 8 (and run 4 with run 7), `tests/xsim/run.sh` |
+| SLVT share of instances | at most 35% | run 11: 28.98% flat; run 10 with its SLVT stage: 28.97% flat (after the ECO alone 28.95%); run 9: 29.00% flat (top 12.22%); run 8: 28.97% flat; run 7: 29.02% flat (top 12.26%); run 6: 28.96% flat (top 11.60%); run 5: 28.95% (partition 30.56%, top 11.50%); run 4: 29.11% | top run 5 with partition run 8, `flow/check/slvt.py` |
+| scan shift through every chain, final netlists | every chain | 4 partition chains and 16 top chains pass | top run 11 with partition run 10, top runs 5 to 9 with partition run 8 (and run 4 with run 7), `tests/scan/run.sh` |
+| at-speed capture with the divider ending shift at 0 and 1 (DR-11) | same AXI clock edges | 3 patterns at 2 and 4 capture pulses pass either way | top run 11 with partition run 10, top runs 5 to 9 with partition run 8 (and run 4 with run 7), `tests/scan/atspeed.sh` |
+| four-state simulation after reset | no unknown control output | passes at both levels | top run 11 with partition run 10, top runs 5 to 9 with partition run 8 (and run 4 with run 7), `tests/xsim/run.sh` |
 | memory BIST on the final netlist | passes | passes | partition runs 7 and 8 and top run 7 (`gatesim`) |
 | hand-off views of both levels | every view | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and the clock window, each with its MANIFEST; every view check passes and `make handoff-negative` fails each on its bad copy | `make handoff-top HANDOFF_TOP_RUN='top run 10'` on top run 10 and partition run 8, commit 390fc67, where the MANIFEST names sign-off's pass of that database (top run 7, stage scripts of commit 0e5b803; run 4 with partition run 7, commit f80f7c3) |
 | mutants caught (all, control) | 85%, 70% | top 28 of 30, 19 of 20 (the three survivors are argued equivalent in `runs/fec_top_third_route.rst`); partition 87%, 75% | top runs 4 and 7 `signoff run`; partition run 7 |
