@@ -8,7 +8,7 @@ The tile is **not signed off**, and release 1.0 is not made. Top run 11 (`runs/f
 
 ## Targets and results
 
-Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean checkout of commit f4e7c3a, where `make test` runs the flow's independent steps side by side and the top's placement reads the partition's slow view, passed in 23.6 minutes at the lowest CPU priority beside top run 11's hold repair at eleven threads (the function checks done at 13.5 minutes, the partition placement at 12.6, the top's early sign-off at 23.6); on commit 614a5a1 it passed in 28.5 minutes at the lowest CPU priority beside a top global routing at eleven threads; on commit 4178a23 it passed in 35.0 minutes beside partition run 10's detailed routing and sign-off and top run 10's own checks (commit bff0ff0: 38.1 minutes beside top run 10's sign-off run and netlist checks). `bash .ci/run` with an empty HOME on a clean checkout of commit 68d1e2b passed `make test` in 14.8 minutes alone on the machine; on commit ac7c151 it passed in 25.0 minutes beside top run 9's own checks, and on commit 983507a in 26.6 minutes beside top run 9's global routing and an ECO route; on commit 9941f78 it passed in 20.3 minutes at reduced CPU priority beside a top sign-off run, and on commit 1875e8f in 28.4 minutes at the lowest CPU priority beside a top sign-off run and a six-thread detailed route (commit 773fd1a: 26.1 minutes beside an eight-thread partition route).
+Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean checkout of commit 773e0ff passed in 24.2 minutes at the lowest CPU priority beside a top ECO at eleven threads and top run 11's sign-off run (the commits after it change only records, documents and `signoff/pending`); on commit f4e7c3a, where `make test` runs the flow's independent steps side by side and the top's placement reads the partition's slow view, passed in 23.6 minutes at the lowest CPU priority beside top run 11's hold repair at eleven threads (the function checks done at 13.5 minutes, the partition placement at 12.6, the top's early sign-off at 23.6); on commit 614a5a1 it passed in 28.5 minutes at the lowest CPU priority beside a top global routing at eleven threads; on commit 4178a23 it passed in 35.0 minutes beside partition run 10's detailed routing and sign-off and top run 10's own checks (commit bff0ff0: 38.1 minutes beside top run 10's sign-off run and netlist checks). `bash .ci/run` with an empty HOME on a clean checkout of commit 68d1e2b passed `make test` in 14.8 minutes alone on the machine; on commit ac7c151 it passed in 25.0 minutes beside top run 9's own checks, and on commit 983507a in 26.6 minutes beside top run 9's global routing and an ECO route; on commit 9941f78 it passed in 20.3 minutes at reduced CPU priority beside a top sign-off run, and on commit 1875e8f in 28.4 minutes at the lowest CPU priority beside a top sign-off run and a six-thread detailed route (commit 773fd1a: 26.1 minutes beside an eight-thread partition route).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
