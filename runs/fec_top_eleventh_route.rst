@@ -233,15 +233,30 @@ place of 666)::
   eco: split net4605 (77 loads, 264.1 ps at its worst load) into 4 groups
   eco: split net4608 (89 loads, 267.1 ps at its worst load) into 5 groups
 
-No route and no sign-off has run on it yet.
+The whole ECO then ran in a checkout of commit 6089050 whose build
+folder took a copy of this run's partition and top stages up to the
+detailed route, so that make's stamps started at the ECO (``make top-gds
+TOP_THREADS=11``). The ECO split the four nets above at SS and three more
+at FF (``net4581``, ``net4607``, ``net4623`` at 261.5 to 262.5 ps) and
+routed with 0 violations (5,120 s). The SLVT stage after it, on an
+extraction that equals sign-off's, changed 5 cells, read setup +10.7 ps
+in func and +11.0 ps in capture on its estimate, hold +8.6 ps at FF in
+every mode, and its new slew check passed::
+
+  vt: slew at ss, worst slack 24.9 ps against a limit of 320.0 ps
+  vt: slew at ff, worst slack 10.4 ps against a limit of 320.0 ps
+
+These are the stage's own figures; the final stage ran (61 s), and the
+GDS, the sign-off run and the own checks on this layout had not run when
+the session ended. The flat setup miss into partitions 3 and 7 is not
+addressed by it.
 
 Next
 ----
 
-- Scan enable slew: run the ECO with the split of slow nets through its
-  route, the SLVT stage with its slew check, and sign-off (make's stamps
-  start at the ECO, about three and a half hours with sign-off and the
-  own checks).
+- Scan enable slew: sign off the layout of the ECO with the split of slow
+  nets (its build folder holds the final database), and run the own
+  checks on it.
 - Paths into the partitions: the views' setup arcs at the ingress inputs
   are 45.8 ps more generous than the routed partition flat. Find the cause
   in the view writer (the capture clock and derates it uses), or have the
