@@ -246,9 +246,12 @@ every mode, and its new slew check passed::
   vt: slew at ss, worst slack 24.9 ps against a limit of 320.0 ps
   vt: slew at ff, worst slack 10.4 ps against a limit of 320.0 ps
 
-These are the stage's own figures; the final stage ran (61 s), and the
-GDS, the sign-off run and the own checks on this layout had not run when
-the session ended. The flat setup miss into partitions 3 and 7 is not
+The final stage (61 s) and the GDS followed, and ``signoff run
+signoff/fec_top.toml --only electrical -j 8`` on that layout passed all 19
+of its items (slew, capacitance and fanout in every mode and corner); it
+failed only because the pending row ``fec_top:electrical`` then covered
+nothing, and the row is removed. The whole sign-off run and the own checks
+on this layout had not run when the session ended. The flat setup miss into partitions 3 and 7 is not
 addressed by it.
 
 Next

@@ -61,7 +61,7 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 - the top's `electrical` check in top run 11: 28 scan enable pins of the egress lane registers over the slew limit at SS (68 at FF), on nets such as `net4583` (one BUFx24 to 84 loads) that the ECO's slew repair left whole, since it runs with `scan_en` held constant by the functional mode, and that its route from the guides then made slower (275.4 to 354.7 ps);
-- the fix for that `electrical` miss, landed in the ECO (commit 6089050: `repair_design` again with `scan_en` free, then slow nets of 16 or more loads split behind new buffers): run through its route on top run 11's layout, it split seven scan enable nets and the threshold-voltage stage's new slew check, on an extraction that equals sign-off's, read +24.9 ps of slack at SS and +10.4 ps at FF; that layout has not been signed off yet;
+- the fix for that `electrical` miss, landed in the ECO (commit 6089050: `repair_design` again with `scan_en` free, then slow nets of 16 or more loads split behind new buffers): run through its route on top run 11's layout, it split seven scan enable nets and the threshold-voltage stage's new slew check, on an extraction that equals sign-off's, read +24.9 ps of slack at SS and +10.4 ps at FF, and `signoff run --only electrical` on that layout passes every item; the whole sign-off run and the own checks on it have not run yet;
 - flat timing through the hierarchy, top run 11: hold passes (+2.6 ps at FF), setup misses by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, where the slow view's setup arc is 45.8 ps more generous than the routed partition flat (126.8 against 81.0 ps), partly from the pins' lower clock slew (64.6 against 77.9 ps);
 - the partition views' clock slew is a fixed figure per corner (77.9 ps at SS with the entry buffer's pin, measured on top run 10's trunk); top run 11, which uses the views, reads a mean of 69.1 ps at SS over its eight pins (61.4 to 76.4 ps);
 - the locked SRAM powers are added to the SRAM models' own power, so the IR solves take 7.21 mW per 256x128 and 9.20 mW per 128x64 against the requirements' 4.0 and 3.0 mW, and every IR figure is an overestimate;
