@@ -4,7 +4,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 ![Eleventh routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run11_units.png)
 
-The tile is **not signed off**, and release 1.0 is not made. Top run 11 (`runs/fec_top_eleventh_route.rst`) is `make signoff` in a clean checkout of commit 1731f8f: the partition signs off in it (partition run 10 with its clock entry buffer, `SIGNOFF PASS` with 29 checks, and again with `signoff run --release`), and the entry buffer closes flat hold, which top run 10 had missed by 1.2 ps on eight paths inside partitions: flat timing now reads hold +2.6 ps at FF in every mode, the partition's own figure. Two misses remain. The top's sign-off fails `electrical` on 28 scan enable pins of the egress lane registers at SS (worst 361.6 ps against 320 ps; 68 pins at FF, 385.0 ps), on nets that the ECO's slew repair did not split, since it runs with `scan_en` held constant by the functional mode; every other check passes, setup +12.1 ps at SS and hold +9.5 ps at FF among them. Flat setup misses by 7.5 ps at SS on two ingress broadcast endpoints in the east partitions 3 and 7, which the top passes on the partition views at +39.1 ps: the slow view's setup arc at those inputs is 45.8 ps more generous than the routed partition flat, partly from the pins' clock slew (64.6 ps against the views' 77.9 ps). The best signed-off top is still run 10 (`runs/fec_top_tenth_route.rst`, `SIGNOFF PASS fec_top: 31 passed` on commit 2d767f8, built on partition run 8), whose flat hold misses by 1.2 ps. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
+The tile is **not signed off**, and release 1.0 is not made. Top run 11 (`runs/fec_top_eleventh_route.rst`) is `make signoff` in a clean checkout of commit 1731f8f: the partition signs off in it (partition run 10 with its clock entry buffer, `SIGNOFF PASS` with 29 checks, and again with `signoff run --release`), and the entry buffer closes flat hold, which top run 10 had missed by 1.2 ps on eight paths inside partitions: flat timing now reads hold +2.6 ps at FF in every mode, the partition's own figure. Two misses remain. The top's sign-off fails `electrical` on 28 scan enable pins of the egress lane registers at SS (worst 361.6 ps against 320 ps; 68 pins at FF, 385.0 ps), on nets that the ECO's slew repair did not split, since it runs with `scan_en` held constant by the functional mode; every other check passes, setup +12.1 ps at SS and hold +9.5 ps at FF among them. The ECO now repairs with `scan_en` free and splits such nets (commit 6089050), and on run 11's layout routed again with it `signoff run --only electrical` passes; the whole sign-off of that layout is still to run. Flat setup misses by 7.5 ps at SS on two ingress broadcast endpoints in the east partitions 3 and 7, which the top passes on the partition views at +39.1 ps: the slow view's setup arc at those inputs is 45.8 ps more generous than the routed partition flat, partly from the pins' clock slew (64.6 ps against the views' 77.9 ps). The best signed-off top is still run 10 (`runs/fec_top_tenth_route.rst`, `SIGNOFF PASS fec_top: 31 passed` on commit 2d767f8, built on partition run 8), whose flat hold misses by 1.2 ps. The RTL was frozen at 8a6601a and changed once since, for the throughput fix of commit e32028a (design review, DR-19).
 
 ## Targets and results
 
