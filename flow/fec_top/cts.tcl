@@ -107,18 +107,18 @@ if {[llength $axil_pins] != 2} {
   error "AXI clock branch: found [llength $axil_pins] of the divider and the mux input"
 }
 
-# The clock stop line's last stage sits beside the divider at the clk port,
+# The clock stop register sits beside the divider at the clk port,
 # far below the spine. It leaves the tree for the build and is hung on it
 # afterwards (third top: 273 ps of clock slew at TT on a column leaf's long
 # wire down the west channel).
 set stop_pin {}
 foreach iterm $sinks {
-  if {[string match {u_clk_rst.stop_line\\\[5\\\]$*} [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+  if {[string match {u_clk_rst.clock_stop$*} [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
     set stop_pin $iterm
   }
 }
 if {$stop_pin eq ""} {
-  error "no clock pin of the clock stop line's last stage on the clk port net"
+  error "no clock pin of the clock stop register on the clk port net"
 }
 $stop_pin disconnect
 
@@ -288,7 +288,7 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 
-# The stop line's last stage takes a leaf of its own, fed like the column-0
+# The clock stop register takes a leaf of its own, fed like the column-0
 # leaf buffer nearest to it, with a repeater halfway up the west channel,
 # so that it is clocked about as late as the registers that feed it.
 set column_leaves {}
@@ -321,15 +321,15 @@ while {[llength $pending]} {
   }
 }
 if {$leaf eq ""} {
-  error "no leaf buffer below [[lindex $top_columns 0] getName] for the clock stop line"
+  error "no leaf buffer below [[lindex $top_columns 0] getName] for the clock stop register"
 }
 set leaf_in [[$leaf findITerm A] getNet]
 set stop_x [expr {$stop_x / double($dbu)}]
 set stop_y [expr {$stop_y / double($dbu)}]
-set stop_net [clock_buffer clk_stop_line_repeater BUFx8_ASAP7_75t_SL $west_x [expr {($stop_y + $spine_y) / 2}] $leaf_in]
-set stop_net [clock_buffer clk_stop_line_leaf [[$leaf getMaster] getName] [expr {$stop_x + 2.0}] [expr {$stop_y + 0.3}] $stop_net]
+set stop_net [clock_buffer clk_stop_repeater BUFx8_ASAP7_75t_SL $west_x [expr {($stop_y + $spine_y) / 2}] $leaf_in]
+set stop_net [clock_buffer clk_stop_leaf [[$leaf getMaster] getName] [expr {$stop_x + 2.0}] [expr {$stop_y + 0.3}] $stop_net]
 $stop_pin connect $stop_net
-puts [format "clock stop line on a leaf fed like %s, %.1f um away" [$leaf getName] [expr {$leaf_distance / double($dbu)}]]
+puts [format "clock stop register on a leaf fed like %s, %.1f um away" [$leaf getName] [expr {$leaf_distance / double($dbu)}]]
 
 # The crossbar's head registers are clocked one BUFx4 stage (about 24 ps
 # at SS) behind their clock gates. Their data come from the partitions'

@@ -17,7 +17,7 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # placement, so that no repeater chain lands on the AXI clock path (third
 # top's first clock tree: 690 ps from the divider to the mux through eleven
 # repeaters laid for their old places). The divider is clocked early by
-# design, so the last stage of the clock stop line, a core register that
+# design, so the clock stop register, a core register that
 # feeds it, is held beside it to keep that path short.
 lassign [[[$block findBTerm clk] getBBox] xMin] port_x
 set row [lindex [lsort -integer -index 0 [lmap row [$block getRows] {
@@ -29,7 +29,7 @@ set offset 4.0
 set axil_clock_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match {u_clk_rst.divider$*} $name] || [string match {u_clk_rst.stop_line\\\[5\\\]$*} $name]
+  if {[string match {u_clk_rst.divider$*} $name] || [string match {u_clk_rst.clock_stop$*} $name]
       || $name eq "u_clk_rst.u_axil_mux.mux"} {
     set x [expr {$port_x + [ord::microns_to_dbu $offset]}]
     set x [expr {$row_x + ($x - $row_x + $site_width - 1) / $site_width * $site_width}]
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $axil_clock_cells] != 3} {
-  error "found [llength $axil_clock_cells] of the AXI clock divider, the clock mux and the last stop line stage"
+  error "found [llength $axil_clock_cells] of the AXI clock divider, the clock mux and the clock stop register"
 }
 
 # Timing-driven placement stops on an assertion in the rebuffer

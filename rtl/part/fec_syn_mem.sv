@@ -93,15 +93,19 @@ module fec_syn_mem #(
 
   // read stage, in priority order own update, issue read, column word, row part, crossbar update
   // Column words go ahead of row parts, so a row part always finds its word written.
+  // Row parts cannot be held back, so once two wait, column words and row parts go ahead of
+  // issue reads. Before a fifth part arrives 24 cycles later, own updates and words take at most 22 slots.
+  logic parts_first;
   logic take_own;
   logic take_word;
   logic take_part;
   logic take_xi;
 
+  assign parts_first = queue_depth >= 3'd2;
   assign take_own = own_valid;
-  assign issue_grant = !own_valid && issue_request;
-  assign take_word = !own_valid && !issue_request && word_valid;
-  assign take_part = !own_valid && !issue_request && !word_valid && !queue_empty;
+  assign issue_grant = !own_valid && issue_request && !parts_first;
+  assign take_word = !own_valid && !issue_grant && word_valid;
+  assign take_part = !own_valid && !issue_grant && !word_valid && !queue_empty;
   assign xi_free = !own_valid && !issue_request && !word_valid && queue_empty;
   assign take_xi = xi_dispatch && xi_live;
   assign queue_pop = take_part;
@@ -296,7 +300,7 @@ module fec_syn_mem #(
     if (rst_n && checking) begin
       assert (!(xi_dispatch && !xi_free))
         else $error("fec_syn_mem: crossbar update without a free read slot");
-      assert (!(part_valid && queue_full))
+      assert (!(part_valid && queue_full && !queue_pop))
         else $error("fec_syn_mem: row part queue overflow");
       assert (!(issue_request && issue_grant && xi_dispatch))
         else $error("fec_syn_mem: issue read and crossbar update in one slot");

@@ -7,6 +7,7 @@ module fec_axil #(
   input  logic             rst_n,
   input  logic             axil_low,
   input  logic             test_enable,
+  output logic             axil_at_reset,
 
   input  logic             s_axil_awvalid,
   output logic             s_axil_awready,
@@ -213,6 +214,11 @@ module fec_axil #(
   always_ff @(posedge r_clk) begin
     s_axil_rdata <= read_word == WORD_CTRL ? {31'd0, read_ctrl} : core_value;
   end
+
+  // every AXI register with a reset at its reset value
+  assign axil_at_reset = !aw_held && !w_held && !s_axil_awready && !s_axil_wready && !s_axil_bvalid
+    && decode_en && !bist_pulse && !clear_pulse && !status_clear_pulse
+    && read_wait == 3'd0 && !s_axil_rvalid && !s_axil_arready && read_word == WORD_ID && read_ctrl;
 
   // core side
   logic        axil_high;

@@ -4,6 +4,7 @@ module fec_clk_rst (
   input  logic axil_rst_n,
   input  logic test_mode,
   input  logic scan_en,
+  input  logic axil_at_reset,
   output logic axil_clk,
   output logic axil_low,
   output logic core_rst_n,
@@ -37,23 +38,35 @@ module fec_clk_rst (
   end
 
   // divider
-  // A core reset stops the AXI clock only after the AXI domain has taken the
-  // reset at two of its edges, so its ports stay held while the clock is low.
-  // The delay is a line of six stages that fill with ones in reset, so that it
-  // settles from any start state, unknown ones included.
+  // A core reset stops the AXI clock after two AXI edges in reset at which every AXI register
+  // already held its reset value, so no start state can stop it before the domain is reset.
+  // The first cycle after the release also holds the divider, to give it a known phase.
+  logic [2:0] stretch;
   logic       hold;
   logic       divider;
-  logic [5:0] stop_line;
+  logic       axil_rise;
+  logic [1:0] reset_edges;
+  logic       clock_stop;
+
+  assign axil_rise = !hold && !divider;
 
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
-      stop_line <= '0;
-    end else begin
-      stop_line <= {stop_line[4:0], 1'b1};
+    if (core_rst_n || !axil_at_reset) begin
+      reset_edges <= 2'd0;
+    end else if (axil_rise && !axil_domain_rst_n && reset_edges != 2'd2) begin
+      reset_edges <= reset_edges + 2'd1;
     end
   end
 
-  assign hold = scan_en || stop_line[5];
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      clock_stop <= stretch == 3'd4;
+    end else begin
+      clock_stop <= axil_at_reset && reset_edges == 2'd2;
+    end
+  end
+
+  assign hold = scan_en || clock_stop;
 
   always_ff @(posedge clk) begin
     divider <= hold ? 1'b0 : !divider;
@@ -79,8 +92,6 @@ module fec_clk_rst (
   );
 
   // AXI-domain reset, stretched past the core reset
-  logic [2:0] stretch;
-
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       stretch <= 3'd4;

@@ -50,6 +50,7 @@ module fec_top (
   logic core_rst_n;
   logic part_rst_n;
   logic axil_reset_n;
+  logic axil_at_reset;
 
   fec_clk_rst u_clk_rst (
     .clk              (clk),
@@ -57,6 +58,7 @@ module fec_top (
     .axil_rst_n       (axil_rst_n),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
+    .axil_at_reset    (axil_at_reset),
     .axil_clk         (axil_clk),
     .axil_low         (axil_low),
     .core_rst_n       (core_rst_n),
@@ -279,6 +281,7 @@ module fec_top (
     .rst_n         (core_rst_n),
     .axil_low      (axil_low),
     .test_enable   (test_enable),
+    .axil_at_reset (axil_at_reset),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
     .s_axil_awaddr (s_axil_awaddr),
