@@ -254,7 +254,7 @@ module fec_part #(
   logic             word_written_last;
   logic [255:0]     nonzero;
   logic [7:0]       slot_nonzero;
-  logic [2:0]       update_depth;
+  logic [3:0]       update_depth;
   logic             syn_busy;
 
   fec_syn_mem #(

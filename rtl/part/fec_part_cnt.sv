@@ -16,7 +16,7 @@ module fec_part_cnt (
   input  logic        lo_busy,
   input  logic        hi_busy,
   input  logic [2:0]  xi_depth,
-  input  logic [2:0]  update_depth,
+  input  logic [3:0]  update_depth,
   input  logic [1:0]  flips,
   input  logic        dropped,
 
@@ -26,26 +26,26 @@ module fec_part_cnt (
   localparam int COUNTERS = 14;
 
   // events are registered first to keep them off the arbitration paths
-  logic [COUNTERS-1:0][2:0] amount;
+  logic [COUNTERS-1:0][3:0] amount;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       amount <= '0;
     end else begin
-      amount[0] <= 3'(issued);
-      amount[1] <= 3'(accepted);
-      amount[2] <= 3'(failed);
-      amount[3] <= 3'(searching);
-      amount[4] <= 3'(sent);
-      amount[5] <= 3'(landed);
-      amount[6] <= 3'(rf_read);
-      amount[7] <= 3'(rf_write);
-      amount[8] <= 3'(lo_busy);
-      amount[9] <= 3'(hi_busy);
-      amount[10] <= xi_depth;
+      amount[0] <= 4'(issued);
+      amount[1] <= 4'(accepted);
+      amount[2] <= 4'(failed);
+      amount[3] <= 4'(searching);
+      amount[4] <= 4'(sent);
+      amount[5] <= 4'(landed);
+      amount[6] <= 4'(rf_read);
+      amount[7] <= 4'(rf_write);
+      amount[8] <= 4'(lo_busy);
+      amount[9] <= 4'(hi_busy);
+      amount[10] <= 4'(xi_depth);
       amount[11] <= update_depth;
-      amount[12] <= 3'(flips);
-      amount[13] <= 3'(dropped);
+      amount[12] <= 4'(flips);
+      amount[13] <= 4'(dropped);
     end
   end
 

@@ -61,7 +61,7 @@ module fec_syn_mem #(
 
   output logic [255:0]     nonzero,
   output logic [7:0]       slot_nonzero,
-  output logic [2:0]       queue_depth,
+  output logic [3:0]       queue_depth,
   output logic             busy
 );
 
@@ -76,7 +76,7 @@ module fec_syn_mem #(
 
   fec_part_fifo #(
     .WIDTH(38),
-    .DEPTH(4)
+    .DEPTH(8)
   ) u_part_queue (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -93,15 +93,15 @@ module fec_syn_mem #(
 
   // read stage, in priority order own update, issue read, column word, row part, crossbar update
   // Column words go ahead of row parts, so a row part always finds its word written.
-  // Row parts cannot be held back, so once two wait, column words and row parts go ahead of
-  // issue reads. Before a fifth part arrives 24 cycles later, own updates and words take at most 22 slots.
+  // Row parts cannot be held back, so once five wait, column words and row parts go ahead of
+  // issue reads. Before the queue can overflow 32 cycles later, own updates and words take at most 25 slots.
   logic parts_first;
   logic take_own;
   logic take_word;
   logic take_part;
   logic take_xi;
 
-  assign parts_first = queue_depth >= 3'd2;
+  assign parts_first = queue_depth >= 4'd5;
   assign take_own = own_valid;
   assign issue_grant = !own_valid && issue_request && !parts_first;
   assign take_word = !own_valid && !issue_grant && word_valid;
