@@ -265,7 +265,7 @@ A pattern is applied as follows:
 3. Set ``scan_en`` to 0 and give the launch and capture pulses at the 889 ps period. The AXI flops then run on the divided clock. Because the divider ends the shift at 0, the change from shift to capture gives the AXI flops no extra edge (Design review, DR-11).
 4. Set ``scan_en`` back to 1 and unload while the next pattern is loaded.
 
-The memory BIST runs March C- on all 24 SRAMs at once in the functional mode. It is started through the AXI4-Lite slave with the window empty (STATUS.blocks at 0), by a write of CTRL with bist_start at 1. ``in_ready`` is 0 while STATUS.bist_busy is 1. The run ends with STATUS.bist_done at 1, and BIST_FAIL then holds one bit per SRAM (Ports and registers, section Registers). In the testbench's bist run the BIST finishes within 2,580 ``clk`` cycles (RTL, sign-off bench of top run 2). It overwrites the SRAMs, and traffic can resume afterwards without a reset.
+The memory BIST runs March C- on all 24 SRAMs at once in the functional mode. It is started through the AXI4-Lite slave with the window empty (STATUS.blocks at 0), by a write of CTRL with bist_start at 1. ``in_ready`` is 0 while STATUS.bist_busy is 1. The run ends with STATUS.bist_done at 1, and BIST_FAIL then holds one bit per SRAM (Ports and registers, section Registers). A BIST run takes 2,564 ``clk`` cycles in each partition, and ``in_ready`` is 0 for at most 2,580 ``clk`` cycles after the write of bist_start takes effect. It overwrites the SRAMs, and traffic can resume afterwards without a reset.
 
 Routing layers and placement
 ----------------------------

@@ -195,7 +195,7 @@ In none of these cases does ``in_ready`` change or any slot get overwritten.
 
 ``in_ready`` is 0 in the following cases and 1 otherwise:
 
-- From the assertion of ``rst_n`` until the reset to the partitions has been released.
+- From the assertion of ``rst_n`` until the fourth ``clk`` edge after the one at which ``rst_n`` is sampled high, at which ``in_ready`` rises. The first row can then be transferred at the fifth edge.
 - While BIST is busy.
 - While the partition that owns the next row has no read-out credit (lock step). Each of the eight lanes, one per partition, starts with 256 rows of credit (eight blocks), and each framed row takes one from the lane of its row (row mod 8). A credit returns when the egress receives the last beat of a row from that lane.
 
@@ -216,9 +216,9 @@ A block leaves only after its successor has fully entered. On a stream without e
 AXI4-Lite
 ---------
 
-The slave takes one write and one read at a time. The write address and the write data can arrive in either order or together. A write takes effect in the cycle of the later of its two handshakes. A second write address or write data is not accepted before the response handshake of the first write, and a second read address not before the read data handshake of the first read. The write response is valid from the ``axil_clk`` cycle after the write takes effect, and read data is valid 4 ``axil_clk`` cycles after the read address handshake.
+The slave takes one write and one read at a time. The write address and the write data can arrive in either order or together. A write takes effect at the rising edge of the later of its two handshakes. A second write address or write data is not accepted before the response handshake of the first write, and a second read address not before the read data handshake of the first read. ``s_axil_bvalid`` is 1 at the first rising edge of ``axil_clk`` after the one at which the write takes effect, and ``s_axil_rvalid`` is 1, with the read data, at the fifth rising edge after the read address handshake.
 
-A read of a register in the AXI domain returns its value in the cycle of the read address handshake. A read that meets a write to the same address in that cycle returns the value before the write. Counters and status bits are kept in the core domain, and a read returns their value in one ``clk`` cycle between the read address handshake and the read data. A clear in that interval can therefore be seen or not.
+A read of a register in the AXI domain returns its value in the cycle of the read address handshake. A read that meets a write to the same address in that cycle returns the value before the write. Counters and status bits are kept in the core domain and follow their events within 4 ``clk`` cycles. A read returns their value in one ``clk`` cycle between the read address handshake and the read data. A clear in that interval can therefore be seen or not. A write to CTRL or STATUS_CLR acts in the core domain within 4 ``clk`` cycles of taking effect.
 
 A byte whose strobe is 0 is not written, and all writable bits are in byte 0. Reads of unmapped addresses return 0. Writes to read-only or unmapped addresses are ignored. All responses are OKAY.
 
@@ -325,7 +325,7 @@ Bits that are not listed read 0 and ignore writes.
      - 7:4
      - blocks
      - RO
-     - blocks in the window, 0 to 8
+     - blocks in the window, counted from the arrival of row 0 until the drain starts, 0 to 8
    * - STATUS
      - 8
      - framed
@@ -347,7 +347,7 @@ Bits that are not listed read 0 and ignore writes.
      - RO
      - ``CHIEN_P``
 
-A framing error in the same ``clk`` cycle as its clear leaves the bit set. With decode_en at 0, decodes already issued complete and blocks leave on forced slides without further correction.
+A framing error in the same ``clk`` cycle as its clear leaves the bit set. With decode_en at 0, decodes already issued complete and no further correction is made. A block then leaves on a forced slide unless the index of its successor is already clean. The scheduler grants and withdraws indices while decode_en is 0 as it does while it is 1.
 
 A BIST run overwrites all three SRAMs of all partitions, so it must be started with the window empty (STATUS.blocks at 0). The BIST_FAIL bits and bist_done clear at the next bist_start. Traffic can resume afterwards without a reset, because each slot is written before it is read.
 
@@ -383,13 +383,13 @@ Each counter is 32 bits wide, stops at 0xFFFFFFFF and is cleared by the core res
      - indices added or withdrawn
    * - 0x058
      - IN_STALLS
-     - cycles with ``in_valid`` at 1 and ``in_ready`` at 0
+     - cycles with ``in_valid`` at 1 and ``in_ready`` at 0, counted from the second ``clk`` edge after ``rst_n`` is sampled high
    * - 0x05C
      - OUT_STALLS
      - cycles with ``out_valid`` at 1 and ``out_ready`` at 0
    * - 0x060
      - CYCLES
-     - ``clk`` cycles
+     - ``clk`` cycles since the core reset was released inside the tile (counted from the second ``clk`` edge after ``rst_n`` is sampled high) or since the last clear
    * - 0x064
      - ROWS_DROPPED
      - rows transferred before the first ``in_sob``
@@ -413,13 +413,13 @@ Each counter is 32 bits wide, stops at 0xFFFFFFFF and is cleared by the core res
    * - 5
      - messages landed
    * - 6
-     - register-file read-port busy cycles
+     - cycles with a read on the register-file read port
    * - 7
-     - register-file write-port busy cycles
+     - cycles with a write on the register-file write port
    * - 8
-     - data SRAM lo busy cycles
+     - cycles with any access to data SRAM lo
    * - 9
-     - data SRAM hi busy cycles
+     - cycles with any access to data SRAM hi
    * - 10
      - peak depth of the crossbar input queue (0 to 4), not counting the two registers in front of it
    * - 11
@@ -430,6 +430,8 @@ Each counter is 32 bits wide, stops at 0xFFFFFFFF and is cleared by the core res
      - messages whose syndrome update was dropped (slot not live)
    * - 14, 15
      - reserved, read 0
+
+Counters 6 to 9 do not count BIST accesses. A flip whose write gives way to an ingress write reads its word again, so a flip can take more than two accesses.
 
 Resets
 ------
@@ -579,7 +581,7 @@ The partition has one parameter, ``CHIEN_P`` (32, 64 or 128). Its default is the
    * - ``cfg_cnt_sel``, ``cnt_data``
      - in, out
      - 4, 32
-     - counter select and the selected counter, two cycles later
+     - counter select, and the counter selected by ``cfg_cnt_sel`` as sampled two ``clk`` edges earlier
    * - ``bist_start``
      - in
      - 1
@@ -595,10 +597,10 @@ The partition has one parameter, ``CHIEN_P`` (32, 64 or 128). Its default is the
 
 All partition ports are on ``clk``. The ``ing_`` broadcast has no ready, so a partition takes every row presented to it.
 
-A transfer on ``egr_``, ``xo_`` or ``xi_`` happens in a cycle where valid and ready are both 1. Each ready is a register output. A receiver that drives ready at 1 in cycle t must take an item in cycle t and sizes its buffers for that.
+A transfer on ``egr_``, ``xo_`` or ``xi_`` happens in a cycle where valid and ready are both 1. Once ``egr_valid`` or ``xo_valid`` is 1, it stays 1 with its payload unchanged until the transfer. Each ready is a register output. A receiver that drives ready at 1 in cycle t must take an item in cycle t and sizes its buffers for that.
 
 ``sts_quiet[s]`` is 1 when no decode whose codeword is in slot s lies between its issue and the point at which all its messages have been accepted by the top and its local flips and own syndrome update are written. If ``sch_grant[s]`` falls at the partition port in cycle w, an issue of slot s can still happen in cycle w+1, and ``sts_quiet[s]`` covers it from cycle w+3.
 
-A message is counted in ``sts_landed`` when its syndrome write and its data write are done, or when its syndrome update is dropped and any data write is done.
+A message is counted in ``sts_landed`` when its syndrome write and its data write are done, or when its syndrome update is dropped and any data write is done. ``sts_idle`` is 0 at the second ``clk`` edge after a message is taken on ``xi_``.
 
-``sts_nz`` follows a syndrome write by three cycles. ``sts_row_done[s]`` and ``sts_col_done[s]`` clear when a row with ``ing_row`` 0 arrives for slot s, and set again three cycles after the last row part or column word of the slot is written. The equal delay keeps the top from seeing a finished slot with a stale nonzero flag and granting an index on clean traffic.
+``sts_nz`` follows a syndrome write by three cycles. ``sts_row_done[s]`` and ``sts_col_done[s]`` read 0 from the second ``clk`` edge after a row with ``ing_row`` 0 for slot s is presented, and set again three cycles after the last row part or column word of the slot is written. The equal delay keeps the top from seeing a finished slot with a stale nonzero flag and granting an index on clean traffic.

@@ -59,6 +59,8 @@ The oldest block leaves on a clean slide or on a forced slide.
 - A clean slide drains B_O when index O+1 is complete and all its syndromes are zero, indices O and O+1 are withdrawn and quiet in all partitions, and all messages sent into slots O and O+1 have landed.
 - A forced slide starts when B_(O+7) starts to arrive. Index O+1 is withdrawn at once, and B_O starts to drain when O and O+1 are quiet in all partitions and all messages sent into slot O have landed. The read-out then runs ahead of the ingress of B_(O+8) in lock step, so the slide does not stall ingress.
 
+A slide counts as clean when the conditions of a clean slide hold as its drain starts, also after B_(O+7) has started to arrive, and as forced otherwise.
+
 The syndrome slot of index k is live from the start of B_k until B_(k-1) starts to drain. Updates addressed to a slot that is not live are dropped.
 
 A block leaves only after its successor has fully arrived, so a finite stream does not leave the tile by itself. On a stream without errors, the first row of B_i leaves 120 cycles after the last row of B_(i+1) has entered (latency run), so at line rate a row leaves 631 cycles after it entered. Its last block B_L leaves on a clean slide once B_(L+1) has arrived and index L+1 is clean, and at the latest on the forced slide when B_(L+7) starts to arrive. A finite stream must therefore be followed by seven further blocks, encoded in continuation of it.
@@ -96,7 +98,7 @@ Partition units
      - on ``sch_drain``, reads local rows 0 to 31 of the slot and sends eight 32-bit beats per row
    * - ``fec_issue``
      - 256 in-decode bits
-     - picks the next own row with a nonzero syndrome in a granted slot that is not in decode, and reads its syndrome
+     - picks the next own row with a nonzero syndrome in a granted slot that is not in decode, and reads its syndrome. It keeps one pointer over slot and local row, so it finishes a pass over one granted slot before it starts the next.
    * - ``fec_keyeq``
      - Peterson pipeline with a pipelined GF(2^10) inverse
      - locator and its degree, or decoder failure
@@ -166,7 +168,7 @@ An index is withdrawn at once, without waiting, in any of these cases:
 - B_(k-1) or B_k must drain.
 - It is stalled and a neighbour waits.
 
-A granted index counts as stalled when no message into either neighbouring slot has entered the crossbar for 256 cycles, because its remaining codewords then fail to decode. A neighbour waits when it is decodable, has a nonzero syndrome and is neither granted nor resting. A stalled index withdrawn for a waiting neighbour rests, and is not added again, until a message for its own slot enters the crossbar or no neighbour waits. Without this rule an index that holds only failing codewords would block both neighbours until a forced slide.
+A granted index counts as stalled when no message into either neighbouring slot has entered the crossbar for 256 cycles. Its remaining codewords then fail to decode or, behind other granted slots in a partition, have not been issued yet. A neighbour waits when it is decodable, has a nonzero syndrome and is neither granted nor resting. A stalled index withdrawn for a waiting neighbour rests, and is not added again, until a message for its own slot enters the crossbar or no neighbour waits. Without this rule an index that holds only failing codewords would block both neighbours until a forced slide. With decode_en at 1, and unless a forced slide comes first, decoding goes on until no codeword of a decodable index can be accepted.
 
 A drain waits until the scheduler has counted 96 cycles after the last row of the newest block, and the egress join lets the first row of a block into its output queue no earlier than 16 cycles after its copy of ``sch_drain``. With the register stages on the way, ``sch_drain`` rises at the earliest 101 cycles after that last row was transferred at the ingress, and the block's first row is transferred at the egress at the earliest 19 cycles after ``sch_drain``. At line rate every read-out then starts at the same point of the block interval, whether the partitions start it from idle or let it follow the previous block. The egress sends at most one row per cycle and cannot make up a late start. Without the two rules the first drain into an idle egress would set the read-out phase, and any later drain that became ready later after its newest block would find the egress idle and delay every following block. The hold covers the latest drains into an idle egress seen without it in the workload and saturate runs on seeds 1 to 12, whose ``sch_drain`` rose 42 cycles after the last row's transfer on a forced slide and 79 cycles after it on a clean slide. A read-out from idle takes 14 to 15 cycles from ``sch_drain`` to its first row on a stream without errors, which leaves the join's count 4 cycles of margin. Correction writes can delay the partitions' first reads, and the directed run once took 20 cycles. Such a late first row only sets a later phase, which the following drains still meet.
 
