@@ -423,7 +423,7 @@ Each counter is 32 bits wide, stops at 0xFFFFFFFF and is cleared by the core res
    * - 10
      - peak depth of the crossbar input queue (0 to 4), not counting the two registers in front of it
    * - 11
-     - peak depth of the row-part queue (0 to 4)
+     - peak depth of the row-part queue (0 to 8)
    * - 12
      - local data flips
    * - 13
@@ -443,7 +443,7 @@ Resets
    * - Asserted
      - Effect
    * - ``rst_n`` alone
-     - The whole tile is reset, the AXI domain included. The window is emptied, framing is lost, and counters, status and registers return to their reset values. An AXI transfer in progress is abandoned without a response. The AXI clock keeps running until the AXI domain has taken the reset at two of its edges. Then ``axil_clk`` and ``axil_clk_o`` are held low, from at most ten ``clk`` cycles after ``rst_n`` is sampled low until the core reset is released. The AXI-domain reset is stretched four ``clk`` cycles past that release, so the AXI flops take it again when the clock runs.
+     - The whole tile is reset, the AXI domain included. The window is emptied, framing is lost, and counters, status and registers return to their reset values. An AXI transfer in progress is abandoned without a response. The AXI clock keeps running until the AXI domain has taken the reset at two of its edges at which every AXI register already held its reset value. Then ``axil_clk`` and ``axil_clk_o`` are held low, from at most ten ``clk`` cycles after ``rst_n`` is sampled low until the third ``clk`` edge after the core reset is released inside the tile, at which ``axil_clk`` rises. The AXI-domain reset is stretched four ``clk`` cycles past that release, so the AXI flops take it again when the clock runs.
    * - ``axil_rst_n`` alone
      - Only the AXI domain is reset. Its registers return to their reset values, which also sets decode_en back to 1, and outstanding transfers are dropped without a response. ``axil_clk`` keeps running. Traffic, the window, framing, counters and status carry on.
    * - both
@@ -453,7 +453,7 @@ While a domain is in reset, none of its ports accepts a transfer. ``in_ready``, 
 
 Both resets are synchronised in assertion and release by two-flop synchronisers in the ``clk`` domain, and no flop has an asynchronous clear. A reset therefore takes effect in the ``clk`` domain two ``clk`` cycles after the port is sampled low, and at the partitions two cycles later. The AXI domain takes it at a rising edge of ``axil_clk``, so its ready and valid outputs are 0 within six ``clk`` cycles of the port being sampled low. ``clk`` must run while either reset is asserted. In the shift and capture modes the reset ports bypass the synchronisers.
 
-Each reset must be held low for at least 8 ``clk`` cycles, which is 4 ``axil_clk`` cycles. A core reset stops the AXI clock after six cycles of reset inside the tile, by which time the AXI domain has taken it at two of its edges, and a reset of 8 cycles is still asserted inside the tile when the clock stops. An AXI reset of 8 cycles reaches the AXI domain at four of its edges. Every other flop needs one cycle of reset.
+Each reset must be held low for at least 8 ``clk`` cycles, which is 4 ``axil_clk`` cycles. A core reset of 8 cycles reaches the AXI domain at three of its edges before the release, and the first brings every AXI register to its reset value. The clock stop counts only edges at which the AXI registers already held their reset values, so no start state, after power-up or a scan load, can stop the AXI clock before the AXI domain is reset. The release also holds the divider for one ``clk`` cycle, which gives it a known phase. An AXI reset of 8 cycles reaches the AXI domain at four of its edges. Every other flop needs one cycle of reset.
 
 Partition ports
 ---------------

@@ -88,8 +88,8 @@ Partition units
      - ``xi_`` boundary register, position lookup register, four-entry update queue
      - sends the data flip of each message to its data SRAM at once and the syndrome update, with contrib(pos), to the syndrome memory, and drives ``xi_ready``
    * - ``fec_syn_mem``
-     - ``u_syn`` wrapper, four-entry row-part queue, one read, XOR and write pipeline with bypass, 256 nonzero flags
-     - serves own updates, issue reads, column words, row parts and crossbar updates, in that priority, and drops updates to slots that are not live
+     - ``u_syn`` wrapper, eight-entry row-part queue, one read, XOR and write pipeline with bypass, 256 nonzero flags
+     - serves own updates, issue reads, column words, row parts and crossbar updates, in that priority, except that column words and row parts go ahead of issue reads while five or more row parts wait, and drops updates to slots that are not live
    * - ``fec_data_mem``
      - ``u_data_lo`` and ``u_data_hi`` wrappers, one ``fec_flip`` per SRAM with a four-entry queue of incoming flips
      - ingress writes, flip writes, egress reads and flip reads, in that priority
@@ -286,7 +286,7 @@ The port budgets follow from the decode rate. At ``CHIEN_P`` = 64 a decode takes
      - 32 own updates, 96 crossbar updates, 32 row parts (16 merged), 16 column-part words
      - 176 (160)
 
-In general the read port needs 5D + 32 accesses, the write port 4D + 48 and each data SRAM 64 + 3D, with D = ``CHIEN_P`` / 2. The read port is at its 75% occupancy limit at ``CHIEN_P`` = 64 without the merge. At ``CHIEN_P`` = 128 the read port would need 352 of 256 cycles, so any value above 64 needs these budgets derived again from a run. Under the power-virus load only 2.1% of syndromes are accepted (the 22,370,048 patterns of weight 1 to 3 out of 2^30), so the root search runs every cycle while the crossbar and the flip paths carry about 0.06 messages per cycle. The saturating run loads those paths instead.
+In general the read port needs 5D + 32 accesses, the write port 4D + 48 and each data SRAM 64 + 3D, with D = ``CHIEN_P`` / 2. The read port is at its 75% occupancy limit at ``CHIEN_P`` = 64 without the merge. At ``CHIEN_P`` = 128 the read port would need 352 of 256 cycles, so any value above 64 needs these budgets derived again from a run. Row parts and column words cannot be held back, so the issue reads give way to them. Once five row parts wait, own updates (at most one in 512 / ``CHIEN_P`` cycles) and the 16 column words of a block take at most 25 of the 32 read slots before the eight-entry queue could overflow. Under the power-virus load only 2.1% of syndromes are accepted (the 22,370,048 patterns of weight 1 to 3 out of 2^30), so the root search runs every cycle while the crossbar and the flip paths carry about 0.06 messages per cycle. The saturating run loads those paths instead.
 
 Clocks, resets and modes
 ------------------------
