@@ -100,8 +100,10 @@ module fec_clk_rst (
     end
   end
 
+  // A core reset clears it at once, so the core registers that read the AXI domain see it known
+  // while the divider is still unknown in a four-state simulation.
   always_ff @(posedge clk) begin
-    if (hold || !axil_low) begin
+    if (!core_rst_n || hold || !axil_low) begin
       axil_domain_rst_n <= core_rst_n && axil_sync_n && stretch == 3'd0;
     end
   end
