@@ -6,6 +6,13 @@ module part_tb;
   localparam int CHECK_CYCLES = 600;
   localparam int CONTROLS = 12;
 
+  // Cycles are counted from the first clk edge at which rst_n is sampled
+  // low, and the outputs are judged from cycle 6 on, through the reset and
+  // the release.
+  localparam int OUTPUT_CYCLE = 6;
+  localparam int RUN_CYCLES = RESET_CYCLES + CHECK_CYCLES;
+  localparam int COUNTER_CYCLE = RESET_CYCLES + 20;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic [2:0]   part_id = 3'd5;
@@ -88,51 +95,68 @@ module part_tb;
     endcase
   endfunction
 
-  initial begin
-    int failures;
-    int first_unknown [CONTROLS];
-    int unknown_cycles [CONTROLS];
+  int failures = 0;
+  int window_start [CONTROLS];
+  int unknown_cycles [CONTROLS];
 
-    failures = 0;
+  task automatic close_window(int index, int cycle);
+    if (window_start[index] >= 0) begin
+      $display("ERROR %s unknown in cycles %0d to %0d", control_name(index), window_start[index], cycle);
+      window_start[index] = -1;
+    end
+  endtask
+
+  initial begin
     for (int index = 0; index < CONTROLS; index++) begin
-      first_unknown[index] = -1;
+      window_start[index] = -1;
       unknown_cycles[index] = 0;
     end
 
-    repeat (RESET_CYCLES) @(posedge clk);
-    #0.1;
-    rst_n = 1'b1;
+    fork
+      begin
+        repeat (RESET_CYCLES) @(posedge clk);
+        #0.1;
+        rst_n = 1'b1;
+      end
 
-    // counters are read through cnt_data two cycles after the select
-    for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
-      @(negedge clk);
-      for (int index = 0; index < CONTROLS; index++) begin
-        if (unknown[index]) begin
-          if (first_unknown[index] < 0) begin
-            first_unknown[index] = cycle;
+      // cycle n is seen at the falling edge after clk edge n + 1
+      for (int cycle = 0; cycle < RUN_CYCLES; cycle++) begin
+        @(negedge clk);
+        for (int index = 0; index < CONTROLS && cycle >= OUTPUT_CYCLE; index++) begin
+          if (unknown[index]) begin
+            if (window_start[index] < 0) begin
+              window_start[index] = cycle;
+            end
+            unknown_cycles[index]++;
+          end else begin
+            close_window(index, cycle - 1);
           end
-          unknown_cycles[index]++;
+        end
+
+        // counters are read through cnt_data two cycles after the select
+        if (cycle >= COUNTER_CYCLE && cycle < COUNTER_CYCLE + 16 * 4) begin
+          if ((cycle - COUNTER_CYCLE) % 4 == 0) begin
+            cfg_cnt_sel = 4'((cycle - COUNTER_CYCLE) / 4);
+          end else if ((cycle - COUNTER_CYCLE) % 4 == 3 && ^cnt_data === 1'bx) begin
+            $display("ERROR counter %0d reads %h", cfg_cnt_sel, cnt_data);
+            failures++;
+          end
         end
       end
-      if (cycle >= 20 && cycle < 20 + 16 * 4) begin
-        if (cycle % 4 == 0) begin
-          cfg_cnt_sel = 4'((cycle - 20) / 4);
-        end else if (cycle % 4 == 3 && ^cnt_data === 1'bx) begin
-          $display("ERROR counter %0d reads %h", cfg_cnt_sel, cnt_data);
-          failures++;
-        end
-      end
-    end
+    join
 
     for (int index = CONTROLS - 1; index >= 0; index--) begin
+      close_window(index, RUN_CYCLES - 1);
+    end
+    for (int index = CONTROLS - 1; index >= 0; index--) begin
       if (unknown_cycles[index] != 0) begin
-        $display("ERROR %s unknown in %0d of %0d cycles, first %0d cycles after reset", control_name(index),
-                 unknown_cycles[index], CHECK_CYCLES, first_unknown[index]);
+        $display("ERROR %s unknown in %0d of %0d cycles judged from cycle %0d", control_name(index),
+                 unknown_cycles[index], RUN_CYCLES - OUTPUT_CYCLE, OUTPUT_CYCLE);
         failures++;
       end
     end
-    $display("fec_part: %0d control outputs checked for %0d cycles after reset, 16 counters read, %0d errors",
-             CONTROLS, CHECK_CYCLES, failures);
+    $display("fec_part: %0d control outputs judged from cycle %0d to %0d, reset released at %0d, 16 counters read, %0d errors",
+             CONTROLS, OUTPUT_CYCLE, RUN_CYCLES - 1, RESET_CYCLES, failures);
     $finish;
   end
 

@@ -4,12 +4,16 @@ module top_tb;
 
   localparam int RESET_CYCLES = 8;
   localparam int CHECK_CYCLES = 600;
-
-  // The core reset leaves the tile two cycles after rst_n (synchronizer),
-  // and the AXI-domain reset four cycles after that. The AXI flops take it
-  // at the next axil_clk edge, so the outputs are judged from cycle 8 on.
-  localparam int SETTLE_CYCLES = 8;
   localparam int CONTROLS = 11;
+
+  // Cycles are counted from the first clk edge at which both resets are
+  // sampled low. Ready, valid and the responses are judged from cycle 6 on,
+  // through the reset and the release. The AXI clock keeps running early in
+  // a reset and must be held low only from cycle 10, so axil_clk_o is judged
+  // from there.
+  localparam int OUTPUT_CYCLE = 6;
+  localparam int CLOCK_CYCLE = 10;
+  localparam int RUN_CYCLES = RESET_CYCLES + CHECK_CYCLES;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -83,11 +87,23 @@ module top_tb;
     endcase
   endfunction
 
+  function automatic int judged_from(int index);
+    return index == 0 ? CLOCK_CYCLE : OUTPUT_CYCLE;
+  endfunction
+
   int failures = 0;
   int reads_done = 0;
-  int first_unknown [CONTROLS];
+  int window_start [CONTROLS];
   int unknown_cycles [CONTROLS];
-  int checked = 0;
+  int judged [CONTROLS];
+  int last_cycle = -1;
+
+  task automatic close_window(int index, int cycle);
+    if (window_start[index] >= 0) begin
+      $display("ERROR %s unknown in cycles %0d to %0d", control_name(index), window_start[index], cycle);
+      window_start[index] = -1;
+    end
+  endtask
 
   task automatic axil_read(input logic [11:0] address, input logic check_value, input logic [31:0] value);
     int waited;
@@ -134,39 +150,43 @@ module top_tb;
 
   task automatic report();
     for (int index = CONTROLS - 1; index >= 0; index--) begin
+      close_window(index, last_cycle);
+    end
+    for (int index = CONTROLS - 1; index >= 0; index--) begin
       if (unknown_cycles[index] != 0) begin
-        $display("ERROR %s unknown in %0d of %0d cycles, first %0d cycles after reset", control_name(index),
-                 unknown_cycles[index], checked, first_unknown[index]);
+        $display("ERROR %s unknown in %0d of %0d cycles judged from cycle %0d", control_name(index),
+                 unknown_cycles[index], judged[index], judged_from(index));
         failures++;
       end
     end
-    $display("fec_top: %0d control outputs checked for %0d cycles after reset, %0d AXI reads, %0d errors",
-             CONTROLS, checked, reads_done, failures);
+    $display("fec_top: %0d control outputs judged from cycle %0d (axil_clk_o from %0d) to %0d, resets released at %0d, %0d AXI reads, %0d errors",
+             CONTROLS, OUTPUT_CYCLE, CLOCK_CYCLE, last_cycle, RESET_CYCLES, reads_done, failures);
     $finish;
   endtask
 
   // a read that never completes must not hang the run
   initial begin
-    #(2 * (SETTLE_CYCLES + CHECK_CYCLES));
-    $display("ERROR time-out after %0d cycles", 2 * (SETTLE_CYCLES + CHECK_CYCLES));
+    #(2 * RUN_CYCLES);
+    $display("ERROR time-out after %0d cycles", 2 * RUN_CYCLES);
     failures++;
     report();
   end
 
   initial begin
     for (int index = 0; index < CONTROLS; index++) begin
-      first_unknown[index] = -1;
+      window_start[index] = -1;
       unknown_cycles[index] = 0;
+      judged[index] = 0;
     end
-
-    // both resets at the specification's minimum length
-    repeat (RESET_CYCLES) @(posedge clk);
-    #0.1;
-    rst_n = 1'b1;
-    axil_rst_n = 1'b1;
 
     fork
       begin
+        // both resets at the specification's minimum length
+        repeat (RESET_CYCLES) @(posedge clk);
+        #0.1;
+        rst_n = 1'b1;
+        axil_rst_n = 1'b1;
+
         repeat (20) @(posedge clk);
         axil_read(12'h000, 1'b1, 32'h5FEC0001);
         axil_read(12'h004, 1'b1, 32'h00000001);
@@ -179,20 +199,25 @@ module top_tb;
         axil_read(12'h100, 1'b0, '0);
         axil_read(12'h2D4, 1'b0, '0);
       end
-      for (int cycle = 0; cycle < SETTLE_CYCLES + CHECK_CYCLES; cycle++) begin
+
+      // cycle n is seen at the falling edge after clk edge n + 1
+      for (int cycle = 0; cycle < RUN_CYCLES; cycle++) begin
         @(negedge clk);
-        if (cycle < SETTLE_CYCLES) begin
-          continue;
-        end
+        last_cycle = cycle;
         for (int index = 0; index < CONTROLS; index++) begin
+          if (cycle < judged_from(index)) begin
+            continue;
+          end
+          judged[index]++;
           if (unknown[index]) begin
-            if (first_unknown[index] < 0) begin
-              first_unknown[index] = cycle;
+            if (window_start[index] < 0) begin
+              window_start[index] = cycle;
             end
             unknown_cycles[index]++;
+          end else begin
+            close_window(index, cycle - 1);
           end
         end
-        checked++;
       end
     join
     report();
