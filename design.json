@@ -65,18 +65,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=clean",
-      "+test=correct",
-      "+test=directed",
+      "+test=clean +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=correct +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=directed +verilator+rand+reset+2 +verilator+seed+3",
       "+test=workload",
-      "+test=saturate",
-      "+test=stalls",
-      "+test=axil",
-      "+test=resets",
-      "+test=bist",
-      "+test=recover",
-      "+test=latency",
-      "+test=slides"
+      "+test=saturate +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=stalls +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=axil +verilator+rand+reset+2 +verilator+seed+380",
+      "+test=resets +powerup=core +verilator+rand+reset+2 +verilator+seed+67",
+      "+test=bist +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=recover +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=latency +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=slides +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -182,6 +182,7 @@ module fec_tb;
   clocking core_cb @(posedge clk);
     default input #1step;
     input in_ready, out_valid, out_sob, out_data;
+    input axil_clk_o, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid;
   endclocking
 
   clocking axil_cb @(posedge axil_clk_o);
@@ -194,6 +195,7 @@ module fec_tb;
 
   // run state
   string test = "clean";
+  string powerup = "both";
   int seed = 1;
   int errors = 0;
   int cycle = 0;
@@ -264,6 +266,17 @@ module fec_tb;
   realtime axil_window_end = FAR;
   realtime last_reset_time = -1.0;
   realtime last_core_reset_time = 0.0;
+  realtime last_release_time = FAR;
+  int last_release_cycle = 0;
+  bit first_edge_due = 0;
+
+  // AXI clock in a core reset
+  int core_low_cycle = 1;
+  int rises_from_cycle = 2;
+  int reset_rises = 0;
+  int clock_low_samples = 0;
+  bit clock_stop_due = 1;
+  logic axil_clock_last = 1'b0;
 
   logic [257:0] case_words [0:CASE_WORDS-1];
   row_t case_out [0:CASE_ROWS-1];
@@ -931,6 +944,11 @@ module fec_tb;
       out_held = 0;
       last_reset_time = $realtime;
       last_core_reset_time = $realtime;
+      core_low_cycle = cycle + 1;
+      rises_from_cycle = cycle > last_release_cycle + 8 && axil_reset_left == 0 ? cycle + 5 : cycle + 4;
+      clock_stop_due = 1;
+      reset_rises = 0;
+      clock_low_samples = 0;
     end else if (core_reset_left > 0) begin
       core_reset_left--;
       if (core_reset_left == 0) begin
@@ -938,6 +956,9 @@ module fec_tb;
         rst_n <= #0.05 1'b1;
         core_window_end = $realtime + 6.25 * period;
         core_clock_stop_end = $realtime + 2.25 * period;
+        last_release_time = $realtime;
+        last_release_cycle = cycle;
+        first_edge_due = 1;
         source_junk = 0;
         source_valid = 0;
         sink_discard = 0;
@@ -960,8 +981,40 @@ module fec_tb;
       if (axil_reset_left == 0) begin
         axil_rst_n <= #0.05 1'b1;
         axil_window_end = $realtime + 2.25 * period;
+        last_release_time = $realtime;
+        last_release_cycle = cycle;
+        first_edge_due = 1;
       end
     end
+
+    // AXI outputs at every clk edge of a reset, the stopped clock included
+    if (in_span($realtime, core_window_start, core_window_end) || in_span($realtime, axil_window_start, axil_window_end)) begin
+      if (core_cb.s_axil_awready || core_cb.s_axil_wready || core_cb.s_axil_arready) begin
+        fail("an AXI ready is high at a clk edge while the AXI domain is in reset");
+      end
+      if (core_cb.s_axil_bvalid || core_cb.s_axil_rvalid) begin
+        fail("bvalid or rvalid is high at a clk edge while the AXI domain is in reset");
+      end
+    end
+
+    // A core reset reaches the AXI domain at the third edge after the port
+    // is sampled low, or sooner when the domain is still in reset from an
+    // earlier reset or starts in reset at power-up. Two low samples in a row
+    // mean that the clock is held, and it must have risen twice by then.
+    if (clock_stop_due && cycle >= rises_from_cycle && core_cb.axil_clk_o && !axil_clock_last) begin
+      reset_rises++;
+    end
+    if (clock_stop_due && cycle > core_low_cycle + 2) begin
+      clock_low_samples = core_cb.axil_clk_o ? 0 : clock_low_samples + 1;
+      if (clock_low_samples == 2) begin
+        clock_stop_due = 0;
+        if (reset_rises < 2) begin
+          fail($sformatf("axil_clk_o is held after %0d rising edges in the core reset sampled from cycle %0d",
+                         reset_rises, core_low_cycle));
+        end
+      end
+    end
+    axil_clock_last = core_cb.axil_clk_o;
 
     // ports held while the core is in reset
     if (!core_seen) begin
@@ -1358,6 +1411,15 @@ module fec_tb;
       end
       if (axil_cb.s_axil_bvalid || axil_cb.s_axil_rvalid) begin
         fail("bvalid or rvalid is high while the AXI domain is in reset");
+      end
+    end
+
+    // first edge that the master sees after a reset ends
+    if (first_edge_due && now > last_release_time) begin
+      first_edge_due = 0;
+      if (axil_cb.s_axil_awready || axil_cb.s_axil_wready || axil_cb.s_axil_arready
+          || axil_cb.s_axil_bvalid || axil_cb.s_axil_rvalid) begin
+        fail("an AXI ready or valid is high at the first axil_clk_o edge after a reset");
       end
     end
 
@@ -2136,7 +2198,7 @@ module fec_tb;
     end
     wait_blocks_out(blocks_out + 4, 4000);
 
-    // both resets together at the minimum length from a random state
+    // both resets together at the minimum length in mid-traffic
     source_gap_pct = 10;
     sink_ready_pct = 90;
     queue_blocks(3, SPARSE);
@@ -2439,18 +2501,29 @@ module fec_tb;
     end
     restart_stream();
 
-    // Power-up reset of both domains. Outputs are not judged until it ends,
-    // since a gate-level run starts from a random state that the reset has
-    // not yet cleared.
-    core_reset_left = 16;
-    axil_reset_left = 16;
+    // Power-up reset, sampled low from the first clk edge. That edge comes
+    // half a period in, so the windows start a quarter period sooner than
+    // those of a later reset.
+    void'($value$plusargs("powerup=%s", powerup));
     sink_discard = 1;
+    core_reset_left = powerup == "core" ? 16 : 8;
     core_resets_begun = 1;
-    axil_resets_begun = 1;
-    core_window_start = (AXIL_HELD_AFTER + 0.75) * period;
-    clock_stop_start = (CLOCK_HELD_AFTER + 0.75) * period;
-    axil_window_start = (AXIL_HELD_AFTER + 0.75) * period;
-    wait_resets_released();
+    core_window_start = (AXIL_HELD_AFTER + 0.25) * period;
+    clock_stop_start = (CLOCK_HELD_AFTER + 0.25) * period;
+    if (powerup == "core") begin
+      // an empty AXI window, so that the monitor stops settling with the core's
+      axil_rst_n = 1'b1;
+      axil_window_end = 0.0;
+    end else begin
+      axil_reset_left = 8;
+      axil_resets_begun = 1;
+      axil_window_start = core_window_start;
+    end
+    if (test inside {"powerup", "resets"}) begin
+      access_after_reset("power-up");
+    end else begin
+      wait_resets_released();
+    end
     check_constants();
 
     case (test)
@@ -2466,6 +2539,7 @@ module fec_tb;
       "recover": run_recover();
       "latency": run_latency();
       "slides": run_slides();
+      "powerup": ;
       default: fail({"unknown test ", test});
     endcase
     finish_run();

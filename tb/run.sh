@@ -36,7 +36,7 @@ IFS='
 '
 for args in $runs; do
   IFS=$old_ifs
-  name=$(echo "$args" | tr -d '+' | tr ' ' ',')
+  name=$(echo "$args" | sed -e 's/^+//' -e 's/ +/,/g')
   log="$build/run.$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
