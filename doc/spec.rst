@@ -539,7 +539,7 @@ The counts below are from the first ORFS run of each level at ``CHIEN_P`` = 64, 
 Testbench on RTL
 ~~~~~~~~~~~~~~~~
 
-All twelve bench runs pass on RTL with ``signoff run signoff/fec_top.toml --only lock,design,bench``. Together they simulate 114,620 cycles, in 16.2 s of RTL simulation against an aim of 40 s (the bench of the throughput fix and the held-issue phase of the slides run). The sustained runs are repeated on seeds 1 to 8 by the throughput check of ``make signoff``, and every one reads 256.00 cycles per block. The workload run gave the figures below.
+All twelve bench runs pass on RTL with ``signoff run signoff/fec_top.toml --only lock,design,bench``, in 26.7 s of RTL simulation against an aim of 40 s (commit 846ea13). Every run but the workload powers up from random flop values (``+verilator+rand+reset+2``) on a seed of its own. The sustained runs are repeated on seeds 1 to 8 by the throughput check of ``make signoff``, and every one reads 256.00 cycles per block. The workload run gave the figures below.
 
 .. list-table::
    :header-rows: 1
