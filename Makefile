@@ -6,7 +6,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all test test-function test-model test-flow cases bench mutants part-early check-negative handoff
+.PHONY: all test test-function test-model test-flow cases bench mutants unit part-early check-negative handoff
 
 all: test
 
@@ -30,7 +30,11 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/fec_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/mutants
 
-test-function: test-model mutants
+# partition unit tests at CHIEN_P = 64, 32 and 128
+unit:
+	tests/unit/run_part.sh
+
+test-function: test-model mutants unit
 
 # placement of the partition, the top on its abstract, the floorplan checks
 # and the early sign-off of both levels

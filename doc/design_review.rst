@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Findings DR-1 to DR-13 come from that review, and DR-14 to DR-17 from a second reading of the plan. DR-18 was found during design, by reasoning and in a unit test of the partition. The specification carries each fix. Bench runs are named by their test names (clean, correct, directed, workload, saturate, stalls, axil, resets, bist, recover, latency). "Passes on RTL" refers to the bench results in the specification, section Measured figures. A row marked "not run yet" is covered only by the first full pass through sign-off, which has not been made.
+The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Findings DR-1 to DR-13 come from that review, and DR-14 to DR-17 from a second reading of the plan. DR-18 was found during design, by reasoning and in a unit test of the partition, and DR-20 and DR-21 in the design after its layout. The specification carries each fix. Bench runs are named by their test names (clean, correct, directed, workload, saturate, stalls, axil, resets, bist, recover, latency). "Passes on RTL" refers to the bench results in the specification, section Measured figures. A row marked "not run yet" is covered only by the first full pass through sign-off, which has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,13 @@ The plan was reviewed before design work by working concrete cases through it an
      - The first drain into an idle egress sets the read-out phase, and the egress sends at most one row per cycle. A later drain that becomes ready later after its newest block finds the egress idle, and every following block leaves later by the difference (3 to 27 cycles in the workload run on seed 2). Workload and saturate read 256.00 cycles per block on seed 1 but up to 256.24 on seeds 2 to 8 and 256.59 on seed 12, against 256.
      - A drain waits until 96 cycles after the last row of the newest block, and the egress join holds the first row of a block until 16 cycles after its copy of the drain, so that read-outs start at one point of the block interval (Scheduler). The latency of a block on a stream without errors rises from 45 to 120 cycles after its successor's last row (latency run).
      - workload and saturate on seeds 1 to 8 in the throughput step of make signoff, which fails above 256.00 cycles per block or without a figure, and fails at 255.00 in its negative step. All 16 runs read 256.00 on RTL, against 10 of 16 over 256.00 before the fix. The clean run checks that every block leaves at the same delay after its successor.
+   * - DR-20
+     - high
+     - At ``CHIEN_P`` = 128 a partition with a backlog issues a decode every 4 cycles, and each takes an issue read and an own update on the register file's read port ahead of column words and row parts. Where decodes run across a block boundary, the 16 column words take more than 30 cycles, five row parts wait in a four-entry queue, and the fifth overwrites the oldest. The stored syndromes then no longer match the data.
+     - The row-part queue holds eight, and from five waiting, column words and row parts go ahead of issue reads. Before the queue could overflow, own updates and column words take at most 25 of its 32 read slots (Port budgets). The overflow assertion allows a push into a full queue that pops in the same cycle.
+     - the partition unit tests boundary (decodes from a backlog across block boundaries, stored syndromes against the data's) and toggle (decode_en toggled with two slots granted) at ``CHIEN_P`` = 32, 64 and 128. Both fail at 128 before the fix and pass after it (``make unit``, in CI). After it the queue holds at most five row parts in these runs, so a push into a full queue that pops in the same cycle is not exercised. The workload run keeps 255 decodes per block interval at 64.
+   * - DR-21
+     - medium
+     - The AXI clock's stop line was cleared only while the core reset was released. A line that powered up, or was left by a scan load, holding ones stopped the divider as soon as the core reset was seen, before the AXI domain had taken an edge of it, and ``s_axil_bvalid`` and ``s_axil_rvalid`` could read 1 through the reset and at the master's first edge after it.
+     - The stop counts AXI edges in reset at which every AXI register already held its reset value, and restarts while one does not. The release holds the divider for one cycle, which gives it a known phase, and a core reset clears the AXI-domain reset register at once (Ports and registers, section Resets).
+     - every bench run but the workload powers up from random flop values on its own seed. The resets run (core reset alone for 16 cycles) and the axil run (both resets for 8 cycles) use seeds whose start states stopped the clock early before the fix, and the bench checks the AXI ready and valid outputs at every clk edge of a reset, at the master's first AXI edge after it, and two AXI edges before the clock is held. Passes on RTL.

@@ -743,6 +743,440 @@ module part_tb;
     bist_run(3'b000, 4000);
   endtask
 
+  // staircase stream, driven as the top drives a partition
+  localparam logic [30:0] GENERATOR = 31'h50a91113;
+
+  bit           streaming = 1'b0;
+  int           grant_limit;
+  logic [29:0]  contrib_table [512];
+  logic [29:0]  parity_table [482];
+  logic [29:0]  column_part [8][32];
+  logic [29:0]  row_part [8][32];
+  logic [29:0]  expected_syn [8][32];
+  logic [255:0] expected_row [8][32];
+  logic [7:0]   sent_count [8];
+  logic [7:0]   landed_elsewhere [8];
+  bit           retired [8];
+  message_t     pending [$];
+  int           elsewhere_due [$];
+  logic [2:0]   elsewhere_slot [$];
+  logic [255:0] readout_rows [$];
+  int           readout_beat;
+  int           deepest;
+  int           full_pushes;
+  int           drains;
+
+  // ingress events, taken by the scheduler at the next falling edge
+  bit         block_started;
+  logic [2:0] started_slot;
+  bit         block_ended;
+
+  // every message carries one root of a decode, whose own update removes its contribution
+  task automatic take_root(input message_t message);
+    int source_slot;
+    int local_row;
+    int column;
+    if (message.pos < 256) begin
+      source_slot = (int'(message.slot) + 7) % 8;
+      local_row = int'(message.pos) / 8;
+      column = 8*int'(message.row) + int'(message.dest);
+      check(int'(message.pos) % 8 == int'(part_id), $sformatf("message %h names a row of another partition", message));
+      expected_syn[source_slot][local_row] ^= contrib_table[256 + column];
+      expected_row[source_slot][local_row][column] ^= 1'b1;
+    end else begin
+      source_slot = (int'(message.slot) + 1) % 8;
+      local_row = (int'(message.pos) - 256) / 8;
+      expected_syn[source_slot][local_row] ^= contrib_table[8*int'(message.row) + int'(message.dest)];
+    end
+  endtask
+
+  task automatic take_landing(input message_t message);
+    if (sch_live[message.slot]) begin
+      expected_syn[message.slot][message.row] ^= contrib_table[message.pos];
+    end
+    if (message.pos >= 256) begin
+      expected_row[message.slot][message.row][message.pos - 256] ^= 1'b1;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (streaming && rst_n) begin
+      if (ing_valid) begin
+        if (ing_row == 8'd0) begin
+          for (int m = 0; m < 32; m++) begin
+            expected_syn[ing_slot][m] = column_part[ing_slot][m];
+          end
+          block_started = 1'b1;
+          started_slot = ing_slot;
+        end
+        if (ing_row[2:0] == part_id) begin
+          expected_syn[ing_slot][ing_row[7:3]] ^= row_part[ing_slot][ing_row[7:3]];
+          expected_row[ing_slot][ing_row[7:3]] = ing_data;
+        end
+        if (ing_row == 8'd255) begin
+          block_ended = 1'b1;
+        end
+      end
+
+      if (xi_valid && xi_ready) begin
+        take_landing(pending.pop_front());
+      end
+
+      // messages to other partitions land there four cycles after leaving
+      while (elsewhere_due.size() > 0 && elsewhere_due[0] <= cycle) begin
+        void'(elsewhere_due.pop_front());
+        landed_elsewhere[elsewhere_slot.pop_front()]++;
+      end
+      if (xo_valid && xo_ready) begin
+        if (xo_dest == part_id) begin
+          pending.push_back({xo_dest, xo_slot, xo_row, xo_pos});
+        end else begin
+          elsewhere_due.push_back(cycle + 4);
+          elsewhere_slot.push_back(xo_slot);
+        end
+        sent_count[xo_slot]++;
+        take_root({xo_dest, xo_slot, xo_row, xo_pos});
+      end
+
+      if (egr_valid && egr_ready) begin
+        if (readout_rows.size() == 0) begin
+          check(1'b0, "beat without a drain");
+        end else begin
+          check(egr_data == readout_rows[0][32*(readout_beat % 8) +: 32], $sformatf("read-out beat %0d is %h, expected %h", readout_beat, egr_data, readout_rows[0][32*(readout_beat % 8) +: 32]));
+          if (readout_beat % 8 == 7) begin
+            void'(readout_rows.pop_front());
+          end
+          readout_beat = (readout_beat + 1) % 256;
+        end
+      end
+
+      deepest = int'(dut.u_syn_mem.queue_depth) > deepest ? int'(dut.u_syn_mem.queue_depth) : deepest;
+      if (dut.u_syn_mem.part_valid && dut.u_syn_mem.queue_full) begin
+        full_pushes++;
+        $display("row part pushed into the full queue at cycle %0d, %s", cycle, dut.u_syn_mem.queue_pop ? "with a pop" : "without a pop");
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (streaming) begin
+      xi_valid = pending.size() > 0;
+      if (pending.size() > 0) begin
+        xi_slot = pending[0].slot;
+        xi_row = pending[0].row;
+        xi_pos = pending[0].pos;
+      end
+    end
+  end
+
+  function automatic logic [29:0] row_part_of(input logic [255:0] row);
+    logic [29:0] sum;
+    sum = '0;
+    for (int c = 0; c < 256; c++) begin
+      if (row[c]) begin
+        sum ^= contrib_table[256 + c];
+      end
+    end
+    return sum;
+  endfunction
+
+  // stored syndromes against the model, and the model against the data
+  function automatic bit slot_matches(input int slot, input string when);
+    bit same;
+    same = 1'b1;
+    for (int l = 0; l < 32; l++) begin
+      logic [29:0] data_syndrome;
+      data_syndrome = row_part_of(expected_row[slot][l]) ^ column_part[slot][l];
+      if (stored_syndrome(slot, l) != expected_syn[slot][l] || expected_syn[slot][l] != data_syndrome) begin
+        $display("FAIL %0d: %s, syndrome (%0d, %0d) is %h, expected %h, the data gives %h", cycle, when, slot, l, stored_syndrome(slot, l), expected_syn[slot][l], data_syndrome);
+        same = 1'b0;
+      end
+    end
+    return same;
+  endfunction
+
+  // the scheduler
+  logic [7:0] present;
+  logic [7:0] armed;
+  int         holdoff [8];
+  int         oldest;
+  int         since_end;
+
+  always @(negedge clk) begin
+    logic [7:0] settled;
+    logic [7:0] quiet_ok;
+    logic [7:0] complete;
+    logic [7:0] columns_in;
+    logic [7:0] eligible;
+    int         second;
+    int         withdraw;
+    int         add;
+    bit         drain;
+
+    if (streaming) begin
+      sch_drain = 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        settled[s] = sent_count[s] == sts_landed[8*s +: 8] + landed_elsewhere[s];
+        quiet_ok[s] = sts_quiet[s] && holdoff[s] == 0;
+        complete[s] = armed[s] && sts_row_done[s];
+        columns_in[s] = armed[s] && sts_col_done[s];
+      end
+      for (int s = 0; s < 8; s++) begin
+        eligible[s] = present[s] && present[(s + 7) % 8] && s != oldest && complete[s] && columns_in[(s + 1) % 8]
+                   && sts_nz[s] && !sch_grant[s] && !sch_grant[(s + 7) % 8] && !sch_grant[(s + 1) % 8]
+                   && quiet_ok[(s + 7) % 8] && quiet_ok[(s + 1) % 8] && settled[s];
+      end
+
+      // withdrawal when clean, ahead of any addition
+      withdraw = -1;
+      add = -1;
+      for (int i = 7; i >= 0; i--) begin
+        if (sch_grant[(oldest + i) % 8] && !sts_nz[(oldest + i) % 8]) begin
+          withdraw = (oldest + i) % 8;
+        end
+      end
+
+      // clean slide
+      second = (oldest + 1) % 8;
+      drain = since_end >= 96 && readout_rows.size() == 0 && present != '0
+           && !sch_grant[oldest] && !sch_grant[second] && quiet_ok[oldest] && quiet_ok[second] && settled[oldest]
+           && present[second] && complete[second] && columns_in[second] && !sts_nz[second] && settled[second];
+
+      if (withdraw < 0 && !drain && $countones(sch_grant) < grant_limit) begin
+        for (int i = 7; i >= 0; i--) begin
+          if (eligible[(oldest + i) % 8]) begin
+            add = (oldest + i) % 8;
+          end
+        end
+      end
+
+      for (int s = 0; s < 8; s++) begin
+        if (s == withdraw) begin
+          sch_grant[s] = 1'b0;
+          holdoff[s] = 12;
+        end else if (holdoff[s] > 0) begin
+          holdoff[s]--;
+        end
+        if (s == add) begin
+          sch_grant[s] = 1'b1;
+        end
+        if (!sts_row_done[s] && !sts_col_done[s]) begin
+          armed[s] = 1'b1;
+        end
+      end
+
+      // The two slots that die with the block are compared now, because updates into them are dropped from here on.
+      if (drain) begin
+        check(slot_matches(oldest, "at its drain"), $sformatf("slot %0d differs at its drain", oldest));
+        check(slot_matches(second, "at the drain of the block before"), $sformatf("slot %0d differs at the drain of slot %0d", second, oldest));
+        retired[oldest] = 1'b1;
+        retired[second] = 1'b1;
+        for (int l = 0; l < 32; l++) begin
+          readout_rows.push_back(expected_row[oldest][l]);
+        end
+        sch_drain = 1'b1;
+        sch_drain_slot = 3'(oldest);
+        sch_live[oldest] = 1'b0;
+        sch_live[second] = 1'b0;
+        present[oldest] = 1'b0;
+        oldest = second;
+        drains++;
+      end
+
+      if (block_started) begin
+        sch_live[started_slot] = 1'b1;
+        armed[started_slot] = 1'b0;
+        present[started_slot] = 1'b1;
+        block_started = 1'b0;
+      end
+      if (block_ended) begin
+        since_end = 0;
+        block_ended = 1'b0;
+      end else begin
+        since_end++;
+      end
+    end
+  end
+
+  task automatic build_stream(input int blocks);
+    logic [29:0] power;
+    int          id;
+    id = int'(part_id);
+
+    for (int j = 0; j < 512; j++) begin
+      contrib_table[j] = syn_contrib(j);
+    end
+    power = 30'd1;
+    for (int e = 0; e < 512; e++) begin
+      if (e >= 30) begin
+        parity_table[511 - e] = power;
+      end
+      power = power[29] ? {power[28:0], 1'b0} ^ GENERATOR[29:0] : {power[28:0], 1'b0};
+    end
+
+    // systematic encoding, with the block before the first taken as zero
+    for (int b = 0; b < blocks; b++) begin
+      for (int r = 0; r < 256; r++) begin
+        logic [29:0]  parity;
+        logic [255:0] row;
+        row = random_row();
+        parity = '0;
+        for (int j = 0; j < 256; j++) begin
+          if (b > 0 && block[b - 1][j][r]) begin
+            parity ^= parity_table[j];
+          end
+        end
+        for (int c = 0; c < 226; c++) begin
+          if (row[c]) begin
+            parity ^= parity_table[256 + c];
+          end
+        end
+        for (int t = 0; t < 30; t++) begin
+          row[255 - t] = parity[t];
+        end
+        block[b][r] = row;
+      end
+    end
+
+    for (int b = 0; b < blocks; b++) begin
+      for (int l = 0; l < 32; l++) begin
+        logic [29:0] sum;
+        sum = row_part_of(block[b][8*l + id]);
+        for (int j = 0; j < 256 && b > 0; j++) begin
+          if (block[b - 1][j][8*l + id]) begin
+            sum ^= contrib_table[j];
+          end
+        end
+        check(sum == '0, $sformatf("encoded codeword (%0d, %0d) has syndrome %h", b, 8*l + id, sum));
+      end
+    end
+
+    // errors in the own rows of all but the first and the last block, in columns of other partitions
+    for (int b = 1; b < blocks - 1; b++) begin
+      for (int l = 0; l < 32; l++) begin
+        int count;
+        int columns [$];
+        count = $urandom_range(1, 2);
+        while (columns.size() < count) begin
+          int c;
+          c = $urandom_range(255);
+          if (c % 8 != id && !(c inside {columns})) begin
+            columns.push_back(c);
+            block[b][8*l + id][c] ^= 1'b1;
+          end
+        end
+      end
+    end
+
+    for (int b = 0; b < blocks; b++) begin
+      for (int l = 0; l < 32; l++) begin
+        row_part[b][l] = row_part_of(block[b][8*l + id]);
+        column_part[b][l] = '0;
+        for (int c = 0; c < 256; c++) begin
+          if (b > 0 && block[b - 1][c][8*l + id]) begin
+            column_part[b][l] ^= contrib_table[c];
+          end
+        end
+      end
+    end
+  endtask
+
+  // Blocks enter at line rate. With a period of 0 decodes run from row 160 of blocks 3 to 5 to row 48 of the
+  // next block, otherwise cfg_decode_en changes every period cycles from the first cycle given.
+  task automatic stream_case(input int blocks, input int limit, input int first_toggle, input int period);
+    int quiet_for;
+    int waited;
+
+    loopback = 1'b0;
+    reset_dut(3'd0);
+    build_stream(blocks);
+    sent.delete();
+    done_cycle.delete();
+    pending.delete();
+    elsewhere_due.delete();
+    elsewhere_slot.delete();
+    readout_rows.delete();
+    for (int s = 0; s < 8; s++) begin
+      sent_count[s] = '0;
+      landed_elsewhere[s] = '0;
+      retired[s] = 1'b0;
+      holdoff[s] = 0;
+    end
+    present = '0;
+    armed = '0;
+    oldest = 0;
+    since_end = 96;
+    readout_beat = 0;
+    deepest = 0;
+    full_pushes = 0;
+    drains = 0;
+    block_started = 1'b0;
+    block_ended = 1'b0;
+    grant_limit = limit;
+    streaming = 1'b1;
+
+    for (int b = 0; b < blocks; b++) begin
+      for (int r = 0; r < 256; r++) begin
+        if (period == 0) begin
+          if (r == 160 && b >= 3 && b <= 5) begin
+            cfg_decode_en = 1'b1;
+          end
+          if (r == 48 && b >= 4) begin
+            cfg_decode_en = 1'b0;
+          end
+        end else if (256*b + r >= first_toggle && (256*b + r - first_toggle) % period == 0) begin
+          cfg_decode_en = !cfg_decode_en;
+        end
+        send_row(b, r, 0);
+      end
+    end
+    cfg_decode_en = 1'b0;
+
+    quiet_for = 0;
+    waited = 0;
+    while (quiet_for < 300 && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+      quiet_for = sts_idle && pending.size() == 0 && readout_rows.size() == 0 ? quiet_for + 1 : 0;
+    end
+    streaming = 1'b0;
+    xi_valid = 1'b0;
+    check(quiet_for >= 300, "partition did not settle");
+
+    $display("%0d blocks, %0d decodes, %0d messages, %0d drains, row part queue up to %0d, %0d pushes into the full queue",
+             blocks, done_cycle.size(), sent.size(), drains, deepest, full_pushes);
+    for (int s = 0; s < blocks; s++) begin
+      if (!retired[s]) begin
+        logic any;
+        any = 1'b0;
+        check(slot_matches(s, "at the end"), $sformatf("slot %0d differs at the end", s));
+        for (int l = 0; l < 32; l++) begin
+          check(dut.u_syn_mem.nonzero[32*s + l] == (expected_syn[s][l] != '0), $sformatf("nonzero flag (%0d, %0d)", s, l));
+          any = any || expected_syn[s][l] != '0;
+        end
+        check(sts_nz[s] == any, $sformatf("sts_nz[%0d] is %b, expected %b", s, sts_nz[s], any));
+      end
+      for (int l = 0; l < 32; l++) begin
+        logic [255:0] stored;
+        for (int c = 0; c < 256; c++) begin
+          stored[c] = stored_bit(s, l, c);
+        end
+        check(stored == expected_row[s][l], $sformatf("data row (%0d, %0d) differs in columns %h", s, l, stored ^ expected_row[s][l]));
+      end
+    end
+    sch_grant = '0;
+  endtask
+
+  // decodes from a backlog across the start of block 6
+  task automatic test_boundary();
+    stream_case(7, 3, 0, 0);
+  endtask
+
+  // at most two slots granted, cfg_decode_en toggled every 250 cycles from cycle 880
+  task automatic test_toggle();
+    stream_case(7, 2, 880, 250);
+  endtask
+
   initial begin
     string name;
     if (!$value$plusargs("test=%s", name)) begin
@@ -766,6 +1200,12 @@ module part_tb;
     end
     if (name == "bist" || name == "all") begin
       test_bist();
+    end
+    if (name == "boundary" || name == "all") begin
+      test_boundary();
+    end
+    if (name == "toggle" || name == "all") begin
+      test_toggle();
     end
     if (errors == 0) begin
       $display("PASS part_tb %s CHIEN_P=%0d", name, CHIEN_P);

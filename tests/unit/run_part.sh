@@ -2,18 +2,19 @@
 set -e
 
 cd "$(dirname "$0")/../.."
-build=build/unit_part
+build=${BUILD_DIR:-build/unit_part}
 mkdir -p "$build"
 kit=$FLOW_HOME/platforms/asap7
 cells=$kit/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-rtl="rtl/common/fec_pkg.sv rtl/common/fec_clkgate.sv rtl/common/fec_sram_data.sv rtl/common/fec_sram_syn.sv
-  rtl/part/fec_part_fifo.sv rtl/part/fec_part_ingress.sv rtl/part/fec_row_syn.sv rtl/part/fec_col_syn.sv
-  rtl/part/fec_syn_mem.sv rtl/part/fec_xi_in.sv rtl/part/fec_flip.sv rtl/part/fec_data_mem.sv
-  rtl/part/fec_egress.sv rtl/part/fec_issue.sv rtl/part/fec_keyeq.sv rtl/part/fec_chien.sv
-  rtl/part/fec_corr.sv rtl/part/fec_part_status.sv rtl/part/fec_part_cnt.sv rtl/part/fec_part_bist.sv
-  rtl/part/fec_part.sv"
-macros="rtl/macros/fakeram_256x128.sv rtl/macros/fakeregfile_128x64.sv"
+rtl_root=${RTL_ROOT:-rtl}
+rtl=$(for file in common/fec_pkg.sv common/fec_clkgate.sv common/fec_sram_data.sv common/fec_sram_syn.sv \
+  part/fec_part_fifo.sv part/fec_part_ingress.sv part/fec_row_syn.sv part/fec_col_syn.sv \
+  part/fec_syn_mem.sv part/fec_xi_in.sv part/fec_flip.sv part/fec_data_mem.sv \
+  part/fec_egress.sv part/fec_issue.sv part/fec_keyeq.sv part/fec_chien.sv \
+  part/fec_corr.sv part/fec_part_status.sv part/fec_part_cnt.sv part/fec_part_bist.sv \
+  part/fec_part.sv; do printf '%s/%s ' "$rtl_root" "$file"; done)
+macros="$rtl_root/macros/fakeram_256x128.sv $rtl_root/macros/fakeregfile_128x64.sv"
 
 synth() {
   lib=$kit/lib/NLDM
@@ -60,6 +61,8 @@ cat > "$build/lint.vlt" <<'CONFIG'
 lint_off -file "*/platforms/asap7/*"
 lint_off -rule UNUSEDSIGNAL -file "*/fec_part.sv" -match "*scan_in*"
 lint_off -rule UNUSEDSIGNAL -file "*/fec_syn_mem.sv" -match "*rf_rdata*"
+// the simulation-only checking flags start at 0 and are set by the first reset, so checks begin there
+lint_off -rule PROCASSINIT -file "*/part/*" -match "*: 'checking'"
 CONFIG
 verilator --lint-only --quiet -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-SPECIFYIGN --timescale 1ns/1ps \
   --top-module fec_part "$build/lint.vlt" $rtl $macros "$cells"
@@ -72,10 +75,10 @@ for width in ${CHIEN_WIDTHS:-64 32 128}; do
     --top-module part_tb -GCHIEN_P="$width" \
     -Mdir "$build/obj_p$width" \
     $rtl $macros "$cells" tests/unit/part_tb.sv > "$build/build_p$width.log" 2>&1
-  for test in decode burst crossbar columns egress bist; do
+  for test in ${PART_TESTS:-decode burst crossbar columns egress bist boundary toggle}; do
     log="$build/part_${test}_p$width.log"
     "$build/obj_p$width/Vpart_tb" +test="$test" > "$log" 2>&1 || true
-    if grep -q '^PASS' "$log"; then
+    if grep -q '^PASS' "$log" && ! grep -q '%Error' "$log"; then
       grep '^PASS' "$log"
     else
       echo "FAIL $test CHIEN_P=$width, see $log"
