@@ -30,7 +30,7 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/fec_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/mutants
 
-# partition unit tests at CHIEN_P = 64, 32 and 128
+# partition unit tests at CHIEN_P = 64, 32 and 128, and the syndrome memory's queue tests
 unit:
 	tests/unit/run_part.sh
 

@@ -111,7 +111,7 @@ The plan was reviewed before design work by working concrete cases through it an
      - high
      - At ``CHIEN_P`` = 128 a partition with a backlog issues a decode every 4 cycles, and each takes an issue read and an own update on the register file's read port ahead of column words and row parts. Where decodes run across a block boundary, the 16 column words take more than 30 cycles, five row parts wait in a four-entry queue, and the fifth overwrites the oldest. The stored syndromes then no longer match the data.
      - The row-part queue holds eight, and from five waiting, column words and row parts go ahead of issue reads. Before the queue could overflow, own updates and column words take at most 25 of its 32 read slots (Port budgets). The overflow assertion allows a push into a full queue that pops in the same cycle.
-     - the partition unit tests boundary (decodes from a backlog across block boundaries, stored syndromes against the data's) and toggle (decode_en toggled with two slots granted) at ``CHIEN_P`` = 32, 64 and 128. Both fail at 128 before the fix and pass after it (``make unit``, in CI). After it the queue holds at most five row parts in these runs, so a push into a full queue that pops in the same cycle is not exercised. The workload run keeps 255 decodes per block interval at 64.
+     - the partition unit tests boundary (decodes from a backlog across block boundaries, stored syndromes against the data's) and toggle (decode_en toggled with two slots granted) at ``CHIEN_P`` = 32, 64 and 128. Both fail at 128 before the fix and pass after it (``make unit``, in CI). After it the queue holds at most five row parts in these runs. The syndrome memory's own tests ``priority`` (issue reads requested in every cycle beside own updates, column words and row parts) and ``fullpop`` (row parts pushed into a full queue that pops) check that every row part is written once and the register file holds the expected syndromes; ``priority`` fails without the priority from five waiting, ``fullpop`` with the assertion's former form, and both on the RTL before the fix. The workload run keeps 255 decodes per block interval at 64.
    * - DR-21
      - medium
      - The AXI clock's stop line was cleared only while the core reset was released. A line that powered up, or was left by a scan load, holding ones stopped the divider as soon as the core reset was seen, before the AXI domain had taken an edge of it, and ``s_axil_bvalid`` and ``s_axil_rvalid`` could read 1 through the reset and at the master's first edge after it.

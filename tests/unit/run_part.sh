@@ -87,4 +87,20 @@ for width in ${CHIEN_WIDTHS:-64 32 128}; do
   done
 done
 
+# the syndrome memory's row-part queue alone
+verilator --binary --timing -j 4 --quiet --timescale 1ns/1ps -Wno-fatal \
+  --top-module syn_mem_tb -Mdir "$build/obj_syn_mem" \
+  "$rtl_root/part/fec_part_fifo.sv" "$rtl_root/part/fec_syn_mem.sv" "$rtl_root/macros/fakeregfile_128x64.sv" \
+  tests/unit/syn_mem_tb.sv > "$build/build_syn_mem.log" 2>&1
+for test in ${SYN_MEM_TESTS:-priority fullpop}; do
+  log="$build/syn_mem_$test.log"
+  "$build/obj_syn_mem/Vsyn_mem_tb" +test="$test" > "$log" 2>&1 || true
+  if grep -q '^PASS' "$log" && ! grep -q '%Error' "$log"; then
+    grep '^PASS' "$log"
+  else
+    echo "FAIL syn_mem $test, see $log"
+    status=1
+  fi
+done
+
 exit $status
