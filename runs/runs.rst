@@ -63,6 +63,7 @@ fec_top   tenth run, input margin      sign-off    +10.1      0         +9.1    
 fec_part  run 9, clock entry buffer    sign-off    +12.8      0         +2.5       0         0     6,424       46,259     ``fec_part_clock_entry.rst``
 fec_part  run 10, 35% slew margin      sign-off    +10.1      0         +2.6       0         0     6,438       46,323     ``fec_part_clock_entry.rst``
 fec_top   eleventh run, entry buffer   sign-off    +12.1      0         +9.5       0         open  6,022       34,330     ``fec_top_eleventh_route.rst``
+fec_part  run 11, eight-entry queue    sign-off    +11.4      0         +6.4       0         0     6,566       47,438     ``fec_part_row_queue.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2
