@@ -3,7 +3,7 @@ Integration notes
 
 The DSP carries four staircase decoder tiles for its 800G line. Each tile is the hardened block ``fec_top``, a 599.872 x 299.936 um rectangle in ASAP7 that contains eight copies of the hardened partition ``fec_part`` (``u_part0`` to ``u_part7``, 139.968 x 118.260 um each) in two rows on either side of a 40 um spine. Ingress enters at the west end of the spine and egress leaves at its east end. The clock, reset, AXI4-Lite and test ports are on the south edge, with ``clk`` at the southwest corner. The tile takes its supply only from the bump array over it. The behaviour at the ports and the registers is given in Ports and registers, and the floorplan, clocking and budgets in the specification.
 
-The tile is not signed off. The partition passed sign-off in its runs 8 and 10, and top run 10, built on partition run 8, passes sign-off, but the project's flat timing check through both levels misses hold by 1.2 ps inside four partitions (section Sign-off status). Every figure below names the run that produced it.
+The tile is not signed off. The partition of the current RTL passes sign-off (partition run 11). The top has not been laid out on it: top runs 10 and 11 were built on the RTL before the eight-entry row-part queue and the AXI clock stop of Ports and registers, section Resets, and top run 10, which passed sign-off, misses flat hold by 1.2 ps inside four partitions (section Sign-off status). Every figure below names the run that produced it.
 
 Ports and budgets
 -----------------
@@ -372,6 +372,8 @@ Sign-off status
      - SIGNOFF FAIL on ``electrical``: 28 scan enable pins of the egress lane registers over the 320 ps slew limit at SS (worst 361.6 ps; 68 pins at FF, 385.0 ps). Setup +12.1 ps at SS, hold +9.5 ps at FF; ``clocks``, ``ir``, ``lvs``, ``routing`` and ``power`` pass. Not handed off.
    * - top run 11, flat timing
      - Hold passes in every mode (+2.6 ps at FF); setup misses by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, which the views pass at +39.1 ps. ``clk`` insertion 555.0 ps, skew 84.0 ps at SS.
+   * - partition run 11, ``signoff run`` (eight-entry row-part queue)
+     - SIGNOFF PASS, 28 checks, with its record renewed. Setup +11.4 ps at SS, hold +6.4 ps at FF, clock insertion 230.4 ps, skew 30.1 ps, IR 0.336%, DRC and LVS clean, 44.75 mW. No top has been built on it.
 
 Memory BIST was run in simulation on the partition's final netlist by sign-off's ``gatesim`` check (partition run 8), and the same check passed at the top in runs 7 and 10. The top's sign-off of run 10 read the partition's timing views written from sign-off's extraction of partition run 8, the same extraction that the hand-off views and the flat timing check use.
 
