@@ -89,4 +89,11 @@ bench are eight: 2 (``u_issue.upper_q``), 4 (``live[6]`` stuck at 1), 11
 102 (``u_issue`` slot pick) and 104 (``u_chien.held_fail``); none is
 argued equivalent here, and they want better tests.
 
+On the final netlist alone, ``tests/scan/run.sh build/fec_part/final.v``
+shifted all four chains as traced in the netlist (1,628 flops in chain 3),
+and ``tests/xsim/run.sh build/fec_part/final.v`` read the 12 control
+outputs known from cycle 6 to 607 with 16 counters read; with
+``--negative`` each fails on its bad copy (a cut and a swap in the chains;
+``xi_ready`` register without reset).
+
 No top has yet been built on these views.

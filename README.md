@@ -33,6 +33,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | partition outline | 16,553 um2 | 139.968 x 118.260 um, 58.9% utilization | partition run 11 |
 | instances per partition | at most 72,000 without buffers and ties (48,000 planned; the plan's first estimate 24,000) | 42,283 without buffers and ties; 47,438 placed cells and 1,942 taps; 46,426 cells after synthesis | partition run 11, `signoff run` (`size`) |
 | partition gate-level bench, coverage, mutants | every run; 90%, 90%; 85%, 70% | gatesim 24 of 24 items; lines 100%, branches 99.49%; mutants 86.7% (26 of 30), 80% (16 of 20) | partition run 11, `signoff run` |
+| partition scan shift and four-state simulation, final netlist | every chain; no unknown control output from six cycles after the reset is sampled low | 4 chains shift as traced; 12 control outputs known from cycle 6 to 607; each check fails on its bad copy | partition run 11, `tests/scan/run.sh` and `tests/xsim/run.sh` with the partition netlist alone |
 | top sign-off | SIGNOFF PASS | not run on the current RTL. Top run 11 (RTL before f6cc26b): FAIL, 30 checks pass, failed `electrical` (28 scan enable pins over at SS, worst 361.6 ps against 320 ps); setup +12.1 ps at SS, hold +9.5 ps at FF, IR 1.80%, 380.92 mW | top run 11, commit 1731f8f |
 | top outline | 179,924 um2 | 599.872 x 299.936 um, channels 8.0 um and 10.708 um at the south and north edges | top run 4, `make top-check` |
 | core clock, flat timing at SS and FF, every mode | 889 ps, 0 ps slack | not run on the current RTL. Top run 11: hold +2.6 ps at FF in every mode; setup -7.5 ps at SS in func and capture on `u_part7` and `u_part3` `u_ingress/row_data[59]` | top run 11, `flow/check/flat_timing.sh` |
