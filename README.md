@@ -18,7 +18,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput under the power-virus load | at most 256 cycles per block | 256.00 cycles per block on seeds 1 to 8 in the workload and saturating runs; decoder busy 99.91%, 255.1 decodes per block interval | `tests/throughput/run.sh`, commit f6cc26b; sign-off bench, commit 4561eb8 |
+| throughput under the power-virus load | at most 256 cycles per block | 256.00 cycles per block on seeds 1 to 8 in the workload and saturating runs; decoder busy 99.91%, 255.1 decodes per block interval | `tests/throughput/run.sh`, commit 6196825; sign-off bench, commit 4561eb8 |
 | egress latency, stream without errors | stated | 120 cycles from the successor's last row | sign-off bench, commit 4561eb8 |
 | bench on RTL | every run passes | 15 of 15 items pass, every run but the workload from random power-up flop values | `make mutants`, commit 4561eb8 |
 | partition unit tests at `CHIEN_P` = 32, 64, 128 | every test passes | 8 tests at each width pass, among them `boundary` and `toggle`, which fail at 128 on the RTL of commit b89e36c; the syndrome memory's `priority` and `fullpop` pass, and fail on that RTL | `make unit`, commit 6d4b8b3 |
