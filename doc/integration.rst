@@ -373,7 +373,7 @@ Sign-off status
    * - top run 11, flat timing
      - Hold passes in every mode (+2.6 ps at FF); setup misses by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, which the views pass at +39.1 ps. ``clk`` insertion 555.0 ps, skew 84.0 ps at SS.
    * - partition run 11, ``signoff run`` (eight-entry row-part queue)
-     - SIGNOFF PASS, 28 checks, with its record renewed. Setup +11.4 ps at SS, hold +6.4 ps at FF, clock insertion 230.4 ps, skew 30.1 ps, IR 0.336%, DRC and LVS clean, 44.75 mW. No top has been built on it.
+     - SIGNOFF PASS, 29 checks, on its renewed record. Setup +11.4 ps at SS, hold +6.4 ps at FF, clock insertion 230.4 ps, skew 30.1 ps, IR 0.336%, DRC and LVS clean, 44.75 mW. No top has been built on it.
 
 Memory BIST was run in simulation on the partition's final netlist by sign-off's ``gatesim`` check (partition run 8), and the same check passed at the top in runs 7 and 10. The top's sign-off of run 10 read the partition's timing views written from sign-off's extraction of partition run 8, the same extraction that the hand-off views and the flat timing check use.
 

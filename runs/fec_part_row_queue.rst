@@ -54,6 +54,12 @@ applicable: frozen, antenna, rebuilt, levels, faults, record``, with every
 figure equal to the first run's. The timing views were written from the
 first run's extraction.
 
+A third whole run on the renewed record, ``signoff run
+signoff/fec_part.toml -j 2 --out build/signoff/fec_part_confirm`` in the
+same checkout beside the top's global routing, gave ``SIGNOFF PASS
+fec_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``, with ``record`` passing on all 20 figures.
+
 ==============================  ==============  ==============
 Figure                          run 10          run 11
 ==============================  ==============  ==============

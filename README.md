@@ -8,7 +8,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 The tile is **not signed off**, and release 1.0 is not made.
 
-The RTL changed at both levels after the last top layout: the partition's row-part queue holds eight entries and row parts go ahead of issue reads from five waiting (commit f6cc26b; design review, DR-20), and the top's AXI clock stops in a core reset only after two AXI edges on a domain at its reset values (commits 7658da2 and 6d76ab6; DR-21). Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part` with 28 checks, in a run that renewed its record for the larger queue (the run before it failed `record` alone, on cell area, timed endpoints and wire length, with the same figures).
+The RTL changed at both levels after the last top layout: the partition's row-part queue holds eight entries and row parts go ahead of issue reads from five waiting (commit f6cc26b; design review, DR-20), and the top's AXI clock stops in a core reset only after two AXI edges on a domain at its reset values (commits 7658da2 and 6d76ab6; DR-21). Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them, in a whole run on the record that an earlier run renewed for the larger queue (the first run failed `record` alone, on cell area, timed endpoints and wire length; all three runs gave the same figures).
 
 The top of the current RTL has not been laid out. The newest top layout, top run 11 (`runs/fec_top_eleventh_route.rst`, `make signoff` in a clean checkout of commit 1731f8f, on partition run 10), is of the RTL before those changes; its figures below are kept as the last measurement of the top and are not those of the current design. Its sign-off failed `electrical` alone (28 scan enable pins over the slew limit at SS), and flat setup missed by 7.5 ps at SS; the ECO's fix for the slew (commit 6089050) passed `signoff run --only electrical` on that layout rerouted, and has not been through a whole sign-off run. The top flow took 6 h 20 min at eleven threads in top run 11 and its sign-off run about one hour more. Top run 12, `make signoff-top SIGNOFF_TOP_THREADS=13` in the same checkout on partition run 11's views, was under way at the commit of this README and has no figure yet.
 
@@ -24,7 +24,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | partition unit tests at `CHIEN_P` = 32, 64, 128 | every test passes | 8 tests at each width pass, among them `boundary` and `toggle`, which fail at 128 on the RTL of commit b89e36c; the syndrome memory's `priority` and `fullpop` pass, and fail on that RTL | `make unit`, commit 6d4b8b3 |
 | mutants caught (all, control) | 85%, 70% | 28 of 30 (93.3%), 18 of 20 (90%), two more proved equivalent | `make mutants`, commit 4561eb8 |
 | coverage (lines, branches) | 90%, 90% | 99.87%, 99.36% | `make mutants`, commit 4561eb8 |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (`record` renewed in that run; the run before it failed `record` alone) | partition run 11 (`runs/fec_part_row_queue.rst`), commit 06c6cf5 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, `record` among them | partition run 11 (`runs/fec_part_row_queue.rst`), commit 06c6cf5 |
 | partition setup at SS / hold at FF | 0 ps | +11.4 ps / +6.4 ps | partition run 11 |
 | partition clock insertion and skew (SS) | share of 250 ps; 100 ps | 230.4 ps; 30.1 ps; port-register skew 12.9 ps | partition run 11 |
 | partition IR drop, virus load | 0.4% share | 0.336% (VSS, 2.35 mV), an overestimate (see Open) | partition run 11 |
