@@ -102,4 +102,7 @@ outputs known from cycle 6 to 607 with 16 counters read; with
 ``--negative`` each fails on its bad copy (a cut and a swap in the chains;
 ``xi_ready`` register without reset).
 
+Excerpts of its reports (verdict, worst setup and hold paths, worst IR
+pins, congestion) are in ``runs/fec_part_run11_excerpts.txt``.
+
 No top has yet been built on these views.
