@@ -10,7 +10,7 @@ The tile is **not signed off**, and release 1.0 is not made.
 
 The RTL changed at both levels after the last top layout: the partition's row-part queue holds eight entries and row parts go ahead of issue reads from five waiting (commit f6cc26b; design review, DR-20), and the top's AXI clock stops in a core reset only after two AXI edges on a domain at its reset values (commits 7658da2 and 6d76ab6; DR-21). Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them, in a whole run on the record that an earlier run renewed for the larger queue (the first run failed `record` alone, on cell area, timed endpoints and wire length; all three runs gave the same figures).
 
-The top of the current RTL has not been laid out. The newest top layout, top run 11 (`runs/fec_top_eleventh_route.rst`, `make signoff` in a clean checkout of commit 1731f8f, on partition run 10), is of the RTL before those changes; its figures below are kept as the last measurement of the top and are not those of the current design. Its sign-off failed `electrical` alone (28 scan enable pins over the slew limit at SS), and flat setup missed by 7.5 ps at SS; the ECO's fix for the slew (commit 6089050) passed `signoff run --only electrical` on that layout rerouted, and has not been through a whole sign-off run. The top flow took 6 h 20 min at eleven threads in top run 11 and its sign-off run about one hour more. Top run 12, `make signoff-top SIGNOFF_TOP_THREADS=13` in the same checkout on partition run 11's views, was under way at the commit of this README and has no figure yet.
+The top of the current RTL has not been laid out. The newest top layout, top run 11 (`runs/fec_top_eleventh_route.rst`, `make signoff` in a clean checkout of commit 1731f8f, on partition run 10), is of the RTL before those changes; its figures below are kept as the last measurement of the top and are not those of the current design. Its sign-off failed `electrical` alone (28 scan enable pins over the slew limit at SS), and flat setup missed by 7.5 ps at SS; the ECO's fix for the slew (commit 6089050) passed `signoff run --only electrical` on that layout rerouted, and has not been through a whole sign-off run. The top flow took 6 h 20 min at eleven threads in top run 11 and its sign-off run about one hour more. Top run 12, `make signoff-top SIGNOFF_TOP_THREADS=13` in the same checkout on partition run 11's views, was under way at the commit of this README, in the setup repair of its global-route stage, and has no figure yet: that stage had run 3 h 20 min (top run 11's took 62 min), its repair starting from -211.7 ps on 762 endpoints of the flow's constraints (`signoff/pending`, row `top_layout`) and rerouting the nets of each move.
 
 ## Targets and results
 
