@@ -453,7 +453,7 @@ While a domain is in reset, none of its ports accepts a transfer. ``in_ready``, 
 
 Both resets are synchronised in assertion and release by two-flop synchronisers in the ``clk`` domain, and no flop has an asynchronous clear. A reset therefore takes effect in the ``clk`` domain two ``clk`` cycles after the port is sampled low, and at the partitions two cycles later. The AXI domain takes it at a rising edge of ``axil_clk``, so its ready and valid outputs are 0 within six ``clk`` cycles of the port being sampled low. ``clk`` must run while either reset is asserted. In the shift and capture modes the reset ports bypass the synchronisers.
 
-Each reset must be held low for at least 8 ``clk`` cycles, which is 4 ``axil_clk`` cycles. A core reset of 8 cycles reaches the AXI domain at three of its edges before the release, and the first brings every AXI register to its reset value. The clock stop counts only edges at which the AXI registers already held their reset values, so no start state, after power-up or a scan load, can stop the AXI clock before the AXI domain is reset. Only a start state with every AXI register already at its reset value and the count at two stops it at once. The release also holds the divider for one ``clk`` cycle, which gives it a known phase. An AXI reset of 8 cycles reaches the AXI domain at four of its edges. Every other flop needs one cycle of reset.
+Each reset must be held low for at least 8 ``clk`` cycles, which is 4 ``axil_clk`` cycles. A core reset of 8 cycles reaches the AXI domain at three of its edges before the release, and the first brings every AXI register to its reset value. The clock stop counts only edges at which the AXI registers already held their reset values, so no start state, after power-up or a scan load, can stop the AXI clock before the AXI domain is reset. Only a start state with every AXI register already at its reset value stops it after fewer such edges (at once with the count at two, after one with the count at one). The release also holds the divider for one ``clk`` cycle, which gives it a known phase. An AXI reset of 8 cycles reaches the AXI domain at four of its edges. Every other flop needs one cycle of reset.
 
 Partition ports
 ---------------

@@ -68,7 +68,7 @@ Open (each in `signoff/pending` with its figure):
 - a third flip into one data SRAM lands at cycle 9, not 7 (DR-18, `rule3_flip`); landing is counted, so no hazard follows;
 - the partition has 47,438 placed cells in run 11 against the plan's estimate of 24,000 (specification, section Measured figures);
 - the partition's mutant survivors on sign-off's bench, eight in run 11 (`runs/fec_part_row_queue.rst`), none argued equivalent; they want better tests;
-- weaknesses: the bench's check of two AXI edges before the clock stops could fail on a start state whose AXI registers all power up at their reset values and whose edge count powers up at 2, which stops the clock at once (Ports and registers, section Resets; 27 flops at given values, about one start state in 10^8); mutant survivors 8 (`held_degree`), 21 (`part_select` reset constant), 94 (`!parts_first` stuck at 1: no bench run at `CHIEN_P` = 64 queues five row parts; `make unit`'s `priority` test catches it) and 106 (`flip_searched`);
+- weaknesses: the bench's check of two AXI edges before the clock stops could fail on a start state whose AXI registers all power up at their reset values and whose edge count powers up at 2 or 1, which stops the clock at once or after one such edge (Ports and registers, section Resets; 25 AXI register bits at given values and the count at two of its four values, about one start state in 7 x 10^7); mutant survivors 8 (`held_degree`), 21 (`part_select` reset constant), 94 (`!parts_first` stuck at 1: no bench run at `CHIEN_P` = 64 queues five row parts; `make unit`'s `priority` test catches it) and 106 (`flip_searched`);
 - release 1.0: not made.
 
 ## Use
