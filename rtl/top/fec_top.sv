@@ -199,6 +199,8 @@ module fec_top (
     .xi_pos      (xi_pos),
     .sts_landed  (sts_landed),
     .sts_idle    (sts_idle),
+    .ing_valid   (ing_valid),
+    .ing_part    (ing_row[2:0]),
     .slot_settled(slot_settled),
     .slot_hits   (slot_hits)
   );

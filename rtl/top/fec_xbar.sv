@@ -18,6 +18,8 @@ module fec_xbar (
 
   input  logic [7:0][63:0] sts_landed,
   input  logic [7:0]       sts_idle,
+  input  logic             ing_valid,
+  input  logic [2:0]       ing_part,
   output logic [7:0]       slot_settled,
   output logic [7:0]       slot_hits
 );
@@ -377,6 +379,8 @@ module fec_xbar (
   // Latency on an idle tile, from the top taking a message to the landed
   // count moving at its destination. A later message into the same
   // destination slot would hide the change, so it ends the measurement.
+  // An own ingress row of the destination goes ahead of the flip's write at
+  // its data SRAM, so the destination taking one ends it too.
   localparam int LATENCY_LIMIT = 6;
 
   logic       probe_active;
@@ -385,11 +389,13 @@ module fec_xbar (
   logic [7:0] probe_landed;
   logic [3:0] probe_age;
   logic       probe_hidden;
+  logic       probe_ingress;
   logic       top_empty;
   logic       single;
 
   assign top_empty = source_empty == 8'hff && dest_empty == 8'hff && settled == '1;
   assign single = taken != 8'd0 && (taken & (taken - 8'd1)) == 8'd0;
+  assign probe_ingress = ing_valid && ing_part == probe_dest;
 
   always_comb begin
     probe_hidden = 1'b0;
@@ -406,7 +412,7 @@ module fec_xbar (
         probe_active <= 1'b0;
         assert (!checking || probe_age <= 4'(LATENCY_LIMIT))
           else $error("fec_xbar: message to partition %0d slot %0d landed after %0d cycles", probe_dest, probe_slot, probe_age);
-      end else if (probe_hidden) begin
+      end else if (probe_hidden || probe_ingress) begin
         probe_active <= 1'b0;
       end else begin
         probe_age <= probe_age + 4'd1;
