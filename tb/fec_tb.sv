@@ -33,7 +33,8 @@ module fec_tb;
     HEAVY,
     FAILING,
     TURNS_COLUMNS,
-    TURNS_ROWS
+    TURNS_ROWS,
+    LANDING
   } pattern_t;
 
   localparam int RING = 128;
@@ -64,6 +65,8 @@ module fec_tb;
   localparam int CNT_SENT = 4;
   localparam int CNT_LANDED = 5;
   localparam int CNT_RF_READ = 6;
+  localparam int CNT_DATA_LO = 8;
+  localparam int CNT_DATA_HI = 9;
   localparam int CNT_XBAR_PEAK = 10;
   localparam int CNT_UPDATE_PEAK = 11;
   localparam int CNT_LOCAL_FLIPS = 12;
@@ -74,6 +77,15 @@ module fec_tb;
 
   // decoding time of the turns check, about 12 decodes per partition
   localparam int TURNS_CYCLES = 96;
+
+  // the landing error, in a row of partition 3 and a column of partition 5 in data SRAM lo
+  localparam int LANDING_ROW = 8 * 6 + 3;
+  localparam int LANDING_COLUMN = 8 * 2 + 5;
+
+  // pause lengths ahead of row 3 of B_2, around the one that meets the flip's write
+  localparam int LANDING_PAUSE_FIRST = 48;
+  localparam int LANDING_PAUSES = 8;
+  localparam int LANDING_HOLD = 64;
 
   // A reset takes effect two cycles after the port is sampled low, the AXI
   // domain's outputs are 0 within six cycles, and a core reset holds the AXI
@@ -753,6 +765,7 @@ module fec_tb;
       FAILING: failing_rows();
       TURNS_COLUMNS: turns_columns();
       TURNS_ROWS: turns_rows_of();
+      LANDING: void'(place_error(LANDING_ROW, LANDING_COLUMN, 0));
       default: ;
     endcase
 
@@ -2492,6 +2505,57 @@ module fec_tb;
     end
   endtask
 
+  // Index 0 is never decodable, so the error in B_0 is corrected by its
+  // column codeword, and partition 5 sends one message with a data flip
+  // into slot 0 of partition 3 on an otherwise idle tile. B_2 pauses after
+  // its row 2, so that partition 3 is idle when the message is taken, and
+  // sends its row 3, an own row of partition 3, alone before a second
+  // pause. The first pause is swept to bring row 3 to the data SRAMs in
+  // each cycle around the flip. Data SRAM hi takes the same rows and reads
+  // without the flip, so the two access counts differ by the flip's two
+  // accesses and its reads again.
+  task automatic run_landing();
+    logic [31:0] lo;
+    logic [31:0] hi;
+    int blocks;
+    int again;
+    int gave_way;
+    watchdog_limit = cycle + 2400 * LANDING_PAUSES;
+    gave_way = 0;
+    for (int pause = LANDING_PAUSE_FIRST; pause < LANDING_PAUSE_FIRST + LANDING_PAUSES; pause++) begin
+      fresh_core();
+      queue_blocks(1, LANDING);
+      queue_blocks(1, CLEAN);
+      queue_blocks(1, CLEAN, 0, pause, 3);
+
+      // row 4 of B_2 waits as well
+      source_queue[source_queue.size() - 252].idle = 16'(LANDING_HOLD);
+      wait_resets_released();
+      wait_blocks_out(blocks_out + 2, 2000);
+      wait_cycles(64);
+      check_decode_counters($sformatf("landing, pause %0d", pause));
+
+      read_reg(part_address(3, CNT_DATA_LO), lo);
+      read_reg(part_address(3, CNT_DATA_HI), hi);
+      blocks = blocks_accepted - blocks_accepted_at_reset + blocks_out - blocks_out_at_reset;
+      if (hi != 32'(32 * blocks)) begin
+        fail($sformatf("landing, pause %0d: partition 3 data SRAM hi counts %0d accesses for %0d rows written and read",
+                       pause, hi, 32 * blocks));
+      end
+      again = int'(lo) - int'(hi) - 2;
+      if (again < 0 || again > 1) begin
+        fail($sformatf("landing, pause %0d: partition 3 data SRAM lo counts %0d accesses against %0d in hi",
+                       pause, lo, hi));
+      end else if (again == 1) begin
+        gave_way++;
+        $display("landing: with a pause of %0d cycles the flip's write gave way to row 3 of B_2", pause);
+      end
+    end
+    if (gave_way == 0) begin
+      fail("landing: no pause made the flip's write give way to an own ingress row");
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -2537,7 +2601,11 @@ module fec_tb;
       "resets": run_resets();
       "bist": run_bist();
       "recover": run_recover();
-      "latency": run_latency();
+      "latency": begin
+        run_latency();
+        run_landing();
+      end
+      "landing": run_landing();
       "slides": run_slides();
       "powerup": ;
       default: fail({"unknown test ", test});
