@@ -41,19 +41,12 @@ for {set pass 0} {$pass < 2} {incr pass} {
     break
   }
 }
-# setup in the functional mode, as at the clock tree
+# Setup is left to the skew and setup stages. Before the clock balance most
+# violations are skew between the unbalanced trees, and every move here
+# reroutes its nets with overflow iterations, which takes hours at this size.
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-estimate_routed
-repair_timing -setup -setup_margin 5 -repair_tns 100
-estimate_unmodelled
-global_route -start_incremental
-move_crossing_pairs
-snap_to_rows
-detailed_placement
-global_route -end_incremental \
-  -congestion_report_file $::env(TOP_REPORTS)/grt_congestion_repair.rpt
 check_placement -verbose
 global_connect
 estimate_routed
