@@ -107,23 +107,27 @@ if {[llength $axil_pins] != 2} {
   error "AXI clock branch: found [llength $axil_pins] of the divider and the mux input"
 }
 
-# The clock stop register sits beside the divider at the clk port,
-# far below the spine. It leaves the tree for the build and is hung on it
-# afterwards (third top: 273 ps of clock slew at TT on a column leaf's long
-# wire down the west channel).
-set stop_pin {}
+# The clock stop register and its edge count sit beside the divider at the
+# clk port, far below the spine. They leave the tree for the build and are
+# hung on it afterwards (third top: 273 ps of clock slew at TT on a column
+# leaf's long wire down the west channel).
+set stop_pins {}
 foreach iterm $sinks {
-  if {[string match {u_clk_rst.clock_stop$*} [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-    set stop_pin $iterm
+  set name [[$iterm getInst] getName]
+  if {([string match {u_clk_rst.clock_stop$*} $name] || [string match {u_clk_rst.reset_edges*} $name])
+      && [[$iterm getMTerm] getName] eq "CLK"} {
+    lappend stop_pins $iterm
   }
 }
-if {$stop_pin eq ""} {
-  error "no clock pin of the clock stop register on the clk port net"
+if {[llength $stop_pins] != 3} {
+  error "found [llength $stop_pins] clock pins of the clock stop register and its count on the clk port net"
 }
-$stop_pin disconnect
+foreach iterm $stop_pins {
+  $iterm disconnect
+}
 
 foreach iterm $sinks {
-  if {[[[$iterm getInst] getMaster] getName] eq "fec_part" || $iterm in $axil_pins || $iterm eq $stop_pin} { continue }
+  if {[[[$iterm getInst] getMaster] getName] eq "fec_part" || $iterm in $axil_pins || $iterm in $stop_pins} { continue }
   lassign [$iterm getAvgXY] - x y
   set nearest 0
   foreach column_index {1 2 3} {
@@ -288,9 +292,10 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 
-# The clock stop register takes a leaf of its own, fed like the column-0
-# leaf buffer nearest to it, with a repeater halfway up the west channel,
-# so that it is clocked about as late as the registers that feed it.
+# The clock stop register and its count take a leaf of their own, fed like
+# the column-0 leaf buffer nearest to them, with a repeater halfway up the
+# west channel, so that they are clocked about as late as the registers that
+# feed them.
 set column_leaves {}
 foreach iterm [[lindex $top_columns 0] getITerms] {
   set inst [$iterm getInst]
@@ -301,7 +306,7 @@ foreach iterm [[lindex $top_columns 0] getITerms] {
 set pending $column_leaves
 set leaf {}
 set leaf_distance 1e18
-lassign [[$stop_pin getInst] getLocation] stop_x stop_y
+lassign [[[lindex $stop_pins 0] getInst] getLocation] stop_x stop_y
 while {[llength $pending]} {
   set pending [lassign $pending inst]
   set below 0
@@ -328,8 +333,10 @@ set stop_x [expr {$stop_x / double($dbu)}]
 set stop_y [expr {$stop_y / double($dbu)}]
 set stop_net [clock_buffer clk_stop_repeater BUFx8_ASAP7_75t_SL $west_x [expr {($stop_y + $spine_y) / 2}] $leaf_in]
 set stop_net [clock_buffer clk_stop_leaf [[$leaf getMaster] getName] [expr {$stop_x + 2.0}] [expr {$stop_y + 0.3}] $stop_net]
-$stop_pin connect $stop_net
-puts [format "clock stop register on a leaf fed like %s, %.1f um away" [$leaf getName] [expr {$leaf_distance / double($dbu)}]]
+foreach iterm $stop_pins {
+  $iterm connect $stop_net
+}
+puts [format "clock stop register and count on a leaf fed like %s, %.1f um away" [$leaf getName] [expr {$leaf_distance / double($dbu)}]]
 
 # The crossbar's head registers are clocked one BUFx4 stage (about 24 ps
 # at SS) behind their clock gates. Their data come from the partitions'

@@ -17,8 +17,9 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # placement, so that no repeater chain lands on the AXI clock path (third
 # top's first clock tree: 690 ps from the divider to the mux through eleven
 # repeaters laid for their old places). The divider is clocked early by
-# design, so the clock stop register, a core register that
-# feeds it, is held beside it to keep that path short.
+# design, so the clock stop register, a core register that feeds it, and
+# the count of AXI edges in reset, which it both reads and feeds, are held
+# beside it to keep those paths short.
 lassign [[[$block findBTerm clk] getBBox] xMin] port_x
 set row [lindex [lsort -integer -index 0 [lmap row [$block getRows] {
   expr {[lindex [$row getOrigin] 0] <= $port_x ? [list [lindex [$row getOrigin] 1] $row] : [continue]}
@@ -30,7 +31,7 @@ set axil_clock_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match {u_clk_rst.divider$*} $name] || [string match {u_clk_rst.clock_stop$*} $name]
-      || $name eq "u_clk_rst.u_axil_mux.mux"} {
+      || [string match {u_clk_rst.reset_edges*} $name] || $name eq "u_clk_rst.u_axil_mux.mux"} {
     set x [expr {$port_x + [ord::microns_to_dbu $offset]}]
     set x [expr {$row_x + ($x - $row_x + $site_width - 1) / $site_width * $site_width}]
     $inst setOrient [$row getOrient]
@@ -40,8 +41,8 @@ foreach inst [$block getInsts] {
     set offset [expr {$offset + 2.0}]
   }
 }
-if {[llength $axil_clock_cells] != 3} {
-  error "found [llength $axil_clock_cells] of the AXI clock divider, the clock mux and the clock stop register"
+if {[llength $axil_clock_cells] != 5} {
+  error "found [llength $axil_clock_cells] of the AXI clock divider, the clock mux, the clock stop register and its two count bits"
 }
 
 # Timing-driven placement stops on an assertion in the rebuffer

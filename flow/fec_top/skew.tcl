@@ -212,8 +212,8 @@ while {1} {
 # stages in front of their clock net's driver, one a round, while every
 # register on that net is clocked more than 80 ps before the 99th
 # percentile of the top's registers. The percentile stands in for the
-# latest register, since the clock stop register, on a leaf of
-# its own, reads about 30 ps later on the global routes than routed. Sixth
+# latest register, since the clock stop register and its count, on a leaf
+# of their own, read about 30 ps later on the global routes than routed. Sixth
 # top run: the tree builder hung u_sched.tap_col[8], the last register of
 # scan chain 1 at the south edge, on a clone of the column-0 driver,
 # clocked at 391 ps at SS against 467 to 564 ps for every other core
