@@ -47,7 +47,7 @@ foreach mode {shift func capture} {
 estimate_unmodelled
 snap_to_rows
 detailed_placement
-global_route -end_incremental \
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(TOP_REPORTS)/hold_congestion.rpt
 check_placement -verbose
 global_connect

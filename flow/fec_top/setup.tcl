@@ -35,7 +35,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   move_crossing_pairs
   snap_to_rows
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_routed
   puts [format "setup pass %d: worst slack %.1f ps" $pass [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }

@@ -121,7 +121,7 @@ for {set round 0} {$round < 8} {incr round} {
   }
   snap_to_rows
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 }
 
 set trunk_nets [list clk_trunk_0_out clk_trunk_1_out clk_trunk_2_out part_clk_root_w_out part_clk_root_e_out part_clk_left_out part_clk_right_out]
@@ -139,7 +139,7 @@ if {[llength $tree_stages]} {
   foreach stage $tree_stages {
     remove_delay_stage $stage
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 }
 set added {}
 set last_gap {}
@@ -160,7 +160,7 @@ while {1} {
     set added [lrange $added 0 end-1]
     snap_to_rows
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     break
   }
   if {abs($gap) < 12e-12 || [llength $added] >= 12} {
@@ -180,7 +180,7 @@ while {1} {
   lappend added $name
   snap_to_rows
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 }
 foreach name $trunk_nets {
   [$block findNet $name] setDoNotTouch 1
@@ -205,7 +205,7 @@ while {1} {
   global_route -start_incremental
   remove_delay_stage [$block findInst [lindex $stages end]]
   set stages [lrange $stages 0 end-1]
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 }
 
 # Registers that the tree builder left well ahead of the rest take delay
@@ -265,7 +265,7 @@ for {set round 0} {$round < 6} {incr round} {
   }
   snap_to_rows
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 }
 
 report_stage skew
