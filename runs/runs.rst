@@ -64,6 +64,12 @@ fec_part  run 9, clock entry buffer    sign-off    +12.8      0         +2.5    
 fec_part  run 10, 35% slew margin      sign-off    +10.1      0         +2.6       0         0     6,438       46,323     ``fec_part_clock_entry.rst``
 fec_top   eleventh run, entry buffer   sign-off    +12.1      0         +9.5       0         open  6,022       34,330     ``fec_top_eleventh_route.rst``
 fec_part  run 11, eight-entry queue    sign-off    +11.4      0         +6.4       0         0     6,566       47,438     ``fec_part_row_queue.rst``
+fec_top   twelfth run                  clock tree  0          0         none       none      none  not kept    27,170     ``fec_top_twelfth_route.rst``
+fec_top   thirteenth run, count apart  clock tree  -28.0      -32.9     none       none      none  not kept    27,184     ``fec_top_twelfth_route.rst``
+fec_top   thirteenth run, count held   clock tree  -60.0      -460.9    none       none      none  not kept    27,220     ``fec_top_twelfth_route.rst``
+fec_top   thirteenth run               global rt.  -242.2     -14,103   none       0         none  5,652       28,548     ``fec_top_twelfth_route.rst``
+fec_top   thirteenth run               skew        -104.9     -41,608   none       0         none  5,653       28,558     ``fec_top_twelfth_route.rst``
+fec_top   thirteenth run               setup       +20.1      0         none       0         none  5,658       28,615     ``fec_top_twelfth_route.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2

@@ -1,0 +1,131 @@
+Top: twelfth and thirteenth runs
+================================
+
+These are the first top runs of the current RTL: the partition's
+eight-entry row-part queue (DR-20), the AXI clock stop counted on a domain
+at its reset values (DR-21) and the crossbar's landing probe that ends on an
+own ingress row of its destination. Both read partition run 11's abstract
+and views (``runs/fec_part_row_queue.rst``). Neither has reached detailed
+routing, and the top is not signed off.
+
+Twelfth run
+-----------
+
+``make signoff-top SIGNOFF_TOP_THREADS=13`` in a clean checkout of commit
+06c6cf5. Synthesis, floorplan, power grid, scan, placement and clock tree
+took 56, 8, 183, 66, 238 and 185 s. The global-route stage then ran 3 h 30
+min in its setup repair without reporting a single iteration, and was
+stopped with the session. It had started the repair from -211.7 ps on 762
+endpoints of the functional mode. Stack samples of the same step, rerun on
+its clock-tree database, show where the time went: every move rerouted its
+nets in the incremental global router, which ran overflow iterations over
+the whole grid each time (``GlobalRouter::updateDirtyRoutes``, FastRoute's
+``getOverflow2Dmaze`` and ``mazeRouteMSMD``) and legalised the whole
+placement once per batch. The initial global route of this top needs 18
+overflow iterations to reach zero overflow, so the incremental updates are
+never cheap.
+
+Netlist of the landing probe's mend
+-----------------------------------
+
+The probe's mend (commit 9ea1eaf) changes no logic that synthesis keeps, but
+the synthesized top is not the same file: its cell mix moves (for example
+AND2x2_R 927 against 961, AO21x1_R 853 against 911, about 22,630 cells
+either way) because the probe's pruned logic shifts Yosys's internal
+numbering and with it ABC's mapping. Synthesis repeats exactly on unchanged
+RTL: the RTL of commit a824f9a synthesized again in this session gave
+run 12's netlist byte for byte, apart from source paths. The two netlists
+were compared with ``flow/check/netlist_equiv.sh`` (commit e119902), which
+cuts both at every register, clock gate and partition pin, matched by
+name, and runs ABC's ``cec`` on the cones::
+
+  Networks are equivalent.  Time =     1.77 sec
+  netlist_equiv: PASS
+
+With one AND2 of the new netlist changed to an OR2 the same check fails on
+six register inputs of ``u_xbar``. The top was therefore laid out again
+from synthesis, as part of this round.
+
+Thirteenth run, first placement
+-------------------------------
+
+A clean checkout of commit 9ea1eaf, whose build folder took a copy of
+partition run 11. Synthesis (43 s) to the clock tree (165 s) read -28.0 ps
+in the functional mode on the placement estimate. A probe of the global
+route on that clock tree, before any repair, read -179.4 ps and 338
+violating endpoints:
+
+==========================================  =========  ========
+endpoints                                   count      worst
+==========================================  =========  ========
+``u_clk_rst.reset_edges``, ``clock_stop``   3          -179.4
+``u_xbar`` destination registers            143        -56.1
+``u_ingress.credit``                        55
+``u_axil.core_value``                       30         -55.6
+``u_part3``, ``u_part7`` ``ing_data``       33         -56.8
+others (scheduler, counters, egress)        74
+==========================================  =========  ========
+
+The worst path ran from the clock stop register, held beside the clk port
+at (8, 1) um, to the AXI edge count ``reset_edges``, which placement had put
+in the spine at (121, 133) um::
+
+  u_clk_rst.clock_stop$_DFF_P_/CLK      632.3 ps (launch clock)
+  u_clk_rst.reset_edges[1]/D           1520.6 ps (data arrival)
+  u_clk_rst.reset_edges[1]/CLK          457.2 ps + 889 (capture clock)
+  slack                                 -179.4 ps
+
+The data path alone took 888 ps, a period, so no clock balance could close
+it, and two probes of the setup repair on the routed parasitics (plain, and
+inside an incremental global route) both stopped improving at -88.3 ps
+on this endpoint after 130 iterations in about five minutes, at about
+two seconds an iteration.
+
+Fixes
+-----
+
+- The global-route stage no longer repairs setup (commit e53f7bd). Before
+  the skew stage balances the trees, most violations are skew, and each
+  move costs an incremental reroute. Setup is repaired by the setup stage,
+  after the skew stage, as before.
+- The AXI edge count joins the clock stop register beside the clk port,
+  locked, and both hang on the clock stop leaf of the clock tree (commit
+  a8b27b2). The count reads the clock stop and feeds it, so its place
+  belongs with it.
+
+Thirteenth run, second placement
+--------------------------------
+
+The same checkout moved to commit a8b27b2, from placement on (make's
+content stamps kept synthesis to scan). Placement took 160 s and the clock
+tree 249 s. The clock stop, its count and the divider now sit at the port,
+and the clock tree reads -60.0 ps in the functional mode on the placement
+estimate, on the paths from the AXI read word register through
+``axil_at_reset`` into the count and the clock stop (AXI clock 766.4 ps at
+the launch register, clock stop leaf 531.7 ps), before the skew stage's AXI
+balance.
+
+The stages after it, at twelve threads (``make top-gds TOP_THREADS=12``;
+the skew stage first stopped on GRT-0116 in an incremental route after its
+fifth round of subtree delay stages, and ran again from commit 9b18760):
+
+==============  ========  ===========================================================
+stage           time (s)  result
+==============  ========  ===========================================================
+global route    4,127     no overflow (22 extra iterations); 1,056 buffers in 967 nets
+                          for slew and length; setup -242.2 ps in func, unrepaired
+skew            247       core balance one stage (clk_delay_skew_0, top registers
+                          448.7 to 483.4 ps against the partitions' 495.0 ps); every
+                          AXI delay stage taken out (AXI registers 724.2 to 556.5 ps);
+                          setup -104.9 ps
+setup           168       1,051 endpoints repaired in two passes, worst slack
+                          +20.1 ps against its 20 ps margin (u_part3 to the crossbar
+                          head ``u_xbar.g_dest[6].head[15]``), 28,615 cells
+==============  ========  ===========================================================
+
+The setup repair that had not finished an iteration in three and a half
+hours before the clock balance took 150 s after it, from more endpoints.
+The worst path at the global route had been the AXI read word through
+``axil_at_reset`` into the count and the clock stop (-242.2 ps, AXI clock
+784.9 ps at the launch register against 548.1 ps at the clock stop leaf),
+which the AXI balance brought to the core registers.

@@ -8,9 +8,9 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 The tile is **not signed off**, and release 1.0 is not made.
 
-The RTL changed at both levels after the last top layout: the partition's row-part queue holds eight entries and row parts go ahead of issue reads from five waiting (commit f6cc26b; design review, DR-20), and the top's AXI clock stops in a core reset only after two AXI edges on a domain at its reset values (commits 7658da2 and 6d76ab6; DR-21). Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them, in a whole run on the record that an earlier run renewed for the larger queue (the first run failed `record` alone, on cell area, timed endpoints and wire length; all three runs gave the same figures).
+The RTL changed at both levels after the last top layout: the partition's row-part queue holds eight entries and row parts go ahead of issue reads from five waiting (commit f6cc26b; design review, DR-20), the top's AXI clock stops in a core reset only after two AXI edges on a domain at its reset values (commits 7658da2 and 6d76ab6; DR-21), and the crossbar's idle-tile landing check ends when its destination takes an own ingress row (commit 9ea1eaf). Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them, in a whole run on the record that an earlier run renewed for the larger queue (the first run failed `record` alone, on cell area, timed endpoints and wire length; all three runs gave the same figures). The landing check's change leaves the partition's RTL as it was.
 
-The top of the current RTL has not been laid out. The newest top layout, top run 11 (`runs/fec_top_eleventh_route.rst`, `make signoff` in a clean checkout of commit 1731f8f, on partition run 10), is of the RTL before those changes; its figures below are kept as the last measurement of the top and are not those of the current design. Its sign-off failed `electrical` alone (28 scan enable pins over the slew limit at SS), and flat setup missed by 7.5 ps at SS; the ECO's fix for the slew (commit 6089050) passed `signoff run --only electrical` on that layout rerouted, and has not been through a whole sign-off run. The top flow took 6 h 20 min at eleven threads in top run 11 and its sign-off run about one hour more. Top run 12, `make signoff-top SIGNOFF_TOP_THREADS=13` in the same checkout on partition run 11's views, was under way at the commit of this README, in the setup repair of its global-route stage, and has no figure yet: that stage had run 3 h 20 min (top run 11's took 62 min), its repair starting from -211.7 ps on 762 endpoints of the flow's constraints (`signoff/pending`, row `top_layout`) and rerouting the nets of each move.
+The top of the current RTL has not been laid out to the end. Top run 12 stopped in its global-route setup repair, and top run 13 (`runs/fec_top_twelfth_route.rst`, on partition run 11) went past it with three flow changes: no setup repair before the clock balance (commit e53f7bd), the AXI edge count held and clocked beside the clock stop register (commit a8b27b2), and incremental global routes that allow congestion in the stages whose first route does (commit 9b18760). The synthesized top of the landing check's mend differs in cell mix from that of commit a824f9a and is equivalent to it (`flow/check/netlist_equiv.sh`). The newest complete top layout, top run 11 (`runs/fec_top_eleventh_route.rst`, `make signoff` in a clean checkout of commit 1731f8f, on partition run 10), is of the RTL before those changes; its figures below are kept as the last measurement of the top and are not those of the current design. Its sign-off failed `electrical` alone (28 scan enable pins over the slew limit at SS), and flat setup missed by 7.5 ps at SS; the ECO's fix for the slew (commit 6089050) passed `signoff run --only electrical` on that layout rerouted, and has not been through a whole sign-off run. The top flow took 6 h 20 min at eleven threads in top run 11 and its sign-off run about one hour more.
 
 ## Targets and results
 
@@ -18,12 +18,12 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput under the power-virus load | at most 256 cycles per block | 256.00 cycles per block on seeds 1 to 8 in the workload and saturating runs; decoder busy 99.91%, 255.1 decodes per block interval | `tests/throughput/run.sh`, commit 6196825; sign-off bench, commit 4561eb8 |
-| egress latency, stream without errors | stated | 120 cycles from the successor's last row | sign-off bench, commit 4561eb8 |
-| bench on RTL | every run passes | 15 of 15 items pass, every run but the workload from random power-up flop values | `make mutants`, commit 4561eb8 |
+| throughput under the power-virus load | at most 256 cycles per block | 256.00 cycles per block on seeds 1 to 8 in the workload and saturating runs; decoder busy 99.91%, 255.1 decodes per block interval | `tests/throughput/run.sh`, commit 6196825; sign-off bench, commit e53f7bd |
+| egress latency, stream without errors | stated | 120 cycles from the successor's last row | sign-off bench, commit e53f7bd |
+| bench on RTL | every run passes | 15 of 15 items pass, every run but the workload from random power-up flop values; the latency run ends with the landing case, a flip whose write gives way to an own ingress row, which stops on the crossbar's check on the RTL of commit a824f9a | `make mutants`, commit e53f7bd |
 | partition unit tests at `CHIEN_P` = 32, 64, 128 | every test passes | 8 tests at each width pass, among them `boundary` and `toggle`, which fail at 128 on the RTL of commit b89e36c; the syndrome memory's `priority` and `fullpop` pass, and fail on that RTL | `make unit`, commit 6d4b8b3 |
-| mutants caught (all, control) | 85%, 70% | 28 of 30 (93.3%), 18 of 20 (90%), two more proved equivalent | `make mutants`, commit 4561eb8 |
-| coverage (lines, branches) | 90%, 90% | 99.87%, 99.36% | `make mutants`, commit 4561eb8 |
+| mutants caught (all, control) | 85%, 70% | 28 of 30 (93.3%), 18 of 20 (90%), two more proved equivalent | `make mutants`, commit e53f7bd |
+| coverage (lines, branches) | 90%, 90% | 100%, 99.52% | `make mutants`, commit e53f7bd |
 | partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, `record` among them | partition run 11 (`runs/fec_part_row_queue.rst`), commit 06c6cf5 |
 | partition setup at SS / hold at FF | 0 ps | +11.4 ps / +6.4 ps | partition run 11 |
 | partition clock insertion and skew (SS) | share of 250 ps; 100 ps | 230.4 ps; 30.1 ps; port-register skew 12.9 ps | partition run 11 |
@@ -54,12 +54,13 @@ Closed:
 - full-size RTL of both levels with `CHIEN_P` = 64, the twelve-run top-level testbench (every run but the workload from random power-up flop values, AXI outputs judged at every `clk` edge of a reset) and the partition unit tests at three widths;
 - the throughput fix (DR-19): 256.00 cycles per block on eight seeds, checked in `make signoff`;
 - the row-part queue at `CHIEN_P` = 128 (DR-20) and the AXI clock stop from any start state (DR-21), each with a test that fails before the fix;
+- the crossbar's idle-tile landing check ends when the destination takes an own ingress row, with the bench's landing case, which fails before the change; the synthesized top is equivalent to that of the RTL before it (`flow/check/netlist_equiv.sh`, which fails on a netlist with one gate changed);
 - the `unread_input` waiver names only the unread write bits (`s_axil_wdata[31:3]`, `s_axil_wstrb[3:1]`), and `signoff run --only design` passes;
 - the frozen outlines of both levels, derived in the specification;
 - the partition of the current RTL: `SIGNOFF PASS` in partition run 11 (commit 06c6cf5), with its timing views at SS, TT and FF written from sign-off's extraction, one corner a session;
 
 Open (each in `signoff/pending` with its figure):
-- the top of the current RTL: not laid out, not signed off; top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
+- the top of the current RTL: not laid out to the end, not signed off (`top_layout`); top run 13 stands where `runs/fec_top_twelfth_route.rst` leaves it, and top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
 - the four-state simulation from power-up (`xsim_reset`): the AXI clock divider starts unknown and is set only by the one-cycle hold after the release, and with every input constant through the reset nothing can set it earlier without letting some start state stop the AXI clock before the AXI domain is reset, so the AXI handshake outputs read unknown in cycles 6 to 11; the two-valued bench from random power-up states reads them 0 from six cycles after the sampling; the check stays failed;
 - flat setup through the hierarchy: top run 11 missed by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, where the slow view's setup arc is 45.8 ps more generous than the routed partition flat, partly from the pins' clock slew (`part_view_slew`: the views take a fixed clock slew per corner, 77.9 ps at SS, against 61.4 to 76.4 ps at top run 11's pins);
 - the ECO's slew split of scan enable nets (commit 6089050) passed `signoff run --only electrical` on top run 11's layout rerouted, not a whole sign-off run (`routed_eco`);
@@ -68,7 +69,7 @@ Open (each in `signoff/pending` with its figure):
 - a third flip into one data SRAM lands at cycle 9, not 7 (DR-18, `rule3_flip`); landing is counted, so no hazard follows;
 - the partition has 47,438 placed cells in run 11 against the plan's estimate of 24,000 (specification, section Measured figures);
 - the partition's mutant survivors on sign-off's bench, eight in run 11 (`runs/fec_part_row_queue.rst`), none argued equivalent; they want better tests;
-- weaknesses: the bench's check of two AXI edges before the clock stops could fail on a start state whose AXI registers all power up at their reset values and whose edge count powers up at 2 or 1, which stops the clock at once or after one such edge (Ports and registers, section Resets; 25 AXI register bits at given values and the count at two of its four values, about one start state in 7 x 10^7); mutant survivors 8 (`held_degree`), 21 (`part_select` reset constant), 94 (`!parts_first` stuck at 1: no bench run at `CHIEN_P` = 64 queues five row parts; `make unit`'s `priority` test catches it) and 106 (`flip_searched`);
+- weaknesses: the bench's check of two AXI edges before the clock stops could fail on a start state whose AXI registers all power up at their reset values and whose edge count powers up at 2 or 1, which stops the clock at once or after one such edge (Ports and registers, section Resets; 25 AXI register bits at given values and the count at two of its four values, about one start state in 7 x 10^7); mutant survivors 8 (`held_degree`), 21 (`part_select` reset constant), 94 (`!parts_first` stuck at 1: no bench run at `CHIEN_P` = 64 queues five row parts; `make unit`'s `priority` test catches it) and 106 (`flip_searched`); every bench run seeds its stimulus with 1, since no run passes `+seed=`, so `+verilator+seed` changes only the random power-up values; the crossbar's landing check starts only while its destination is idle, which excludes a partition taking rows, so at the full row rate it checks nothing;
 - release 1.0: not made.
 
 ## Use
