@@ -14,7 +14,7 @@ The top of the current RTL has not been laid out to the end. Top run 12 stopped 
 
 ## Targets and results
 
-Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean clone of commit 6d4b8b3 passed in 26.1 minutes at the lowest CPU priority beside partition run 11's detailed routing and sign-off run; the commits after it change only records, documents, `runs/signoff.csv` and `signoff/pending`.
+Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean clone of commit 1febea8 passed in 17.2 minutes at the lowest CPU priority beside top run 13's hold stage; the commits after it change only records, documents and `signoff/pending`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
