@@ -121,6 +121,9 @@ skew            247       core balance one stage (clk_delay_skew_0, top register
 setup           168       1,051 endpoints repaired in two passes, worst slack
                           +20.1 ps against its 20 ps margin (u_part3 to the crossbar
                           head ``u_xbar.g_dest[6].head[15]``), 28,615 cells
+hold            3,164     3,591 hold buffers (1,749 in func, 1,833 in shift, 9 in
+                          capture), worst hold slack +15.0 ps at FF, the stage's
+                          margin; 35,009 cells, 6,124.5 um2
 ==============  ========  ===========================================================
 
 The setup repair that had not finished an iteration in three and a half
@@ -129,3 +132,10 @@ The worst path at the global route had been the AXI read word through
 ``axil_at_reset`` into the count and the clock stop (-242.2 ps, AXI clock
 784.9 ps at the launch register against 548.1 ps at the clock stop leaf),
 which the AXI balance brought to the core registers.
+
+The detailed route started after the hold stage, at the commit of this
+record. The detailed route, the ECO, the threshold-voltage and final
+stages, the GDS, the top's sign-off run and the project's own checks on
+this layout (flat timing, clock insertion and skew through the hierarchy,
+flat IR, scan shift and at-speed capture, four-state simulation) have not
+run.
