@@ -82,6 +82,8 @@ It runs the model's self-check and case check, `signoff run signoff/fec_top.toml
 
 Other targets: `make bench`, `make cases`, `make unit`, `make part-gds`, `make top-gds` (the top flow to GDS, with the timing ECO on the routed top and the threshold-voltage stage after it), and `make signoff`, which builds both levels from a clean checkout to GDS, runs `signoff run` on each and then the project's own checks (flat timing, clock insertion and skew through the hierarchy, SLVT share, flat IR table and maps, power of the second sustained run, scan shift and four-state simulations, throughput on eight seeds, and a negative run of each). `make signoff-part` runs the partition's part alone: its flow, its sign-off and its timing views from sign-off's extraction.
 
+`flow/check/netlist_equiv.sh GOLD.v GATE.v PORTS.sv` checks two synthesized tops for equivalence, cut at every register, clock gate and partition pin (ABC's `cec` on Yosys's reading of the typical-corner cell functions), for RTL changes that synthesis should not keep.
+
 `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode) with a MANIFEST into `build/handoff`, from the layouts in `build/fec_part` and `build/fec_top` (Integration notes, section Hand-off views).
 
 Tools: the project's sign-off command `signoff`, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenROAD and OpenSTA (`sta`), Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout and Python 3 with NumPy.
