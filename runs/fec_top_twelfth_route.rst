@@ -124,6 +124,7 @@ setup           168       1,051 endpoints repaired in two passes, worst slack
 hold            3,164     3,591 hold buffers (1,749 in func, 1,833 in shift, 9 in
                           capture), worst hold slack +15.0 ps at FF, the stage's
                           margin; 35,009 cells, 6,124.5 um2
+detailed route  3,896     0 violations (2,932 after the first iteration)
 ==============  ========  ===========================================================
 
 The setup repair that had not finished an iteration in three and a half
@@ -133,9 +134,8 @@ The worst path at the global route had been the AXI read word through
 784.9 ps at the launch register against 548.1 ps at the clock stop leaf),
 which the AXI balance brought to the core registers.
 
-The detailed route started after the hold stage, at the commit of this
-record. The detailed route, the ECO, the threshold-voltage and final
-stages, the GDS, the top's sign-off run and the project's own checks on
-this layout (flat timing, clock insertion and skew through the hierarchy,
-flat IR, scan shift and at-speed capture, four-state simulation) have not
-run.
+The ECO stage started after the detailed route, at the commit of this
+record. The ECO, the threshold-voltage and final stages, the GDS, the
+top's sign-off run and the project's own checks on this layout (flat
+timing, clock insertion and skew through the hierarchy, flat IR, scan shift
+and at-speed capture, four-state simulation) have not run.
