@@ -155,7 +155,7 @@ $(TOP)/setup.odb: $(TOP)/setup.stamp
 
 # hold repair on global routing, fast corner alone
 $(TOP)/hold.stamp: $(TOP)/setup.odb top-force
-	$(call top_stamp,$@,$< $(TOP_FLOW)/hold.tcl $(TOP_LATE_COMMON),)
+	$(call top_stamp,$@,$< $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/axil_source.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/hold.odb: $(TOP)/hold.stamp
 	$(call top_stage,hold,$(TOP)/setup.odb,$(TOP_FAST_ENV))
@@ -173,7 +173,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 # from the guides (flow/fec_top/eco.tcl). On top run 8 it took setup from
 # -51.9 to -4.6 ps and routed with no violation.
 $(TOP)/eco.stamp: $(TOP)/route.odb top-force
-	$(call top_stamp,$@,$< $(TOP_FLOW)/eco.tcl $(TOP_LATE_COMMON),)
+	$(call top_stamp,$@,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/axil_source.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call top_stage,eco,$(TOP)/route.odb,)
@@ -194,7 +194,7 @@ TOP_VT_ENV = TOP_VT_PART_DB=$(TOP_VT_PART_DB) TOP_VT_PART_SPEF=$(TOP_VT_PART_SPE
   TOP_VT_PART_SLEW=$(TOP_VT_PART_SLEW) PART_DONT_USE='$(PART_DONT_USE)'
 
 $(TOP)/vt.stamp: $(TOP)/eco.odb top-force
-	$(call top_stamp,$@,$< $(TOP_FLOW)/vt.tcl $(TOP_LATE_COMMON) $(TOP_VT_PART_DB) $(TOP_VT_PART_SPEF) flow/sdc/fec_part.sdc flow/common/load.tcl,$(TOP_VT_PART_SLEW))
+	$(call top_stamp,$@,$< $(TOP_FLOW)/vt.tcl $(TOP_FLOW)/axil_source.tcl $(TOP_LATE_COMMON) $(TOP_VT_PART_DB) $(TOP_VT_PART_SPEF) flow/sdc/fec_part.sdc flow/common/load.tcl,$(TOP_VT_PART_SLEW))
 
 $(TOP)/vt.odb: $(TOP)/vt.stamp
 	$(call top_stage,vt,$(TOP)/eco.odb,$(TOP_VT_ENV))

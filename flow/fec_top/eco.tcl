@@ -30,6 +30,7 @@ set ::clock_tree_built 1
 source flow/fec_top/load.tcl
 source flow/fec_top/rows.tcl
 source flow/fec_top/report.tcl
+source flow/fec_top/axil_source.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -451,6 +452,7 @@ close $out
 puts "eco: [llength $changed] nets to route"
 
 if {$::env(ECO_STEP) eq "design"} {
+  axil_source_check $block
   write_db $::env(TOP_OUT)
   exit
 }
@@ -553,4 +555,5 @@ if {$violations > 0} {
   write_db [file rootname $::env(TOP_OUT)]_violations.odb
   error "detailed route left $violations violations"
 }
+axil_source_check $block
 write_db $::env(TOP_OUT)

@@ -3,6 +3,7 @@ source flow/fec_top/load.tcl
 source flow/fec_top/trunk.tcl
 source flow/fec_top/rows.tcl
 source flow/fec_top/report.tcl
+source flow/fec_top/axil_source.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # Hold is repaired in a session with the fast corner alone. With the slow
@@ -17,6 +18,7 @@ global_route -congestion_iterations 100 -allow_congestion
 # clock trees add at FF (third top: the flow ended at +6 ps and sign-off
 # read -28 ps in func and -52 ps in shift).
 global_route -start_incremental
+axil_source_protect $block
 # Slew and capacitance at the fast corner first: the scan enable's leaves
 # in u_sched read 321.3 ps at FF against the 320 ps limit at sign-off of
 # the seventh top run, and 307.0 ps at SS, the corner of the global
@@ -53,5 +55,6 @@ check_placement -verbose
 global_connect
 estimate_routed
 report_stage hold
+axil_source_check $block
 
 write_db $::env(TOP_OUT)

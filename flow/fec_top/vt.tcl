@@ -301,4 +301,6 @@ foreach mode {func capture} {
 
 puts "vt: [llength $swapped] cells to SLVT"
 slew_check ss
+source flow/fec_top/axil_source.tcl
+axil_source_check $block
 write_db $::env(TOP_OUT)
