@@ -1,12 +1,14 @@
-Top: twelfth and thirteenth runs
-================================
+Top: twelfth to fourteenth runs
+===============================
 
 These are the first top runs of the current RTL: the partition's
 eight-entry row-part queue (DR-20), the AXI clock stop counted on a domain
 at its reset values (DR-21) and the crossbar's landing probe that ends on an
 own ingress row of its destination. Both read partition run 11's abstract
-and views (``runs/fec_part_row_queue.rst``). Neither has reached detailed
-routing, and the top is not signed off.
+and views (``runs/fec_part_row_queue.rst``). The twelfth stopped in its
+global route; the thirteenth routed clean and failed in its
+threshold-voltage stage; the fourteenth runs the thirteenth again from its
+hold stage.
 
 Twelfth run
 -----------
@@ -134,8 +136,41 @@ The worst path at the global route had been the AXI read word through
 784.9 ps at the launch register against 548.1 ps at the clock stop leaf),
 which the AXI balance brought to the core registers.
 
-The ECO stage started after the detailed route, at the commit of this
-record. The ECO, the threshold-voltage and final stages, the GDS, the
-top's sign-off run and the project's own checks on this layout (flat
-timing, clock insertion and skew through the hierarchy, flat IR, scan shift
-and at-speed capture, four-state simulation) have not run.
+Thirteenth run, ECO and threshold-voltage stages
+------------------------------------------------
+
+The ECO (4,533 s) repaired slew at SS and FF (nine and two nets split),
+added eight clock delay stages, and started its setup repair at SS from
+-670.0 ps on ``u_clk_rst.reset_edges[0]``; the repair only sizes and swaps, and
+ended at -647.3 ps with 46 endpoints failing. Its hold repair at FF began
+at -239.1 ps on ``u_axil.s_axil_rdata[25]/SI`` and added 263 and 89
+buffers in two of its three modes; the detailed route after it left no
+violation. The
+threshold-voltage stage then read -760.0 ps in func and -485.5 ps in
+capture at SS on the partitions' routed views and sign-off's extraction of
+partition run 11, and stopped on slew: 383.3 ps at ``wire4702/A`` against
+320 ps.
+
+Cause. The divider is clocked from the clk port, about 6 ps at FF, and the
+AXI clock stop count ``reset_edges`` from the clock stop leaf of the core
+tree, 779 ps at FF in the setup stage's database. The count's enable reads
+the divider, so its hold wanted 708 ps of delay at FF. The divider's output
+net and the inverter after it are also the data input of the AXI clock mux,
+and the hold stage's repair put its 25 buffers on the divider's output,
+ahead of both the count's gate and the inverter. Every AXI register's clock
+took them too: the AXI clock arrived 885.6 to 1,070.9 ps at FF in the hold
+stage's database against 324.0 to 436.8 ps in the setup stage's, so that
+the AXI-to-core and core-to-AXI paths, not the count, failed setup and
+needed hold buffers from then on.
+
+Mend (commit 4296c79). From the hold stage on, the nets from the divider to
+the mux input are dont-touch (``flow/fec_top/axil_source.tcl``), so that
+repair can delay the count only behind its own first gate, and the hold,
+ECO and threshold-voltage stages stop if more than one cell stands between
+the divider and the mux. The check passes on run 13's setup-stage database
+(one inverter) and fails on its hold-stage database::
+
+  axil_source: 26 cells between u_clk_rst.divider and the AXI clock mux:
+  hold12802 hold11854 hold12803 ... hold11861 _19245_
+
+The top runs again from its hold stage as the fourteenth run.

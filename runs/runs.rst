@@ -72,6 +72,8 @@ fec_top   thirteenth run               skew        -104.9     -41,608   none    
 fec_top   thirteenth run               setup       +20.1      0         none       0         none  5,658       28,615     ``fec_top_twelfth_route.rst``
 fec_top   thirteenth run               hold        not kept   not kept  +15.0      0         none  6,125       35,009     ``fec_top_twelfth_route.rst``
 fec_top   thirteenth run               route       not kept   not kept  not kept   0         0     not kept    35,009     ``fec_top_twelfth_route.rst``
+fec_top   thirteenth run               ECO         -647.3     -109,380  +10.0      none      0     6,185       35,598     ``fec_top_twelfth_route.rst``
+fec_top   thirteenth run               Vt swaps    -760.0     not kept  not kept   none      none  not kept    not kept   ``fec_top_twelfth_route.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2

@@ -10,7 +10,7 @@ The tile is **not signed off**, and release 1.0 is not made.
 
 The RTL changed at both levels after the last top layout: the partition's row-part queue holds eight entries and row parts go ahead of issue reads from five waiting (commit f6cc26b; design review, DR-20), the top's AXI clock stops in a core reset only after two AXI edges on a domain at its reset values (commits 7658da2 and 6d76ab6; DR-21), and the crossbar's idle-tile landing check ends when its destination takes an own ingress row (commit 9ea1eaf). Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them, in a whole run on the record that an earlier run renewed for the larger queue (the first run failed `record` alone, on cell area, timed endpoints and wire length; all three runs gave the same figures). The landing check's change leaves the partition's RTL as it was.
 
-The top of the current RTL has not been laid out to the end. Top run 12 stopped in its global-route setup repair, and top run 13 (`runs/fec_top_twelfth_route.rst`, on partition run 11) went past it with three flow changes: no setup repair before the clock balance (commit e53f7bd), the AXI edge count held and clocked beside the clock stop register (commit a8b27b2), and incremental global routes that allow congestion in the stages whose first route does (commit 9b18760). On the flow's estimates it met setup (+20.1 ps at SS) in its setup stage and hold (+15.0 ps at FF) in its hold stage, and routed with 0 violations (3,896 s); its ECO stage was under way at the commit of this README, in a clean checkout of commit 9b18760 at twelve threads. The synthesized top of the landing check's mend differs in cell mix from that of commit a824f9a and is equivalent to it (`flow/check/netlist_equiv.sh`). The newest complete top layout, top run 11 (`runs/fec_top_eleventh_route.rst`, `make signoff` in a clean checkout of commit 1731f8f, on partition run 10), is of the RTL before those changes; its figures below are kept as the last measurement of the top and are not those of the current design. Its sign-off failed `electrical` alone (28 scan enable pins over the slew limit at SS), and flat setup missed by 7.5 ps at SS; the ECO's fix for the slew (commit 6089050) passed `signoff run --only electrical` on that layout rerouted, and has not been through a whole sign-off run. The top flow took 6 h 20 min at eleven threads in top run 11 and its sign-off run about one hour more.
+The top of the current RTL has not been laid out to the end. Top run 12 stopped in its global-route setup repair, and top run 13 (`runs/fec_top_twelfth_route.rst`, on partition run 11) went past it with three flow changes: no setup repair before the clock balance (commit e53f7bd), the AXI edge count held and clocked beside the clock stop register (commit a8b27b2), and incremental global routes that allow congestion in the stages whose first route does (commit 9b18760). On the flow's estimates it met setup (+20.1 ps at SS) in its setup stage and hold (+15.0 ps at FF) in its hold stage, and routed with 0 violations (3,896 s); its ECO then read -647.3 ps of setup and its threshold-voltage stage -760.0 ps, since the hold stage had put 25 buffers on the divider's output ahead of the AXI clock mux, so that the AXI clock came 560 ps late. The hold stage now keeps its repair off the nets from the divider to the mux and checks that (commit 4296c79), and top run 14 runs again from the hold stage in the same build folder, at twelve threads. The synthesized top of the landing check's mend differs in cell mix from that of commit a824f9a and is equivalent to it (`flow/check/netlist_equiv.sh`). The newest complete top layout, top run 11 (`runs/fec_top_eleventh_route.rst`, `make signoff` in a clean checkout of commit 1731f8f, on partition run 10), is of the RTL before those changes; its figures below are kept as the last measurement of the top and are not those of the current design. Its sign-off failed `electrical` alone (28 scan enable pins over the slew limit at SS), and flat setup missed by 7.5 ps at SS; the ECO's fix for the slew (commit 6089050) passed `signoff run --only electrical` on that layout rerouted, and has not been through a whole sign-off run. The top flow took 6 h 20 min at eleven threads in top run 11 and its sign-off run about one hour more.
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ Closed:
 - the partition of the current RTL: `SIGNOFF PASS` in partition run 11 (commit 06c6cf5), with its timing views at SS, TT and FF written from sign-off's extraction, one corner a session;
 
 Open (each in `signoff/pending` with its figure):
-- the top of the current RTL: not laid out to the end, not signed off (`top_layout`); top run 13 stands where `runs/fec_top_twelfth_route.rst` leaves it, and top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
+- the top of the current RTL: not laid out to the end, not signed off (`top_layout`); top run 13 failed its threshold-voltage stage and top run 14 stands where `runs/fec_top_twelfth_route.rst` leaves it, and top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
 - the four-state simulation from power-up (`xsim_reset`): the AXI clock divider starts unknown and is set only by the one-cycle hold after the release, and with every input constant through the reset nothing can set it earlier without letting some start state stop the AXI clock before the AXI domain is reset, so the AXI handshake outputs read unknown in cycles 6 to 11; the two-valued bench from random power-up states reads them 0 from six cycles after the sampling; the check stays failed;
 - flat setup through the hierarchy: top run 11 missed by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, where the slow view's setup arc is 45.8 ps more generous than the routed partition flat, partly from the pins' clock slew (`part_view_slew`: the views take a fixed clock slew per corner, 77.9 ps at SS, against 61.4 to 76.4 ps at top run 11's pins);
 - the ECO's slew split of scan enable nets (commit 6089050) passed `signoff run --only electrical` on top run 11's layout rerouted, not a whole sign-off run (`routed_eco`);
