@@ -173,7 +173,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 # from the guides (flow/fec_top/eco.tcl). On top run 8 it took setup from
 # -51.9 to -4.6 ps and routed with no violation.
 $(TOP)/eco.stamp: $(TOP)/route.odb top-force
-	$(call top_stamp,$@,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/axil_source.tcl $(TOP_LATE_COMMON),)
+	$(call top_stamp,$@,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/axil_source.tcl $(TOP_FLOW)/stop_count.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call top_stage,eco,$(TOP)/route.odb,)

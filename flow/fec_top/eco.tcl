@@ -31,6 +31,7 @@ source flow/fec_top/load.tcl
 source flow/fec_top/rows.tcl
 source flow/fec_top/report.tcl
 source flow/fec_top/axil_source.tcl
+source flow/fec_top/stop_count.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -225,6 +226,13 @@ global_route -start_incremental
 set before [placement]
 
 if {$::env(ECO_STEP) eq "design"} {
+  # the AXI clock stop count's gate and branches (flow/fec_top/stop_count.tcl)
+  set stop_nets [stop_count_untangle $block]
+  foreach name $stop_nets {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+  set changed [concat $changed $stop_nets]
+
   # slew and capacitance at the slow corner
   set ::env(SIGNOFF_MODE) func
   read_sdc $::env(TOP_SDC)
@@ -439,6 +447,11 @@ if {$::env(ECO_STEP) eq "design"} {
       }
     }
     set_propagated_clock [all_clocks]
+    if {$mode eq "func"} {
+      # the divider's branches into the clock stop count, in stages of
+      # their own (flow/fec_top/stop_count.tcl)
+      set changed [concat $changed [stop_count_delay $block 25.0]]
+    }
     repair_timing -hold -hold_margin 10
   }
 }
