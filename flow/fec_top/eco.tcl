@@ -226,13 +226,6 @@ global_route -start_incremental
 set before [placement]
 
 if {$::env(ECO_STEP) eq "design"} {
-  # the AXI clock stop count's gate and branches (flow/fec_top/stop_count.tcl)
-  set stop_nets [stop_count_untangle $block]
-  foreach name $stop_nets {
-    est::estimate_parasitic_net [sta::find_net $name]
-  }
-  set changed [concat $changed $stop_nets]
-
   # slew and capacitance at the slow corner
   set ::env(SIGNOFF_MODE) func
   read_sdc $::env(TOP_SDC)
@@ -244,6 +237,15 @@ if {$::env(ECO_STEP) eq "design"} {
   set_propagated_clock [all_clocks]
   repair_design -slew_margin 20 -cap_margin 10
   split_slow_nets 256.0 ss
+
+  # The AXI clock stop count's gate and branches (flow/fec_top/stop_count.tcl),
+  # after the design repair, since single nets are estimated only once a
+  # repair has run on the extraction (EST-0104 before it).
+  set stop_nets [stop_count_untangle $block]
+  foreach name $stop_nets {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+  set changed [concat $changed $stop_nets]
   set ::env(SIGNOFF_MODE) func
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
