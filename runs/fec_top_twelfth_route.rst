@@ -123,7 +123,7 @@ skew            247       core balance one stage (clk_delay_skew_0, top register
 setup           168       1,051 endpoints repaired in two passes, worst slack
                           +20.1 ps against its 20 ps margin (u_part3 to the crossbar
                           head ``u_xbar.g_dest[6].head[15]``), 28,615 cells
-hold            3,164     3,591 hold buffers (1,749 in func, 1,833 in shift, 9 in
+hold            3,164     3,591 hold buffers (1,749 in shift, 1,833 in func, 9 in
                           capture), worst hold slack +15.0 ps at FF, the stage's
                           margin; 35,009 cells, 6,124.5 um2
 detailed route  3,896     0 violations (2,932 after the first iteration)
@@ -174,3 +174,51 @@ the divider and the mux. The check passes on run 13's setup-stage database
   hold12802 hold11854 hold12803 ... hold11861 _19245_
 
 The top runs again from its hold stage as the fourteenth run.
+
+Fourteenth run
+--------------
+
+The same build folder, moved to commit 4296c79; make's content stamps kept
+every stage up to the setup stage, and the hold stage ran again at twelve
+threads (``make top-gds TOP_THREADS=12``).
+
+==============  ========  ===========================================================
+stage           time (s)  result
+==============  ========  ===========================================================
+hold            3,422     two nets kept from repair (``_00166_``,
+                          ``u_clk_rst.divider``); 3,582 hold buffers (1,749 in
+                          shift, 1,832 in func, 1 in capture); func ended at
+                          -307.9 ps on ``u_clk_rst.reset_edges[1]``, the others at
+                          the stage's 15 ps margin; 34,995 cells, 6,123.5 um2;
+                          one inverter between the divider and the AXI clock mux
+detailed route  3,854     0 violations
+==============  ========  ===========================================================
+
+The divider's output nets were clean, but the count still missed hold, and
+the repair had put its buffers where they cost setup at SS. The divider's
+next state, ``!hold && !divider``, is also the count's enable, and one AND3
+gives both: the clock stop register (on the stop leaf) reaches the divider
+(at the port) through it in a period less the skew, while the divider reaches the count through it with
+the skew to make up at FF. The repair, at FF alone, put 7 buffers on that
+gate's output, ahead of the divider's D, and 8 behind the count's last
+gate, on the paths from the core registers as well, and stopped where FF
+setup ran out. On placement estimates, which read the stop leaf later than
+the global routes do, the clock stop to divider path read -445.3 ps at SS
+on the hold stage's database against -264.1 ps on the setup stage's.
+
+Mend (commits 1b1c216 and ee1a47f), in the ECO stage so that the routed
+database can take it: the hold stage's buffers come out of the input
+cones of the divider and the count where all their loads lie in those
+cones, the count gets a copy of the AND3 for its own loads, and each data
+load of the divider's output nets other than the divider's own gate (the
+copy's divider input and the OR5 of the second count bit) takes a chain of
+BUFx2 stages, added at FF until its hold slack reaches 25 ps
+(``flow/fec_top/stop_count.tcl``). These branches carry the divider's paths
+alone, whose setup has the period plus the skew.
+
+Tried first on top run 13's routed database and extraction, in a session
+of the ECO's design step and one of its hold step beside run 14's route:
+51 hold buffers came out (the 25 on the divider's output among them), the
+ECO's setup repair at SS ended at +35.1 ps (run 13's own ECO: -647.3 ps),
+and the two branches took 33 and 32 stages (hold +33.7 and +30.0 ps at the
+copy's input and the OR5's).
