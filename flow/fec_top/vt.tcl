@@ -299,6 +299,26 @@ foreach mode {func capture} {
   }
 }
 
+# Hold buffers on paths that still fail setup at SS, last: the ECO's hold
+# repair at FF leaves them RVT, and they can stand where the setup repair
+# had nothing left (top run 14: three BUFx2 on the path from the AXI read
+# word into the clock stop count, one of them driving a long wire for
+# 161 ps, left the count at -38.4 ps). The check step after this one reads
+# hold at FF in every mode.
+foreach mode {func capture} {
+  read_mode $mode
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 10] {
+    foreach point [lrange [get_property $path_end points] 1 end] {
+      set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+      if {$inst ne "NULL" && [string match hold* [$inst getName]]} {
+        incr changed [faster $inst]
+      }
+    }
+  }
+  puts [format "vt: %s, %d hold buffers on failing paths, worst setup %.1f ps" $mode $changed [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
 puts "vt: [llength $swapped] cells to SLVT"
 slew_check ss
 source flow/fec_top/axil_source.tcl
