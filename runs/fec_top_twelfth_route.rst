@@ -222,3 +222,64 @@ of the ECO's design step and one of its hold step beside run 14's route:
 ECO's setup repair at SS ended at +35.1 ps (run 13's own ECO: -647.3 ps),
 and the two branches took 33 and 32 stages (hold +33.7 and +30.0 ps at the
 copy's input and the OR5's).
+
+Fourteenth run, ECO to sign-off
+-------------------------------
+
+The ECO stage (4,088 s) ran with the mend. Its design step took 39 hold
+buffers out of the cones, copied the AND3 ``_27764_`` as
+``eco_stop_count_gate`` for its two loads towards the count, and split
+the copy's divider input and the OR5 ``_33841_``'s; it added no core
+balance stage and three clock delay stages, and its setup repair at SS
+ended at +35.2 ps (154 cells resized, 45 pin swaps). Its hold step gave the
+two branches 33 stages each (+32.9 and +28.6 ps at FF), then 85 hold
+buffers in func and 62 in shift, and the route left 0 violations: 35,227
+cells, 6,151.2 um2. The stage's log was cut short afterwards by a make that
+started the stage again and was stopped at once: the stage's content stamp
+had been taken before ``flow/top.mk`` listed ``stop_count.tcl`` among its
+inputs, although the stage ran with it; the figures here were read from the
+log during the run.
+
+The threshold-voltage stage then read -38.4 ps at SS on three endpoints,
+the clock stop count and register, from the AXI read word, through four RVT
+hold buffers of the ECO (one driving a long wire for 161 ps), every other
+cell there SLVT already. Commit 129e4d0 lets the stage swap hold buffers on
+paths that still fail, last; the stage (139 s) then swapped 17 data cells
+and those 4 buffers, and read setup +7.5 ps at SS, hold +9.2, +10.8 and
++9.2 ps at FF in func, capture and shift, and slew 39.0 ps under the limit
+at SS. The final stage and the GDS followed.
+
+``signoff run signoff/fec_top.toml -j 8`` on that layout (checkout of
+commit 129e4d0, partition run 11's views and sign-off): ``SIGNOFF FAIL
+fec_top (not signed off): 27 passed; failed: slack, clocks, levels,
+record``. Setup passed at +7.5 ps; drc (2,894 s), lvs, routing, electrical,
+ir, power, grid, bench, gatesim, equiv, mutants and coverage passed. The
+misses:
+
+- slack, hold in shift at every corner from the reset ports into the
+  reset synchronizers' first stage, -54.7 ps at FF (4 endpoints, ``D`` and
+  ``SI`` of both ``meta`` registers), and hold at SS in func and capture at
+  ``u_axil.s_axil_rdata[25]/SI`` from the crossbar, -10.4 ps. The flow's
+  sessions of the ECO and the threshold-voltage stage read func, capture and
+  shift in that order, and ``read_sdc`` adds to the constraints already
+  read, so their shift kept func's false hold paths from the resets and
+  capture's constant resets: the reset ports' shift paths were never timed
+  there. A session that reads shift alone sees -49.7 ps. The hold repair
+  runs at FF alone, and the scan input misses at SS only;
+- clocks, the slew at ``u_sched.tap_nz[35]/CLK``, 90.5 ps at TT against
+  60 ps: the tree builder hung that register on a level-two net, 83 um from
+  its driver;
+- levels: ``make`` had written the partition's GDS again from its database
+  (the GDS rule goes by file dates, and the checkout was new), so that no
+  partition run had judged that file. The top's power then counted the
+  partition from its Liberty alone (27.5 mW), and IR drop with it;
+- record: cell area (6,151.2 against 5,991.8 um2), excepted endpoints,
+  hold slack and power against top run 11's record.
+
+The project's own checks on the final netlists of both levels (``make
+signoff-own-netlist``): scan shift passes and fails on its bad copy;
+at-speed capture passes, but its negative run no longer fails: the late
+divider case is not caught by its unload against the reference (it was in
+top run 11); the four-state simulation fails as listed (``xsim_reset``)
+and fails on its bad copy; the throughput runs pass, and their negative
+run fails as it should.
