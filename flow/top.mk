@@ -47,7 +47,7 @@ echo "$(1) $$(($$(date +%s) - start)) s" | tee $(TOP)/logs/$(1).time
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-early
-.PHONY: top-cts top-grt top-skew top-setup top-hold top-route top-final top-gds top-eco top-vt
+.PHONY: top-cts top-grt top-skew top-setup top-hold top-route top-final top-gds top-eco top-vt top-patch
 .PHONY: top-clean top-force
 
 top-synth: $(TOP)/synth.odb
@@ -63,6 +63,7 @@ top-hold: $(TOP)/hold.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
 top-vt: $(TOP)/vt.odb
+top-patch: $(TOP)/patch.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -199,12 +200,23 @@ $(TOP)/vt.stamp: $(TOP)/eco.odb top-force
 $(TOP)/vt.odb: $(TOP)/vt.stamp
 	$(call top_stage,vt,$(TOP)/eco.odb,$(TOP_VT_ENV))
 
+# Hold and clock pin patches on the routed top, each corner in a session of
+# its own, and a route of the nets that they change alone
+# (flow/fec_top/patch.tcl). Top run 14's sign-off read hold misses from the
+# reset ports and at one AXI scan input, and one register clock pin over
+# the clock slew limit, after the threshold-voltage stage.
+$(TOP)/patch.stamp: $(TOP)/vt.odb top-force
+	$(call top_stamp,$@,$< $(TOP)/vt_input.spef $(TOP_FLOW)/patch.tcl $(TOP_FLOW)/axil_source.tcl $(TOP_LATE_COMMON),)
+
+$(TOP)/patch.odb: $(TOP)/patch.stamp
+	$(call top_stage,patch,$(TOP)/vt.odb,TOP_SPEF=$(TOP)/vt_input.spef)
+
 # fill, final database, DEF and netlist
-$(TOP)/final.stamp: $(TOP)/vt.odb top-force
+$(TOP)/final.stamp: $(TOP)/patch.odb top-force
 	$(call top_stamp,$@,$< $(TOP_FLOW)/final.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call top_stage,final,$(TOP)/vt.odb,$(TOP_BOTH_ENV))
+	$(call top_stage,final,$(TOP)/patch.odb,$(TOP_BOTH_ENV))
 
 # GDS with the partition's layout merged in
 $(TOP)/final.gds: $(TOP)/final.odb build/fec_part/final.gds flow/common/gds.sh
