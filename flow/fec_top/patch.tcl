@@ -170,7 +170,10 @@ if {$::env(PATCH_STEP) eq "slow"} {
   # unchecked there. Sign-off passes func and capture at FF.
   read_mode shift
   set_clock_uncertainty -hold 58 -from [get_clocks axil_clk] -to [get_clocks clk]
-  patch_hold ff shift 10.0 45.0
+  # no margin at scan inputs here: the wires are final, and top run 14's
+  # sign-off read every scan input at FF in shift positive; a stage beside
+  # an egress register at 9.2 ps stopped the first patch's route (DRT-1231)
+  patch_hold ff shift 0.0 45.0
   set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
   puts [format "patch: worst hold in shift at FF %.1f ps" $worst]
   if {$worst < 0} {
@@ -217,7 +220,77 @@ foreach name $names {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -output_drc $::env(TOP_REPORTS)/patch_route_drc.rpt -droute_end_iter 64 -verbose 1
+# The wires of the nets on the cells within 1 um of each new cell go too,
+# so that the router finds pin access round the new cells.
+set margin [ord::microns_to_dbu 1.0]
+set cleared 0
+foreach inst [$block getInsts] {
+  if {![string match patch_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+        || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin
+        || [[$other getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+}
+puts "patch: wires of $cleared more nets round the new cells removed"
+
+# The router can stop with DRT-1231 on a pin that has no access point left
+# among the wires round it (top run 14's first patch: an SE pin of an egress
+# register beside a new delay stage). As in the ECO, the wires of every net
+# on that cell and on the cells within 2 um of it are removed and the route
+# runs again, at most three times.
+for {set attempt 0} {1} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(TOP_REPORTS)/patch_route_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  set output [utl::redirectStringEnd]
+  puts $output
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error "detailed route: $message"
+  }
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL"} {
+    error "detailed route: no cell $inst_name for the pin without access point"
+  }
+  set box [$inst getBBox]
+  set margin [ord::microns_to_dbu 2.0]
+  set cleared {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+        || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin
+        || [[$other getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared [$net getName]
+      }
+    }
+  }
+  puts "patch: DRT-1231 at $pin_name, the wires of [llength [lsort -unique $cleared]] nets round [$inst getName] removed, route attempt [expr {$attempt + 2}]"
+}
 set violations [detailed_route_num_drvs]
 puts "patch_route_violations $violations"
 if {![design_is_routed]} {

@@ -10,11 +10,11 @@ The tile is **not signed off**, and release 1.0 is not made.
 
 The RTL changed at both levels after the last top layout: the partition's row-part queue holds eight entries and row parts go ahead of issue reads from five waiting (commit f6cc26b; design review, DR-20), the top's AXI clock stops in a core reset only after two AXI edges on a domain at its reset values (commits 7658da2 and 6d76ab6; DR-21), and the crossbar's idle-tile landing check ends when its destination takes an own ingress row (commit 9ea1eaf). Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them, in a whole run on the record that an earlier run renewed for the larger queue (the first run failed `record` alone, on cell area, timed endpoints and wire length; all three runs gave the same figures). The landing check's change leaves the partition's RTL as it was.
 
-The top of the current RTL has not been laid out to the end. Top run 12 stopped in its global-route setup repair, and top run 13 (`runs/fec_top_twelfth_route.rst`, on partition run 11) went past it with three flow changes: no setup repair before the clock balance (commit e53f7bd), the AXI edge count held and clocked beside the clock stop register (commit a8b27b2), and incremental global routes that allow congestion in the stages whose first route does (commit 9b18760). On the flow's estimates it met setup (+20.1 ps at SS) in its setup stage and hold (+15.0 ps at FF) in its hold stage, and routed with 0 violations (3,896 s); its ECO then read -647.3 ps of setup and its threshold-voltage stage -760.0 ps, since the hold stage had put 25 buffers on the divider's output ahead of the AXI clock mux, so that the AXI clock came 560 ps late. The hold stage now keeps its repair off the nets from the divider to the mux and checks that (commit 4296c79), and top run 14 runs again from the hold stage in the same build folder, at twelve threads. The synthesized top of the landing check's mend differs in cell mix from that of commit a824f9a and is equivalent to it (`flow/check/netlist_equiv.sh`). The newest complete top layout, top run 11 (`runs/fec_top_eleventh_route.rst`, `make signoff` in a clean checkout of commit 1731f8f, on partition run 10), is of the RTL before those changes; its figures below are kept as the last measurement of the top and are not those of the current design. Its sign-off failed `electrical` alone (28 scan enable pins over the slew limit at SS), and flat setup missed by 7.5 ps at SS; the ECO's fix for the slew (commit 6089050) passed `signoff run --only electrical` on that layout rerouted, and has not been through a whole sign-off run. The top flow took 6 h 20 min at eleven threads in top run 11 and its sign-off run about one hour more.
+The top of the current RTL has been laid out to GDS and is not signed off. Top run 14 (`runs/fec_top_twelfth_route.rst`, on partition run 11, a clean checkout of commit 129e4d0 whose build folder kept top run 13's stages up to the setup stage, twelve threads) is the newest: its sign-off run read `SIGNOFF FAIL fec_top (not signed off): 27 passed; failed: slack, clocks, levels, record`, with setup +7.5 ps at SS, drc, lvs, routing, electrical and ir passing, and four misses: hold in shift from the reset ports into the synchronizers' first stage (-54.7 ps at FF) and at SS at one AXI scan input (-10.4 ps); one register clock pin at 90.5 ps of slew at TT against 60 ps; `levels`, since `make` had written the partition's GDS again, so that no partition run had judged that file (and the top's power then counted the partitions from their Liberty alone, 27.5 mW); and `record`, against top run 11's figures. On the way there, three flow faults were found and mended: the hold stage's buffers on the AXI clock divider's output delayed the whole AXI clock by 560 ps (top run 13; commit 4296c79), the clock stop count's hold repair sat on a gate shared with the divider's setup path (commits 1b1c216 and ee1a47f, in the ECO), and the ECO's and threshold-voltage stage's sessions never timed the reset ports in shift, since `read_sdc` adds to the constraints already read and shift came after func and capture. The patch stage (commit 667f694 and after), between the threshold-voltage and final stages, mends the four layout misses on top run 14's routed database; its run and sign-off were under way at the commit of this README. The top of the RTL before those changes, top run 11 (`runs/fec_top_eleventh_route.rst`, commit 1731f8f, on partition run 10), failed `electrical` alone; its figures in the table below are of that RTL where the row says so.
 
 ## Targets and results
 
-Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean clone of commit 1febea8 passed in 17.2 minutes at the lowest CPU priority beside top run 13's hold stage; the commits after it change only records, documents and `signoff/pending`.
+Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean clone of commit 667f694 passed in 18.4 minutes at the lowest CPU priority beside the top's patch stage; the commits after it change the patch stage's script (which CI does not run), records, documents and `signoff/pending`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | instances per partition | at most 72,000 without buffers and ties (48,000 planned; the plan's first estimate 24,000) | 42,283 without buffers and ties; 47,438 placed cells and 1,942 taps; 46,426 cells after synthesis | partition run 11, `signoff run` (`size`) |
 | partition gate-level bench, coverage, mutants | every run; 90%, 90%; 85%, 70% | gatesim 24 of 24 items; lines 100%, branches 99.49%; mutants 86.7% (26 of 30), 80% (16 of 20) | partition run 11, `signoff run` |
 | partition scan shift and four-state simulation, final netlist | every chain; no unknown control output from six cycles after the reset is sampled low | 4 chains shift as traced; 12 control outputs known from cycle 6 to 607; each check fails on its bad copy | partition run 11, `tests/scan/run.sh` and `tests/xsim/run.sh` with the partition netlist alone |
-| top sign-off | SIGNOFF PASS | not run on the current RTL. Top run 11 (RTL before f6cc26b): FAIL, 30 checks pass, failed `electrical` (28 scan enable pins over at SS, worst 361.6 ps against 320 ps); setup +12.1 ps at SS, hold +9.5 ps at FF, IR 1.80%, 380.92 mW | top run 11, commit 1731f8f |
+| top sign-off | SIGNOFF PASS | top run 14: FAIL, 27 checks pass, failed `slack` (hold -54.7 ps at FF in shift from the reset ports, -10.4 ps at SS at `u_axil.s_axil_rdata[25]/SI`), `clocks` (90.5 ps of slew at `u_sched.tap_nz[35]/CLK` at TT), `levels` (partition GDS written again) and `record`; setup +7.5 ps at SS. Top run 11 (RTL before f6cc26b): FAIL, `electrical` alone | top run 14, commit 129e4d0; top run 11, commit 1731f8f |
 | top outline | 179,924 um2 | 599.872 x 299.936 um, channels 8.0 um and 10.708 um at the south and north edges | top run 4, `make top-check` |
 | core clock, flat timing at SS and FF, every mode | 889 ps, 0 ps slack | not run on the current RTL. Top run 11: hold +2.6 ps at FF in every mode; setup -7.5 ps at SS in func and capture on `u_part7` and `u_part3` `u_ingress/row_data[59]` | top run 11, `flow/check/flat_timing.sh` |
 | core clock insertion and skew, flat (SS) | at most 600 ps; 100 ps | top run 11: 555.0 ps; 84.0 ps (71.8 ps at FF), `axil_clk` 483.8 ps and 56.5 ps | top run 11 |
@@ -60,7 +60,8 @@ Closed:
 - the partition of the current RTL: `SIGNOFF PASS` in partition run 11 (commit 06c6cf5), with its timing views at SS, TT and FF written from sign-off's extraction, one corner a session;
 
 Open (each in `signoff/pending` with its figure):
-- the top of the current RTL: not laid out to the end, not signed off (`top_layout`); top run 13 failed its threshold-voltage stage and top run 14 stands where `runs/fec_top_twelfth_route.rst` leaves it, and top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
+- the top of the current RTL: not signed off (`top_layout`); top run 14 failed sign-off on four misses that the patch stage mends, and top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
+- the at-speed capture check's negative run no longer fails on top run 14's netlists: its late divider case is not caught by the unload against the reference (it was on top run 11's); the cause is not yet traced;
 - the four-state simulation from power-up (`xsim_reset`): the AXI clock divider starts unknown and is set only by the one-cycle hold after the release, and with every input constant through the reset nothing can set it earlier without letting some start state stop the AXI clock before the AXI domain is reset, so the AXI handshake outputs read unknown in cycles 6 to 11; the two-valued bench from random power-up states reads them 0 from six cycles after the sampling; the check stays failed;
 - flat setup through the hierarchy: top run 11 missed by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, where the slow view's setup arc is 45.8 ps more generous than the routed partition flat, partly from the pins' clock slew (`part_view_slew`: the views take a fixed clock slew per corner, 77.9 ps at SS, against 61.4 to 76.4 ps at top run 11's pins);
 - the ECO's slew split of scan enable nets (commit 6089050) passed `signoff run --only electrical` on top run 11's layout rerouted, not a whole sign-off run (`routed_eco`);
