@@ -283,3 +283,9 @@ divider case is not caught by its unload against the reference (it was in
 top run 11); the four-state simulation fails as listed (``xsim_reset``)
 and fails on its bad copy; the throughput runs pass, and their negative
 run fails as it should.
+
+The layout picture ``runs/pictures/fec_top_run14_units.png`` is top run
+14's final DEF drawn by ``flow/common/picture.py`` (mode ``units``, with the
+partition's DEF): 35,227 top cells, the ingress at the spine's west end, the
+egress at its east end, the crossbar between, and the clock and reset cells
+with the AXI block in the south channel by the clk port.

@@ -2,7 +2,7 @@
 
 skye-fec is the staircase FEC decoder tile of a low-power data-center optical DSP. Rows of 256 bits arrive at one per cycle of a 1.125 GHz clock and form 256-row blocks, and each block is decoded in a window of up to eight blocks with a triple-error-correcting BCH(512) component code over GF(2^10), so one 65,536-bit block enters and leaves every 256 cycles (288 Gb/s coded). The tile is built in ASAP7 as a top `fec_top` and eight hardened copies of the partition `fec_part`, each holding two 256x128 data SRAMs and one 128x64 syndrome register file (24 macros in all).
 
-![Eleventh routed top: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run11_units.png)
+![Top run 14: its units in the spine and channels, with the eight partition outlines](runs/pictures/fec_top_run14_units.png)
 
 ## Status
 
