@@ -81,7 +81,7 @@ The test command, run by CI on every landing:
 
 It runs the model's self-check and case check, `signoff run signoff/fec_top.toml --only lock,design,bench,mutants,coverage`, the partition unit tests (`make unit`), the partition flow through placement with its floorplan check and early sign-off, the top through placement on the partition's abstract with its floorplan check and early sign-off, and the two floorplan checks on bad copies, which must fail.
 
-Other targets: `make bench`, `make cases`, `make unit`, `make part-gds`, `make top-gds` (the top flow to GDS, with the timing ECO on the routed top and the threshold-voltage stage after it), and `make signoff`, which builds both levels from a clean checkout to GDS, runs `signoff run` on each and then the project's own checks (flat timing, clock insertion and skew through the hierarchy, SLVT share, flat IR table and maps, power of the second sustained run, scan shift and four-state simulations, throughput on eight seeds, and a negative run of each). `make signoff-part` runs the partition's part alone: its flow, its sign-off and its timing views from sign-off's extraction.
+Other targets: `make bench`, `make cases`, `make unit`, `make part-gds`, `make top-gds` (the top flow to GDS, with the timing ECO on the routed top, the threshold-voltage stage and the hold and clock pin patch stage after it), and `make signoff`, which builds both levels from a clean checkout to GDS, runs `signoff run` on each and then the project's own checks (flat timing, clock insertion and skew through the hierarchy, SLVT share, flat IR table and maps, power of the second sustained run, scan shift and four-state simulations, throughput on eight seeds, and a negative run of each). `make signoff-part` runs the partition's part alone: its flow, its sign-off and its timing views from sign-off's extraction.
 
 `flow/check/netlist_equiv.sh GOLD.v GATE.v PORTS.sv` checks two synthesized tops for equivalence, cut at every register, clock gate and partition pin (ABC's `cec` on Yosys's reading of the typical-corner cell functions), for RTL changes that synthesis should not keep.
 
