@@ -289,3 +289,39 @@ The layout picture ``runs/pictures/fec_top_run14_units.png`` is top run
 partition's DEF): 35,227 top cells, the ingress at the spine's west end, the
 egress at its east end, the crossbar between, and the clock and reset cells
 with the AXI block in the south channel by the clk port.
+
+Patch stage on top run 14
+-------------------------
+
+``make top-patch TOP_THREADS=6`` in a clean checkout of commit 667f694
+whose build folder was a copy of top run 14's (the stage's later fixes, in
+commit 6e0745e, copied in before the last two tries).
+
+- First try, with func, capture and shift read in one fast session: the
+  slow session added the clock buffer ``patch_clock_013065`` at
+  ``u_sched.tap_nz[35]/CLK`` (91.8 ps of slew at SS) and one stage at
+  ``u_axil.s_axil_rdata[25]/SI`` (-10.4 ps at SS); the fast session found
+  five egress scan inputs at 9.2 to 9.7 ps and none of the reset port
+  paths, as in the ECO. A session that read shift alone on the same
+  database read -49.7 ps at ``u_clk_rst.u_axil_sync.meta/SI``, which showed
+  how ``read_sdc`` accumulates; the try was stopped.
+- Second and third tries, shift alone in the fast session: -49.7, -49.5,
+  -49.4 and -49.2 ps at ``D`` and ``SI`` of both synchronizers' first stage,
+  7 stages at each, worst hold in shift at FF then +9.2 ps (second try
+  with a 10 ps scan input margin at FF, third with none). 28 or 33 delay
+  stages and one clock buffer in all.
+- The route of the touched nets, with every other wire kept, stopped both
+  times with DRT-1231 at ``u_egress.g_lane[3].g_beat[5].held[1]/SE``, 16
+  minutes in, a cell that no patch touched. The third try's retry, with the
+  wires of 199 nets round that cell removed, ran detailed routing
+  iterations 0 (3,248 violations) and 1 (2,073) and stopped with DRT-1231
+  at ``u_egress.g_lane[2].g_beat[6].held[17]/D`` in iteration 2, 65
+  minutes in; its last retry was stopped with the session.
+
+So the patch's edits hold at the flow's own timing, but its route on the
+routed top neither stays local nor converges: the router takes up the
+whole top's pin access again, and the kept wires leave some egress pins
+without an access point. The next try routes the patch as the ECO does,
+with every wire removed and the top routed from its guides (about an hour
+at twelve threads), and then runs sign-off on the partition GDS that
+partition run 11 judged. Top run 14 is not signed off.

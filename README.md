@@ -10,7 +10,7 @@ The tile is **not signed off**, and release 1.0 is not made.
 
 The RTL changed at both levels after the last top layout: the partition's row-part queue holds eight entries and row parts go ahead of issue reads from five waiting (commit f6cc26b; design review, DR-20), the top's AXI clock stops in a core reset only after two AXI edges on a domain at its reset values (commits 7658da2 and 6d76ab6; DR-21), and the crossbar's idle-tile landing check ends when its destination takes an own ingress row (commit 9ea1eaf). Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them, in a whole run on the record that an earlier run renewed for the larger queue (the first run failed `record` alone, on cell area, timed endpoints and wire length; all three runs gave the same figures). The landing check's change leaves the partition's RTL as it was.
 
-The top of the current RTL has been laid out to GDS and is not signed off. Top run 14 (`runs/fec_top_twelfth_route.rst`, on partition run 11, a clean checkout of commit 129e4d0 whose build folder kept top run 13's stages up to the setup stage, twelve threads) is the newest: its sign-off run read `SIGNOFF FAIL fec_top (not signed off): 27 passed; failed: slack, clocks, levels, record`, with setup +7.5 ps at SS, drc, lvs, routing, electrical and ir passing, and four misses: hold in shift from the reset ports into the synchronizers' first stage (-54.7 ps at FF) and at SS at one AXI scan input (-10.4 ps); one register clock pin at 90.5 ps of slew at TT against 60 ps; `levels`, since `make` had written the partition's GDS again, so that no partition run had judged that file (and the top's power then counted the partitions from their Liberty alone, 27.5 mW); and `record`, against top run 11's figures. On the way there, three flow faults were found and mended: the hold stage's buffers on the AXI clock divider's output delayed the whole AXI clock by 560 ps (top run 13; commit 4296c79), the clock stop count's hold repair sat on a gate shared with the divider's setup path (commits 1b1c216 and ee1a47f, in the ECO), and the ECO's and threshold-voltage stage's sessions never timed the reset ports in shift, since `read_sdc` adds to the constraints already read and shift came after func and capture. The patch stage (commit 667f694 and after), between the threshold-voltage and final stages, mends the four layout misses on top run 14's routed database; its run and sign-off were under way at the commit of this README. The top of the RTL before those changes, top run 11 (`runs/fec_top_eleventh_route.rst`, commit 1731f8f, on partition run 10), failed `electrical` alone; its figures in the table below are of that RTL where the row says so.
+The top of the current RTL has been laid out to GDS and is not signed off. Top run 14 (`runs/fec_top_twelfth_route.rst`, on partition run 11, a clean checkout of commit 129e4d0 whose build folder kept top run 13's stages up to the setup stage, twelve threads) is the newest: its sign-off run read `SIGNOFF FAIL fec_top (not signed off): 27 passed; failed: slack, clocks, levels, record`, with setup +7.5 ps at SS, drc, lvs, routing, electrical and ir passing, and four misses: hold in shift from the reset ports into the synchronizers' first stage (-54.7 ps at FF) and at SS at one AXI scan input (-10.4 ps); one register clock pin at 90.5 ps of slew at TT against 60 ps; `levels`, since `make` had written the partition's GDS again, so that no partition run had judged that file (and the top's power then counted the partitions from their Liberty alone, 27.5 mW); and `record`, against top run 11's figures. On the way there, three flow faults were found and mended: the hold stage's buffers on the AXI clock divider's output delayed the whole AXI clock by 560 ps (top run 13; commit 4296c79), the clock stop count's hold repair sat on a gate shared with the divider's setup path (commits 1b1c216 and ee1a47f, in the ECO), and the ECO's and threshold-voltage stage's sessions never timed the reset ports in shift, since `read_sdc` adds to the constraints already read and shift came after func and capture. The patch stage (commit 667f694 and after), between the threshold-voltage and final stages, adds the clock buffer and the hold delay stages on top run 14's routed database, with hold in shift then +9.2 ps at FF on the flow's timing, but its route of the touched nets alone stopped twice on DRT-1231 at egress register pins that it had not touched, the second time after 65 minutes and two router iterations (2,073 violations), and was stopped; it is to route as the ECO does, from the guides with every wire removed, and the top to be signed off on the partition GDS that partition run 11 judged. The top of the RTL before those changes, top run 11 (`runs/fec_top_eleventh_route.rst`, commit 1731f8f, on partition run 10), failed `electrical` alone; its figures in the table below are of that RTL where the row says so.
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ Closed:
 - the partition of the current RTL: `SIGNOFF PASS` in partition run 11 (commit 06c6cf5), with its timing views at SS, TT and FF written from sign-off's extraction, one corner a session;
 
 Open (each in `signoff/pending` with its figure):
-- the top of the current RTL: not signed off (`top_layout`); top run 14 failed sign-off on four misses that the patch stage mends, and top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
+- the top of the current RTL: not signed off (`top_layout`); top run 14 failed sign-off on four misses, and the patch stage's edits for them have not routed (DRT-1231 in the route of the touched nets alone); top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
 - the at-speed capture check's negative run no longer fails on top run 14's netlists: its late divider case is not caught by the unload against the reference (it was on top run 11's); the cause is not yet traced;
 - the four-state simulation from power-up (`xsim_reset`): the AXI clock divider starts unknown and is set only by the one-cycle hold after the release, and with every input constant through the reset nothing can set it earlier without letting some start state stop the AXI clock before the AXI domain is reset, so the AXI handshake outputs read unknown in cycles 6 to 11; the two-valued bench from random power-up states reads them 0 from six cycles after the sampling; the check stays failed;
 - flat setup through the hierarchy: top run 11 missed by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, where the slow view's setup arc is 45.8 ps more generous than the routed partition flat, partly from the pins' clock slew (`part_view_slew`: the views take a fixed clock slew per corner, 77.9 ps at SS, against 61.4 to 76.4 ps at top run 11's pins);
