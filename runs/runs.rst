@@ -74,6 +74,11 @@ fec_top   thirteenth run               hold        not kept   not kept  +15.0   
 fec_top   thirteenth run               route       not kept   not kept  not kept   0         0     not kept    35,009     ``fec_top_twelfth_route.rst``
 fec_top   thirteenth run               ECO         -647.3     -109,380  +10.0      none      0     6,185       35,598     ``fec_top_twelfth_route.rst``
 fec_top   thirteenth run               Vt swaps    -760.0     not kept  not kept   none      none  not kept    not kept   ``fec_top_twelfth_route.rst``
+fec_top   fourteenth run               hold        not kept   not kept  -307.9     0         none  6,124       34,995     ``fec_top_twelfth_route.rst``
+fec_top   fourteenth run               route       not kept   not kept  not kept   0         0     not kept    34,995     ``fec_top_twelfth_route.rst``
+fec_top   fourteenth run               ECO         +35.2      not kept  +10.0      none      0     6,151       35,227     ``fec_top_twelfth_route.rst``
+fec_top   fourteenth run               Vt swaps    +7.5       0         +9.2       none      none  not kept    35,227     ``fec_top_twelfth_route.rst``
+fec_top   fourteenth run               sign-off    +7.5       0         -54.7      0         0     6,151       35,227     ``fec_top_twelfth_route.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2
