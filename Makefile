@@ -6,7 +6,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all test test-function test-model test-flow cases bench mutants unit part-early check-negative handoff
+.PHONY: all test test-function test-model test-flow cases bench mutants unit part-early check-negative mode-check handoff
 
 all: test
 
@@ -53,6 +53,14 @@ check-negative: build/fec_part/place.odb build/fec_top/place.odb
 	grep -q "FAIL channel u_part0 to u_part1: 13.000 um" build/fec_top/logs/check_wide_channel.log
 	@echo "floorplan checks fail on both bad copies"
 
+# Each mode of a session that times several reads exactly the constraints
+# of a fresh session of that mode, and reading with read_sdc alone fails.
+mode-check: build/fec_top/place.odb
+	flow/check/mode_sdc.sh build/fec_top/place.odb build/fec_part/views/fec_part_ss.lib
+	! flow/check/mode_sdc.sh --plain build/fec_top/place.odb build/fec_part/views/fec_part_ss.lib > build/mode_sdc_plain.log 2>&1
+	grep -q "MODE CHECK FAIL: a mode's constraints differ" build/mode_sdc_plain.log
+	@echo "the mode check fails on sessions that read each mode by read_sdc alone"
+
 # Two make runs, so that the second one finds the partition's timing view
 # (TOP_PART_LIB is read when make starts) and the top is timed through the
 # partitions as in the full flow. Within each, the steps that share no
@@ -60,7 +68,7 @@ check-negative: build/fec_part/place.odb build/fec_top/place.odb
 # top chain.
 test-flow:
 	$(MAKE) --no-print-directory -j2 part-check part-abstract
-	$(MAKE) --no-print-directory -j4 part-early top-check top-early check-negative
+	$(MAKE) --no-print-directory -j4 part-early top-check top-early check-negative mode-check
 
 # The README's test command, which CI runs on every landing. The function
 # checks and the flow run side by side, each with its own log.

@@ -380,7 +380,7 @@ if {$heads != 8} {
 set part_insertion [view_insertion $::env(TOP_PART_LIB)]
 
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_mode flow
 set_propagated_clock [all_clocks]
 # Each delay stage goes between the trunk and the earlier side, the top's
 # tree or the partitions' branch, until the two meet within half a stage.
@@ -506,8 +506,7 @@ detailed_placement
 # Setup is repaired in the functional mode, since scan_en left free is
 # timed at speed across every scan flop, which no mode does. Hold waits for
 # the extracted routing, in a session with the fast corner alone.
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(TOP_SDC)
+read_mode func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 trunk_parasitics

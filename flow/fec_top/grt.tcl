@@ -44,8 +44,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # Setup is left to the skew and setup stages. Before the clock balance most
 # violations are skew between the unbalanced trees, and every move here
 # reroutes its nets with overflow iterations, which takes hours at this size.
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(TOP_SDC)
+read_mode func
 set_propagated_clock [all_clocks]
 check_placement -verbose
 global_connect

@@ -8,8 +8,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # Hold is repaired in a session with the fast corner alone. With the slow
 # corner beside it, the AXI clock takes the slow latency up to its divider
-# and shows misses that no sign-off session has. The shift mode goes first,
-# with its own clocks, then the functional and capture modes.
+# and shows misses that no sign-off session has. Shift comes last, since
+# its reset port delays and the extra uncertainty below stay for the rest
+# of the session.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -allow_congestion
@@ -23,8 +24,7 @@ axil_source_protect $block
 # in u_sched read 321.3 ps at FF against the 320 ps limit at sign-off of
 # the seventh top run, and 307.0 ps at SS, the corner of the global
 # routing stage's repair.
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(TOP_SDC)
+read_mode func
 set_propagated_clock [all_clocks]
 estimate_routed
 repair_design -slew_margin 10 -cap_margin 10
@@ -36,9 +36,8 @@ repair_design -slew_margin 10 -cap_margin 10
 # -59.6 ps at FF. Those steps are repaired here with 70 ps of hold
 # uncertainty on top of the constraints' 8 ps; shift runs at 125 MHz, so
 # the delay costs no setup. The constraints themselves are not changed.
-foreach mode {shift func capture} {
-  set ::env(SIGNOFF_MODE) $mode
-  read_sdc $::env(TOP_SDC)
+foreach mode {func capture shift} {
+  read_mode $mode
   if {$mode eq "shift"} {
     set_clock_uncertainty -hold 78 -from [get_clocks axil_clk] -to [get_clocks clk]
   }

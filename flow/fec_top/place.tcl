@@ -58,8 +58,7 @@ repair_design -max_wire_length 100
 # Setup is repaired in the functional mode, with the test controls held by
 # case analysis. Left free, scan_en is timed at speed across its 6,300 scan
 # flops, a transition that no sign-off mode times.
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(TOP_SDC)
+read_mode func
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 

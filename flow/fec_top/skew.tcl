@@ -16,8 +16,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -allow_congestion
 
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(TOP_SDC)
+read_mode func
 set_propagated_clock [all_clocks]
 
 # The same holds for the top's registers against the partitions. The tree

@@ -124,11 +124,7 @@ if {$mode eq "func" || $mode eq "flow"} {
 }
 if {$mode eq "func"} {
   set_false_path -hold -from $resets
-} elseif {$mode eq "flow"} {
-  # The flow keeps the test modes' hold check on the resets, which bypass
-  # the synchronizers in shift, so that hold repair covers that path too.
-  set_input_delay {*}$core_edge -min 0 $resets
-} else {
+} elseif {$mode ne "flow"} {
   # test modes bypass the synchronizers and the tester drives the resets
   # like any other input
   set_input_delay {*}$core_edge -max $scan_budget $resets
