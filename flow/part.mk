@@ -129,8 +129,14 @@ $(PART)/final.stamp: $(PART)/route.odb part-force
 $(PART)/final.odb: $(PART)/final.stamp
 	$(call part_stage,final,$(PART)/route.odb)
 
-# GDS: the cells' layouts merged into the DEF by KLayout
-$(PART)/final.gds: $(PART)/final.odb flow/common/gds.sh
+# GDS: the cells' layouts merged into the DEF by KLayout. It is written
+# again only when the final database's content changes, never for a newer
+# date: KLayout dates each file, so a GDS written again is not the one that
+# a sign-off run judged.
+$(PART)/gds.stamp: $(PART)/final.odb part-force
+	$(call part_stamp,$@,$< $(PART)/final.def flow/common/gds.sh,)
+
+$(PART)/final.gds: $(PART)/gds.stamp
 	flow/common/gds.sh fec_part $(PART) > $(PART)/logs/gds.log 2>&1 || { tail -n 30 $(PART)/logs/gds.log; exit 1; }
 
 # Abstract for the top: LEF and one timing view per corner. CI takes it

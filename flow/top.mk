@@ -47,7 +47,7 @@ echo "$(1) $$(($$(date +%s) - start)) s" | tee $(TOP)/logs/$(1).time
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-early
-.PHONY: top-cts top-grt top-skew top-setup top-hold top-route top-final top-gds top-eco top-vt top-patch
+.PHONY: top-cts top-grt top-skew top-setup top-hold top-route top-final top-gds top-eco top-vt
 .PHONY: top-clean top-force
 
 top-synth: $(TOP)/synth.odb
@@ -63,7 +63,6 @@ top-hold: $(TOP)/hold.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
 top-vt: $(TOP)/vt.odb
-top-patch: $(TOP)/patch.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -168,9 +167,10 @@ $(TOP)/route.stamp: $(TOP)/hold.odb top-force
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call top_stage,route,$(TOP)/hold.odb,$(TOP_SLOW_ENV))
 
-# Timing ECO on the routed database: slew and capacitance at SS, the core
-# balance and clock delay stages for early registers, setup at SS, hold at
-# FF, on the extraction of the routed layout, then detailed routing again
+# Timing ECO on the routed database: slew and capacitance at SS, leaf
+# buffers at register clock pins on long clock wires, the core balance and
+# clock delay stages for early registers, setup at SS, hold at SS and FF,
+# on the extraction of the routed layout, then detailed routing again
 # from the guides (flow/fec_top/eco.tcl). On top run 8 it took setup from
 # -51.9 to -4.6 ps and routed with no violation.
 $(TOP)/eco.stamp: $(TOP)/route.odb top-force
@@ -182,8 +182,8 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 # Threshold-voltage swaps on the ECO's database, no wire moved: data cells
 # of the setup paths still under 5 ps at SS, the launching register and its
 # own skew stages where those are all SLVT, and the clock gates of port
-# registers near the port skew limit, then a hold check at FF in every
-# mode (flow/fec_top/vt.tcl). Top run 10 left -15.2 ps at SS and one port
+# registers near the port skew limit, then checks of slew, clock pin slew
+# and hold in every mode at FF, SS and TT (flow/fec_top/vt.tcl). Top run 10 left -15.2 ps at SS and one port
 # register 1.9 ps over its limit after the ECO.
 # Input port paths keep the difference between the mean clock arrival over
 # both levels and the top's own, for which the stage reads the routed
@@ -200,26 +200,19 @@ $(TOP)/vt.stamp: $(TOP)/eco.odb top-force
 $(TOP)/vt.odb: $(TOP)/vt.stamp
 	$(call top_stage,vt,$(TOP)/eco.odb,$(TOP_VT_ENV))
 
-# Hold and clock pin patches on the routed top, each corner in a session of
-# its own, and a route of the nets that they change alone
-# (flow/fec_top/patch.tcl). Top run 14's sign-off read hold misses from the
-# reset ports and at one AXI scan input, and one register clock pin over
-# the clock slew limit, after the threshold-voltage stage.
-$(TOP)/patch.stamp: $(TOP)/vt.odb top-force
-	$(call top_stamp,$@,$< $(TOP)/vt_input.spef $(TOP_FLOW)/patch.tcl $(TOP_FLOW)/axil_source.tcl $(TOP_LATE_COMMON),)
-
-$(TOP)/patch.odb: $(TOP)/patch.stamp
-	$(call top_stage,patch,$(TOP)/vt.odb,TOP_SPEF=$(TOP)/vt_input.spef)
-
 # fill, final database, DEF and netlist
-$(TOP)/final.stamp: $(TOP)/patch.odb top-force
+$(TOP)/final.stamp: $(TOP)/vt.odb top-force
 	$(call top_stamp,$@,$< $(TOP_FLOW)/final.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call top_stage,final,$(TOP)/patch.odb,$(TOP_BOTH_ENV))
+	$(call top_stage,final,$(TOP)/vt.odb,$(TOP_BOTH_ENV))
 
-# GDS with the partition's layout merged in
-$(TOP)/final.gds: $(TOP)/final.odb build/fec_part/final.gds flow/common/gds.sh
+# GDS with the partition's layout merged in, written again only when the
+# content of its inputs changes
+$(TOP)/gds.stamp: $(TOP)/final.odb build/fec_part/final.gds top-force
+	$(call top_stamp,$@,$< $(TOP)/final.def build/fec_part/final.gds $(TOP_PART_LEF) flow/common/gds.sh,)
+
+$(TOP)/final.gds: $(TOP)/gds.stamp
 	flow/common/gds.sh fec_top $(TOP) $(TOP_PART_LEF) build/fec_part/final.gds > $(TOP)/logs/gds.log 2>&1 \
 	  || { tail -n 30 $(TOP)/logs/gds.log; exit 1; }
 

@@ -1,6 +1,7 @@
 # Timing ECO on the routed top, between detailed routing and the final
-# stage. It repairs slew and capacitance at the slow corner and hold at the
-# fast corner on the extraction of the routed database, and routes again.
+# stage. It repairs slew, capacitance, setup and hold at the slow corner and
+# hold at the fast corner on the extraction of the routed database, and
+# routes again.
 #
 # Each corner is repaired in an openroad session of its own: with the slow
 # corner loaded beside the fast one, the fast corner takes slow latencies up
@@ -222,18 +223,38 @@ if {[llength $trunk_changed]} {
   trunk_model $trunk_changed
 }
 
+# The timer passes no rising edge through a clock gate whose enable or
+# test enable is held at 1, as scan_en holds every gate in shift, so the
+# registers behind it would be left unclocked in shift and their hold not
+# repaired (top run 9: the AXI address registers behind u_axil.u_aw_gate
+# read -7.0 ps at FF in shift through the hierarchy). The constant is
+# stopped at such pins, as in the flat timing check, for the rest of the
+# session, so shift is a session's last mode.
+proc hold_open_gates {} {
+  set held_open {}
+  foreach gate [get_cells -filter "ref_name =~ ICGx*" *] {
+    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ne "CLK" && [sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend held_open $pin
+      }
+    }
+  }
+  puts "eco: [llength $held_open] clock gate pins held open in shift"
+  if {[llength $held_open]} {
+    set_logic_dc $held_open
+  }
+}
+
 global_route -start_incremental
 set before [placement]
 
 if {$::env(ECO_STEP) eq "design"} {
   # slew and capacitance at the slow corner
-  set ::env(SIGNOFF_MODE) func
-  read_sdc $::env(TOP_SDC)
+  read_mode func
   set_propagated_clock [all_clocks]
   repair_design -slew_margin 20 -cap_margin 10
   # the scan enable tree, which func holds constant, with scan_en free
-  unset ::env(SIGNOFF_MODE)
-  read_sdc $::env(TOP_SDC)
+  read_mode flow
   set_propagated_clock [all_clocks]
   repair_design -slew_margin 20 -cap_margin 10
   split_slow_nets 256.0 ss
@@ -246,9 +267,34 @@ if {$::env(ECO_STEP) eq "design"} {
     est::estimate_parasitic_net [sta::find_net $name]
   }
   set changed [concat $changed $stop_nets]
-  set ::env(SIGNOFF_MODE) func
-  read_sdc $::env(TOP_SDC)
+  read_mode func
   set_propagated_clock [all_clocks]
+
+  # A register clock pin still on a long clock wire takes a leaf buffer of
+  # its own at the register. Sign-off's limit is 60 ps at TT, and the slew
+  # at SS is the higher, so 55 ps at SS leaves room for the route after.
+  set leaf_count 0
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= 55.0} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 0.27}]] \
+      -buffer_name eco_clock_leaf_$leaf_count -net_name eco_clock_leaf_${leaf_count}_net
+    set buffer [[[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput] getInst]
+    foreach iterm [list [$buffer findITerm A] [$buffer findITerm Y]] {
+      [$iterm getNet] setSigType CLOCK
+      est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
+      lappend changed [[$iterm getNet] getName]
+    }
+    puts [format "eco: clock leaf %s at %s, %.1f ps of slew at SS" [$buffer getName] [get_full_name $pin] $slew]
+    incr leaf_count
+  }
+  if {$leaf_count > 8} {
+    error "eco: $leaf_count register clock pins over 55 ps at SS, a fault of the clock tree"
+  }
 
   # the top's core register clock pins
   set clock_pins {}
@@ -401,18 +447,32 @@ if {$::env(ECO_STEP) eq "design"} {
   # load's net, whose global route has no tree, so the repair only sizes
   # and swaps.
   repair_timing -setup -setup_margin 35 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_buffering
+
+  # Hold at the slow corner too, where an AXI register's scan input from a
+  # core register can fail alone (top run 14: u_axil.s_axil_rdata[25]/SI,
+  # -10.4 ps at SS in func and capture, met at FF). The clock stop count's
+  # divider branches take their own stages first, as at FF.
+  foreach mode {func capture shift} {
+    read_mode $mode
+    if {$mode eq "shift"} {
+      hold_open_gates
+    }
+    set_propagated_clock [all_clocks]
+    if {$mode eq "func"} {
+      set changed [concat $changed [stop_count_delay $block 10.0]]
+    }
+    repair_timing -hold -hold_margin 5
+  }
 } else {
   # Slew at the fast corner too: the scan enable's leaves read 321 ps there
   # against 320 ps, and passed at SS (seventh top run). The margin is 20%,
   # since the route after the ECO moves them: a second ECO round on top
   # run 8, repaired to a 10% margin, left 12 pins at FF at up to 322.3 ps
   # (wire4642/A, u_sched.tap_row[49]/SE) after its route.
-  set ::env(SIGNOFF_MODE) func
-  read_sdc $::env(TOP_SDC)
+  read_mode func
   set_propagated_clock [all_clocks]
   repair_design -slew_margin 20 -cap_margin 10
-  unset ::env(SIGNOFF_MODE)
-  read_sdc $::env(TOP_SDC)
+  read_mode flow
   set_propagated_clock [all_clocks]
   repair_design -slew_margin 20 -cap_margin 10
   split_slow_nets 256.0 ff
@@ -422,31 +482,11 @@ if {$::env(ECO_STEP) eq "design"} {
   # uncertainty on top of the constraints' 8 ps, as in the hold stage: top
   # run 8's ECO left u_axil.w_bits[2] to u_sched.tap_col[8]/SI at +10 ps,
   # and sign-off read -31.0 ps at FF in shift after the route that follows.
-  #
-  # The timer passes no rising edge through a clock gate whose enable or
-  # test enable is held at 1, as scan_en holds every gate in shift, so the
-  # registers behind it were left unclocked here and their hold was not
-  # repaired (top run 9: the AXI address registers behind u_axil.u_aw_gate
-  # read -7.0 ps at FF in shift through the hierarchy). The constant is
-  # stopped at such pins, as in the flat timing check. Shift comes last,
-  # since the stopped constants stay for the rest of the session.
   foreach mode {func capture shift} {
-    set ::env(SIGNOFF_MODE) $mode
-    read_sdc $::env(TOP_SDC)
+    read_mode $mode
     if {$mode eq "shift"} {
       set_clock_uncertainty -hold 58 -from [get_clocks axil_clk] -to [get_clocks clk]
-      set held_open {}
-      foreach gate [get_cells -filter "ref_name =~ ICGx*" *] {
-        foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
-          if {[get_property $pin lib_pin_name] ne "CLK" && [sta::pin_sim_logic_value $pin] eq "1"} {
-            lappend held_open $pin
-          }
-        }
-      }
-      puts "eco: [llength $held_open] clock gate pins held open in shift"
-      if {[llength $held_open]} {
-        set_logic_dc $held_open
-      }
+      hold_open_gates
     }
     set_propagated_clock [all_clocks]
     if {$mode eq "func"} {

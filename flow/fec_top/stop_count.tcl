@@ -192,7 +192,7 @@ proc stop_count_untangle {block} {
   return [lsort -unique [lmap name $merged {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}]]
 }
 
-# Delay at FF on each split branch, in BUFx2 stages in front of the load,
+# Delay at the session's corner on each split branch, in BUFx2 stages in front of the load,
 # until its hold slack reaches the margin.
 proc stop_count_delay {block margin_ps} {
   set added {}

@@ -9,14 +9,16 @@
 # limit.
 #
 # The first session only runs the others: an extraction of the ECO's
-# database, the swaps at SS, and a hold check at FF in every mode.
+# database, the swaps at SS, and checks of slew, clock pin slew and hold in
+# every mode at FF, SS and TT.
 if {![info exists ::env(VT_STEP)]} {
   set threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 3}]
   set root [file rootname $::env(TOP_OUT)]
   set ::env(TOP_SPEF) ${root}_input.spef
   foreach {step corner input output} [list partition ss $::env(TOP_VT_PART_DB) ${root}_partition.txt \
       extract ss $::env(TOP_IN) $::env(TOP_SPEF) \
-      swap ss $::env(TOP_IN) $::env(TOP_OUT) check ff $::env(TOP_OUT) ${root}_check.txt] {
+      swap ss $::env(TOP_IN) $::env(TOP_OUT) check ff $::env(TOP_OUT) ${root}_check.txt \
+      check ss $::env(TOP_OUT) ${root}_check_slow.txt check tt $::env(TOP_OUT) ${root}_check_typical.txt] {
     set ::env(VT_STEP) $step
     set ::env(TOP_CORNERS) $corner
     set ::env(TOP_IN) $input
@@ -74,9 +76,8 @@ if {$::env(VT_STEP) eq "extract"} {
 }
 read_spef $::env(TOP_SPEF)
 
-proc read_mode {mode} {
-  set ::env(SIGNOFF_MODE) $mode
-  read_sdc $::env(TOP_SDC)
+proc time_mode {mode} {
+  read_mode $mode
   set_propagated_clock [all_clocks]
 }
 
@@ -87,8 +88,7 @@ proc read_mode {mode} {
 # enable pins over the limit at SS and 68 at FF (up to 385.0 ps), which
 # only sign-off then found.
 proc slew_check {corner} {
-  unset -nocomplain ::env(SIGNOFF_MODE)
-  read_sdc $::env(TOP_SDC)
+  read_mode flow
   set_propagated_clock [all_clocks]
   # both in the library's time unit, ps
   set slack [sta::max_slew_check_slack]
@@ -100,12 +100,38 @@ proc slew_check {corner} {
   }
 }
 
-# the same check as the ECO's hold step, with shift's held-open gates
+# Slew at every register and macro clock pin in the mode, against
+# sign-off's limit at TT (60 ps); the other corners are only reported.
+proc clock_pin_check {out corner mode} {
+  set worst 0.0
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 60.0} {
+      lappend over [format "%s %.1f ps" [get_full_name $pin] $slew]
+    }
+  }
+  puts $out [format "clock pin slew %s %s worst %.1f ps, %d pins over 60 ps" $mode $corner $worst [llength $over]]
+  foreach line [lrange $over 0 19] {
+    puts $out "  $line"
+  }
+  return [expr {$corner eq "tt" ? [llength $over] : 0}]
+}
+
+# Slew, clock pin slew and hold in every mode as in the ECO's hold steps,
+# each corner in a session of its own after the swaps
 if {$::env(VT_STEP) eq "check"} {
+  set corner $::env(TOP_CORNERS)
+  slew_check $corner
   set out [open $::env(TOP_OUT) w]
   set worst {}
+  set clock_over 0
   foreach mode {func capture shift} {
-    read_mode $mode
+    time_mode $mode
+    incr clock_over [clock_pin_check $out $corner $mode]
     if {$mode eq "shift"} {
       set held_open {}
       foreach gate [get_cells -filter "ref_name =~ ICGx*" *] {
@@ -120,15 +146,17 @@ if {$::env(VT_STEP) eq "check"} {
       }
     }
     set slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-    puts $out [format "hold %s ff %.1f ps" $mode $slack]
+    puts $out [format "hold %s %s %.1f ps" $mode $corner $slack]
     lappend worst $slack
   }
   close $out
   puts [exec cat $::env(TOP_OUT)]
   if {[tcl::mathfunc::min {*}$worst] < 0} {
-    error "hold fails at FF after the swaps"
+    error "hold fails at [string toupper $corner] after the swaps"
   }
-  slew_check ff
+  if {$clock_over} {
+    error "$clock_over clock pins over 60 ps of slew at TT"
+  }
   exit
 }
 
@@ -181,7 +209,7 @@ proc clock_pin {pin} {
 # the period from the domain's mean arrival, 44.45 ps) less a 4 ps
 # margin: the first clock gate or clock buffer above them that is not
 # SLVT yet.
-read_mode func
+time_mode func
 set registers {}
 foreach {side ports count} [list from [get_ports -filter "direction == input" {in_* out_ready}] 1 \
     to [get_ports -filter "direction == output" {in_ready out_*}] 100] {
@@ -249,11 +277,30 @@ puts [format "vt: late clock arrival %.1f ps at the reference register, %.1f ps 
   [expr {$top_late * 1e12}] [expr {$flat_late * 1e12}] $input_margin]
 set inputs [get_ports -filter "direction == input" {in_* out_ready}]
 
+# Hold buffers on paths that still fail setup at SS, after each mode's
+# data swaps: the ECO's hold repair at FF leaves them RVT, and they can
+# stand where the setup repair had nothing left (top run 14: three BUFx2 on the path from the AXI read
+# word into the clock stop count, one of them driving a long wire for
+# 161 ps, left the count at -38.4 ps). The check step after this one reads
+# hold at FF in every mode.
+proc hold_buffer_swaps {mode} {
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 10] {
+    foreach point [lrange [get_property $path_end points] 1 end] {
+      set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+      if {$inst ne "NULL" && [string match hold* [$inst getName]]} {
+        incr changed [faster $inst]
+      }
+    }
+  }
+  puts [format "vt: %s, %d hold buffers on failing paths, worst setup %.1f ps" $mode $changed [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
 # Setup at SS in func and capture: the data cells of each path under the
 # margin, then, where all are SLVT, its launching register and the skew
 # stages that lie on its launch clock path and not on its capture one.
 foreach mode {func capture} {
-  read_mode $mode
+  time_mode $mode
   for {set round 0} {$round < 6} {incr round} {
     set changed 0
     # each search frees the paths of the one before
@@ -297,30 +344,10 @@ foreach mode {func capture} {
     puts [format "vt: %s round %d, %d cells, worst setup %.1f ps" $mode $round $changed [expr {[sta::worst_slack_cmd max] * 1e12}]]
     if {!$changed} break
   }
-}
-
-# Hold buffers on paths that still fail setup at SS, last: the ECO's hold
-# repair at FF leaves them RVT, and they can stand where the setup repair
-# had nothing left (top run 14: three BUFx2 on the path from the AXI read
-# word into the clock stop count, one of them driving a long wire for
-# 161 ps, left the count at -38.4 ps). The check step after this one reads
-# hold at FF in every mode.
-foreach mode {func capture} {
-  read_mode $mode
-  set changed 0
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 10] {
-    foreach point [lrange [get_property $path_end points] 1 end] {
-      set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
-      if {$inst ne "NULL" && [string match hold* [$inst getName]]} {
-        incr changed [faster $inst]
-      }
-    }
-  }
-  puts [format "vt: %s, %d hold buffers on failing paths, worst setup %.1f ps" $mode $changed [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  hold_buffer_swaps $mode
 }
 
 puts "vt: [llength $swapped] cells to SLVT"
-slew_check ss
 source flow/fec_top/axil_source.tcl
 axil_source_check $block
 write_db $::env(TOP_OUT)
