@@ -127,7 +127,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 
 # clock trees and repair with them
 $(TOP)/cts.stamp: $(TOP)/place.odb top-force
-	$(call top_stamp,$@,$< $(TOP_FLOW)/cts.tcl $(TOP_LATE_COMMON),)
+	$(call top_stamp,$@,$< $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/sinks.tcl $(TOP_LATE_COMMON),)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call top_stage,cts,$(TOP)/place.odb,$(TOP_SLOW_ENV))

@@ -2,6 +2,7 @@ source flow/fec_top/load.tcl
 source flow/fec_top/rows.tcl
 source flow/fec_top/report.tcl
 source flow/fec_top/trunk.tcl
+source flow/fec_top/sinks.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -338,6 +339,54 @@ foreach iterm $stop_pins {
 }
 puts [format "clock stop register and count on a leaf fed like %s, %.1f um away" [$leaf getName] [expr {$leaf_distance / double($dbu)}]]
 
+# Leaves for stray sinks
+# The tree builder gives a sink that forms a cluster of its own no leaf
+# buffer and wires it to a branch net, however far away (top run 14:
+# u_sched.tap_nz[35] 83 um from clkbuf_2_1_0_clk_top_column_0_out_regs,
+# 90.5 ps at TT). Every sink on a net that also drives clock buffers, and
+# every sink over 45 um from its driver, therefore takes a BUFx4 at the sink
+# from the same net, shared by sinks of that net within 15 um. The divider
+# on the clk port net is left there.
+set strays {}
+foreach sink [clock_sinks] {
+  lassign $sink iterm distance shared
+  if {[[$iterm getNet] getFirstOutput] eq "NULL"} { continue }
+  if {$shared || $distance > 45.0} {
+    dict lappend strays [[$iterm getNet] getName] $iterm
+  }
+}
+dict for {name iterms} $strays {
+  while {[llength $iterms]} {
+    set iterms [lassign $iterms first]
+    lassign [$first getAvgXY] - first_x first_y
+    set group [list $first]
+    set others {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] - x y
+      if {(abs($x - $first_x) + abs($y - $first_y)) / double($dbu) < 15.0} {
+        lappend group $iterm
+      } else {
+        lappend others $iterm
+      }
+    }
+    set iterms $others
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] - x y
+      set x_sum [expr {$x_sum + $x / double($dbu)}]
+      set y_sum [expr {$y_sum + $y / double($dbu)}]
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL \
+      -load_pins [lmap iterm $group {sta::find_pin [$iterm getName]}] \
+      -location [list [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]] \
+      -buffer_name clk_stray_leaf -net_name clk_stray_leaf_net
+    [$first getNet] setSigType CLOCK
+    set buffer [[[$first getNet] getFirstOutput] getInst]
+    puts "stray clock sinks on $name behind [$buffer getName]: [join [lmap iterm $group {$iterm getName}] { }]"
+  }
+}
+
 # The crossbar's head registers are clocked one BUFx4 stage (about 24 ps
 # at SS) behind their clock gates. Their data come from the partitions'
 # xo_ outputs up to 430 um along the spine, through the partition's own
@@ -521,5 +570,10 @@ report_stage cts
 
 report_clock_skew -scenes ss > $::env(TOP_REPORTS)/cts_skew_ss.txt
 report_clock_latency -scenes ss > $::env(TOP_REPORTS)/cts_latency_ss.txt
+
+# Clock sinks against the estimate's limits. Sign-off allows 60 ps at a
+# clock pin, and 50 ps here keeps a sixth of that for the routed wire.
+# The 50 um leaves room for legalisation beside the 45 um above.
+check_clock_sinks 50.0 50.0
 
 write_db $::env(TOP_OUT)
