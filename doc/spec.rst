@@ -414,6 +414,8 @@ The stage length and buffer follow from the layers' RC at SS. M6 and M7 allow wi
 
 The top's own registers and clock gates take a second tree of the same shape from the trunk: a root at the middle of the spine, a buffer at each quarter point and a column buffer at each of the four partition columns. Each register or gate hangs on the column nearest to it, and the tree builder builds the rest below the column nets. Delay stages go between the trunk and whichever side is early, the top's tree or the partitions' branch, until the top's registers and the partitions' registers (pin arrival plus the insertion that the partition's timing view gives) meet within 12 ps at SS. The crossbar's head registers are the exception: they are clocked one BUFx4 stage, about 24 ps at SS, behind their clock gates. Their data come from the partitions' ``xo_`` outputs up to 430 um along the spine, and in the fourth top run sign-off read -29.9 ps at SS into them, after setup repair on the global routes had stopped at the same figure, while their own paths into the partitions' ``xi_`` inputs kept 372 ps. The late clock takes its time from there. It is one stage and not two because the domain's skew limit leaves little room above the partitions' latest registers: the partition's own registers spread over 81 ps (180 to 262 ps from its pin, partition run 8), and with two stages the clock tree stage's estimate put the head registers 32 ps past the partitions' latest ones.
 
+The tree builder clusters the registers below each column net in groups of up to 20 within 40 um, but a register that fits no group forms a cluster of its own, gets no leaf buffer, and is wired straight to a branch net of the H-tree, however far from that net's driver. In top run 14 ``u_sched.tap_nz[35]`` hung 83 um from its level-two branch buffer and read 90.5 ps of clock slew at TT, against sign-off's 60 ps. Right after the tree is built, every register or clock gate on a net that also drives clock buffers, and every one more than 45 um from its driver, therefore takes a BUFx4 leaf at its pin, fed from the same net and shared by the sinks of that net within 15 um. Sinks up to 45 um from a leaf read at most 42 ps at SS on the stage's estimate. For a register on a branch net the new leaf takes the place of the leaf buffer that its neighbours have, so its insertion moves from before theirs into their range. A sink moved off a leaf net comes one stage, about 30 ps at SS, later than the rest of that leaf. The clock tree stage ends with a check that fails it when any register or clock gate clock pin reads more than 50 ps of slew at SS on the placement estimate, or lies more than 50 um from its driver. The 50 ps keep a sixth of sign-off's limit for the routed wire, and the 50 um leave room for legalisation. The estimate is not optimistic on long clock wires. For the register above it gives 94.6 ps at SS at 82.5 um, where top run 14's extraction read 91.8 ps at SS at 83 um.
+
 The clock tree stage balances on placement estimates with the M5 wire RC, and the routed tree differs from them. On the global routes the balance is therefore set again at SS. The tree builder gives each column's ungated registers a subtree of their own, and a subtree more than 12 ps ahead of the mean of all the top's registers takes BUFx4 delay stages at its root (third top run, routed: columns 2 and 3 at 441 and 410 ps against 495 to 513 ps for the rest). The delay stages that the clock tree stage put on either core side are then taken out, and BUFx4 stages are added again on the earlier side, one at a time, while each brings the top's registers and the partitions' registers closer, and only then is the AXI tree balanced to the core. A stage of 40 to 50 ps is coarse against the 12 ps aim, and the clock tree stage's own balance had gone back and forth between the sides in the eighth top run, leaving a stage on each that delayed both by about 45 ps (runs, eighth top run). On that run's global routes the two sides meet at 446.0 and 449.6 ps with no stage at all. Setup is then repaired once more at SS on the balanced clocks, ahead of hold repair. The partition's timing views for the top are written from sign-off's extraction of the routed partition, since the flow's own extraction leaves out via resistance and made the partition's clock tree 36 ps short at SS. Their clock-to-output arcs take the partition's insertion at one clock slew, so ``clk`` is given the mean slew of the partition pins, measured on a routed top. The eighth top run gave 128.3 ps at SS, 123.4 ps at TT and 123.3 ps at FF, that high because each quarter-point buffer drives four partition pins over a 148 um M6 line at the default width, each pin then carrying 10.74 fF. With the partition's entry buffer the pin carries 3.06 fF, and the tenth top run's routed trunk gives 77.9 ps at SS, 71.8 ps at TT and 69.2 ps at FF, which the views of partition run 10 take. In the ninth top run, the first on those views, the balance on the global routes ended with no stage on either side (partitions' registers 461.2 ps, the top's 448.3 ps at SS), but the global-route estimate put the partition pin of ``u_part3`` at 267.1 ps with 36.6 ps of slew, and routed it reads 312.0 ps with 130.5 ps; the eight pins arrive at 308.9 to 325.7 ps. The estimate of those two nets is about 45 ps early, so the partitions' registers came out later than the top's (500.8 to 571.4 ps against 442.1 to 531.9 ps flat), the ``clk`` insertion met its limit at 571.4 ps and the skew missed it at 129.3 ps (runs, ninth top run). The timing ECO therefore sets the core balance once more on the extraction of the routed layout, where those pins are known. It takes the span of late arrivals over both levels, from the top's registers and from each partition pin plus the shortest and longest clock path of the partition's view, and puts BUFx16f stages between the top's register tree root and its trunk net, one at a time, while each narrows that span. A register still more than 90 ps before the latest takes a BUFx4 stage in front of its clock net's driver, or in front of its own clock pin where the net also holds later registers. In the tenth top run two stages took the span at SS from 438.8 to 556.8 ps to 472.6 to 567.1 ps, a third widened it and came out again, and ``u_sched.tap_col[8]`` took one stage (472.6 to 498.5 ps). Flat on sign-off's extraction the top's registers then arrive at 479.4 to 568.4 ps and the partitions' at 501.0 to 571.8 ps, and the ``clk`` skew is 92.4 ps at SS and 87.0 ps at FF with 571.8 ps of insertion (runs, tenth top run). The estimate of the two partition clock nets before routing is unchanged, so the balance at the skew stage remains an estimate that the ECO corrects.
 
 The AXI clock starts at the divider, which is clocked from its own branch at the ``clk`` port together with the test input of the AXI clock mux. Both cells are placed beside the port and held there through placement, so the divider, the mux and the AXI tree below it begin at the corner rather than behind a whole core tree. The divider and the mux's ``clk`` input are therefore nodes of the tree, not sinks, and are early by design. The data paths into them stay timed. The last stage of the clock stop line, a core register that feeds the divider, is held beside it so that this path from a late register into an early one stays short. It takes a leaf buffer of its own beside it, fed like the nearest column-0 leaf through a repeater halfway up the west channel, since a column leaf's wire down the channel gave it 273 ps of clock slew at TT (third top run). The divider's complement copy (``axil_low``) feeds only core registers and sits on the core tree. The AXI registers lie in the south channel under P0 and, for the read data, in the spine. Each region takes a branch of its own from the mux, the spine's up the west channel, so that no AXI clock net crosses a partition, and AXI clock gates with registers in both regions are cloned per region. Delay stages between the mux and the branches bring the AXI registers to the core registers' arrival, with which they share synchronous paths, and the earlier branch takes stages until the two meet within 8 ps.
