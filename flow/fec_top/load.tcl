@@ -21,6 +21,10 @@ foreach corner $corners {
 
 read_db $::env(TOP_IN)
 read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+file mkdir $::env(TOP_REPORTS)
 
 # Each mode is timed on its own constraints. read_sdc adds to those already
 # read (top run 14: in the ECO, shift kept the functional mode's false hold
