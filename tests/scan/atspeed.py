@@ -9,6 +9,15 @@ import chains
 
 MUX = "u_clk_rst.u_axil_mux.mux"
 
+# Care bits of every pattern, as register, width and value. Random bits alone
+# can load the AXI domain in reset, or in a state that its first edge
+# settles, and then a late AXI edge leaves the unload unchanged. The domain's
+# reset is therefore released, and kept so by a stretch count of 0, and the
+# read wait count starts at READ_WAIT, so that it counts down at every AXI edge.
+READ_WAIT = 4
+CARE = (("u_clk_rst.axil_domain_rst_n", 1, 1), ("u_clk_rst.stretch", 3, 0), ("u_axil.read_wait", 3, READ_WAIT))
+COUNT = "u_axil.read_wait"
+
 
 def fanout(design, name):
     module = design.modules[name]
@@ -182,6 +191,15 @@ def write_cells(path, design, source_master):
         output.write("\n\n".join(text) + "\n")
 
 
+# the register and bit of a flop, from the instance names that synthesis
+# gives (u_axil.read_wait[2]$_SDFFE_PN0P_)
+def register_bit(name):
+    match = re.match(r"^([\w.]+?)(?:\[(\d+)\])?\$", name)
+    if not match:
+        return None, None
+    return match.group(1), int(match.group(2) or 0)
+
+
 def escaped(name):
     return "\\" + name + " "
 
@@ -219,9 +237,11 @@ def main():
         if inverted:
             raise ValueError(f"{len(inverted)} AXI flops take the inverted clock, first {inverted[0]}")
 
-        # chain places of the AXI flops
+        # chain places of the AXI flops and the care bits
         placed = {}
         lengths = {}
+        widths = {register: width for register, width, _ in CARE}
+        care = {}
         for chain in range(len(module.bits("scan_out"))):
             stages, total = chain_stages(design, top, chain)
             traced, _, _, traced_inversions, fault = design.trace(top, chain)
@@ -231,11 +251,46 @@ def main():
             for position, (name, after) in enumerate(stages):
                 if name in domain:
                     placed[name] = (chain, position, (total - after) % 2, after % 2)
+                register, bit = register_bit(name)
+                if after is not None and register in widths:
+                    if (register, bit) in care or bit >= widths[register]:
+                        raise ValueError(f"care register {register} has a second or extra bit {bit} at {name}")
+                    care[(register, bit)] = (name, chain, position, (total - after) % 2, after % 2)
         unplaced = sorted(set(domain) - set(placed))
         if unplaced:
             raise ValueError(f"{len(unplaced)} AXI flops are on no chain, first {unplaced[0]}")
         if source in placed:
             raise ValueError(f"the divider {source} is on chain {placed[source][0]}")
+        for register, width, _ in CARE:
+            missing = [bit for bit in range(width) if (register, bit) not in care]
+            if missing:
+                raise ValueError(f"care register {register} has no bit {missing[0]} on a top chain")
+
+        # The scan input bit that loads each care value, and the parity from
+        # the value to scan_out. The value is that of the data input when it
+        # was taken, since the ASAP7 scan flops store it inverted.
+        care_shown = []
+        care_places = []
+        count_flops = []
+        for register, width, value in CARE:
+            for bit in range(width):
+                name, chain, position, loaded, unloaded = care[(register, bit)]
+                cell = design.library[module.instances[name][0]]
+                flop = cell["ff"]
+                stored = chains.evaluate(flop["next_state"], {"D": 1, "SE": 0, "SI": 0})
+                levels = {flop["state"]: stored, flop["inverse"]: 1 - stored}
+                inverse = 1 - chains.evaluate(cell["pins"]["QN"]["function"], levels)
+                wanted = (value >> bit) & 1
+                scan_bit = wanted ^ loaded ^ inverse
+                index = len(care_places)
+                shown = f"dut.{escaped(name)}.QN"
+                care_shown.append(f"assign care_state[{index}] = {'~' if inverse else ''}{shown};")
+                care_places.append(f"  care_chain[{index}] = {chain}; care_position[{index}] = {position};"
+                                   f" care_scan_bit[{index}] = {scan_bit}; care_value[{index}] = {wanted};"
+                                   f" care_unloaded_parity[{index}] = {unloaded ^ inverse};"
+                                   f" care_name[{index}] = \"{name}\";")
+                if register == COUNT:
+                    count_flops.append(f"  count_flop[{bit}] = {index};")
 
         # simulation copy of the top with the divider on its own model
         with open(arguments.top_netlist) as text:
@@ -262,15 +317,29 @@ def main():
                  "int axi_position [AXI_FLOPS];",
                  "bit axi_loaded_parity [AXI_FLOPS];",
                  "bit axi_unloaded_parity [AXI_FLOPS];",
-                 "string axi_name [AXI_FLOPS];"]
+                 "string axi_name [AXI_FLOPS];",
+                 f"localparam int CARE_FLOPS = {sum(width for _, width, _ in CARE)};",
+                 "int care_chain [CARE_FLOPS];",
+                 "int care_position [CARE_FLOPS];",
+                 "bit care_scan_bit [CARE_FLOPS];",
+                 "bit care_value [CARE_FLOPS];",
+                 "bit care_unloaded_parity [CARE_FLOPS];",
+                 "string care_name [CARE_FLOPS];",
+                 "wire [CARE_FLOPS-1:0] care_state;",
+                 f"localparam int COUNT_BITS = {widths[COUNT]};",
+                 f"localparam int COUNT_LOAD = {READ_WAIT};",
+                 f"localparam string COUNT_NAME = \"{COUNT}\";",
+                 "int count_flop [COUNT_BITS];"]
         for index, name in enumerate(flops):
             lines.append(f"assign axi_shown[{index}] = dut.{escaped(name)}.QN;")
+        lines += care_shown
         lines.append("initial begin")
         for index, name in enumerate(flops):
             chain, position, loaded, unloaded = placed[name]
             lines.append(f"  axi_chain[{index}] = {chain}; axi_position[{index}] = {position};"
                          f" axi_loaded_parity[{index}] = {loaded}; axi_unloaded_parity[{index}] = {unloaded};"
                          f" axi_name[{index}] = \"{name}\";")
+        lines += care_places + count_flops
         lines.append("end")
         with open(os.path.join(arguments.out, "atspeed.svh"), "w") as output:
             output.write("\n".join(lines) + "\n")
@@ -284,6 +353,7 @@ def main():
             groups[group] = groups.get(group, 0) + 1
         for group, count in sorted(groups.items()):
             print(f"  {group}: {count}")
+        print("care bits: " + ", ".join(f"{register} = {value}" for register, _, value in CARE))
     except (OSError, ValueError, KeyError) as error:
         print(f"atspeed: {error}")
         return 1

@@ -60,7 +60,7 @@ python3 $here/atspeed.py --netlist "$part_netlist" --netlist "$top_netlist" --mo
   --model "${models[1]}" --top-netlist "$top_netlist" --out "$folder" > "$folder/domain.log" 2>&1
 domain=$?
 cat "$folder/domain.log"
-[ $domain = 0 ] || fail "no AXI clock domain found"
+[ $domain = 0 ] || fail "the AXI clock domain or the pattern's care bits were not found"
 
 verilator --binary --timing -j 1 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique -fno-dfg -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \

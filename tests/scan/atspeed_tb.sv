@@ -94,7 +94,11 @@ module atspeed_tb;
     int axi_differences;
     int other_differences;
     int unload_errors;
+    int care_errors;
+    logic [COUNT_BITS-1:0] count;
+    int counted_edges;
     int place;
+    int care_index;
 
     `include "expect.svh"
 
@@ -107,6 +111,14 @@ module atspeed_tb;
       $display("atspeed: %0d capture pulses, an even number is needed", pulses);
       $finish;
     end
+
+    // The read wait count stops at 0, so it shows a late AXI edge only while
+    // fewer edges than its load are expected.
+    if (pulses / 2 >= COUNT_LOAD) begin
+      $display("atspeed: %0d capture pulses, %s counts fewer than %0d AXI edges", pulses, COUNT_NAME, COUNT_LOAD);
+      $finish;
+    end
+
     mode = "natural";
     void'($value$plusargs("divider=%s", mode));
     if (mode != "natural" && mode != "before" && mode != "after") begin
@@ -121,6 +133,11 @@ module atspeed_tb;
     // cannot undo.
     for (int cycle = 0; cycle < LONGEST; cycle++) begin
       loaded[cycle] = random_bits();
+      for (int flop = 0; flop < CARE_FLOPS; flop++) begin
+        if (cycle == LONGEST - 1 - care_position[flop]) begin
+          loaded[cycle][care_chain[flop]] = care_scan_bit[flop];
+        end
+      end
       if (cycle == LONGEST - 1 && mode == "before") begin
         set_divider_high(set_high);
       end
@@ -143,6 +160,15 @@ module atspeed_tb;
         if (load_errors <= 5) begin
           $display("load: %s shows %b, the pattern gives %b", axi_name[flop], after_shift[flop], expected_load[flop]);
         end
+      end
+    end
+
+    // care bits
+    care_errors = 0;
+    for (int flop = 0; flop < CARE_FLOPS; flop++) begin
+      if (care_state[flop] !== care_value[flop]) begin
+        care_errors++;
+        $display("care: %s holds %b, the pattern gives %b", care_name[flop], care_state[flop], care_value[flop]);
       end
     end
 
@@ -205,6 +231,14 @@ module atspeed_tb;
       capture_changes += captured[flop] !== after_shift[flop];
     end
 
+    // AXI edges in capture, from the unloaded read wait count
+    for (int bit_index = 0; bit_index < COUNT_BITS; bit_index++) begin
+      care_index = count_flop[bit_index];
+      place = length[care_chain[care_index]] - 1 - care_position[care_index];
+      count[bit_index] = observed[place][care_chain[care_index]] ^ care_unloaded_parity[care_index];
+    end
+    counted_edges = COUNT_LOAD - int'(count);
+
     if ($value$plusargs("record=%s", record)) begin
       $writememb(record, observed);
     end
@@ -241,6 +275,8 @@ module atspeed_tb;
     failures += divider_after_shift !== 1'b0;
     $display("AXI flops that differ from the loaded pattern: %0d", load_errors);
     failures += load_errors != 0;
+    $display("care bits that differ from the pattern: %0d of %0d", care_errors, CARE_FLOPS);
+    failures += care_errors != 0;
     $display("AXI clock rising edges from shift to capture: %0d (0 expected)", transition_edges);
     failures += transition_edges != 0;
     $display("AXI flops that change from shift to capture: %0d", transition_changes);
@@ -250,6 +286,8 @@ module atspeed_tb;
     $display("AXI clock rising edges from capture to shift: %0d (0 expected)", return_edges);
     failures += return_edges != 0;
     $display("AXI flops changed by the capture: %0d", capture_changes);
+    $display("AXI clock rising edges counted by %s: %0d (%0d expected)", COUNT_NAME, counted_edges, pulses / 2);
+    failures += counted_edges != pulses / 2;
     $display("unload bits that differ from the traced shift: %0d", unload_errors);
     failures += unload_errors != 0;
     if (against != "") begin
