@@ -89,15 +89,22 @@ capture() {
 }
 
 if [ $negative = 1 ]; then
-  capture natural 1 2 || fail "the reference run fails"
-  if capture after 1 2 "$folder/natural_1_2.txt"; then
-    fail "the check passes with the divider set high after the last shift edge"
-  fi
   missed=()
-  log=$folder/after_1_2.log
-  grep -q "^AXI clock rising edges from shift to capture: [1-9]" $log || missed+=("edge count")
-  grep -q "^AXI flops that change from shift to capture: [1-9]" $log || missed+=("AXI state at the change to capture")
-  grep -q "^unloaded AXI flops that differ from the reference run: [1-9]" $log || missed+=("unload against the reference")
+  for pulses in "${pulse_counts[@]}"; do
+    capture natural 1 $pulses || fail "the reference run at $pulses capture pulses fails"
+    if capture after 1 $pulses "$folder/natural_1_$pulses.txt"; then
+      fail "the check passes with the divider set high after the last shift edge at $pulses capture pulses"
+    fi
+    log=$folder/after_1_$pulses.log
+    grep -q "^AXI clock rising edges from shift to capture: [1-9]" $log \
+      || missed+=("edge count ($pulses pulses)")
+    grep -q "^AXI flops that change from shift to capture: [1-9]" $log \
+      || missed+=("AXI state at the change to capture ($pulses pulses)")
+    grep -q "^AXI clock rising edges counted by .*: $((pulses / 2 + 1)) " $log \
+      || missed+=("read wait count ($pulses pulses)")
+    grep -q "^unloaded AXI flops that differ from the reference run: [1-9]" $log \
+      || missed+=("unload against the reference ($pulses pulses)")
+  done
   if [ ${#missed[@]} -gt 0 ]; then
     fail "the late divider was not caught by: ${missed[*]}"
   fi
