@@ -66,7 +66,7 @@ The plan was reviewed before design work by working concrete cases through it an
      - medium
      - The AXI clock mux switches on ``scan_en``. If the divider holds 1 at the end of shift, the change to capture gives a rising edge at all AXI flops while their scan enables change, which corrupts the loaded state in about half the patterns.
      - The divider is held at 0 while ``scan_en`` is 1 and is on no chain, so the mux switches between two low inputs.
-     - at-speed capture simulation on the final netlists of top run 2 and partition run 6. Three random patterns are loaded at 125 MHz and captured with two and with four pulses at 0.889 ns, each once as loaded and once with the divider state set high in the last shift cycle. The last shift edge clears the divider in every run, the AXI clock rises 0 times at the change to capture and once per two pulses in capture, the 71 AXI flops hold their loaded state until the first pulse, and the unloads of both runs are identical. With the divider set high after the last shift edge instead, the AXI clock rises once more at the change to capture, 41 of the 71 AXI flops change state before the first pulse and 12 unload differently, and the check fails. The cells are modelled from their Liberty functions without delays, so path timing in capture is left to the capture-mode timing runs. Passes.
+     - at-speed capture simulation (``tests/scan/atspeed.sh``). Three random patterns are loaded at 125 MHz and captured with two and with four pulses at 0.889 ns, each once as loaded and once with the divider state set high in the last shift cycle. Every pattern releases the AXI domain's reset (``u_clk_rst.axil_domain_rst_n`` at 1, ``stretch`` at 0) and loads the AXI read wait count (``u_axil.read_wait``) at 4, which falls by one at each AXI edge. A random pattern can otherwise hold the AXI domain in reset through capture, so that one AXI edge more leaves the same unload (pattern 1 on the placed top of the current RTL). The last shift edge clears the divider in every run, the AXI clock rises 0 times at the change to capture and once per two pulses in capture, the 71 AXI flops hold their loaded state until the first pulse, and the unloads of both runs are identical. The negative run sets the divider high after the last shift edge, at two and at four pulses, and must be caught by the edge count, by AXI flops that change before the first pulse, by the read wait count (one edge more) and by the unload against the reference. The cells are modelled from their Liberty functions without delays, so path timing in capture is left to the capture-mode timing runs. Passes on the placed netlists of the current RTL, with and without the ECO's clock stop count edits; not yet run on final netlists of the current RTL.
    * - DR-12
      - low
      - With one ``xo_`` port and a seven-stage path, the second and third corrections of a three-root decode land 8 and 9 cycles after the search ends on an idle tile.

@@ -341,7 +341,7 @@ Both resets are synchronised in assertion and release by two-flop synchronisers 
 
 Both levels have full scan and clock gating. Clock gates are open while ``scan_en`` is 1. Each partition has four chains, 32 in all, and each of the 16 top chains passes through two partition chains and a share of the top's flops. A top chain follows its flops' placement towards its ``scan_out`` port and ends on a core register: in shift the AXI registers take ``clk`` through the test input of the AXI clock mux, about 180 ps ahead of the core registers' mean from which the scan ports are timed, and a chain that ended on one missed output hold at ``scan_out[1]`` by 69.6 ps at FF (fourth top run). A chain that holds AXI registers therefore steps once from an AXI register into a core register, a hold path whose two clock paths share only the ``clk`` port, so that no reconvergence pessimism comes back on it and routing moves its two ends apart: in the eighth top run the hold stage left ``u_axil.w_bits[2]`` to the scan input of ``u_sched.tap_col[8]`` at +15.0 ps and sign-off read -59.6 ps at FF in shift, and the timing ECO's +10 ps became -31.0 ps after its route. The hold stage repairs these steps in shift with 70 ps of hold uncertainty between ``axil_clk`` and ``clk`` on top of the constraints' 8 ps, and the ECO with 50 ps; shift runs at 125 MHz, so the added delay costs no setup there, and the functional mode times the same paths at 1.125 GHz, which the setup repair that follows sees. The sign-off constraints are not changed by it. The ECO repairs hold in shift with the test enable's constant stopped at the clock gates that it holds open, as the flat timing check does, because without that the timer in the ECO's session passes no edge through such a gate and leaves the registers behind it without a hold check (ninth top run: three AXI address registers behind ``u_axil.u_aw_gate`` at up to -7.0 ps flat). Memory BIST runs March C- on all 24 SRAMs. It is written as RTL and run in simulation on the final netlist.
 
-Each mode is timed on its own. In func and capture ``scan_en`` is held at 0, so every scan flop and every partition takes its functional input and the chains carry no data at speed. The scan paths (from ``scan_in``, into the scan inputs of the flops and partitions, and to ``scan_out``) are therefore timed for setup in shift alone, at 125 MHz, and for hold in every mode. The flat timing check confirms in func and capture that the scan enable of every scan flop is the constant 0 that the mode gives.
+Each mode is timed on its own. In func and capture ``scan_en`` is held at 0, so every scan flop and every partition takes its functional input and the chains carry no data at speed. The scan paths (from ``scan_in``, into the scan inputs of the flops and partitions, and to ``scan_out``) are therefore timed for setup in shift alone, at 125 MHz, and for hold in every mode. The flat timing check confirms in func and capture that the scan enable of every scan flop is the constant 0 that the mode gives. A flow session that times several modes takes back the exceptions and case analysis of the mode before it ahead of reading the next, because the timer adds each SDC reading to the constraints already read, and runs func and flow before capture and shift, whose reset port delays cannot be taken back once they count from a register. Hold is repaired at SS and at FF, each corner in a session of its own, because an AXI scan input fed from a core register can miss at SS alone.
 
 During at-speed capture the tester holds both resets released. It pulses them only in shift and in slow capture cycles, so capture mode holds ``rst_n`` and ``axil_rst_n`` at 1, and their paths through the synchroniser bypass are timed in shift. In func the resets are asynchronous inputs to the two-flop synchronisers and are bounded to one core period without a hold check.
 
