@@ -1,6 +1,10 @@
-# Hold and clock pin patches on the routed top, between the
-# threshold-voltage stage and the final stage. Sign-off of top run 14 read
-# three kinds of miss that the stages before this one leave:
+# Hold and clock pin patches on the routed top. Not a stage of make
+# top-gds and not run by CI: it ran as make top-patch, between the
+# threshold-voltage stage and the final stage, at commit 6e0745e, on top
+# run 14's routed database, and its route of the touched nets did not
+# complete. The flow now mends the causes in the clock tree, ECO and
+# threshold-voltage stages. Sign-off of top run 14 read three kinds of
+# miss that the stages of that commit left:
 #
 # - hold at FF in shift from the reset ports into the reset synchronizers'
 #   first stage (-54.7 ps), which the ECO's hold step never saw (see the

@@ -8,9 +8,21 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 The tile is **not signed off**, and release 1.0 is not made.
 
-The RTL changed at both levels after the last top layout: the partition's row-part queue holds eight entries and row parts go ahead of issue reads from five waiting (commit f6cc26b; design review, DR-20), the top's AXI clock stops in a core reset only after two AXI edges on a domain at its reset values (commits 7658da2 and 6d76ab6; DR-21), and the crossbar's idle-tile landing check ends when its destination takes an own ingress row (commit 9ea1eaf). Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them, in a whole run on the record that an earlier run renewed for the larger queue (the first run failed `record` alone, on cell area, timed endpoints and wire length; all three runs gave the same figures). The landing check's change leaves the partition's RTL as it was.
+Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them. The partition's RTL and stage scripts are unchanged since that commit; only the rule that writes its GDS changed (below).
 
-The top of the current RTL has been laid out to GDS and is not signed off. Top run 14 (`runs/fec_top_twelfth_route.rst`, on partition run 11, a clean checkout of commit 129e4d0 whose build folder kept top run 13's stages up to the setup stage, twelve threads) is the newest: its sign-off run read `SIGNOFF FAIL fec_top (not signed off): 27 passed; failed: slack, clocks, levels, record`, with setup +7.5 ps at SS, drc, lvs, routing, electrical and ir passing, and four misses: hold in shift from the reset ports into the synchronizers' first stage (-54.7 ps at FF) and at SS at one AXI scan input (-10.4 ps); one register clock pin at 90.5 ps of slew at TT against 60 ps; `levels`, since `make` had written the partition's GDS again, so that no partition run had judged that file (and the top's power then counted the partitions from their Liberty alone, 27.5 mW); and `record`, against top run 11's figures. On the way there, three flow faults were found and mended: the hold stage's buffers on the AXI clock divider's output delayed the whole AXI clock by 560 ps (top run 13; commit 4296c79), the clock stop count's hold repair sat on a gate shared with the divider's setup path (commits 1b1c216 and ee1a47f, in the ECO), and the ECO's and threshold-voltage stage's sessions never timed the reset ports in shift, since `read_sdc` adds to the constraints already read and shift came after func and capture. The patch stage (commit 667f694 and after), between the threshold-voltage and final stages, adds the clock buffer and the hold delay stages on top run 14's routed database, with hold in shift then +9.2 ps at FF on the flow's timing, but its route of the touched nets alone stopped twice on DRT-1231 at egress register pins that it had not touched, the second time after 65 minutes and two router iterations (2,073 violations), and was stopped; it is to route as the ECO does, from the guides with every wire removed, and the top to be signed off on the partition GDS that partition run 11 judged. The top of the RTL before those changes, top run 11 (`runs/fec_top_eleventh_route.rst`, commit 1731f8f, on partition run 10), failed `electrical` alone; its figures in the table below are of that RTL where the row says so.
+No top of the current RTL is signed off. The newest finished top layout is top run 14 (`runs/fec_top_twelfth_route.rst`, commit 129e4d0, on partition run 11): `SIGNOFF FAIL fec_top (not signed off): 27 passed; failed: slack, clocks, levels, record`, with setup +7.5 ps at SS and drc, lvs, routing, electrical and ir passing. Its misses are hold in shift at FF from the reset ports into the first stage of both reset synchronizers (-54.7 ps), hold at SS at `u_axil.s_axil_rdata[25]/SI` (-10.4 ps), 90.5 ps of slew at `u_sched.tap_nz[35]/CLK` at TT against 60 ps, `levels` (the partition GDS was written again by `make`, so no partition run had judged the file the top used) and `record` (against top run 11).
+
+The flow now mends each of those causes, and each mend has a check that fails without it:
+
+- every top flow session reads each mode on its own constraints (`read_mode` in `flow/fec_top/load.tcl`, commit aeb0d1b); `flow/check/mode_sdc.sh`, in `make test-flow`, compares each mode read in a shared session with a fresh session's and fails with `read_sdc` alone;
+- the ECO repairs hold at SS as well as FF and gives any register clock pin over 55 ps of slew at SS a leaf buffer, and the threshold-voltage stage checks slew, hold in every mode and clock pin slew at FF, SS and TT, one corner a session (commit 042c8fb);
+- the clock tree stage gives stray clock sinks leaf buffers of their own and ends with a clock sink check (`flow/fec_top/sinks.tcl`, commits 54e6bf6 and 2a93a9b; `runs/fec_top_stray_clock_sinks.rst`), which fails on the tree without them; tried on a placed top only, on the stage's estimate at SS (worst register clock pin 94.6 ps before, 41.4 ps after);
+- the GDS rules of both levels go by content stamps of the final database and DEF, so `make` no longer writes a judged GDS again (commit 042c8fb);
+- the at-speed capture check loads care bits that release the AXI reset and count AXI edges in every pattern, and its negative run runs at 2 and 4 capture pulses (commits d29ad4b and d0d40c6); on a placed top the late divider changes the unload in every pattern.
+
+None of these has yet gone through a whole top layout and sign-off.
+
+The patch stage (`flow/fec_top/patch.tcl`) is no longer part of `make top-gds` or CI; it stays in the tree as it ran, as `make top-patch` at commit 6e0745e, on top run 14's routed database, where its route of the touched nets did not complete. Top run 11 (`runs/fec_top_eleventh_route.rst`, commit 1731f8f, on partition run 10) is the newest top that has flat timing, flat IR, the SLVT share and scan and at-speed runs; it is of the RTL before commits f6cc26b, 6d76ab6 and 9ea1eaf, and failed `electrical` alone. Where a figure in the table below comes from it, the row says so.
 
 ## Targets and results
 
@@ -60,8 +72,8 @@ Closed:
 - the partition of the current RTL: `SIGNOFF PASS` in partition run 11 (commit 06c6cf5), with its timing views at SS, TT and FF written from sign-off's extraction, one corner a session;
 
 Open (each in `signoff/pending` with its figure):
-- the top of the current RTL: not signed off (`top_layout`); top run 14 failed sign-off on four misses, and the patch stage's edits for them have not routed (DRT-1231 in the route of the touched nets alone); top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
-- the at-speed capture check's negative run no longer fails on top run 14's netlists: its late divider case is not caught by the unload against the reference (it was on top run 11's); the cause is not yet traced;
+- the top of the current RTL: not signed off (`top_layout`); top run 14 (commit 129e4d0) is the newest finished top layout and fails sign-off on four misses, whose causes the flow now mends, not yet through a whole top layout; top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
+- the at-speed capture check with its care bits, and its negative run at 2 and 4 pulses, have run on placed top netlists only, not on the final netlists of a top of the current RTL;
 - the four-state simulation from power-up (`xsim_reset`): the AXI clock divider starts unknown and is set only by the one-cycle hold after the release, and with every input constant through the reset nothing can set it earlier without letting some start state stop the AXI clock before the AXI domain is reset, so the AXI handshake outputs read unknown in cycles 6 to 11; the two-valued bench from random power-up states reads them 0 from six cycles after the sampling; the check stays failed;
 - flat setup through the hierarchy: top run 11 missed by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, where the slow view's setup arc is 45.8 ps more generous than the routed partition flat, partly from the pins' clock slew (`part_view_slew`: the views take a fixed clock slew per corner, 77.9 ps at SS, against 61.4 to 76.4 ps at top run 11's pins);
 - the ECO's slew split of scan enable nets (commit 6089050) passed `signoff run --only electrical` on top run 11's layout rerouted, not a whole sign-off run (`routed_eco`);
@@ -79,9 +91,9 @@ The test command, run by CI on every landing:
 
     make test
 
-It runs the model's self-check and case check, `signoff run signoff/fec_top.toml --only lock,design,bench,mutants,coverage`, the partition unit tests (`make unit`), the partition flow through placement with its floorplan check and early sign-off, the top through placement on the partition's abstract with its floorplan check and early sign-off, and the two floorplan checks on bad copies, which must fail.
+It runs the model's self-check and case check, `signoff run signoff/fec_top.toml --only lock,design,bench,mutants,coverage`, the partition unit tests (`make unit`), the partition flow through placement with its floorplan check and early sign-off, the top through placement on the partition's abstract with its floorplan check and early sign-off, the two floorplan checks on bad copies, which must fail, and the mode check (`make mode-check`: each mode read in a shared top session against a fresh session's, which must fail with `read_sdc` alone).
 
-Other targets: `make bench`, `make cases`, `make unit`, `make part-gds`, `make top-gds` (the top flow to GDS, with the timing ECO on the routed top, the threshold-voltage stage and the hold and clock pin patch stage after it), and `make signoff`, which builds both levels from a clean checkout to GDS, runs `signoff run` on each and then the project's own checks (flat timing, clock insertion and skew through the hierarchy, SLVT share, flat IR table and maps, power of the second sustained run, scan shift and four-state simulations, throughput on eight seeds, and a negative run of each). `make signoff-part` runs the partition's part alone: its flow, its sign-off and its timing views from sign-off's extraction.
+Other targets: `make bench`, `make cases`, `make unit`, `make part-gds`, `make top-gds` (the top flow to GDS: synthesis, floorplan, power grid, scan, placement, clock trees with the clock sink check, global route, AXI clock balance, setup and hold repair, detailed route, the timing ECO on the routed top, the threshold-voltage stage with its checks at FF, SS and TT, final and GDS), and `make signoff`, which builds both levels from a clean checkout to GDS, runs `signoff run` on each and then the project's own checks (flat timing, clock insertion and skew through the hierarchy, SLVT share, flat IR table and maps, power of the second sustained run, scan shift and four-state simulations, throughput on eight seeds, and a negative run of each). `make signoff-part` runs the partition's part alone: its flow, its sign-off and its timing views from sign-off's extraction.
 
 `flow/check/netlist_equiv.sh GOLD.v GATE.v PORTS.sv` checks two synthesized tops for equivalence, cut at every register, clock gate and partition pin (ABC's `cec` on Yosys's reading of the typical-corner cell functions), for RTL changes that synthesis should not keep.
 
