@@ -79,6 +79,8 @@ fec_top   fourteenth run               route       not kept   not kept  not kept
 fec_top   fourteenth run               ECO         +35.2      not kept  +10.0      none      0     6,151       35,227     ``fec_top_twelfth_route.rst``
 fec_top   fourteenth run               Vt swaps    +7.5       0         +9.2       none      none  not kept    35,227     ``fec_top_twelfth_route.rst``
 fec_top   fourteenth run               sign-off    +7.5       0         -54.7      0         0     6,151       35,227     ``fec_top_twelfth_route.rst``
+fec_part  run 12, run 11 rebuilt       sign-off    +11.4      0         +6.4       0         0     6,566       47,438     ``fec_top_fifteenth_route.rst``
+fec_top   fifteenth run                clock tree  -31.6      -42.7     none       none      none  not kept    not kept   ``fec_top_fifteenth_route.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2

@@ -1,0 +1,73 @@
+Top run 15 on the mended flow, and partition run 12
+===================================================
+
+Top run 15 is the first top laid out on the flow of commits aeb0d1b to
+98bd257: each mode read on its own constraints in every top session, hold
+repaired at SS as well as FF in the ECO, leaf buffers for register clock
+pins over 55 ps at SS in the ECO and for stray clock sinks in the clock
+tree stage, checks of slew, clock pin slew and hold at FF, SS and TT in the
+threshold-voltage stage, and GDS rules by content stamps. It runs on
+partition run 12, which is partition run 11's flow laid out again on a new
+machine whose build folder started empty.
+
+Partition run 12
+----------------
+
+``make part-gds PART_THREADS=8`` in a checkout of commit 98bd257 (the
+partition's RTL, stage scripts and constraints are those of commit 06c6cf5;
+only the GDS rule of ``flow/part.mk`` changed since), with an empty build
+folder:
+
+==============  ========  ===================================================
+stage           time (s)  result
+==============  ========  ===================================================
+synthesis       128       46,426 cells
+floorplan       19
+power grid      43
+scan            27        4 chains
+placement       434
+clock tree      177
+global route    443
+detailed route  2,653     0 violations
+final           58        then GDS by KLayout
+==============  ========  ===================================================
+
+``signoff run signoff/fec_part.toml -j 8 --only timing --out
+build/signoff/fec_part_views`` (6.6 min) gave the extraction for the timing
+views, which ``make part-abstract PART_ABSTRACT_SOURCE=final
+PART_ABSTRACT_SPEF=build/signoff/fec_part_views/parasitics PART_THREADS=8``
+wrote one corner a session; its three SPEF files equal those of the whole
+run below but for their date line. The whole run, ``signoff run
+signoff/fec_part.toml -j 4`` beside the top's first stages (34 min), gave::
+
+  SIGNOFF PASS fec_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of its report equals partition run 11's: setup +11.4 ps at SS,
+hold +6.4 ps at FF, 47,438 placed cells, 6,565.9 um2 of cell area,
+40,959 timed endpoints, 271,777 um of wire, 44.75 mW under the virus load
+at TT and 0.336% of IR drop (VSS). The GDS that it judged,
+``build/fec_part/final.gds``, has the SHA-256 ``5cf72ca6...a624b428a``, and
+the top's GDS takes that file.
+
+Top run 15
+----------
+
+``make top-gds TOP_THREADS=11`` in the same checkout at commit c547f7b
+(which changed documents and a comment only), with the top's build folder
+empty:
+
+==============  ========  ===================================================
+stage           time (s)  result
+==============  ========  ===================================================
+synthesis       58
+floorplan       9
+power grid      194
+scan            59
+placement       200
+clock tree      213       8 stray leaf buffers in front of 11 sinks
+                          (``u_sched.tap_nz[35]``, ``u_sched.tap_col[8]``,
+                          ``u_axil.u_r_gate.gate_spine`` among them); clock
+                          sink check: 6,563 pins, worst 40.8 ps at SS
+                          (estimate), farthest 43.2 um; setup -31.6 ps on
+                          ``u_egress.out_stall``
+==============  ========  ===================================================

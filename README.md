@@ -8,7 +8,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 The tile is **not signed off**, and release 1.0 is not made.
 
-Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them. The partition's RTL and stage scripts are unchanged since that commit; only the rule that writes its GDS changed (below).
+Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them. The partition's RTL and stage scripts are unchanged since that commit; only the rule that writes its GDS changed (below). Partition run 12 (`runs/fec_top_fifteenth_route.rst`) is the same flow laid out again with an empty build folder at commit 98bd257: `SIGNOFF PASS fec_part: 29 passed`, every figure of its report equal to run 11's; the top is laid out on its views and GDS.
 
 No top of the current RTL is signed off. The newest finished top layout is top run 14 (`runs/fec_top_twelfth_route.rst`, commit 129e4d0, on partition run 11): `SIGNOFF FAIL fec_top (not signed off): 27 passed; failed: slack, clocks, levels, record`, with setup +7.5 ps at SS and drc, lvs, routing, electrical and ir passing. Its misses are hold in shift at FF from the reset ports into the first stage of both reset synchronizers (-54.7 ps), hold at SS at `u_axil.s_axil_rdata[25]/SI` (-10.4 ps), 90.5 ps of slew at `u_sched.tap_nz[35]/CLK` at TT against 60 ps, `levels` (the partition GDS was written again by `make`, so no partition run had judged the file the top used) and `record` (against top run 11).
 
@@ -26,7 +26,7 @@ The patch stage (`flow/fec_top/patch.tcl`) is no longer part of `make top-gds` o
 
 ## Targets and results
 
-Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME on a clean clone of commit 667f694 passed in 18.4 minutes at the lowest CPU priority beside the top's patch stage; the commits after it change the patch stage's script (which CI does not run), records, documents and `signoff/pending`.
+Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME and an empty environment (`env -i` with PATH alone) on a clean clone of commit c547f7b passed in 21.6 minutes, at the lowest CPU priority beside the partition's layout.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | partition unit tests at `CHIEN_P` = 32, 64, 128 | every test passes | 8 tests at each width pass, among them `boundary` and `toggle`, which fail at 128 on the RTL of commit b89e36c; the syndrome memory's `priority` and `fullpop` pass, and fail on that RTL | `make unit`, commit 6d4b8b3 |
 | mutants caught (all, control) | 85%, 70% | 28 of 30 (93.3%), 18 of 20 (90%), two more proved equivalent | `make mutants`, commit e53f7bd |
 | coverage (lines, branches) | 90%, 90% | 100%, 99.52% | `make mutants`, commit e53f7bd |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, `record` among them | partition run 11 (`runs/fec_part_row_queue.rst`), commit 06c6cf5 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, `record` among them; partition run 12 the same, with every figure equal | partition run 11 (`runs/fec_part_row_queue.rst`), commit 06c6cf5; partition run 12 (`runs/fec_top_fifteenth_route.rst`), commit 98bd257 |
 | partition setup at SS / hold at FF | 0 ps | +11.4 ps / +6.4 ps | partition run 11 |
 | partition clock insertion and skew (SS) | share of 250 ps; 100 ps | 230.4 ps; 30.1 ps; port-register skew 12.9 ps | partition run 11 |
 | partition IR drop, virus load | 0.4% share | 0.336% (VSS, 2.35 mV), an overestimate (see Open) | partition run 11 |
