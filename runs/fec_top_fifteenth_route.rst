@@ -49,6 +49,13 @@ at TT and 0.336% of IR drop (VSS). The GDS that it judged,
 ``build/fec_part/final.gds``, has the SHA-256 ``5cf72ca6...a624b428a``, and
 the top's GDS takes that file.
 
+``make handoff-part HANDOFF_PART_RUN='partition run 12' HANDOFF_THREADS=3``
+at commit 3cbdce4 wrote the partition's hand-off views (GDS, LEF, netlist,
+SPEF and Liberty at SS, TT and FF, one corner a session, SDC per mode) with
+their MANIFEST, which names the sign-off run's PASS and a clean checkout;
+``make handoff-negative`` then saw every hand-off check fail on its bad
+input ("hand-off checks fail on every bad input").
+
 Top run 15
 ----------
 

@@ -56,7 +56,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | SLVT share of instances | at most 35% | top run 11: 28.98% flat | top run 11, `flow/check/slvt.py` |
 | scan shift and at-speed capture, final netlists | every chain | top run 11: 16 top chains and 4 partition chains shift; 3 patterns at 2 and 4 capture pulses pass with the divider ending shift at 0 and at 1 | top run 11 with partition run 10, `tests/scan/run.sh`, `tests/scan/atspeed.sh` |
 | four-state simulation from power-up | no unknown control output from six `clk` cycles after the reset is sampled low | FAIL on the synthesized netlists of commit 6d76ab6: `s_axil_awready`, `wready`, `bvalid`, `arready` and `rvalid` unknown in cycles 6 to 11, `axil_clk_o` at cycle 10; every other control output of both levels known from cycle 6 (see Open) | `tests/xsim/run.sh` |
-| hand-off views | every view | written and checked for top run 10 on partition run 8 (commit 390fc67); not written for the current RTL | `make handoff` |
+| hand-off views | every view | partition: written and checked for partition run 12 (commit 3cbdce4), and every hand-off check fails on its bad input (`make handoff-negative`); top: not written for the current RTL (last written for top run 10 on partition run 8, commit 390fc67) | `make handoff-part`, `make handoff-negative` |
 
 ## Closed and open
 
