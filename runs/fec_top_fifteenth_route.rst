@@ -77,4 +77,15 @@ clock tree      213       8 stray leaf buffers in front of 11 sinks
                           sink check: 6,563 pins, worst 40.8 ps at SS
                           (estimate), farthest 43.2 um; setup -31.6 ps on
                           ``u_egress.out_stall``
+global route    2,857     no overflow (22 extra iterations); 1,048 buffers
+                          in 959 nets for slew and length; setup -145.7 ps
+                          in func, from the AXI read word
+                          (``u_axil.read_word[1]``), unrepaired
+skew            234       core balance one stage (``clk_delay_skew_0``, top
+                          registers 482.5 ps against the partitions'
+                          495.0 ps); AXI balance down to four delay stages
+                          (AXI registers 475.3 ps); setup -97.2 ps
+setup           138       worst slack +20.0 ps, the repair's margin
+                          (``u_part3/ing_data[183]``); 28,298 cells,
+                          5,580.4 um2
 ==============  ========  ===================================================

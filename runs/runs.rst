@@ -81,6 +81,9 @@ fec_top   fourteenth run               Vt swaps    +7.5       0         +9.2    
 fec_top   fourteenth run               sign-off    +7.5       0         -54.7      0         0     6,151       35,227     ``fec_top_twelfth_route.rst``
 fec_part  run 12, run 11 rebuilt       sign-off    +11.4      0         +6.4       0         0     6,566       47,438     ``fec_top_fifteenth_route.rst``
 fec_top   fifteenth run                clock tree  -31.6      -42.7     none       none      none  not kept    not kept   ``fec_top_fifteenth_route.rst``
+fec_top   fifteenth run                global rt.  -145.7     -10,107   none       0         none  5,577       28,257     ``fec_top_fifteenth_route.rst``
+fec_top   fifteenth run                skew        -97.2      -22,072   none       0         none  5,578       28,269     ``fec_top_fifteenth_route.rst``
+fec_top   fifteenth run                setup       +20.0      0         none       0         none  5,580       28,298     ``fec_top_fifteenth_route.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2
