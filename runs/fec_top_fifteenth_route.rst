@@ -88,4 +88,13 @@ skew            234       core balance one stage (``clk_delay_skew_0``, top
 setup           138       worst slack +20.0 ps, the repair's margin
                           (``u_part3/ing_data[183]``); 28,298 cells,
                           5,580.4 um2
+hold            3,498     two nets kept from repair (``_00166_``,
+                          ``u_clk_rst.divider``); modes in the order func,
+                          capture, shift, each read alone: 2,883, 1 and 42
+                          hold buffers; func ended at -344.0 ps on
+                          ``u_clk_rst.reset_edges[1]`` (the clock stop
+                          count, which the ECO delays on its own branches),
+                          capture and shift at the 15 ps margin; one
+                          inverter between the divider and the AXI clock
+                          mux; 34,590 cells, 6,039.3 um2
 ==============  ========  ===================================================
