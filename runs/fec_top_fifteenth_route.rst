@@ -97,4 +97,6 @@ hold            3,498     two nets kept from repair (``_00166_``,
                           capture and shift at the 15 ps margin; one
                           inverter between the divider and the AXI clock
                           mux; 34,590 cells, 6,039.3 um2
+detailed route  4,571     0 violations (16,919, 3,553 and 3,010 after the
+                          first three iterations, then 176, 5 and 0)
 ==============  ========  ===================================================
