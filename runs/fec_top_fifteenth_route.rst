@@ -100,3 +100,36 @@ hold            3,498     two nets kept from repair (``_00166_``,
 detailed route  4,571     0 violations (16,919, 3,553 and 3,010 after the
                           first three iterations, then 176, 5 and 0)
 ==============  ========  ===================================================
+
+ECO stage, design and fast steps
+--------------------------------
+
+The ECO stage started at the end of the route. Its design step at SS on
+the extraction of the routed top split eight scan enable nets of 66 to 82
+loads (257 to 275 ps at the worst load) and repaired 13 further slew and
+capacitance nets; it took 40 hold buffers out of the cones of the AXI
+clock divider and the clock stop count, copied the count's AND3 as
+``eco_stop_count_gate`` and gave its two divider branches 32 and 31
+delay stages at SS; it added no core balance stage and 40 clock delay
+stages (the AXI register block's early registers and the eight event
+counters, 530 to 555 ps against the latest 611.9 ps). No register clock
+pin read over 55 ps at SS, so no clock leaf buffer was added. The setup
+repair at SS (sizing and Vt swaps only) went from -43.4 ps on
+``u_axil.cfg_decode_en`` to +7.1 ps, with 262 cells resized and 32 pin
+swaps, three endpoints left under its 35 ps margin, the worst
+``u_clk_rst.clock_stop``. The new hold repair at SS added 2 buffers in
+func (worst +13.0 ps at ``u_sched.holdoff[4]/SI``) and 4 in shift (worst
++5.0 ps at ``u_clk_rst.u_core_sync.meta/SI``, a reset synchronizer's
+first stage).
+
+The fast step at FF split two more scan enable nets, brought the divider
+branches to 38 stages each (+33.4 and +33.1 ps of hold at FF), and added
+663 hold buffers in func (359 endpoints, worst +10.1 ps at
+``u_ingress.pin_data[15]``) and 54 in shift (70 endpoints, worst +10.1 ps
+at ``u_axil.aw_word[5]``), many more than top run 14's ECO (85 and 62):
+the hold stage before it now reads func, capture and shift each on its
+own constraints and placed 2,926 buffers in all against run 14's 3,582.
+It then removed the wires of 35,014 nets and routed the whole top again
+from its guides. That route, the threshold-voltage stage with its checks
+at FF, SS and TT, the final stage and the GDS had not finished when this
+record was written, and no sign-off run has been made on top run 15.

@@ -86,6 +86,7 @@ fec_top   fifteenth run                skew        -97.2      -22,072   none    
 fec_top   fifteenth run                setup       +20.0      0         none       0         none  5,580       28,298     ``fec_top_fifteenth_route.rst``
 fec_top   fifteenth run                hold        not kept   not kept  -344.0     0         none  6,039       34,590     ``fec_top_fifteenth_route.rst``
 fec_top   fifteenth run                route       not kept   not kept  not kept   0         0     not kept    34,590     ``fec_top_fifteenth_route.rst``
+fec_top   fifteenth run                ECO steps   +7.1       not kept  not kept   none      none  not kept    not kept   ``fec_top_fifteenth_route.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2

@@ -20,7 +20,7 @@ The flow now mends each of those causes, and each mend has a check that fails wi
 - the GDS rules of both levels go by content stamps of the final database and DEF, so `make` no longer writes a judged GDS again (commit 042c8fb);
 - the at-speed capture check loads care bits that release the AXI reset and count AXI edges in every pattern, and its negative run runs at 2 and 4 capture pulses (commits d29ad4b and d0d40c6); on a placed top the late divider changes the unload in every pattern.
 
-None of these has yet gone through a whole top layout and sign-off.
+None of these has yet gone through a whole top layout and sign-off. Top run 15 (`runs/fec_top_fifteenth_route.rst`, `make top-gds TOP_THREADS=11` at commit c547f7b with an empty build folder, on partition run 12) is the first top on this flow, and it has not finished: its clock tree stage passed the clock sink check (worst register clock pin 40.8 ps at SS on the stage's estimate, farthest 43.2 um), global route had no overflow, setup was repaired to +20.0 ps and hold in every mode, detailed route left 0 violations, and the ECO's design and fast steps ended at +7.1 ps of setup at SS, hold repaired at SS and FF, and no register clock pin over 55 ps at SS; the ECO's route of the whole top, the threshold-voltage stage, the final stage and the GDS had not finished at this commit, and no sign-off run has been made on it. The newest finished top layout therefore stays top run 14, commit 129e4d0, with the misses given above.
 
 The patch stage (`flow/fec_top/patch.tcl`) is no longer part of `make top-gds` or CI; it stays in the tree as it ran, as `make top-patch` at commit 6e0745e, on top run 14's routed database, where its route of the touched nets did not complete. Top run 11 (`runs/fec_top_eleventh_route.rst`, commit 1731f8f, on partition run 10) is the newest top that has flat timing, flat IR, the SLVT share and scan and at-speed runs; it is of the RTL before commits f6cc26b, 6d76ab6 and 9ea1eaf, and failed `electrical` alone. Where a figure in the table below comes from it, the row says so.
 
@@ -46,7 +46,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | instances per partition | at most 72,000 without buffers and ties (48,000 planned; the plan's first estimate 24,000) | 42,283 without buffers and ties; 47,438 placed cells and 1,942 taps; 46,426 cells after synthesis | partition run 11, `signoff run` (`size`) |
 | partition gate-level bench, coverage, mutants | every run; 90%, 90%; 85%, 70% | gatesim 24 of 24 items; lines 100%, branches 99.49%; mutants 86.7% (26 of 30), 80% (16 of 20) | partition run 11, `signoff run` |
 | partition scan shift and four-state simulation, final netlist | every chain; no unknown control output from six cycles after the reset is sampled low | 4 chains shift as traced; 12 control outputs known from cycle 6 to 607; each check fails on its bad copy | partition run 11, `tests/scan/run.sh` and `tests/xsim/run.sh` with the partition netlist alone |
-| top sign-off | SIGNOFF PASS | top run 14: FAIL, 27 checks pass, failed `slack` (hold -54.7 ps at FF in shift from the reset ports, -10.4 ps at SS at `u_axil.s_axil_rdata[25]/SI`), `clocks` (90.5 ps of slew at `u_sched.tap_nz[35]/CLK` at TT), `levels` (partition GDS written again) and `record`; setup +7.5 ps at SS. Top run 11 (RTL before f6cc26b): FAIL, `electrical` alone | top run 14, commit 129e4d0; top run 11, commit 1731f8f |
+| top sign-off | SIGNOFF PASS | top run 15 (mended flow): layout not finished, no sign-off run. Top run 14: FAIL, 27 checks pass, failed `slack` (hold -54.7 ps at FF in shift from the reset ports, -10.4 ps at SS at `u_axil.s_axil_rdata[25]/SI`), `clocks` (90.5 ps of slew at `u_sched.tap_nz[35]/CLK` at TT), `levels` (partition GDS written again) and `record`; setup +7.5 ps at SS. Top run 11 (RTL before f6cc26b): FAIL, `electrical` alone | top run 15, commit c547f7b; top run 14, commit 129e4d0; top run 11, commit 1731f8f |
 | top outline | 179,924 um2 | 599.872 x 299.936 um, channels 8.0 um and 10.708 um at the south and north edges | top run 4, `make top-check` |
 | core clock, flat timing at SS and FF, every mode | 889 ps, 0 ps slack | not run on the current RTL. Top run 11: hold +2.6 ps at FF in every mode; setup -7.5 ps at SS in func and capture on `u_part7` and `u_part3` `u_ingress/row_data[59]` | top run 11, `flow/check/flat_timing.sh` |
 | core clock insertion and skew, flat (SS) | at most 600 ps; 100 ps | top run 11: 555.0 ps; 84.0 ps (71.8 ps at FF), `axil_clk` 483.8 ps and 56.5 ps | top run 11 |
@@ -72,7 +72,7 @@ Closed:
 - the partition of the current RTL: `SIGNOFF PASS` in partition run 11 (commit 06c6cf5), with its timing views at SS, TT and FF written from sign-off's extraction, one corner a session;
 
 Open (each in `signoff/pending` with its figure):
-- the top of the current RTL: not signed off (`top_layout`); top run 14 (commit 129e4d0) is the newest finished top layout and fails sign-off on four misses, whose causes the flow now mends, not yet through a whole top layout; top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
+- the top of the current RTL: not signed off (`top_layout`); top run 14 (commit 129e4d0) is the newest finished top layout and fails sign-off on four misses, whose causes the flow now mends; top run 15, the first top on the mended flow, had reached the ECO's route and has no GDS or sign-off run; the flat checks, the SLVT share, scan and at-speed runs and the top's hand-off views wait for it; top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
 - the at-speed capture check with its care bits, and its negative run at 2 and 4 pulses, have run on placed top netlists only, not on the final netlists of a top of the current RTL;
 - the four-state simulation from power-up (`xsim_reset`): the AXI clock divider starts unknown and is set only by the one-cycle hold after the release, and with every input constant through the reset nothing can set it earlier without letting some start state stop the AXI clock before the AXI domain is reset, so the AXI handshake outputs read unknown in cycles 6 to 11; the two-valued bench from random power-up states reads them 0 from six cycles after the sampling; the check stays failed;
 - flat setup through the hierarchy: top run 11 missed by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, where the slow view's setup arc is 45.8 ps more generous than the routed partition flat, partly from the pins' clock slew (`part_view_slew`: the views take a fixed clock slew per corner, 77.9 ps at SS, against 61.4 to 76.4 ps at top run 11's pins);
