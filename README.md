@@ -26,7 +26,7 @@ The patch stage (`flow/fec_top/patch.tcl`) is no longer part of `make top-gds` o
 
 ## Targets and results
 
-Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME and an empty environment (`env -i` with PATH alone) on a clean clone of commit c547f7b passed in 21.6 minutes, at the lowest CPU priority beside the partition's layout.
+Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME and an empty environment (`env -i` with PATH alone) on a clean clone of commit c547f7b passed in 21.6 minutes, at the lowest CPU priority beside the partition's layout; the commits after it change records, documents and `signoff/pending` only.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -73,6 +73,7 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 - the top of the current RTL: not signed off (`top_layout`); top run 14 (commit 129e4d0) is the newest finished top layout and fails sign-off on four misses, whose causes the flow now mends; top run 15, the first top on the mended flow, had reached the ECO's route and has no GDS or sign-off run; the flat checks, the SLVT share, scan and at-speed runs and the top's hand-off views wait for it; top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
+- the threshold-voltage stage's checks of clock pin slew and hold at FF, SS and TT have not yet run on any routed top, and have not been seen to fail on a bad input; the mends they guard each have their own failing check (sign-off's `slack` and `clocks` on top run 14, the clock sink check, the mode check);
 - the at-speed capture check with its care bits, and its negative run at 2 and 4 pulses, have run on placed top netlists only, not on the final netlists of a top of the current RTL;
 - the four-state simulation from power-up (`xsim_reset`): the AXI clock divider starts unknown and is set only by the one-cycle hold after the release, and with every input constant through the reset nothing can set it earlier without letting some start state stop the AXI clock before the AXI domain is reset, so the AXI handshake outputs read unknown in cycles 6 to 11; the two-valued bench from random power-up states reads them 0 from six cycles after the sampling; the check stays failed;
 - flat setup through the hierarchy: top run 11 missed by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, where the slow view's setup arc is 45.8 ps more generous than the routed partition flat, partly from the pins' clock slew (`part_view_slew`: the views take a fixed clock slew per corner, 77.9 ps at SS, against 61.4 to 76.4 ps at top run 11's pins);
