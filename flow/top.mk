@@ -182,8 +182,9 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 # Threshold-voltage swaps on the ECO's database, no wire moved: data cells
 # of the setup paths still under 5 ps at SS, the launching register and its
 # own skew stages where those are all SLVT, and the clock gates of port
-# registers near the port skew limit, then checks of slew, clock pin slew
-# and hold in every mode at FF, SS and TT (flow/fec_top/vt.tcl). Top run 10 left -15.2 ps at SS and one port
+# registers near the port skew limit, then checks of slew, clock pin slew,
+# setup, the port registers' clock arrival and hold in every mode at FF,
+# SS and TT (flow/fec_top/vt.tcl). Top run 10 left -15.2 ps at SS and one port
 # register 1.9 ps over its limit after the ECO.
 # Input port paths keep the difference between the mean clock arrival over
 # both levels and the top's own, for which the stage reads the routed

@@ -344,18 +344,35 @@ puts [format "clock stop register and count on a leaf fed like %s, %.1f um away"
 # buffer and wires it to a branch net, however far away (top run 14:
 # u_sched.tap_nz[35] 83 um from clkbuf_2_1_0_clk_top_column_0_out_regs,
 # 90.5 ps at TT). Every sink on a net that also drives clock buffers, and
-# every sink over 45 um from its driver, therefore takes a BUFx4 at the sink
-# from the same net, shared by sinks of that net within 15 um. The divider
-# on the clk port net is left there.
+# every sink over 45 um from its driver, therefore takes a BUFx4 at the sink,
+# shared by sinks of that net within 15 um. The divider on the clk port net
+# is left there.
+# On a branch net the new buffer is fed from that net, a leaf beside the
+# tree's own. A far sink on a leaf net keeps its leaf's depth too: its
+# buffer is fed from the net in front of the leaf's driver, where that
+# driver is a buffer and keeps other sinks. Fed from the leaf net itself, the
+# buffer was one stage more (top run 15: u_egress.g_entry[0].row[2] and
+# g_entry[1].row[2], 47 um from their leaf, were clocked 69.9 ps after the
+# port registers' mean at SS, against the 44.45 ps limit).
 set strays {}
+set shared_nets {}
 foreach sink [clock_sinks] {
   lassign $sink iterm distance shared
   if {[[$iterm getNet] getFirstOutput] eq "NULL"} { continue }
   if {$shared || $distance > 45.0} {
     dict lappend strays [[$iterm getNet] getName] $iterm
+    dict set shared_nets [[$iterm getNet] getName] $shared
   }
 }
 dict for {name iterms} $strays {
+  set net [$block findNet $name]
+  set leaf_driver [[$net getFirstOutput] getInst]
+  set sinks_on_net [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  set parent NULL
+  if {![dict get $shared_nets $name] && [llength $iterms] < $sinks_on_net
+      && [regexp {^BUF} [[$leaf_driver getMaster] getName]] && [$leaf_driver findITerm A] ne "NULL"} {
+    set parent [[$leaf_driver findITerm A] getNet]
+  }
   while {[llength $iterms]} {
     set iterms [lassign $iterms first]
     lassign [$first getAvgXY] - first_x first_y
@@ -383,7 +400,17 @@ dict for {name iterms} $strays {
       -buffer_name clk_stray_leaf -net_name clk_stray_leaf_net
     [$first getNet] setSigType CLOCK
     set buffer [[[$first getNet] getFirstOutput] getInst]
-    puts "stray clock sinks on $name behind [$buffer getName]: [join [lmap iterm $group {$iterm getName}] { }]"
+    if {$parent ne "NULL"} {
+      # odb connects nothing to a dont-touch net
+      set kept [$parent isDoNotTouch]
+      $parent setDoNotTouch 0
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $parent
+      $parent setDoNotTouch $kept
+      puts "stray clock sinks on $name behind [$buffer getName], fed from [$parent getName] beside [$leaf_driver getName]: [join [lmap iterm $group {$iterm getName}] { }]"
+    } else {
+      puts "stray clock sinks on $name behind [$buffer getName]: [join [lmap iterm $group {$iterm getName}] { }]"
+    }
   }
 }
 

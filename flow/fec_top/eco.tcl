@@ -245,6 +245,91 @@ proc hold_open_gates {} {
   }
 }
 
+# Setup at SS guards the hold repair at FF. The fast step's session holds
+# the fast corner alone, where setup has room to spare, so its hold repair
+# put buffers on paths that were near their setup limit at SS: top run 15's
+# design step ended at +7.1 ps at u_clk_rst.clock_stop, and sign-off read
+# -135.3 ps there at SS, from u_axil.read_word[3], after the fast step and
+# the route. The design step therefore writes, per mode, the SS setup slack
+# of every register endpoint under 200 ps, and the fast step gives each such
+# register's clock pin as much setup uncertainty at FF as brings its FF
+# slack down to the FF delay that its SS slack, less 10 ps for the route
+# after, allows: 0.45 of it, the ratio of a BUFx2 stage's delay at FF to SS
+# in top run 15's ECO (10.7 against 23.7 ps). Its hold repair, which keeps
+# the setup slack of the loads it delays, then buffers those paths only as
+# far as their setup at SS allows. A pin's uncertainty takes the place of
+# its clock's, so the pin gets the constraints' 27 ps of setup uncertainty
+# plus the guard's, and their 8 ps of hold, which the step checks on the
+# hold slack of the guarded endpoints; no constraint is written out.
+set guard_limit 200.0
+set guard_margin 10.0
+set guard_ratio 0.45
+set guard_setup_base 27.0
+set guard_hold_base 8.0
+
+proc setup_guard_write {out mode} {
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::guard_limit -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[string first / [get_full_name $pin]] < 0} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL"} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(SDF|DFF)} [$master getName]]} continue
+    puts $out [list $mode [get_full_name $pin] [get_property $path_end slack]]
+    incr count
+  }
+  puts [format "eco: setup guard, %d register endpoints under %.0f ps at SS in %s" $count $::guard_limit $mode]
+}
+
+proc setup_guard_apply {entries mode} {
+  set need {}
+  set clock_pins {}
+  foreach entry $entries {
+    lassign $entry entry_mode name ss
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "setup guard: no pin $name"
+    }
+    set clock [get_full_name [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]]
+    dict set clock_pins $clock 1
+    if {$entry_mode ne $mode} continue
+    set ff [get_property $pin slack_max]
+    if {$ff > 1e6} {
+      error "setup guard: $name has no setup path at FF in $mode"
+    }
+    set allowed [expr {$::guard_ratio * ($ss - $::guard_margin)}]
+    set uncertainty [expr {max(0.0, $ff - $allowed)}]
+    if {![dict exists $need $clock] || [dict get $need $clock] < $uncertainty} {
+      dict set need $clock $uncertainty
+    }
+  }
+  # every guarded pin is set in each mode, to the constraints' own value
+  # where this mode leaves it free
+  set hold_before {}
+  foreach entry $entries {
+    lassign $entry entry_mode name
+    if {$entry_mode eq $mode} {
+      dict set hold_before $name [get_property [get_pins $name] slack_min]
+    }
+  }
+  set largest 0.0
+  dict for {clock -} $clock_pins {
+    set uncertainty [expr {[dict exists $need $clock] ? [dict get $need $clock] : 0.0}]
+    set_clock_uncertainty -setup [expr {$::guard_setup_base + $uncertainty}] [get_pins $clock]
+    set_clock_uncertainty -hold $::guard_hold_base [get_pins $clock]
+    set largest [expr {max($largest, $uncertainty)}]
+  }
+  dict for {name slack} $hold_before {
+    set after [get_property [get_pins $name] slack_min]
+    if {abs($after - $slack) > 0.01} {
+      error [format "setup guard: hold slack at %s moved from %.2f to %.2f ps" $name $slack $after]
+    }
+  }
+  puts [format "eco: setup guard in %s, %d of %d register clock pins, up to %.1f ps at FF" \
+    $mode [dict size $need] [dict size $clock_pins] $largest]
+}
+
 global_route -start_incremental
 set before [placement]
 
@@ -452,6 +537,7 @@ if {$::env(ECO_STEP) eq "design"} {
   # core register can fail alone (top run 14: u_axil.s_axil_rdata[25]/SI,
   # -10.4 ps at SS in func and capture, met at FF). The clock stop count's
   # divider branches take their own stages first, as at FF.
+  set guard [open [file rootname $::env(TOP_OUT)].guard w]
   foreach mode {func capture shift} {
     read_mode $mode
     if {$mode eq "shift"} {
@@ -462,8 +548,16 @@ if {$::env(ECO_STEP) eq "design"} {
       set changed [concat $changed [stop_count_delay $block 10.0]]
     }
     repair_timing -hold -hold_margin 5
+    setup_guard_write $guard $mode
   }
+  close $guard
 } else {
+  set guard_file [file rootname $::env(TOP_IN)].guard
+  if {![file exists $guard_file]} {
+    error "eco: no setup guard $guard_file from the design step"
+  }
+  set guard_entries [split [string trim [exec cat $guard_file]] \n]
+
   # Slew at the fast corner too: the scan enable's leaves read 321 ps there
   # against 320 ps, and passed at SS (seventh top run). The margin is 20%,
   # since the route after the ECO moves them: a second ECO round on top
@@ -494,6 +588,7 @@ if {$::env(ECO_STEP) eq "design"} {
       # their own (flow/fec_top/stop_count.tcl)
       set changed [concat $changed [stop_count_delay $block 25.0]]
     }
+    setup_guard_apply $guard_entries $mode
     repair_timing -hold -hold_margin 10
   }
 }

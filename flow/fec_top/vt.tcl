@@ -9,8 +9,9 @@
 # limit.
 #
 # The first session only runs the others: an extraction of the ECO's
-# database, the swaps at SS, and checks of slew, clock pin slew and hold in
-# every mode at FF, SS and TT.
+# database, the swaps at SS, and checks at FF, SS and TT of slew, clock pin
+# slew, setup in func and capture, the port registers' clock arrival
+# against the domain's mean, and hold in every mode.
 if {![info exists ::env(VT_STEP)]} {
   set threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 3}]
   set root [file rootname $::env(TOP_OUT)]
@@ -121,17 +122,99 @@ proc clock_pin_check {out corner mode} {
   return [expr {$corner eq "tt" ? [llength $over] : 0}]
 }
 
-# Slew, clock pin slew and hold in every mode as in the ECO's hold steps,
-# each corner in a session of its own after the swaps
+proc clock_pin {pin} {
+  get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"
+}
+
+# The clock pins of the registers on the core ports' paths, as a dict.
+proc port_registers {} {
+  set registers {}
+  foreach {side ports count} [list from [get_ports -filter "direction == input" {in_* out_ready}] 1 \
+      to [get_ports -filter "direction == output" {in_ready out_*}] 100] {
+    foreach path_end [find_timing_paths -$side $ports -path_delay max -group_path_count 100000 \
+        -endpoint_path_count $count -unique_paths_to_endpoint] {
+      set pin [get_property $path_end [expr {$side eq "from" ? "endpoint" : "startpoint"}]]
+      if {[string first / [get_full_name $pin]] < 0} continue
+      set clock [clock_pin $pin]
+      if {[llength $clock] == 1} {
+        dict set registers [get_full_name $clock] 1
+      }
+    }
+  }
+  return $registers
+}
+
+# The port registers' clock arrival at the session's corner against the
+# domain's mean, with the limit of sign-off's clocks check: 5% of the
+# period, 44.45 ps. Top run 15 passed this stage with
+# u_egress.g_entry[0].row[2] 69.9 ps after the mean at SS, which only
+# sign-off then found. Returns the number of registers over.
+proc port_skew_check {out corner} {
+  set registers [port_registers]
+  if {[dict size $registers] == 0} {
+    error "port skew: no port register found"
+  }
+  set mean [expr {[mean_clock_arrival clk] * 1e-12}]
+  set over {}
+  set worst 0.0
+  set worst_name none
+  dict for {name -} $registers {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+    if {![dict exists $times clk $corner]} {
+      error "port skew: no arrival of clk at $name at $corner"
+    }
+    set off [expr {([dict get $times clk $corner] - $mean) * 1e12}]
+    if {abs($off) > abs($worst)} {
+      set worst $off
+      set worst_name $name
+    }
+    if {abs($off) > 44.45} {
+      lappend over [format "%s %+.1f ps" $name $off]
+    }
+  }
+  puts $out [format "port skew %s: %d port registers, mean %.1f ps, worst %+.1f ps at %s, %d over 44.45 ps" \
+    $corner [dict size $registers] [expr {$mean * 1e12}] $worst $worst_name [llength $over]]
+  foreach line [lrange $over 0 19] {
+    puts $out "  $line"
+  }
+  return [llength $over]
+}
+
+# Setup in the session's mode at its corner, in ps. Top run 15 passed this
+# stage at -135.3 ps at SS in func (u_axil.read_word[3] to
+# u_clk_rst.clock_stop), which only sign-off then found.
+proc setup_check {out corner mode} {
+  set slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+  puts $out [format "setup %s %s %.1f ps" $mode $corner $slack]
+  if {$slack < 0} {
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 5 -endpoint_path_count 1] {
+      puts $out [format "  %s to %s %.1f ps" [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+    }
+  }
+  return $slack
+}
+
+# Slew, clock pin slew, setup, port register skew and hold in every mode as
+# in the ECO's hold steps, each corner in a session of its own after the
+# swaps
 if {$::env(VT_STEP) eq "check"} {
   set corner $::env(TOP_CORNERS)
   slew_check $corner
   set out [open $::env(TOP_OUT) w]
+  set setup {}
+  set skew_over 0
   set worst {}
   set clock_over 0
   foreach mode {func capture shift} {
     time_mode $mode
     incr clock_over [clock_pin_check $out $corner $mode]
+    if {$mode ne "shift"} {
+      lappend setup [setup_check $out $corner $mode]
+    }
+    if {$mode eq "func"} {
+      set skew_over [port_skew_check $out $corner]
+    }
     if {$mode eq "shift"} {
       set held_open {}
       foreach gate [get_cells -filter "ref_name =~ ICGx*" *] {
@@ -156,6 +239,12 @@ if {$::env(VT_STEP) eq "check"} {
   }
   if {$clock_over} {
     error "$clock_over clock pins over 60 ps of slew at TT"
+  }
+  if {[tcl::mathfunc::min {*}$setup] < 0} {
+    error [format "setup fails at %s after the swaps: %.1f ps" [string toupper $corner] [tcl::mathfunc::min {*}$setup]]
+  }
+  if {$skew_over} {
+    error "$skew_over port registers over 44.45 ps from the mean clock arrival at [string toupper $corner]"
   }
   exit
 }
@@ -201,28 +290,12 @@ proc clock_cells {pin} {
   return $cells
 }
 
-proc clock_pin {pin} {
-  get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"
-}
-
 # Port registers clocked later than the limit of the clocks check (5% of
 # the period from the domain's mean arrival, 44.45 ps) less a 4 ps
 # margin: the first clock gate or clock buffer above them that is not
 # SLVT yet.
 time_mode func
-set registers {}
-foreach {side ports count} [list from [get_ports -filter "direction == input" {in_* out_ready}] 1 \
-    to [get_ports -filter "direction == output" {in_ready out_*}] 100] {
-  foreach path_end [find_timing_paths -$side $ports -path_delay max -group_path_count 100000 \
-      -endpoint_path_count $count -unique_paths_to_endpoint] {
-    set pin [get_property $path_end [expr {$side eq "from" ? "endpoint" : "startpoint"}]]
-    if {[string first / [get_full_name $pin]] < 0} continue
-    set clock [clock_pin $pin]
-    if {[llength $clock] == 1} {
-      dict set registers [get_full_name $clock] 1
-    }
-  }
-}
+set registers [port_registers]
 puts "vt: [dict size $registers] port registers"
 for {set round 0} {$round < 4} {incr round} {
   sta::worst_slack_cmd max
