@@ -87,6 +87,9 @@ fec_top   fifteenth run                setup       +20.0      0         none    
 fec_top   fifteenth run                hold        not kept   not kept  -344.0     0         none  6,039       34,590     ``fec_top_fifteenth_route.rst``
 fec_top   fifteenth run                route       not kept   not kept  not kept   0         0     not kept    34,590     ``fec_top_fifteenth_route.rst``
 fec_top   fifteenth run                ECO steps   +7.1       not kept  not kept   none      none  not kept    not kept   ``fec_top_fifteenth_route.rst``
+fec_top   fifteenth run, make signoff  sign-off    -135.3     -363      not read   not read  not read6,119     not read   ``fec_top_guard_and_leaves.rst``
+fec_top   run 16, old stray leaf       clock tree  -178.2     -11,900   none       none      none  5,304       27,195     ``fec_top_guard_and_leaves.rst``
+fec_top   run 16, leaf at depth        clock tree  -178.2     -11,873   none       none      none  5,304       27,195     ``fec_top_guard_and_leaves.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2

@@ -75,7 +75,15 @@ if {$::env(VT_STEP) eq "extract"} {
   write_spef $::env(TOP_OUT)
   exit
 }
-read_spef $::env(TOP_SPEF)
+# TOP_SPEF=placement times an unrouted database on placement estimates,
+# for the checks' negative run (tests/vt/negative.sh) alone
+if {$::env(TOP_SPEF) eq "placement"} {
+  estimate_parasitics -placement
+  source flow/fec_top/trunk.tcl
+  trunk_parasitics
+} else {
+  read_spef $::env(TOP_SPEF)
+}
 
 proc time_mode {mode} {
   read_mode $mode
@@ -88,17 +96,17 @@ proc time_mode {mode} {
 # judges its pins all the same. Top run 11 passed this stage with 28 scan
 # enable pins over the limit at SS and 68 at FF (up to 385.0 ps), which
 # only sign-off then found.
-proc slew_check {corner} {
+proc slew_check {out corner} {
   read_mode flow
   set_propagated_clock [all_clocks]
   # both in the library's time unit, ps
   set slack [sta::max_slew_check_slack]
   set limit [sta::max_slew_check_limit]
-  puts [format "vt: slew at %s, worst slack %.1f ps against a limit of %.1f ps" $corner $slack $limit]
+  puts $out [format "slew %s worst slack %.1f ps against a limit of %.1f ps" $corner $slack $limit]
   if {$slack < 0} {
     report_check_types -max_slew -violators
-    error "slew over its limit at $corner"
   }
+  return $slack
 }
 
 # Slew at every register and macro clock pin in the mode, against
@@ -200,8 +208,10 @@ proc setup_check {out corner mode} {
 # swaps
 if {$::env(VT_STEP) eq "check"} {
   set corner $::env(TOP_CORNERS)
-  slew_check $corner
+  # every check runs and is written out, and the step then fails on each
+  # that missed, so that one miss hides no other
   set out [open $::env(TOP_OUT) w]
+  set slew [slew_check $out $corner]
   set setup {}
   set skew_over 0
   set worst {}
@@ -234,17 +244,24 @@ if {$::env(VT_STEP) eq "check"} {
   }
   close $out
   puts [exec cat $::env(TOP_OUT)]
+  set misses {}
+  if {$slew < 0} {
+    lappend misses "slew over its limit"
+  }
   if {[tcl::mathfunc::min {*}$worst] < 0} {
-    error "hold fails at [string toupper $corner] after the swaps"
+    lappend misses "hold fails"
   }
   if {$clock_over} {
-    error "$clock_over clock pins over 60 ps of slew at TT"
+    lappend misses "$clock_over clock pins over 60 ps of slew at TT"
   }
   if {[tcl::mathfunc::min {*}$setup] < 0} {
-    error [format "setup fails at %s after the swaps: %.1f ps" [string toupper $corner] [tcl::mathfunc::min {*}$setup]]
+    lappend misses [format "setup fails, %.1f ps" [tcl::mathfunc::min {*}$setup]]
   }
   if {$skew_over} {
-    error "$skew_over port registers over 44.45 ps from the mean clock arrival at [string toupper $corner]"
+    lappend misses "$skew_over port registers over 44.45 ps from the mean clock arrival"
+  }
+  if {[llength $misses]} {
+    error "after the swaps at [string toupper $corner]: [join $misses {; }]"
   }
   exit
 }

@@ -10,17 +10,22 @@ The tile is **not signed off**, and release 1.0 is not made.
 
 Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them. The partition's RTL and stage scripts are unchanged since that commit; only the rule that writes its GDS changed (below). Partition run 12 (`runs/fec_top_fifteenth_route.rst`) is the same flow laid out again with an empty build folder at commit 98bd257: `SIGNOFF PASS fec_part: 29 passed`, every figure of its report equal to run 11's; the top is laid out on its views and GDS.
 
-No top of the current RTL is signed off. The newest finished top layout is top run 14 (`runs/fec_top_twelfth_route.rst`, commit 129e4d0, on partition run 11): `SIGNOFF FAIL fec_top (not signed off): 27 passed; failed: slack, clocks, levels, record`, with setup +7.5 ps at SS and drc, lvs, routing, electrical and ir passing. Its misses are hold in shift at FF from the reset ports into the first stage of both reset synchronizers (-54.7 ps), hold at SS at `u_axil.s_axil_rdata[25]/SI` (-10.4 ps), 90.5 ps of slew at `u_sched.tap_nz[35]/CLK` at TT against 60 ps, `levels` (the partition GDS was written again by `make`, so no partition run had judged the file the top used) and `record` (against top run 11).
+No top of the current RTL is signed off. The newest finished top layout is top run 15: `make signoff` on a clean checkout of commit 102a7bd builds it with the flow of commit c547f7b at eleven threads, on partition run 12's flow. Its sign-off fails on four checks, which `signoff/pending` lists with their figures (rows `fec_top:slack`, `fec_top:clocks`, `fec_top:ir`, `fec_top:record`):
 
-The flow now mends each of those causes, and each mend has a check that fails without it:
+- `slack`: setup -135.3 ps at SS in func from `u_axil.read_word[3]` to `u_clk_rst.clock_stop`, 3 of 9,093 endpoints. The ECO's design step had left that endpoint at +7.1 ps; its fast step repairs hold in a session with the fast corner alone, which sees no SS setup, and put its buffers on that path;
+- `clocks`: `u_egress.g_entry[0].row[2]` and `g_entry[1].row[2]` clocked 69.9 ps (SS), 59.2 ps (TT) and 54.0 ps (FF) from the port registers' mean against 44.45 ps. The clock tree stage had moved them, 47 um from their leaf buffer, behind a stray leaf fed from that leaf, one stage deeper than their neighbours. The report named three more `clocks` items, which were not read here;
+- `ir`: 2.0027% (14.0 mV) on VSS against 2.0%, at `clk_trunk_1` at the spine's west end, 69 um from the nearest VSS bump column, where every top run since the fifth had its VSS worst (top run 11: 1.80%). What added the 1.4 mV since top run 11 is not traced, and nothing is mended for it;
+- `record`: against top run 11's record, of the RTL before commit f6cc26b (cell area 6,119 against 5,991.8 um2, excepted endpoints, setup slack).
 
-- every top flow session reads each mode on its own constraints (`read_mode` in `flow/fec_top/load.tcl`, commit aeb0d1b); `flow/check/mode_sdc.sh`, in `make test-flow`, compares each mode read in a shared session with a fresh session's and fails with `read_sdc` alone;
-- the ECO repairs hold at SS as well as FF and gives any register clock pin over 55 ps of slew at SS a leaf buffer, and the threshold-voltage stage checks slew, hold in every mode and clock pin slew at FF, SS and TT, one corner a session (commit 042c8fb);
-- the clock tree stage gives stray clock sinks leaf buffers of their own and ends with a clock sink check (`flow/fec_top/sinks.tcl`, commits 54e6bf6 and 2a93a9b; `runs/fec_top_stray_clock_sinks.rst`), which fails on the tree without them; tried on a placed top only, on the stage's estimate at SS (worst register clock pin 94.6 ps before, 41.4 ps after);
-- the GDS rules of both levels go by content stamps of the final database and DEF, so `make` no longer writes a judged GDS again (commit 042c8fb);
-- the at-speed capture check loads care bits that release the AXI reset and count AXI edges in every pattern, and its negative run runs at 2 and 4 capture pulses (commits d29ad4b and d0d40c6); on a placed top the late divider changes the unload in every pattern.
+Top run 14's misses (hold from the reset ports in shift, hold at SS at `u_axil.s_axil_rdata[25]/SI`, clock pin slew at `u_sched.tap_nz[35]`, `levels`) were not among them.
 
-None of these has yet gone through a whole top layout and sign-off. Top run 15 (`runs/fec_top_fifteenth_route.rst`, `make top-gds TOP_THREADS=11` at commit c547f7b with an empty build folder, on partition run 12) is the first top on this flow, and it has not finished: its clock tree stage passed the clock sink check (worst register clock pin 40.8 ps at SS on the stage's estimate, farthest 43.2 um), global route had no overflow, setup was repaired to +20.0 ps and hold in every mode, detailed route left 0 violations, and the ECO's design and fast steps ended at +7.1 ps of setup at SS, hold repaired at SS and FF, and no register clock pin over 55 ps at SS; the ECO's route of the whole top, the threshold-voltage stage, the final stage and the GDS had not finished at this commit, and no sign-off run has been made on it. The newest finished top layout therefore stays top run 14, commit 129e4d0, with the misses given above.
+The flow now mends the causes of the `slack` and `clocks` misses (commit 60ffaec), and checks both before sign-off:
+
+- stray clock leaves: a far sink on a leaf net takes a leaf buffer fed from the net in front of its leaf's driver, at its leaf's depth (`flow/fec_top/cts.tcl`, commit 60ffaec). In two copies of the clock tree stage without its setup repair on this RTL's placed top, the two egress registers read +87.1 and +85.7 ps from the port registers' mean at SS on the stage's estimate without the change and +64.2 and +62.6 ps with it, next to their leaf's +60.7 ps (`runs/fec_top_guard_and_leaves.rst`). The estimate spreads the 788 port registers over about 160 ps where the routed top run 15 had only these two over the limit, so whether a routed top now meets it is not known;
+- SS setup guards the ECO's hold repair at FF: the design step at SS writes every register endpoint's setup slack under 200 ps, and the fast step sets setup uncertainty at FF on those registers' clock pins so that the repair spends no more FF delay than 0.45 of the SS slack less 10 ps (`flow/fec_top/eco.tcl`, commit 60ffaec). It has run on the partition's floorplan database only (an endpoint at +27.5 ps at SS ends at +7.9 ps of FF setup slack), not on a routed top;
+- the threshold-voltage stage's checks at FF, SS and TT also fail on negative setup in func or capture and on a core port register over 44.45 ps from the domain's mean clock arrival, and write every check before failing on all that missed (`flow/fec_top/vt.tcl`); `tests/vt/negative.sh` saw both fail on a bad copy of a top database, a clock tree stage on placement estimates, whose own input fails them too (the record gives the run).
+
+None of these has gone through a top layout. This machine runs the flow at about half the speed of the ones before it (partition run 13, the same partition flow laid out here from an empty build folder, took 1.4 to 2.1 times partition run 12's stage times, detailed route 5,410 s against 2,653 s), so a top layout, about five hours before, did not fit in the time that the change had.
 
 The patch stage (`flow/fec_top/patch.tcl`) is no longer part of `make top-gds` or CI; it stays in the tree as it ran, as `make top-patch` at commit 6e0745e, on top run 14's routed database, where its route of the touched nets did not complete. Top run 11 (`runs/fec_top_eleventh_route.rst`, commit 1731f8f, on partition run 10) is the newest top that has flat timing, flat IR, the SLVT share and scan and at-speed runs; it is of the RTL before commits f6cc26b, 6d76ab6 and 9ea1eaf, and failed `electrical` alone. Where a figure in the table below comes from it, the row says so.
 
@@ -46,7 +51,7 @@ Each row names the run and commit that gave its figure; records are in `runs/`. 
 | instances per partition | at most 72,000 without buffers and ties (48,000 planned; the plan's first estimate 24,000) | 42,283 without buffers and ties; 47,438 placed cells and 1,942 taps; 46,426 cells after synthesis | partition run 11, `signoff run` (`size`) |
 | partition gate-level bench, coverage, mutants | every run; 90%, 90%; 85%, 70% | gatesim 24 of 24 items; lines 100%, branches 99.49%; mutants 86.7% (26 of 30), 80% (16 of 20) | partition run 11, `signoff run` |
 | partition scan shift and four-state simulation, final netlist | every chain; no unknown control output from six cycles after the reset is sampled low | 4 chains shift as traced; 12 control outputs known from cycle 6 to 607; each check fails on its bad copy | partition run 11, `tests/scan/run.sh` and `tests/xsim/run.sh` with the partition netlist alone |
-| top sign-off | SIGNOFF PASS | top run 15 (mended flow): layout not finished, no sign-off run. Top run 14: FAIL, 27 checks pass, failed `slack` (hold -54.7 ps at FF in shift from the reset ports, -10.4 ps at SS at `u_axil.s_axil_rdata[25]/SI`), `clocks` (90.5 ps of slew at `u_sched.tap_nz[35]/CLK` at TT), `levels` (partition GDS written again) and `record`; setup +7.5 ps at SS. Top run 11 (RTL before f6cc26b): FAIL, `electrical` alone | top run 15, commit c547f7b; top run 14, commit 129e4d0; top run 11, commit 1731f8f |
+| top sign-off | SIGNOFF PASS | top run 15: FAIL on `slack` (setup -135.3 ps at SS in func into `u_clk_rst.clock_stop`), `clocks` (port-register skew 69.9 ps at SS against 44.45 ps at two egress registers), `ir` (VSS 2.0027% against 2.0%) and `record`; the mends of the first two have not gone through a layout. Top run 14: FAIL on `slack`, `clocks`, `levels` and `record` (hold -54.7 ps at FF in shift from the reset ports, slew 90.5 ps at `u_sched.tap_nz[35]/CLK` at TT), setup +7.5 ps. Top run 11 (RTL before f6cc26b): FAIL, `electrical` alone | top run 15 (`make signoff`, commit 102a7bd); top run 14, commit 129e4d0; top run 11, commit 1731f8f |
 | top outline | 179,924 um2 | 599.872 x 299.936 um, channels 8.0 um and 10.708 um at the south and north edges | top run 4, `make top-check` |
 | core clock, flat timing at SS and FF, every mode | 889 ps, 0 ps slack | not run on the current RTL. Top run 11: hold +2.6 ps at FF in every mode; setup -7.5 ps at SS in func and capture on `u_part7` and `u_part3` `u_ingress/row_data[59]` | top run 11, `flow/check/flat_timing.sh` |
 | core clock insertion and skew, flat (SS) | at most 600 ps; 100 ps | top run 11: 555.0 ps; 84.0 ps (71.8 ps at FF), `axil_clk` 483.8 ps and 56.5 ps | top run 11 |
@@ -72,8 +77,8 @@ Closed:
 - the partition of the current RTL: `SIGNOFF PASS` in partition run 11 (commit 06c6cf5), with its timing views at SS, TT and FF written from sign-off's extraction, one corner a session;
 
 Open (each in `signoff/pending` with its figure):
-- the top of the current RTL: not signed off (`top_layout`); top run 14 (commit 129e4d0) is the newest finished top layout and fails sign-off on four misses, whose causes the flow now mends; top run 15, the first top on the mended flow, had reached the ECO's route and has no GDS or sign-off run; the flat checks, the SLVT share, scan and at-speed runs and the top's hand-off views wait for it; top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
-- the threshold-voltage stage's checks of clock pin slew and hold at FF, SS and TT have not yet run on any routed top, and have not been seen to fail on a bad input; the mends they guard each have their own failing check (sign-off's `slack` and `clocks` on top run 14, the clock sink check, the mode check);
+- the top of the current RTL: not signed off (`top_layout`); top run 15 is the newest finished top layout and fails `slack`, `clocks`, `ir` and `record` (`fec_top:*` rows); the `slack` and `clocks` causes are mended in the flow, not yet through a layout; the `ir` miss (VSS 2.0027% at the spine's west end) is not mended and its growth since top run 11 not traced; the flat checks, the SLVT share, scan and at-speed runs and the top's hand-off views have not run on top run 15, since its layout is not on this machine; top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
+- the SS setup guard of the ECO's hold repair has run on a partition database only; the threshold-voltage stage's checks have run on no routed top, and their negative run used a top database from the clock tree stage on placement estimates; if the guard leaves an endpoint's hold at FF unrepaired where its SS setup has no room, that stage's hold check stops the flow there;
 - the at-speed capture check with its care bits, and its negative run at 2 and 4 pulses, have run on placed top netlists only, not on the final netlists of a top of the current RTL;
 - the four-state simulation from power-up (`xsim_reset`): the AXI clock divider starts unknown and is set only by the one-cycle hold after the release, and with every input constant through the reset nothing can set it earlier without letting some start state stop the AXI clock before the AXI domain is reset, so the AXI handshake outputs read unknown in cycles 6 to 11; the two-valued bench from random power-up states reads them 0 from six cycles after the sampling; the check stays failed;
 - flat setup through the hierarchy: top run 11 missed by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, where the slow view's setup arc is 45.8 ps more generous than the routed partition flat, partly from the pins' clock slew (`part_view_slew`: the views take a fixed clock slew per corner, 77.9 ps at SS, against 61.4 to 76.4 ps at top run 11's pins);
