@@ -193,8 +193,15 @@ Its views came from ``signoff run signoff/fec_part.toml -j 8 --only timing
 --out build/signoff/fec_part_views`` and ``make part-abstract
 PART_ABSTRACT_SOURCE=final PART_ABSTRACT_SPEF=build/signoff/fec_part_views/parasitics
 PART_THREADS=8``. The whole sign-off run, ``signoff run
-signoff/fec_part.toml -j 4``, had not finished when this record was
-written.
+signoff/fec_part.toml -j 4`` beside top run 16 (about 73 min), gave::
+
+  SIGNOFF PASS fec_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every figure equal to partition runs 11 and 12: setup +11.4 ps at SS,
+hold +6.4 ps at FF, 6,565.9 um2 of cell area, 40,959 timed endpoints,
+271,777 um of wire, 44.75 mW at TT and 0.336% of IR drop (VSS). The GDS
+that it judged has the SHA-256 ``0b450261...ed776a1b13``; KLayout dates
+each file it writes, so it differs from partition run 12's.
 
 Top run 16
 ----------

@@ -8,7 +8,7 @@ skye-fec is the staircase FEC decoder tile of a low-power data-center optical DS
 
 The tile is **not signed off**, and release 1.0 is not made.
 
-Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them. The partition's RTL and stage scripts are unchanged since that commit; only the rule that writes its GDS changed (below). Partition run 12 (`runs/fec_top_fifteenth_route.rst`) is the same flow laid out again with an empty build folder at commit 98bd257: `SIGNOFF PASS fec_part: 29 passed`, every figure of its report equal to run 11's; the top is laid out on its views and GDS.
+Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them. The partition's RTL and stage scripts are unchanged since that commit; only the rule that writes its GDS changed (below). Partition run 12 (`runs/fec_top_fifteenth_route.rst`) is the same flow laid out again with an empty build folder at commit 98bd257: `SIGNOFF PASS fec_part: 29 passed`, every figure of its report equal to run 11's. Partition run 13 (`runs/fec_top_guard_and_leaves.rst`) is the same again on this machine at commit 102a7bd: `SIGNOFF PASS fec_part: 29 passed`, every figure equal; top run 16 is laid out on its views.
 
 No top of the current RTL is signed off. The newest finished top layout is top run 15: `make signoff` on a clean checkout of commit 102a7bd builds it with the flow of commit c547f7b at eleven threads, on partition run 12's flow. Its sign-off fails on four checks, which `signoff/pending` lists with their figures (rows `fec_top:slack`, `fec_top:clocks`, `fec_top:ir`, `fec_top:record`):
 
