@@ -61,8 +61,17 @@ FF the worst setup went from +76.6 ps to +7.9 ps, which is 0.45 x (27.5 -
 10) ps for the endpoint at +27.5 ps at SS. On the same database a pin's
 ``-setup`` value alone moved the endpoint's hold slack from 49.2 to
 57.2 ps, since the pin's uncertainty replaced the clock's 8 ps of hold,
-which is why the pin takes both values. The guard has not run on a routed
-top.
+which is why the pin takes both values.
+
+Both halves then ran on top run 16's clock tree stage database, on
+placement estimates, in a session at SS writing the guard in func, capture
+and shift and one at FF applying it in each mode, as the ECO's steps do:
+1,752 register endpoints under 200 ps at SS in func, 323 in capture, none
+in shift; at FF the guard set up to 443.3 ps of setup uncertainty in func
+and 147.0 ps in capture, and the worst hold slack of every mode was the
+same before and after (-443.5, -126.5 and -143.0 ps, a top before its
+hold repair), so every endpoint name resolved and no hold figure moved. The
+guard has not run on a routed top, and no hold repair has run under it.
 
 If an endpoint needs hold delay at FF that its SS setup cannot give, the
 repair now leaves that hold miss, and the threshold-voltage stage's hold

@@ -22,7 +22,7 @@ Top run 14's misses (hold from the reset ports in shift, hold at SS at `u_axil.s
 The flow now mends the causes of the `slack` and `clocks` misses (commit 60ffaec), and checks both before sign-off:
 
 - stray clock leaves: a far sink on a leaf net takes a leaf buffer fed from the net in front of its leaf's driver, at its leaf's depth (`flow/fec_top/cts.tcl`, commit 60ffaec). In two copies of the clock tree stage without its setup repair on this RTL's placed top, the two egress registers read +87.1 and +85.7 ps from the port registers' mean at SS on the stage's estimate without the change and +64.2 and +62.6 ps with it, next to their leaf's +60.7 ps (`runs/fec_top_guard_and_leaves.rst`). The estimate spreads the 788 port registers over about 160 ps where the routed top run 15 had only these two over the limit, so whether a routed top now meets it is not known;
-- SS setup guards the ECO's hold repair at FF: the design step at SS writes every register endpoint's setup slack under 200 ps, and the fast step sets setup uncertainty at FF on those registers' clock pins so that the repair spends no more FF delay than 0.45 of the SS slack less 10 ps (`flow/fec_top/eco.tcl`, commit 60ffaec). It has run on the partition's floorplan database only (an endpoint at +27.5 ps at SS ends at +7.9 ps of FF setup slack), not on a routed top;
+- SS setup guards the ECO's hold repair at FF: the design step at SS writes every register endpoint's setup slack under 200 ps, and the fast step sets setup uncertainty at FF on those registers' clock pins so that the repair spends no more FF delay than 0.45 of the SS slack less 10 ps (`flow/fec_top/eco.tcl`, commit 60ffaec). It has run on the partition's floorplan database (an endpoint at +27.5 ps at SS ends at +7.9 ps of FF setup slack) and on top run 16's clock tree stage database (1,752 func and 323 capture endpoints guarded, no hold slack moved), not on a routed top, and no hold repair has run under it;
 - the threshold-voltage stage's checks at FF, SS and TT also fail on negative setup in func or capture and on a core port register over 44.45 ps from the domain's mean clock arrival, and write every check before failing on all that missed (`flow/fec_top/vt.tcl`); `tests/vt/negative.sh` saw both fail on a bad copy of a top database, a clock tree stage on placement estimates, whose own input fails them too (the record gives the run).
 
 None of these has gone through a top layout. This machine runs the flow at about half the speed of the ones before it (partition run 13, the same partition flow laid out here from an empty build folder, took 1.4 to 2.1 times partition run 12's stage times, detailed route 5,410 s against 2,653 s), so a top layout, about five hours before, did not fit in the time that the change had.
@@ -78,7 +78,7 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 - the top of the current RTL: not signed off (`top_layout`); top run 15 is the newest finished top layout and fails `slack`, `clocks`, `ir` and `record` (`fec_top:*` rows); the `slack` and `clocks` causes are mended in the flow, not yet through a layout; the `ir` miss (VSS 2.0027% at the spine's west end) is not mended and its growth since top run 11 not traced; the flat checks, the SLVT share, scan and at-speed runs and the top's hand-off views have not run on top run 15, since its layout is not on this machine; top run 11's figures are of the RTL before commits f6cc26b and 6d76ab6;
-- the SS setup guard of the ECO's hold repair has run on a partition database only; the threshold-voltage stage's checks have run on no routed top, and their negative run used a top database from the clock tree stage on placement estimates; if the guard leaves an endpoint's hold at FF unrepaired where its SS setup has no room, that stage's hold check stops the flow there;
+- the SS setup guard of the ECO's hold repair has run on a partition database and a top clock tree stage database only, with no hold repair under it; the threshold-voltage stage's checks have run on no routed top, and their negative run used a top database from the clock tree stage on placement estimates; if the guard leaves an endpoint's hold at FF unrepaired where its SS setup has no room, that stage's hold check stops the flow there;
 - the at-speed capture check with its care bits, and its negative run at 2 and 4 pulses, have run on placed top netlists only, not on the final netlists of a top of the current RTL;
 - the four-state simulation from power-up (`xsim_reset`): the AXI clock divider starts unknown and is set only by the one-cycle hold after the release, and with every input constant through the reset nothing can set it earlier without letting some start state stop the AXI clock before the AXI domain is reset, so the AXI handshake outputs read unknown in cycles 6 to 11; the two-valued bench from random power-up states reads them 0 from six cycles after the sampling; the check stays failed;
 - flat setup through the hierarchy: top run 11 missed by 7.5 ps at SS on two ingress broadcast endpoints in partitions 3 and 7, where the slow view's setup arc is 45.8 ps more generous than the routed partition flat, partly from the pins' clock slew (`part_view_slew`: the views take a fixed clock slew per corner, 77.9 ps at SS, against 61.4 to 76.4 ps at top run 11's pins);
