@@ -10,7 +10,7 @@ The tile is **not signed off**, and release 1.0 is not made.
 
 Partition run 11 (`runs/fec_part_row_queue.rst`, `make signoff-part` in a clean checkout of commit 06c6cf5) is the partition of the current RTL: `SIGNOFF PASS fec_part: 29 passed`, `record` among them. The partition's RTL and stage scripts are unchanged since that commit; only the rule that writes its GDS changed (below). Partition run 12 (`runs/fec_top_fifteenth_route.rst`) is the same flow laid out again with an empty build folder at commit 98bd257: `SIGNOFF PASS fec_part: 29 passed`, every figure of its report equal to run 11's. Partition run 13 (`runs/fec_top_guard_and_leaves.rst`) is the same again on this machine at commit 102a7bd: `SIGNOFF PASS fec_part: 29 passed`, every figure equal; top run 16 is laid out on its views.
 
-No top of the current RTL is signed off. The newest finished top layout is top run 15: `make signoff` on a clean checkout of commit 102a7bd builds it with the flow of commit c547f7b at eleven threads, on partition run 12's flow. Its sign-off fails on four checks, which `signoff/pending` lists with their figures (rows `fec_top:slack`, `fec_top:clocks`, `fec_top:ir`, `fec_top:record`):
+No top of the current RTL is signed off. The newest finished top layout is top run 15: `make signoff` on a clean checkout of commit 102a7bd builds it with the flow of commit c547f7b at eleven threads, on partition run 12's flow. Its sign-off fails on four checks, which `signoff/pending` lists with their figures (rows `fec_top:slack`, `fec_top:clocks`, `fec_top:ir`, `fec_top:record`, each to be removed once a layout passes it, since sign-off refuses a row under which nothing fails):
 
 - `slack`: setup -135.3 ps at SS in func from `u_axil.read_word[3]` to `u_clk_rst.clock_stop`, 3 of 9,093 endpoints. The ECO's design step had left that endpoint at +7.1 ps; its fast step repairs hold in a session with the fast corner alone, which sees no SS setup, and put its buffers on that path;
 - `clocks`: `u_egress.g_entry[0].row[2]` and `g_entry[1].row[2]` clocked 69.9 ps (SS), 59.2 ps (TT) and 54.0 ps (FF) from the port registers' mean against 44.45 ps. The clock tree stage had moved them, 47 um from their leaf buffer, behind a stray leaf fed from that leaf, one stage deeper than their neighbours. The report named three more `clocks` items, which were not read here;
