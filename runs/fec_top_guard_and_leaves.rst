@@ -216,9 +216,12 @@ Top run 16
 ----------
 
 ``make top-gds TOP_THREADS=11`` at commit 60ffaec on partition run 13's
-views ran at about the same ratio: synthesis 95 s, power grid 276 s, scan
+views ran slower too: synthesis 95 s, power grid 276 s, scan
 68 s, placement 305 s, clock tree 344 s (8 stray leaves, five of them fed
 in front of their leaf; clock sink check 33.4 ps worst, 43.2 um farthest).
-At that speed the top, about five hours on the machines before, takes
-about ten; its global route had started when this record was written, and
-no top layout of the mended flow has finished.
+Then global route 3,745 s (extra iterations to remove overflow; 1,057
+buffers in 971 nets), skew 470 s and setup 322 s (worst slack 0 ps to the
+repair's margin, 28,344 cells, 5,582.2 um2). The hold stage had started
+when this record was written; with detailed route and the ECO's route at
+this machine's speed still ahead, no top layout of the mended flow
+finished here.
