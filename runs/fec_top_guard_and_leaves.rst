@@ -220,8 +220,8 @@ views ran slower too: synthesis 95 s, power grid 276 s, scan
 68 s, placement 305 s, clock tree 344 s (8 stray leaves, five of them fed
 in front of their leaf; clock sink check 33.4 ps worst, 43.2 um farthest).
 Then global route 3,745 s (extra iterations to remove overflow; 1,057
-buffers in 971 nets), skew 470 s and setup 322 s (worst slack 0 ps to the
-repair's margin, 28,344 cells, 5,582.2 um2). The hold stage had started
+buffers in 971 nets), skew 470 s and setup 322 s (no negative slack after the
+repair, 28,344 cells, 5,582.2 um2). The hold stage had started
 when this record was written; with detailed route and the ECO's route at
 this machine's speed still ahead, no top layout of the mended flow
 finished here.
