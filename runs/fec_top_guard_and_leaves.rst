@@ -221,7 +221,34 @@ views ran slower too: synthesis 95 s, power grid 276 s, scan
 in front of their leaf; clock sink check 33.4 ps worst, 43.2 um farthest).
 Then global route 3,745 s (extra iterations to remove overflow; 1,057
 buffers in 971 nets), skew 470 s and setup 322 s (no negative slack after the
-repair, 28,344 cells, 5,582.2 um2). The hold stage had started
-when this record was written; with detailed route and the ECO's route at
-this machine's speed still ahead, no top layout of the mended flow
-finished here.
+repair, 28,344 cells, 5,582.2 um2).
+
+The hold stage then failed: its repair in func at FF inserted 6,301
+buffers and stopped on the buffer limit (``[ERROR RSZ-0060] Max buffer
+count reached``), with the two clock stop count endpoints
+(``u_clk_rst.reset_edges[0]`` and ``[1]``, -363.4 and -359.5 ps, which the
+ECO delays on its own branches) and endpoints between 0 and 15 ps still
+under its margin. A copy of the stage's session on the setup stage's
+database, stopped before the repair, read 4,140 endpoints under the 15 ps
+margin at FF in func, 52.1 ns in all to the margin; all but 11 of them are
+steps between the top's own registers: scan steps (SI) in the egress and
+crossbar, and the ingress input registers (``u_ingress.pin_data[*]``, about
+-70 ps each, clocked 71.5 ps after the reference register of the input
+budgets). On placement estimates the clock tree stage's database with the
+stray-leaf change and a copy without it need the same (4,157 and 4,118
+endpoints, 66.6 and 65.7 ns), so that change is not the cause; top run 15's
+hold stage had stopped at 2,883 buffers on ``RSZ-0064`` (unable to repair
+within the margin) and left the rest to the ECO.
+
+Mend (``flow/fec_top/hold.tcl``): the hold repairs may use the HB delay
+cells, which the dont-use pattern ``*xp*`` bars elsewhere, and only there,
+so that no slew repair takes a delay cell as a buffer. The stage, run again
+on the same setup stage database (``make top-gds TOP_THREADS=11``; 1,975 s),
+inserted 4,213 cells in func, all ``HB4xp67_ASAP7_75t_R``, and ended on
+``RSZ-0064`` at -359.5 ps on ``u_clk_rst.reset_edges[1]`` alone (the
+ECO's); 2 in capture and 13 in shift, both at the 15 ps margin. It ends at
+32,572 cells and 6,013.7 um2, against top run 15's 34,590 and 6,039.3 um2.
+Detailed route started on it at this commit's time; with the route, the
+ECO's route and the threshold-voltage, final and GDS stages ahead at this
+machine's speed, no top layout of the mended flow has finished, and none
+has been signed off.

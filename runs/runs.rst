@@ -90,6 +90,8 @@ fec_top   fifteenth run                ECO steps   +7.1       not kept  not kept
 fec_top   fifteenth run, make signoff  sign-off    -135.3     -363      not read   not read  not read6,119     not read   ``fec_top_guard_and_leaves.rst``
 fec_top   run 16, old stray leaf       clock tree  -178.2     -11,900   none       none      none  5,304       27,195     ``fec_top_guard_and_leaves.rst``
 fec_top   run 16, leaf at depth        clock tree  -178.2     -11,873   none       none      none  5,304       27,195     ``fec_top_guard_and_leaves.rst``
+fec_top   run 16, buffers only         hold        not kept   not kept  failed     not kept  none  not kept    not kept   ``fec_top_guard_and_leaves.rst``
+fec_top   run 16, HB delay cells       hold        not kept   not kept  -359.5     not kept  none  6,014       32,572     ``fec_top_guard_and_leaves.rst``
 ========  ===========================  ==========  =========  ========  =========  ========  ====  ==========  =========  ================================
 
 Area is the placed standard-cell area without the SRAM macros (3,089.9 um2

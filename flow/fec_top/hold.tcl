@@ -36,6 +36,14 @@ repair_design -slew_margin 10 -cap_margin 10
 # -59.6 ps at FF. Those steps are repaired here with 70 ps of hold
 # uncertainty on top of the constraints' 8 ps; shift runs at 125 MHz, so
 # the delay costs no setup. The constraints themselves are not changed.
+# Hold repair may use the HB delay cells, which the dont-use pattern *xp*
+# bars elsewhere. With buffers alone, func at FF reached the repair's
+# buffer limit (RSZ-0060) at 6,301 buffers with endpoints still under the
+# margin: 4,140 endpoints under 15 ps, 52.1 ns in all to the margin, most of
+# it on scan steps in the egress and crossbar and on the ingress input
+# registers. They are freed for these repairs alone, so that slew repair
+# never takes a delay cell as a buffer.
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 foreach mode {func capture shift} {
   read_mode $mode
   if {$mode eq "shift"} {
@@ -45,6 +53,7 @@ foreach mode {func capture shift} {
   estimate_routed
   repair_timing -hold -hold_margin 15
 }
+set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 estimate_unmodelled
 snap_to_rows
 detailed_placement

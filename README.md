@@ -25,7 +25,9 @@ The flow now mends the causes of the `slack` and `clocks` misses (commit 60ffaec
 - SS setup guards the ECO's hold repair at FF: the design step at SS writes every register endpoint's setup slack under 200 ps, and the fast step sets setup uncertainty at FF on those registers' clock pins so that the repair spends no more FF delay than 0.45 of the SS slack less 10 ps (`flow/fec_top/eco.tcl`, commit 60ffaec). It has run on the partition's floorplan database (an endpoint at +27.5 ps at SS ends at +7.9 ps of FF setup slack) and on top run 16's clock tree stage database (1,752 func and 323 capture endpoints guarded, no hold slack moved), not on a routed top, and no hold repair has run under it;
 - the threshold-voltage stage's checks at FF, SS and TT also fail on negative setup in func or capture and on a core port register over 44.45 ps from the domain's mean clock arrival, and write every check before failing on all that missed (`flow/fec_top/vt.tcl`); `tests/vt/negative.sh` saw both fail on a bad copy of a top database, a clock tree stage on placement estimates, whose own input fails them too (the record gives the run).
 
-None of these has gone through a top layout. This machine runs the flow at about half the speed of the ones before it (partition run 13, the same partition flow laid out here from an empty build folder, took 1.4 to 2.1 times partition run 12's stage times, detailed route 5,410 s against 2,653 s), so a top layout, about five hours before, did not fit in the time that the change had.
+Top run 16 (`make top-gds TOP_THREADS=11` at commit 60ffaec on partition run 13's views) showed a fifth fault, in the hold stage: its repair in func at FF stopped on the buffer limit (`RSZ-0060`, 6,301 buffers), since 4,140 endpoints lay under its 15 ps margin, 52.1 ns in all, most of them scan steps in the egress and crossbar and the ingress input registers; the stray-leaf change does not cause it (the clock tree stage's database with and without it needs the same on placement estimates). The hold repairs now may use the HB delay cells (`flow/fec_top/hold.tcl`); the stage, run again on the same database, ended with 4,213 `HB4xp67` cells in func and only the ECO's two clock stop count endpoints under its margin, at 32,572 cells and 6,013.7 um2 (top run 15: 34,590 and 6,039.3 um2). Detailed route on it had started when this was written (`runs/fec_top_guard_and_leaves.rst`).
+
+None of these has gone through a whole top layout. This machine runs the flow at about half the speed of the ones before it (partition run 13, the same partition flow laid out here from an empty build folder, took 1.4 to 2.1 times partition run 12's stage times, detailed route 5,410 s against 2,653 s), so a top layout, about five hours before, did not fit in the time that the change had.
 
 The patch stage (`flow/fec_top/patch.tcl`) is no longer part of `make top-gds` or CI; it stays in the tree as it ran, as `make top-patch` at commit 6e0745e, on top run 14's routed database, where its route of the touched nets did not complete. Top run 11 (`runs/fec_top_eleventh_route.rst`, commit 1731f8f, on partition run 10) is the newest top that has flat timing, flat IR, the SLVT share and scan and at-speed runs; it is of the RTL before commits f6cc26b, 6d76ab6 and 9ea1eaf, and failed `electrical` alone. Where a figure in the table below comes from it, the row says so.
 
