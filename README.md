@@ -33,7 +33,7 @@ The patch stage (`flow/fec_top/patch.tcl`) is no longer part of `make top-gds` o
 
 ## Targets and results
 
-Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME and an empty environment (`env -i` with PATH alone) on a clean clone of commit 907b95e passed in 35.9 minutes on this machine, which runs the flow at about half the speed of the earlier ones, at the lowest CPU priority beside top run 16 and the partition's sign-off (commit c547f7b, on an earlier machine: 21.6 minutes); the commits after 907b95e change records and documents only.
+Each row names the run and commit that gave its figure; records are in `runs/`. `bash .ci/run` with an empty HOME and an empty environment (`env -i` with PATH alone) on a clean clone of commit 907b95e passed in 35.9 minutes on this machine, which runs the flow at about half the speed of the earlier ones, at the lowest CPU priority beside top run 16 and the partition's sign-off (commit c547f7b, on an earlier machine: 21.6 minutes); the commits after 907b95e change records and documents, and the top's hold stage script (commit 422eeda), which `make test` does not run (it takes the top to placement).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
